@@ -1,0 +1,240 @@
+.. ============================================================================
+.. design_review.rst  Review of the plan and its fixes
+.. ============================================================================
+
+=================
+OVL design review
+=================
+
+1 Review
+========
+
+The plan of the block was reviewed before any design work started. The
+reviewers had no part in the plan and worked only from the requirements and
+the plan. They worked concrete cases through it step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the hazards of the design itself. They
+recomputed the budgets and reported only the faults that they could show, each
+with its failing case. The plan was then fixed. A second pass over the fixed
+plan, also before design work, found four more faults, listed here as S1 to
+S4.
+
+A fault is serious when a reachable case breaks a requirement, loses data or
+stops the block. It is minor when it gives a wrong result in a corner case or
+a misleading figure. Every fault is covered by a case of the self-checking
+testbench, named "bench:", or by a run of the flow, of sign-off or of one of
+the project's scripts, named "run:". A later change to the architecture is
+reviewed in the same way and added here.
+
+2 Results
+=========
+
+The faults, their fixes and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A master with several writes in flight has the last data write of a
+       curve word refused while the FIFO is full, and a write of the next
+       word accepted when it frees. The repeat then pushes a mixed word, and a
+       repeated settings write can overwrite a newer value.
+     - serious
+     - At most one unacknowledged write is outstanding to the node and a
+       refused write is repeated before any other. The FIFO free count is
+       readable.
+     - bench: ring master refusals during active video and during the copy,
+       every curve word checked
+   * - R2
+     - With the cursor at the right edge, the last word of a line is read
+       about 20 clocks after that line's in_eol, and a slot rewrite started at
+       in_eol reaches the SRAM first.
+     - serious
+     - A slot may be rewritten only from L + 2 = 34 clocks after the in_eol of
+       the last line that displays it.
+     - bench: cursor right edge, rewrites at the earliest allowed clock
+   * - R3
+     - A uniform output curve index over linear light spans 0 to 19 nits with
+       its first segment, so 1 nit leaves as PQ code 19 instead of 153.
+     - serious
+     - Logarithmic index from the leading one and the next five bits, with one
+       more stage.
+     - bench: PQ output curve, codes at 0.15, 1 and 5 nits within one code
+   * - R4
+     - A plane disabled at reset has its clock gate closed, so its synchronous
+       reset never acts and its valid bit can stay 1. Its curve writes never
+       drain, the FIFO fills, the copy waits for ever and every settings write
+       is refused.
+     - serious
+     - The synchronized pixel reset is ORed into every gate enable, and the
+       SRAM idle test uses the valid bit ANDed with the unit's enable.
+     - bench: reset with planes and cursor disabled, curve load into a
+       disabled plane, then enable; run: four-state reset simulation
+   * - R5
+     - A pixel reset alone drops the queued curve words while the node goes
+       on acknowledging, and the reset bank selects send later drains to the
+       bank that software means to keep.
+     - serious
+     - The FIFO and handshake are reset by the ring reset only, curve writes
+       are refused during a pixel reset, and the reset-exit copy runs before
+       any drain.
+     - bench: pixel reset during a curve load with words queued, each word
+       read back through the pixel path
+   * - R6
+     - In shift mode clk_scan drives both trees, so about 3,000 crossing paths
+       that carry a hold exception in hi and lo are hold checked and never
+       repaired.
+     - serious
+     - The shift constraints give exactly those paths a hold exception with
+       its reason, and the scan simulation asserts that no functional input is
+       captured while scan_en is 1.
+     - run: shift-mode hold at the FF corner in sign-off; run: scan shift
+       simulation with the capture check
+   * - R7
+     - At power-up the lo enable flop comes up 1 while clk_vid is stopped, so
+       the hi side never enables and no reset recovers clk_pix.
+     - serious
+     - The mux flops are cleared asynchronously by the raw pixel reset (only
+       the deselected side, see S2), and a switch needs both clocks running.
+     - run: four-state simulation that starts in hi with clk_vid stopped and
+       sees clk_pix toggle and the reset release
+   * - R8
+     - With 76 to 91 ps of clock-to-output and 40 ps of gated skew a stage has
+       about 720 ps of logic, and the gamut sum of three 16x16 products needs
+       about 880 ps.
+     - serious
+     - Every three-product tree and the output interpolation take two stages,
+       and L becomes 32.
+     - run: placed timing at SS with scan, clock gates, OCV and uncertainty
+   * - R9
+     - Two mux levels, a test mux and an ICGx1 cost 110 to 150 ps before the
+       first tree buffer, the root stood at the north edge, and an LVT tree
+       takes about 300 ps, over the 350 ps insertion limit.
+     - serious
+     - The test selection is folded into the final mux cell, clock cells are
+       SLVT, the root is at the centre of the logic band, the gates are ICGx4
+       or larger, and the budget is 80 ps to the root and 250 ps of tree.
+     - run: insertion-delay script from each source pin at every corner after
+       clock tree synthesis
+   * - R10
+     - The west input and east output registers are the farthest-apart sinks,
+       so an 80 ps tree spread puts the east group 66 ps from the port
+       registers' mean, over sign-off's 30 ps.
+     - serious
+     - Port registers have a 30 ps target against their mean, and none is
+       behind a clock gate.
+     - run: sign-off clock checks in hi and lo at every corner; run: skew
+       script
+   * - R11
+     - After a two-clock pixel reset the pixel half of the FIFO restarts while
+       the ring half still holds its pointer, so stale entries are written or
+       the full flag is wrong.
+     - serious
+     - Both halves of each crossing are reset together, and the ring half
+       stays in reset until the pixel half has acknowledged.
+     - bench: one-clock reset pulses of each domain in mid-traffic, with an
+       access in the first cycle after each
+   * - R12
+     - The sign-off cell ceiling of 100,000 reads as a relaxation of about
+       50,000 placed cells.
+     - serious
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half, and the 50,000 target is met through
+       KNEES and tracked by the placed cell count.
+     - run: placed cell count against 50,000 in the targets table
+   * - R13
+     - Sign-off adds its macro power setting to the macro's Liberty power of
+       about 3.0 mW, so 3.5 mW set directly would be counted twice.
+     - serious
+     - The limit adds 0.5 mW to each 256x128 macro, for 3.5 mW, and nothing to
+       the cursor buffer, which counts about 3.0 mW against its 1 mW.
+     - run: sign-off power report for each macro instance, in the power run
+       record
+   * - R14
+     - A ring write whose data word follows the copy request could change a
+       setting while it is copied.
+     - minor
+     - The ring side freezes only between packets.
+     - bench: write header accepted in the cycle the copy request arrives
+   * - R15
+     - A multi-bit frame count passed through per-bit synchronizers can be
+       read as a value that never existed.
+     - minor
+     - The count is kept in the ring domain and advances with each completed
+       handshake.
+     - bench: FRAME_COUNT reads around frame starts
+   * - R16
+     - The first frame after a reset passes the background through curve
+       banks that were never written.
+     - minor
+     - out_rgb is 0 until the first copy after a pixel reset has completed.
+     - bench: first frame after reset; run: four-state reset simulation
+   * - R17
+     - The rounding of the interpolated output value wraps full white to
+       black.
+     - minor
+     - The value saturates before and after the rounding.
+     - bench: full-white input
+   * - R18
+     - The tone map has no knee below the first position, and a steep or
+       negative slope drives the gain out of range.
+     - minor
+     - The first knee's position is fixed at 0, and the gain saturates to 0 to
+       0xFFFF before the channel multiply.
+     - bench: tone-map values below, at and above the knees, with a negative
+       slope
+   * - R19
+     - Cursor beats on both sides of a pixel reset form a word from two
+       different writes.
+     - minor
+     - A valid bit for each beat, and a word is written only when beats 0 to 3
+       of one address have arrived in order.
+     - bench: pixel reset between cursor beats
+   * - R20
+     - The cell estimate left out about 4,000 hold buffers on SRAM inputs and
+       3,600 for scan shift.
+     - minor
+     - The estimate includes them, and the nine curve SRAMs share one write
+       data register.
+     - run: cell count after the first synthesis and after placement
+   * - S1
+     - With a tone-map slope in whole gain LSBs for each step of m, a gain
+       that falls from 1.0 to 0.5 between m = 8,192 and 65,535 needs -0.036
+       LSB a step, which rounds to 0 or to -1. The curve is either flat or
+       reaches a gain of 0 and turns the highlights black.
+     - serious
+     - The slope has 12 fraction bits, and its product is rounded before it is
+       added to the gain.
+     - bench: tone-map slopes smaller than one gain LSB a step, against the
+       model
+   * - S2
+     - With all four mux flops cleared by the raw pixel reset, a reset that
+       falls while clk_hi is high clears the hi enable at once and cuts a
+       clk_pix pulse short for every flop and SRAM.
+     - serious
+     - Only the deselected side is cleared, so the selected side runs through
+       the reset, and clk_sel must not change while rst_pix_n is low.
+     - bench: pixel reset at every phase of clk_pix with the pulse-width
+       check; run: HI-LO-HI switching simulation
+   * - S3
+     - The copy that runs as a pixel reset ends completes within about 60
+       clocks, which ends the zero output of R16 while both banks still hold
+       curves that were never written.
+     - minor
+     - CTRL has an out_enable bit, 0 after reset, and out_rgb is 0 while the
+       active out_enable is 0.
+     - bench: first frames after reset with the curves unwritten; run:
+       four-state reset simulation
+   * - S4
+     - The value 0 has no leading one and falls to index 0, the entry of value
+       1, so black leaves with the code of the smallest linear step, a raised
+       black in PQ.
+     - serious
+     - The value 0 has its own entry at index 1, which no other value uses.
+     - bench: black and value 1 with a PQ output curve

@@ -1,0 +1,757 @@
+.. ============================================================================
+.. specification.rst  Block specification, floorplan and clocking
+.. ============================================================================
+
+=======================
+OVL block specification
+=======================
+
+1 Design
+========
+
+The block ``ovl`` is the overlay blender of one display pipe. Two planes of
+40-bit pixels from the fetch unit are converted to RGB, linearised by a
+transfer curve, tone mapped and gamut mapped. The two planes are then blended
+in a programmable order over a background colour in linear light. An output
+curve encodes the result, a 64x64 hardware cursor is blended over it, and the
+pixel leaves as a 30-bit RGB stream with line and frame markers.
+
+The block takes one pixel per clock. The same layout runs in two functional
+modes, selected by ``clk_sel``.
+
+====== ========= =============== =====================================
+Mode   clk_pix   Pixel rate      Display timing
+====== ========= =============== =====================================
+hi     1.06 GHz  1,060 Mpixel/s  4K at 120 Hz with reduced blanking
+lo     594 MHz   594 Mpixel/s    4K at 60 Hz broadcast timing
+====== ========= =============== =====================================
+
+The block is hardened once as one flat ASAP7 partition and is placed twice in
+the chip, once for each display pipe. Nothing in it depends on the pipe that
+it serves, because the register ring addresses a node by its hop count. It
+contains about 50,000 placed cells and ten SRAM macros, and it has no hardened
+sub-blocks.
+
+Settings are written over a 32-bit daisy-chained register ring. Every setting
+has a ring-side copy, which the ring writes, and an active copy, which the
+pipeline uses. The ring-side copies are moved to the active copies at each
+frame start. Each curve SRAM holds two banks. Software writes the hidden bank
+and then changes the bank select, which takes effect at the next frame start.
+The display controller described in *Display controller: technical notes*
+works the same way. Its latched register copies take effect at the frame
+boundary (section "Address space"), and its gamma tables are written into the
+bank that is not shown before the bank select is flipped (section "Gamma").
+
+The ports, the ring protocol, the register map and every rule that is visible
+at the ports are given in the *OVL interface specification*. The review of this
+plan is kept in the *OVL design review*, and the cases that it found are cited
+here as R1 to R20 and S1 to S4.
+
+The RTL is not frozen yet. The outline in section 9 is derived from the
+planned area, and it is fixed at RTL freeze from the area of the trial
+netlist.
+
+The design has one sizing parameter.
+
+========== ================================ ======= ========
+Parameter  Meaning                          Planned Accepted
+========== ================================ ======= ========
+KNEES      tone-map knees per plane         16      8 to 16
+========== ================================ ======= ========
+
+KNEES is chosen after the first synthesis so that the placed cell count comes
+nearest to 50,000. It sets the number of knee registers and knee comparators.
+It does not change the latency.
+
+2 Pixel formats and arithmetic
+==============================
+
+2.1 Formats
+-----------
+
+The pixel formats at the ports and between the units are listed below.
+
+============================ ====== ============================================
+Item                         Bits   Fields
+============================ ====== ============================================
+Plane word                   40     alpha [39:30], c2 [29:20], c1 [19:10],
+                                    c0 [9:0]
+Plane components             10     Y, Cb, Cr or R, G, B as c0, c1, c2
+CSC output                   10     unsigned, R, G, B
+Linear component             16     unsigned
+Output curve entry           32     slope [31:16] signed, value [15:0]
+                                    unsigned 10.6 code
+Output code                  10     unsigned
+out_rgb                      30     B [29:20], G [19:10], R [9:0]
+Cursor texel                 32     A [31:24], R [23:16], G [15:8], B [7:0]
+============================ ====== ============================================
+
+The arithmetic below is bit exact. The operator ``>>>`` is an arithmetic right
+shift of a signed value and ``>>`` a logical right shift of an unsigned value.
+A rounding adds half of the last kept bit before the shift. ``sat_u16(x)``
+limits x to 0 to 65,535, and ``clamp(x, a, b)`` limits x to a to b.
+Intermediate results are wide enough to hold every value exactly.
+
+2.2 Colour space converter
+--------------------------
+
+Each plane has its own converter. The components c0, c1 and c2 are 10-bit
+unsigned, the offsets are signed 11-bit, and the coefficients are signed
+16-bit with 12 fraction bits::
+
+    d[j]   = c[j] - pre_off[j]                          signed 12-bit
+    acc[i] = coef[i][0]*d[0] + coef[i][1]*d[1] + coef[i][2]*d[2]
+    y[i]   = ((acc[i] + 2048) >>> 12) + post_off[i]
+    out[i] = clamp(y[i], 0, 1023)                       out[0] = R, out[1] = G, out[2] = B
+
+These ranges hold every BT.601, BT.709 and BT.2020 matrix in limited or full
+range.
+
+2.3 Transfer curve
+------------------
+
+Each channel of each plane looks up its 10-bit code in a curve of 1,024
+16-bit linear entries, ``lin = curve[bank][code]``, where bank is the plane's
+active bank select. The curve SRAM word address is ``{bank, code[9:3]}``, and
+the entry is bits ``[16*code[2:0] +: 16]`` of the 128-bit word.
+
+2.4 Tone map
+------------
+
+The tone map computes one gain for each pixel from ``m = max(R, G, B)`` of
+the linear components and applies it to all three channels. Knee k holds a
+16-bit unsigned position x[k], a 16-bit unsigned gain g[k] with 12 fraction
+bits, and a 16-bit signed slope s[k] with 12 fraction bits. The slope is the
+change of the gain, in gain LSBs, for each step of m (S1). The
+position of the first knee is fixed at 0::
+
+    k     = the largest index with x[k] <= m
+    gain  = sat_u16(g[k] + ((s[k] * (m - x[k]) + 2048) >>> 12))
+    ch[c] = sat_u16((lin[c] * gain + 2048) >> 12)       for c = R, G, B
+
+Knee positions are expected in ascending order, but the rule for k is applied
+literally whatever their order. Because x[0] is 0, every m finds a knee, and
+the saturation of the gain holds negative slopes and steep slopes in range
+(R18).
+
+2.5 Gamut matrix
+----------------
+
+The gamut matrix has signed 16-bit coefficients with 14 fraction bits::
+
+    out[i] = sat_u16((gcoef[i][0]*ch[0] + gcoef[i][1]*ch[1] + gcoef[i][2]*ch[2] + 8192) >>> 14)
+
+2.6 Blender
+-----------
+
+The planes are blended per channel in linear light with straight 10-bit alpha
+from bits [39:30] of the plane word. A plane is transparent at a position where
+its plane valid is 0 or where the plane is disabled, and its weight is then
+0::
+
+    w            = a + (a >> 9)                         0 to 1024
+    over(s, d)   = (w*s + (1024 - w)*d + 512) >> 10
+    r1           = over(bottom, background)
+    r2           = over(top, r1)
+
+The bottom plane is plane 0 when plane_order is 0 and plane 1 when it is 1.
+The background has 16 bits for each channel.
+
+2.7 Output curve
+----------------
+
+Each channel of r2 is encoded by an output curve of 512 entries. The index is
+logarithmic, so the segments halve in width towards black. A uniform index over
+linear light would crush the dark end of PQ and HLG, and 1 nit would leave as
+PQ code 19 instead of 153 (R3). The value v = 0 has an entry of its own at
+index 1, which no other value uses (S4)::
+
+    if v = 0:   index = 1, frac10 = 0
+    else:       p      = position of the leading one of v (0 to 15)
+                mant   = ((v << 5) >> p) & 31
+                index  = 32*p + mant
+                frac10 = (v & ((1 << (p - 5)) - 1)) << (15 - p)    when p > 5
+                frac10 = 0                                          when p <= 5
+
+    y    = sat_u16(value[index] + ((slope[index] * frac10 + 512) >>> 10))
+    code = min((y + 32) >> 6, 1023)
+
+The slope of an entry is the change of its 10.6 value over the whole segment.
+The value saturates before the rounding, so full white never wraps to black
+(R17). The curve SRAM word address is ``{bank, index[8:2]}``, and the entry is
+bits ``[32*index[1:0] +: 32]`` of the word.
+
+2.8 Cursor
+----------
+
+The raster position (X, Y) is counted over valid positions. The position that
+carries in_sof is X = 0, Y = 0. Each following valid position has X one
+greater than the one before, except that the first valid position after an
+in_eol position has X = 0 and Y one greater. The cursor position (cx, cy) is
+signed 13-bit::
+
+    col = X - cx
+    row = Y - cy
+    covered when cursor_enable = 1, 0 <= col < 64 and 0 <= row < 64
+
+The texel of a covered position is bits ``[32*col[2:0] +: 32]`` of cursor SRAM
+word ``{row[2:0], col[5:3]}``. It is blended over the 10-bit output code of
+each channel::
+
+    c10 = {c8, c8[7:6]}
+    wa  = a8 + (a8 >> 7)                                0 to 256
+    out = (wa*c10 + (256 - wa)*code + 128) >> 8
+
+A position that the cursor does not cover keeps its code.
+
+2.9 Output gating
+-----------------
+
+``out_rgb`` is {B, G, R} of the cursor result, with three exceptions in which
+it is 0:
+
+- ``out_valid`` is 0.
+- The first frame-start copy after a pixel reset has not completed yet (R16).
+- The active out_enable is 0 (S3).
+
+3 Pipeline
+==========
+
+The RTL units are listed below, one module to a file.
+
+========================= ==================================================
+Module                    Function
+========================= ==================================================
+ovl                       top level, instances and wiring only
+ovl_clock_mux             glitch-free mux, test muxes, named clock cells
+ovl_clock_gate            integrated clock gate wrapper
+ovl_sync                  two-flop synchronizer wrapper
+ovl_reset_sync            reset synchronizer wrapper
+ovl_sram_256x128          wrapper around fakeram_256x128
+ovl_sram_64x256           wrapper around fakeram7_64x256
+ovl_ring_node             packet decode, forwarding, ring-side copies
+ovl_settings              active copies and the frame-start handshake
+ovl_curve_write           word assembly, crossing FIFO, hidden-bank writes
+ovl_plane (two)           ovl_csc, ovl_eotf, ovl_tone_map, ovl_gamut
+ovl_blend                 ordered alpha blending over the background
+ovl_oetf                  output curve lookup and interpolation
+ovl_cursor                write staging, line buffer, match and blend
+ovl_timing                input register, marker pipeline, raster position
+========================= ==================================================
+
+The stages are counted from the west input register (stage 0) to the east
+output register (stage L). The latency is L = 32 clocks of clk_pix in both
+modes. It may grow to 36 during closure, and it stays equal in hi and lo. The
+budget of the stages is shown in the next table.
+
+======= ========== ==============================================================
+Stages  Unit       Work
+======= ========== ==============================================================
+0       input      west input register
+1-4     csc        offset subtract, three-product tree (2), add and clamp
+5-7     eotf       address register, SRAM access, entry select
+8-15    tone map   max, knee compares, knee select, gain multiply (2),
+                   channel multiply (2), clamp
+16-18   gamut      three-product tree (2), add and clamp
+19-22   blend      bottom plane over background (2), top plane over result (2)
+23-29   oetf       leading one, address register, SRAM access, entry select,
+                   interpolation (2), round and saturate
+30-31   cursor     cursor blend (the cursor SRAM read is scheduled from stage 24)
+32      output     east output register
+======= ========== ==============================================================
+
+The planes hand their result to the blender at stage 18, the blender to the
+output curve at stage 22, and the output curve to the cursor blend at stage 29.
+Every multiplier takes at least two stages, and every sum of three products
+has a tree of two stages. A 16x16 product with its final adder, or a tree of
+three products with 28 Booth rows, does not fit into one 943 ps stage at the
+SS corner (R8).
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. The constraints use exactly these names.
+
+========= ====================== ========= ============================================
+Clock     Source                 Period    Clocks
+========= ====================== ========= ============================================
+clk_hi    pin, display PLL       0.943 ns  the hi side of the clock mux
+clk_vid   pin, video PLL         1.683 ns  the lo side of the clock mux
+clk_pix   output of the mux      hi or lo  pixel pipeline, cursor, active copies,
+                                           all ten SRAMs
+clk_ring  pin, register ring     5.0 ns    ring node, ring-side copies, curve assembly
+clk_scan  pin, tester            10.0 ns   every scan flop in shift mode
+========= ====================== ========= ============================================
+
+clk_hi, clk_vid and clk_ring are asynchronous to one another and to clk_scan.
+Every crossing keeps a bound, set with ``set_max_delay -ignore_clock_latency``
+and ``set_false_path -hold``. Clock groups are not used, because sign-off
+requires a bound on every crossing.
+
+4.2 Modes
+---------
+
+Each mode has its own constraints, built from shared files arranged by clock
+and interface. The modes are given in the next table.
+
+====== ========================================== ============================= ==============================
+Mode   Case analysis                              Clocks timed                  Setup uncertainty
+====== ========================================== ============================= ==============================
+hi     clk_sel = 0, scan_mode = 0, scan_en = 0    clk_hi, clk_vid, clk_ring,    28 ps clk_pix and clk_hi,
+                                                  clk_pix from clk_hi           50 ps clk_vid, 150 ps clk_ring
+lo     clk_sel = 1, scan_mode = 0, scan_en = 0    clk_hi, clk_vid, clk_ring,    50 ps clk_pix and clk_vid,
+                                                  clk_pix from clk_vid          28 ps clk_hi, 150 ps clk_ring
+shift  scan_mode = 1, scan_en = 1                 clk_scan on both trees,       300 ps clk_scan
+                                                  clk_hi and clk_vid on the mux
+====== ========================================== ============================= ==============================
+
+The hold uncertainty is 8 ps on every clock in every mode. Setup is checked at
+the SS corner (0.63 V, 100 C) with OCV, and hold at the SS and FF corners.
+
+4.3 Glitch-free clock mux
+-------------------------
+
+clk_pix is selected from clk_hi and clk_vid by a cross-coupled glitch-free mux
+in ``ovl_clock_mux``. Each side has two falling-edge flops clocked by its own
+source. The first flop synchronizes the side's request, and the second gives
+the side's enable. The hi request is ``~clk_sel & ~lo_enable``, and the lo
+request is ``clk_sel & ~hi_enable``. One side is therefore switched off before
+the other is switched on, and clk_pix stays low in between. No high or low
+phase of clk_pix is shorter than the shorter half period of the two sources,
+471 ps.
+
+Both enables are ANDed with ``~scan_mode`` on the enable path. The final cell
+is an AND-OR of three terms, ``clk_hi & hi_gate | clk_vid & lo_gate | clk_scan
+& scan_mode``, instantiated by name. It is the only cell between the mux
+enables and the tree, and clk_pix is created on its output pin. A second named
+AND-OR cell gives the ring root, ``clk_ring & ~scan_mode | clk_scan &
+scan_mode``.
+
+The raw ``rst_pix_n`` clears only the flops of the deselected side (S2). The
+hi flops are cleared while ``rst_pix_n`` is low and clk_sel is 1, and the lo
+flops while ``rst_pix_n`` is low and clk_sel is 0. The selected side keeps
+running through a pixel reset, so a reset never cuts a clk_pix pulse short, and
+the synchronous resets see clock edges. At power-up a stopped deselected clock
+cannot hold its enable high and block the selected one (R7). Two rules follow:
+
+- clk_sel must not change while ``rst_pix_n`` is low.
+- A switch between the sources needs both clocks running.
+
+4.4 Clock gates
+---------------
+
+Three integrated clock gates, each an ICGx4 or larger, sit directly below the
+clock root. They gate the plane 0 datapath, the plane 1 datapath and the
+cursor read path. The SE pin of each gate is driven by ``scan_en``. The enable
+of each gate is the unit's active enable ORed with the synchronized pixel
+reset, so that gated registers see clock edges during a reset (R4). The SRAMs
+are never gated, because curve writes must reach the memories of a disabled
+plane. No port register is gated (R10).
+
+4.5 Clock tree
+--------------
+
+The mux and the tree root stand at the centre of the logic band above the
+macro row, about 24 um below the north clock pins (section 9.3). One tree is
+built from there to every pixel-domain flop, the three clock gates and the
+clock pins of all ten SRAMs, about 13,000 sinks. The cells on the clock path
+are SLVT. The targets are given in section 11.2.
+
+5 Resets
+========
+
+5.1 Reset synchronizers
+-----------------------
+
+There are two reset pins, ``rst_pix_n`` and ``rst_ring_n``, both active low.
+Each is synchronized into its own domain by ``ovl_reset_sync``, a two-flop
+synchronizer of the raw level, so that both assertion and release are
+synchronous and take two clocks of that domain. All functional flops have a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+clock keeps running during a reset. A reset pulse must last at least one period
+of its domain's clock, and a shorter pulse is either ignored or taken as a
+reset of one clock. In shift mode ``scan_mode`` bypasses the synchronizers to
+the raw pins.
+
+5.2 The crossing halves
+-----------------------
+
+The curve FIFO and the frame-start handshake have a half in each domain. Both
+halves are reset by the ring reset alone, and always together (R11). The ring
+half holds the pixel half in reset through a reset synchronizer on clk_pix,
+waits for the pixel half to acknowledge through a synchronizer on clk_ring,
+releases it, and leaves reset itself only after it has seen the pixel half
+leave. A ring reset of any length, a single clock included, therefore clears
+both halves before either restarts, and no pointer synchronizer samples a
+half-cleared FIFO. The crossing leaves reset a few ring clocks after the ring
+node does.
+
+5.3 Reset of one domain alone
+-----------------------------
+
+Each domain can be reset while the other runs on. The next table gives the
+effect of each reset on every part of the block.
+
+==================================== ================================ =================================
+Part                                 Pixel reset alone                Ring reset alone
+==================================== ================================ =================================
+pixel pipeline, markers, raster      cleared, input ports ignored     runs on
+active copies                        reset values, then reloaded by   kept, then the reset values are
+                                     the reset-exit copy              loaded at the next copy
+cursor write staging and queue       cleared, port ignored            runs on
+SRAM contents                        kept                             kept
+clock gates                          forced open                      unchanged
+clk_pix                              keeps running                    unaffected
+ring node, ring-side copies,         run on                           reset values, ring port neither
+curve address registers                                               forwards nor accepts
+FRAME_COUNT                          runs on                          cleared
+curve FIFO                           kept, drain paused               cleared in both halves, queued
+                                                                      words are lost
+frame-start handshake                paused                           cleared in both halves
+==================================== ================================ =================================
+
+A pixel reset alone keeps the acknowledged curve words in the FIFO (R5). While
+the pixel domain is in reset the ring node refuses curve writes. As the pixel
+reset ends, one copy runs before any queued curve word is drained, so the
+drains go to the banks hidden by the bank selects that the copy loads. A bank
+change written after the queued words and before the reset is therefore
+applied before they drain, as section 11 of the interface specification
+describes. The output stays 0 until that copy has completed.
+
+A ring reset alone returns the ring-side copies to their reset values, and
+these become active at the next frame-start copy, which switches the output
+off because out_enable resets to 0. A frame start that comes while the
+crossing is in reset is copied once the crossing has left reset. The port
+view of both cases, including an access in the first cycle after each reset,
+is given in section 10 of the interface specification.
+
+6 Settings and crossings
+========================
+
+6.1 Frame-start copy
+--------------------
+
+The ring-side copies are moved to the active copies by a four-phase handshake
+at each frame start, as defined in section 6 of the interface specification.
+The steps are as follows.
+
+1. The pixel side raises a request, which reaches clk_ring through a two-flop
+   synchronizer.
+2. Between packets, after the data word of any accepted write has been stored,
+   the ring side stops accepting writes to settings and curves, records the
+   curve FIFO write pointer and acknowledges.
+3. The pixel side drains the FIFO up to the recorded pointer into the banks
+   that are still hidden.
+4. The pixel side loads every active copy, the bank selects included, in one
+   clock and drops the request.
+5. The ring side leaves its frozen state and increments FRAME_COUNT.
+
+The ring-side copies do not change while they are sampled, so the copy is a
+qualified crossing. The handshake takes under 60 clocks in hi. The copy that
+runs as a pixel reset ends skips step 3, and the queued words are drained
+after it.
+
+6.2 Curve FIFO
+--------------
+
+The curve FIFO is an asynchronous FIFO of four 139-bit entries (curve index,
+word address and 128 data bits) with Gray-coded pointers. The ring side pushes
+one entry when the fourth data write of a curve word arrives. The pixel side
+drains the entries in order, one at a time. An entry is written to its SRAM in
+a cycle in which no valid pixel is at that SRAM's read stage, which is always
+the case during blanking. The valid bit of that test is ANDed with the unit's
+active enable, so a disabled plane never blocks its memories (R4). The bank is
+the inverse of the active bank select of the curve set in the cycle of the
+write.
+
+6.3 Other crossings
+-------------------
+
+FRAME_COUNT is kept in the ring domain and advances with each completed
+handshake, so it never crosses bit by bit (R15). The status bits pixel reset,
+copy in progress and first copy done reach the ring node through two-flop
+synchronizers. clk_sel reaches each side of the clock mux through that side's
+first enable flop.
+
+7 Scan
+======
+
+Every flop is a scan flop, except the four falling-edge flops of the clock mux.
+These are clock control and are listed as non-scan with that reason. They are
+clocked by clk_hi and clk_vid, not by clk_scan, and in shift mode their enables
+are forced off, so their state has no effect on the shift clock.
+
+Scan is inserted after synthesis by the project's own script, and the chains
+are stitched by location after the first global placement. There are 16
+chains of about equal length, and no chain mixes the two trees. About 3,300 of
+the 13,000 flops are in the ring domain, most of them the ring-side copies, the
+curve word assembly and the FIFO storage. Four chains therefore serve the ring
+tree and twelve the pixel tree, at about 800 to 830 flops a chain. ASAP7's
+SDFHx1 has only an inverted output, and the stitching keeps track of each
+chain's polarity.
+
+In shift mode clk_scan drives both trees, so the functional paths between the
+ring and pixel domains become paths of one clock. The shift constraints give
+exactly these crossing paths ``set_false_path -hold``. The reason is that
+``scan_en`` selects the scan input at every capturing flop during shift (R6).
+The scan shift simulation asserts that no functional D input is captured while
+``scan_en`` is 1, and it shifts a pattern through every chain. ``scan_en`` also
+drives the SE pins of the clock gates, so every gated register is clocked
+during shift.
+
+8 Memories
+==========
+
+The ten SRAMs are listed below. Every macro stands inside its wrapper, and the
+instance names are those of the wrappers.
+
+=========================== ================= ======= ==================================================
+Instances                   Macro             Words   Contents
+=========================== ================= ======= ==================================================
+u_p0_eotf_r, _g, _b         fakeram_256x128   256     plane 0 transfer curve, 8 entries of 16 bits a word
+u_p1_eotf_r, _g, _b         fakeram_256x128   256     plane 1 transfer curve
+u_oetf_r, _g, _b            fakeram_256x128   256     output curve, 4 entries of 32 bits a word
+u_cursor_buffer             fakeram7_64x256   64      eight cursor lines, 8 texels a word
+=========================== ================= ======= ==================================================
+
+Each curve SRAM holds both banks of its curve, with the bank as the top
+address bit. The macros have no write mask, so every write is a whole word.
+Each macro has one port. The wrapper drives ``ce_in`` with the OR of read and
+write enables and takes the write address during a write. Its writer raises a
+write only in a cycle without a read. A curve SRAM is read in every cycle in
+which a valid pixel is at its read stage. The nine curve SRAMs share one write
+data register, so the hold delay on ``wd_in`` is added once for each bit at its
+driver.
+
+The cursor buffer is read at the first covered position of a line and whenever
+a new group of eight texels begins. A completed write word waits in a
+two-entry queue and is written in the next cycle without a read.
+
+The project has its own simulation models of both macros. They replace the
+word on a write, register the read data at the clock edge when ``ce_in`` is 1
+and hold it when ``ce_in`` is 0. The kit's model ORs the write data into the
+array, and the 64x256 macro has no model. The macros have only a typical
+Liberty view, and sign-off derates them by 10%. Figures that rest on these
+views are estimates, among them the curve SRAM clock-to-output of 218 ps
+typical (240 ps derated) and the macro power in section 10.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 2.5:1 rectangle with its long side from west to east. The
+core is sized for 52% utilization counting cells and macros, from the area
+estimate below.
+
+================================= =========== =================================
+Item                              Area (um2)  Basis
+================================= =========== =================================
+scan flops                        4,740       13,000 SDFHx1 of 1.350 x 0.270 um
+other cells                       3,150       37,000 at about 0.085 um2
+curve SRAMs                       12,640      9 of 16.72 x 84.00 um
+cursor SRAM                       1,560       33.25 x 46.80 um
+total                             22,080
+core at 52%                       42,460
+================================= =========== =================================
+
+The macro sizes are those of the kit's LEF views. A margin of 2.16 um (eight
+rows) separates the core from the die edge on every side, which keeps the pin
+shapes and the ends of the power straps clear of the rows. With the die at
+2.5:1, the estimate gives the following outline.
+
+============= ==================== =====================================
+Item          Size                 Derivation
+============= ==================== =====================================
+die           333.45 x 133.38 um   core plus 2 x 2.16 um, 2.5:1
+core          329.13 x 129.06 um   478 rows of 0.270 um, 6,095 sites
+core area     42,480 um2           22,080 um2 at 52.0%
+============= ==================== =====================================
+
+The outline is fixed at RTL freeze from the area of the trial netlist, with
+the same margin, aspect ratio and utilization.
+
+9.2 Macro row
+-------------
+
+The nine curve SRAMs stand in one row along the south edge of the core, in
+pipeline order from west to east. The transfer curves of plane 0 come first,
+then those of plane 1, then the output curves. The macros are placed R0 or MY
+and never rotated or flipped north to south. Their signal pins are M4 stubs on
+one side edge, 267 on each macro, with clk, ce_in, we_in and the address at the
+north end of that edge. R0 and MY keep those pins next to the logic band and
+the clock tree, with the read data pins running down to the south end.
+
+Neighbouring macros face their pin edges to a shared channel 12 um wide. The
+first macro of each pair is MY, with its pins on its east edge, and the second
+is R0, with its pins on its west edge. The ninth macro is MY and faces east,
+towards the output logic under the cursor buffer. The channels carry no cells.
+They bring the 534 signal pins of the two macros north to the logic band. A
+12 um channel offers about 770 vertical tracks on M3, M5 and M7 (pitches 36,
+48 and 64 nm), so those pins use about 70% of them in the worst case, in which
+every pin net leaves the channel. The 128-bit write data bus runs over the row
+on M6, which the macros do not block, and drops into each channel.
+
+The row starts at the west edge of the core and ends 12 um short of the cursor
+buffer. The space left over is shared out equally between the five units of
+the row (four pairs and the ninth macro), which gives about 21.4 um of logic
+between back-to-back edges. The resulting positions are listed below.
+
+=========== =========== ================== ===============================
+Instance    Orientation x (um)             Pin edge
+=========== =========== ================== ===============================
+u_p0_eotf_r MY          2.16 to 18.88      east, channel to u_p0_eotf_g
+u_p0_eotf_g R0          30.88 to 47.60     west
+u_p0_eotf_b MY          68.95 to 85.67     east, channel to u_p1_eotf_r
+u_p1_eotf_r R0          97.67 to 114.39    west
+u_p1_eotf_g MY          135.73 to 152.45   east, channel to u_p1_eotf_b
+u_p1_eotf_b R0          164.45 to 181.17   west
+u_oetf_r    MY          202.52 to 219.24   east, channel to u_oetf_g
+u_oetf_g    R0          231.24 to 247.96   west
+u_oetf_b    MY          269.31 to 286.03   east, open to the output logic
+=========== =========== ================== ===============================
+
+Every curve SRAM spans y = 2.16 to 86.16 um. Each plane thus reaches its
+transfer curves in the west half, and the blender reaches the output curves in
+the east half.
+
+The cursor buffer stands at the north-east corner of the core, R0, flush with
+the north and east core edges (x = 298.03 to 331.28 um, y = 84.38 to
+131.18 um). Its pins face west, towards the cursor logic, and the cursor blend
+and the east output register sit below and beside it. Every macro has a halo
+of 2 um.
+
+9.3 Logic band and clock root
+-----------------------------
+
+The logic band runs above the row, from y = 88.16 um to the top of the core,
+43.1 um high. Its centre at y = 109.7 um holds the clock mux and the tree root,
+23.7 um below the north edge, because the die centre (y = 66.7 um) lies inside
+the macro row. The pixel pipeline runs west to east through the band and the
+gaps between the units. The area left for cells, between and above the macros,
+is about 28,300 um2, so the cells fill about 28% of it.
+
+9.4 Pins
+--------
+
+The pins are placed by edge as follows.
+
+====== ====== ============ ========================================================
+Edge   Pins   Layers       Placement
+====== ====== ============ ========================================================
+west   159    M4, M6       plane streams and cursor port, towards the north end,
+                           level with the logic band and the input registers
+east   34     M4, M6       output stream, below the cursor buffer, beside the east
+                           output register
+north  109    M5, M7       clock, reset, mode and mux pins at the centre above the
+                           clock root, ring pins west of them above the ring node,
+                           scan pins spread between the west edge and the cursor
+                           buffer
+south  0
+====== ====== ============ ========================================================
+
+9.5 Routing layers
+------------------
+
+Signals use M1 to M7. M8 and M9 carry power only. M5 and M6 carry power
+straps and signals.
+
+10 Power grid
+=============
+
+The power grid is described in the next table. The block's supply pins are
+its M9 straps.
+
+====== =========== ========= ======== ==================================================
+Layer  Direction   Width     Pitch    Use
+====== =========== ========= ======== ==================================================
+M1     horizontal  0.018 um  0.54 um  cell rails
+M2     horizontal  0.018 um  0.54 um  followpins over the rails
+M5     vertical    0.120 um  5.40 um  straps, shared with signals, and over every macro
+                                      joining its M4 supply stripes
+M6     horizontal  0.288 um  5.40 um  straps, shared with signals
+M8     horizontal  0.480 um  8.10 um  power mesh
+M9     vertical    0.480 um  8.10 um  power mesh and supply pins
+====== =========== ========= ======== ==================================================
+
+The pitch is that of one net, and the VDD and VSS straps alternate. The M8 and
+M9 pitch of 8.10 um is under half the width of a curve SRAM, so every curve
+SRAM lies under at least two M9 straps and ten M8 straps of each net. Each
+256x128 macro draws 5.0 mA at 0.70 V.
+
+The static IR drop must stay within 3% of the supply on each rail, 21 mV of
+the nominal 0.70 V. The analysis takes 3.5 mW for each 256x128 macro and 1 mW for the
+cursor buffer at 1.06 GHz. Sign-off adds its macro power setting to the power
+that the macro's Liberty view already gives, which is 1.345 pJ for each clock
+edge and 129 uW of leakage, about 3.0 mW at 1.06 GHz. The limits therefore add
+0.5 mW to each 256x128 macro, for 3.5 mW, and nothing to the cursor buffer,
+which then counts about 3.0 mW against its 1 mW (R13). These macro powers rest
+on the typical-only Liberty views and are estimates. The cell power is taken
+from the activity of the sustained workload in the testbench.
+
+11 Budgets
+==========
+
+11.1 Stage timing
+-----------------
+
+The budget of one pixel stage in hi at the SS corner is shown below.
+
+========================================= =========
+Item                                      ps
+========================================= =========
+clk_pix period                            943
+setup uncertainty                         -28
+OCV                                       about -50
+clock-to-output, LVT scan flop            -76 to -91
+setup                                     about -25
+skew between gated and ungated branches   about -40
+logic and wire                            about 720
+========================================= =========
+
+A curve SRAM stage holds the macro's clock-to-output and the entry select.
+The lo period of 1,683 ps leaves ample room for setup. In lo the concern is
+hold, because the same tree serves both modes.
+
+11.2 Clock tree
+---------------
+
+The clock targets hold at every corner and are listed below.
+
+============================================== ==========
+Target                                         Limit
+============================================== ==========
+insertion delay, source pin to clock root      80 ps
+insertion delay, clock root to the sinks       250 ps
+insertion delay, either source pin to a sink   350 ps
+clk_pix skew in hi and lo                      80 ps
+port registers against their mean arrival      30 ps
+hold margin needed at each SRAM input          about 50 ps
+============================================== ==========
+
+The two parts of the insertion delay add up to 330 ps, which leaves 20 ps of
+the 350 ps limit (R9). The port registers are the west input and east output
+registers, the farthest apart of all sinks, so their skew has its own target
+(R10). The project's own scripts measure the skew and insertion delay.
+
+11.3 Port environment
+---------------------
+
+Every input port is driven by a BUFx4_ASAP7_75t_L (output Y), and every output
+port drives a load of 10 fF. The port budgets are given in the interface
+specification.
+
+11.4 Cells and threshold voltages
+---------------------------------
+
+The estimate of about 50,000 placed cells holds 13,000 scan flops and 37,000
+other cells. These include about 4,000 hold buffers on SRAM inputs and about
+3,600 for hold in scan shift (R20). The sign-off cell ceiling is 100,000, twice
+the estimate, because synthesis settings alone move the count by half. The
+50,000 target is tracked by the placed cell count (R12). At most 32% of the
+cells may be SLVT. LVT is unrestricted and is used for the flops and most of
+the logic, and SLVT for the few hundred cells on the clock path.
