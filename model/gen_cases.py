@@ -1,0 +1,597 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  Writes the testbench cases into tests/cases
+# ============================================================================
+
+import argparse
+import math
+import os
+import sys
+
+import curves
+from ovl_model import (
+    CTRL_CURSOR_ENABLE, CTRL_OETF_BANK, CTRL_OUT_ENABLE, CTRL_P0_EOTF_BANK, CTRL_P1_EOTF_BANK,
+    CTRL_PLANE0_ENABLE, CTRL_PLANE1_ENABLE, CTRL_PLANE_ORDER, ID_VALUE, KNEES_MAX, REG_BG_B, REG_BG_RG,
+    REG_CTRL, REG_CURSOR_POS, REG_CURVE_ADDR, REG_FIFO_FREE, REG_ID, REG_STATUS, SET_OUTPUT,
+    SET_PLANE0, SET_PLANE1, CurveMemory, csc_coef_addr, csc_post_addr, csc_pre_addr, gamut_coef_addr,
+    knee_addr, knee_slope_addr, output_code, sat_u16)
+from scenario import Frame, Scenario
+
+GENERATOR = "model/gen_cases.py"
+
+# ----------------------------------------------------------------------------
+# Settings helpers
+# ----------------------------------------------------------------------------
+LUMA_WEIGHTS = {"bt601": (0.299, 0.114), "bt709": (0.2126, 0.0722), "bt2020": (0.2627, 0.0593)}
+
+BT709_TO_BT2020 = ((0.6274, 0.3293, 0.0433), (0.0691, 0.9195, 0.0114), (0.0164, 0.0880, 0.8956))
+
+
+def fixed(value, bits):
+    return int(math.floor(value * (1 << bits) + 0.5))
+
+
+def ycbcr_matrix(standard, limited):
+    kr, kb = LUMA_WEIGHTS[standard]
+    kg = 1.0 - kr - kb
+    luma = 1023.0 / 876.0 if limited else 1.0
+    chroma = 1023.0 / 896.0 if limited else 1.0
+    rows = ((luma, 0.0, 2.0 * (1.0 - kr) * chroma),
+            (luma, -2.0 * kb * (1.0 - kb) / kg * chroma, -2.0 * kr * (1.0 - kr) / kg * chroma),
+            (luma, 2.0 * (1.0 - kb) * chroma, 0.0))
+    coef = [[fixed(value, 12) for value in row] for row in rows]
+    pre = [64 if limited else 0, 512, 512]
+    return coef, pre, [0, 0, 0]
+
+
+RGB_IDENTITY = ([[0x1000, 0, 0], [0, 0x1000, 0], [0, 0, 0x1000]], [0, 0, 0], [0, 0, 0])
+GAMUT_IDENTITY = [[0x4000, 0, 0], [0, 0x4000, 0], [0, 0, 0x4000]]
+
+
+def gamut_matrix(rows):
+    return [[fixed(value, 14) for value in row] for row in rows]
+
+
+def knee_gain_at(knee, peak):
+    position, gain, slope = knee
+    return sat_u16(gain + ((slope * (peak - position) + 2048) >> 12))
+
+
+def knee_table(knees):
+    # Up to eight knees carry the curve; the rest sit at 0xFFFF with the gain
+    # the last one reaches there, so any knee count from 8 to 16 agrees
+    if not 1 <= len(knees) <= 8 or knees[0][0] != 0:
+        raise ValueError("one to eight knees, the first at 0")
+    tail_gain = knee_gain_at(knees[-1], 0xFFFF)
+    table = list(knees)
+    for index in range(len(knees), KNEES_MAX):
+        table.append((0xFFFF, tail_gain, 0x0101 * index))
+    return table
+
+
+def plane_writes(plane, csc=RGB_IDENTITY, gamut=GAMUT_IDENTITY, knees=((0, 0x1000, 0),)):
+    coef, pre, post = csc
+    writes = []
+    for i in range(3):
+        for j in range(3):
+            writes.append((csc_coef_addr(plane, i, j), coef[i][j] & 0xFFFF))
+            writes.append((gamut_coef_addr(plane, i, j), gamut[i][j] & 0xFFFF))
+        writes.append((csc_pre_addr(plane, i), pre[i] & 0x7FF))
+        writes.append((csc_post_addr(plane, i), post[i] & 0x7FF))
+    for index, (position, gain, slope) in enumerate(knee_table(knees)):
+        writes.append((knee_addr(plane, index), ((gain & 0xFFFF) << 16) | (position & 0xFFFF)))
+        writes.append((knee_slope_addr(plane, index), slope & 0xFFFF))
+    return writes
+
+
+def ctrl(out=True, plane0=True, plane1=True, cursor=False, order=0, banks=(0, 0, 0)):
+    value = 0
+    value |= CTRL_OUT_ENABLE if out else 0
+    value |= CTRL_PLANE0_ENABLE if plane0 else 0
+    value |= CTRL_PLANE1_ENABLE if plane1 else 0
+    value |= CTRL_CURSOR_ENABLE if cursor else 0
+    value |= CTRL_PLANE_ORDER if order else 0
+    value |= CTRL_P0_EOTF_BANK if banks[0] else 0
+    value |= CTRL_P1_EOTF_BANK if banks[1] else 0
+    value |= CTRL_OETF_BANK if banks[2] else 0
+    return value
+
+
+def background(red, green, blue):
+    return [(REG_BG_RG, (green << 16) | red), (REG_BG_B, blue)]
+
+
+def cursor_position(x, y):
+    return [(REG_CURSOR_POS, ((y & 0x1FFF) << 16) | (x & 0x1FFF))]
+
+
+def plane_word(alpha, c0, c1, c2):
+    return (alpha << 30) | (c2 << 20) | (c1 << 10) | c0
+
+
+def random_cursor(generator):
+    image = []
+    for row in range(64):
+        texels = []
+        for column in range(64):
+            alpha = generator.choice((0, 0xFF, 0x80, generator.getrandbits(8)))
+            texels.append((alpha << 24) | generator.getrandbits(24))
+        image.append(texels)
+    return image
+
+
+def load_set(scenario, curve_set, table_words, keep_all=False):
+    for channel in range(3):
+        scenario.load_curve(curve_set, channel, table_words[channel], keep_all)
+
+
+def transfer_set(kind):
+    words = curves.transfer_words(curves.transfer_table(kind))
+    return [words, words, words]
+
+
+def output_set(kind, narrow=False):
+    words = curves.output_words(curves.output_table(kind, narrow))
+    return [words, words, words]
+
+
+def custom_transfer(points, fill):
+    table = [fill(code) for code in range(1024)]
+    for code, value in points.items():
+        table[code] = value
+    words = curves.transfer_words(table)
+    return words
+
+
+def foreign_traffic(scenario):
+    # Packets for other nodes and packets already taken pass unchanged
+    scenario.foreign(0x3000_0000 | (0x155 << 12) | REG_CTRL, 0x1234_5678)
+    scenario.foreign(0x1200_0000 | REG_BG_RG, 0xDEAD_BEEF, gap=1)
+    scenario.foreign(0x0400_0000 | REG_BG_B, 0x0000_FFFF)
+    scenario.foreign(0xF600_0000 | (0x1FFF << 12) | 0x123, 0xA5A5_5A5A, gap=2)
+    for hop in (9, 12, 15):
+        scenario.foreign((hop << 28) | (hop << 12) | REG_CTRL, 0x0F0F_0000 | hop)
+
+
+def checked_writes(scenario, writes):
+    # Some writes leave idle cycles between header and data. Knees past the
+    # eighth may be unmapped, because the knee count may be as low as 8, so
+    # they read back as written or as zero.
+    # The first register is written once more at the end, so a write that
+    # also lands in another register shows in the read-back.
+    for index, (address, value) in enumerate(writes + writes[:1]):
+        scenario.write(address, value, gap=(0, 0, 1, 0, 2)[index % 5])
+    for address, value in writes:
+        scenario.read(address, unmapped_zero=(address & 0xFF) >= 0x30)
+
+
+def register_map_checks(scenario):
+    # Read-only and unmapped addresses, write-only data, address auto-increment
+    scenario.read(REG_ID, ID_VALUE)
+    scenario.write(REG_ID, 0)
+    scenario.write(0x00E, 0xFFFF_FFFF)
+    scenario.write(0x3FF, 0x1234_5678)
+    scenario.write(0x140, 0x5555_5555)
+    for address in (REG_ID, 0x00E, 0x00F, 0x3FF, 0x0FF, 0x140, 0x11F, 0x009, 0x00B, 0x00D):
+        scenario.read(address)
+    scenario.read(knee_addr(SET_PLANE0, 0))
+    scenario.read(REG_FIFO_FREE, 4, 0xFFFF_FFFF)
+    for curve_set in range(3):
+        scenario.read(REG_CURVE_ADDR[curve_set])
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def case_stream(scenario):
+    # Sustained workload: both planes, cursor and the output curve all busy
+    generator = scenario.random
+    width, lines = 96, 16
+    scenario.power_on()
+    scenario.set_cursor_image(random_cursor(generator))
+    checked_writes(scenario, plane_writes(SET_PLANE0, ycbcr_matrix("bt709", True), GAMUT_IDENTITY,
+                                          [(0, 0x1000, 0), (20000, 0x1000, -120), (45000, 0x0C00, -60)]))
+    checked_writes(scenario, plane_writes(SET_PLANE1, RGB_IDENTITY, gamut_matrix(BT709_TO_BT2020),
+                                          [(0, 0x2000, 0), (1200, 0x2000, -1500)]))
+    scenario.write_all(background(900, 700, 500) + cursor_position(20, -20))
+    load_set(scenario, SET_PLANE0, transfer_set("pq"))
+    load_set(scenario, SET_PLANE1, transfer_set("srgb"))
+    load_set(scenario, SET_OUTPUT, output_set("pq"))
+    scenario.write(REG_CTRL, ctrl(cursor=True, banks=(1, 1, 1)))
+
+    def pixels(x, y):
+        luma = 400 + (x * 3 + y * 5) % 160
+        first = plane_word(generator.choice((1023, 1023, 0, generator.getrandbits(10))),
+                           luma, 512 + generator.randint(-24, 24), 512 + generator.randint(-24, 24))
+        second = plane_word(generator.choice((1023, 512, 0, generator.getrandbits(10))),
+                            generator.randint(300, 555), generator.randint(300, 555), generator.randint(300, 555))
+        return (int(generator.random() < 0.9), first, int(generator.random() < 0.9), second)
+
+    scenario.frame(Frame(width, lines, pixels))
+    for index in range(2):
+        scenario.frame(Frame(width, lines, pixels))
+    scenario.end()
+
+
+def case_first_frame(scenario):
+    # Reset state, a disabled plane loaded during active video, out_enable off then on
+    generator = scenario.random
+    width, lines = 80, 4
+    scenario.power_on()
+
+    def pixels(x, y):
+        return (1, plane_word(1023 if x % 3 else generator.getrandbits(10), generator.randint(100, 400),
+                              generator.randint(100, 400), generator.randint(100, 400)),
+                1, plane_word(generator.choice((1023, 600, 0)), 480 + (x & 63), 530 + (y & 3), 540 + (x & 3)))
+
+    checked_writes(scenario, plane_writes(SET_PLANE0))
+    checked_writes(scenario, plane_writes(SET_PLANE1, knees=[(0, 0x1800, 0), (30000, 0x1800, -300)]))
+    scenario.write_all(background(3000, 200, 60000))
+    load_set(scenario, SET_PLANE0, transfer_set("hlg"))
+    load_set(scenario, SET_OUTPUT, output_set("hlg"))
+    scenario.write(REG_CTRL, ctrl(out=False, plane1=False, banks=(1, 0, 1)))
+    scenario.poll(REG_FIFO_FREE, 4, 0xF)
+    register_map_checks(scenario)
+    scenario.frame(Frame(width, lines, pixels))
+
+    def load_disabled_plane():
+        scenario.clear_refusals()
+        load_set(scenario, SET_PLANE1, transfer_set("pq"))
+        scenario.check_refusals(0, 0)
+        scenario.write(REG_CTRL, ctrl(banks=(1, 1, 1)))
+
+    scenario.frame(Frame(width, 8, pixels), ring_during=load_disabled_plane, strict_wait=True)
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.set_cursor_image(random_cursor(generator))
+    scenario.write_all(cursor_position(width - 40, 1))
+    scenario.write(REG_CTRL, ctrl(cursor=True, order=1, banks=(1, 1, 1)))
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.frame(Frame(width, lines, pixels, junk=True, gaps=lambda x, y: generator.choice((0, 0, 0, 1, 3))))
+    scenario.end()
+
+
+def case_curve_bank(scenario):
+    # Bank flips of every curve set, loads refused in active video and at the
+    # frame-start freeze, FRAME_COUNT around frame starts
+    generator = scenario.random
+    width, lines = 96, 6
+    scenario.power_on()
+
+    def pixels(x, y):
+        region = (x // 12 + y) % 4
+        first = plane_word(0 if region == 0 else 1023 if region == 1 else generator.getrandbits(10),
+                           generator.randint(64, 940), generator.randint(64, 940), generator.randint(64, 940))
+        second = plane_word(generator.choice((0, 1023, 300)), generator.randint(0, 1023),
+                            generator.randint(0, 1023), generator.randint(0, 1023))
+        return (int(region != 3), first, int(region >= 2), second)
+
+    checked_writes(scenario, plane_writes(SET_PLANE0, ycbcr_matrix("bt2020", True)))
+    checked_writes(scenario, plane_writes(SET_PLANE1, ycbcr_matrix("bt601", False)))
+    scenario.write_all(background(1000, 2000, 3000))
+    load_set(scenario, SET_PLANE0, transfer_set("pq"))
+    load_set(scenario, SET_PLANE1, transfer_set("hlg"))
+    load_set(scenario, SET_OUTPUT, output_set("pq"))
+    scenario.write(REG_CTRL, ctrl(banks=(1, 1, 1)))
+    foreign_traffic(scenario)
+    scenario.frame(Frame(width, lines, pixels))
+
+    def output_load():
+        scenario.clear_refusals()
+        load_set(scenario, SET_OUTPUT, output_set("hlg"))
+        scenario.check_refusals(1)
+        scenario.write(REG_CTRL, ctrl(banks=(1, 1, 0)))
+        scenario.read(REG_CTRL)
+
+    scenario.frame(Frame(width, lines, pixels), ring_during=output_load)
+
+    def plane0_load():
+        scenario.clear_refusals()
+        load_set(scenario, SET_PLANE0, transfer_set("srgb"))
+        scenario.write(REG_CTRL, ctrl(banks=(0, 1, 0)))
+        scenario.write(REG_BG_B, 0x0400)
+        foreign_traffic(scenario)
+
+    # Writes across the freeze: the race, then curve words of a set whose bank
+    # stays put at this frame start
+    def freeze_traffic():
+        scenario.race(REG_BG_B, 0x9000, 0x0400, 0x2000)
+        load_set(scenario, SET_PLANE1, transfer_set("srgb"))
+
+    scenario.frame(Frame(width, lines, pixels), ring_during=plane0_load, straddle=freeze_traffic)
+    scenario.poll(REG_FIFO_FREE, 4, 0xF)
+    for curve_set in range(3):
+        scenario.read(REG_CURVE_ADDR[curve_set])
+    scenario.write(REG_CTRL, ctrl(order=1, banks=(0, 0, 0)))
+    scenario.frame(Frame(width, lines, pixels))
+    # Plane 1 curve words written back to back across a frame start, into the
+    # bank that stays hidden there, then shown
+    def words_across():
+        load_set(scenario, SET_PLANE1, transfer_set("pq"))
+
+    scenario.frame(Frame(width, lines, pixels), straddle=words_across)
+    scenario.write(REG_CTRL, ctrl(order=1, banks=(0, 1, 0)))
+    scenario.frame(Frame(width, lines, pixels))
+    previous = 0x2000
+    for phase, value in ((1, 0x0100), (0, 0x7000), (1, 0x0800)):
+        final = value ^ 0x3000
+
+        def race_again(phase=phase, value=value, previous=previous, final=final):
+            scenario.race(REG_BG_B, value, previous, final, phase)
+
+        scenario.frame(Frame(width, lines, pixels), straddle=race_again)
+        previous = final
+    scenario.frame(Frame(width, lines, pixels, line_gap=20))
+    scenario.end()
+
+
+def case_pq_tone(scenario):
+    # PQ codes near black and white, tone-map knees and saturation; settings
+    # written before a frame take effect in the frame after it
+    generator = scenario.random
+    width, lines = 64, 4
+    scenario.power_on()
+    plane0_points = {0: 0, 1: 1, 2: 7, 3: 33, 4: 6, 5: 65535, 6: 64, 7: 100, 8: 1000, 9: 10000,
+                     10: 30000, 11: 65534, 12: 2, 13: 3, 14: 65, 15: 64512, 16: 1040}
+    plane0_words = custom_transfer(plane0_points, lambda code: code * 64)
+    knees = [(0, 0x1000, 0), (1000, 0x1400, 0x0800), (8000, 0x2000, -0x0180), (20000, 0x0C00, -0x0040),
+             (32768, 0x1000, -256), (40000, 0x3000, -0x4000), (50000, 0x0000, 0x7FFF), (60000, 0xFFFF, 0x7FFF)]
+    positions = {0, 1, 100, 32767, 32768, 65534, 65535, 59999, 45000}
+    for position, gain, slope in knees[1:]:
+        positions |= {position - 1, position, position + 1}
+    positions = sorted(positions)
+    plane1_words = custom_transfer({code: value for code, value in enumerate(positions)}, lambda code: code * 64)
+    first_codes = sorted(plane0_points)
+    second_codes = list(range(len(positions)))
+
+    def pixels(x, y):
+        index = y * width + x
+        if index % 2 == 0:
+            code = first_codes[(index // 2) % len(first_codes)]
+            other = first_codes[(index // 7) % len(first_codes)]
+            channels = (code, code, other) if index % 4 else (code, other, code)
+            return (1, plane_word(1023, *channels), 0, 0)
+        code = second_codes[(index // 2) % len(second_codes)]
+        low = generator.randint(0, code)
+        channels = ((code, low, 0), (low, code, 0), (0, low, code))[index % 3]
+        return (0, 0, 1, plane_word(1023, *channels))
+
+    checked_writes(scenario, plane_writes(SET_PLANE0))
+    checked_writes(scenario, plane_writes(SET_PLANE1, knees=knees))
+    scenario.write_all(background(0, 0, 0))
+    for channel in range(3):
+        scenario.load_curve(SET_PLANE0, channel, plane0_words)
+        scenario.load_curve(SET_PLANE1, channel, plane1_words)
+    load_set(scenario, SET_OUTPUT, output_set("pq"))
+    scenario.write(REG_CTRL, ctrl(banks=(1, 1, 1)))
+    scenario.frame(Frame(width, 2, lambda x, y: (0, 0, 0, 0)))
+
+    # Output curve whose last segment overshoots white and whose segment at
+    # 1024 falls below zero, and a gamut matrix that saturates both ways
+    overshoot = curves.output_table("pq")
+    overshoot[511] = (0x1000, 0xFFC0)
+    overshoot[320] = (-0x2000, 0x0100)
+    overshoot_words = curves.output_words(overshoot)
+    for channel in range(3):
+        scenario.load_curve(SET_OUTPUT, channel, overshoot_words)
+    scenario.write_all(plane_writes(SET_PLANE1, gamut=[[0x4000, -0x2000, 0], [0, 0x6000, 0], [0x7FFF, 0x7FFF, 0x7FFF]],
+                                    knees=knees))
+    scenario.write(REG_CTRL, ctrl(banks=(1, 1, 0)))
+    scenario.frame(Frame(width, lines, pixels))
+
+    scenario.write_all(plane_writes(SET_PLANE0, ycbcr_matrix("bt2020", True)))
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.frame(Frame(width, lines, lambda x, y: (1, plane_word(1023, *[generator.choice((0, 15, 1023))
+                                                                           for c in range(3)]), 0, 0)))
+    scenario.end()
+
+
+def check_pq_output():
+    # Through the model's interpolation the PQ output curve stays within one
+    # code of the exact curve at every input; black leaves as 0 and the first
+    # step (0.15 cd/m2) as 76
+    memory = CurveMemory()
+    for word, data in enumerate(curves.output_words(curves.output_table("pq"))):
+        memory.write(SET_OUTPUT, 0, 0, word, data, 0)
+    worst = 0.0
+    for value in range(65536):
+        exact = curves.linear_to_code("pq", value)
+        worst = max(worst, abs(output_code(memory, 0, 0, value) - exact))
+    if worst > 1.0:
+        raise SystemExit("PQ output curve is %.3f codes from the exact curve" % worst)
+    if output_code(memory, 0, 0, 0) != 0 or output_code(memory, 0, 0, 1) != 76:
+        raise SystemExit("PQ black or first step is wrong")
+    report = ["PQ output curve within %.3f codes of the exact curve" % worst]
+    for value in (1, 6, 7, 33):
+        report.append("%5.3f cd/m2 (linear %d) leaves as code %d, exact %.2f" % (
+            value * curves.PEAK_NITS / curves.FULL_SCALE, value, output_code(memory, 0, 0, value),
+            curves.linear_to_code("pq", value)))
+    return report
+
+
+def case_cursor(scenario):
+    # Cursor at every edge, rewrites at the earliest allowed cycle, staging rules
+    generator = scenario.random
+    width, lines = 80, 20
+    scenario.power_on()
+    scenario.set_cursor_image(random_cursor(generator))
+
+    def pixels(x, y):
+        return (int((x + y) % 5 != 0), plane_word(1023, 200 + x * 3, 300 + y * 20, 600), 0, 0)
+
+    checked_writes(scenario, plane_writes(SET_PLANE0))
+    scenario.write_all(background(2000, 2000, 2000))
+    linear = [curves.transfer_words(curves.transfer_table("linear"))] * 3
+    load_set(scenario, SET_PLANE0, linear)
+    load_set(scenario, SET_OUTPUT, output_set("srgb"))
+    scenario.write_all(cursor_position(width - 64, 0))
+    scenario.write(REG_CTRL, ctrl(plane1=False, cursor=True, banks=(1, 0, 1)))
+    scenario.frame(Frame(width, lines, pixels))
+    for x, y in ((width - 64, 0), (width - 20, 3), (-40, -30), (-63, 10), (5, lines - 3), (width - 1, -63),
+                 (width, 0), (10, lines), (30, -44)):
+        scenario.write_all(cursor_position(x, y))
+        scenario.frame(Frame(width, lines, pixels))
+
+    # Rows 0 to 7 go into the slots, then with the cursor off screen word 1 of
+    # slot 2 gets beats out of order (dropped) and word 4 of slot 3 is left
+    # for word 4 of slot 5 (written); the next frame shows all three
+    bad_data = [generator.getrandbits(64) for beat in range(4)]
+    scenario.write_all(cursor_position(0, 0))
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.write_all(cursor_position(0, 200))
+    scenario.frame(Frame(width, 8, pixels))
+    extra = [(0, (2 << 5) | (1 << 2) | 0, bad_data[0]), (1, (2 << 5) | (1 << 2) | 2, bad_data[2]),
+             (2, (2 << 5) | (1 << 2) | 3, bad_data[3]),
+             (4, (3 << 5) | (4 << 2) | 0, bad_data[0]), (5, (3 << 5) | (4 << 2) | 1, bad_data[1]),
+             (6, (5 << 5) | (4 << 2) | 0, bad_data[1]), (7, (5 << 5) | (4 << 2) | 1, bad_data[2]),
+             (9, (5 << 5) | (4 << 2) | 2, bad_data[3]), (10, (5 << 5) | (4 << 2) | 3, bad_data[0])]
+    scenario.write_all(cursor_position(0, 0))
+    scenario.frame(Frame(width, 4, pixels), extra_beats=[(offset + 8, address, data)
+                                                       for offset, address, data in extra])
+    scenario.frame(Frame(width, 8, pixels))
+
+    # Beats 0 and 1 of word 3 of slot 6 before a pixel reset and beats 2 and
+    # 3 after it are dropped
+    straddle = [(width * 2 - 2, (6 << 5) | (3 << 2) | 0, bad_data[0]),
+                (width * 2 - 1, (6 << 5) | (3 << 2) | 1, bad_data[1])]
+    scenario.frame(Frame(width, 8, pixels), reset=(width * 2, 1), extra_beats=straddle)
+    scenario.after_reset(beats=[(0, (6 << 5) | (3 << 2) | 2, bad_data[2]), (1, (6 << 5) | (3 << 2) | 3, bad_data[3])])
+    scenario.frame(Frame(width, 8, pixels))
+    scenario.end()
+    if scenario.exact_rewrites == 0:
+        raise SystemExit("no cursor slot rewrite at the earliest allowed cycle")
+
+
+def case_resets(scenario):
+    # Each reset alone in mid-traffic, one-clock pulses, first-cycle accesses
+    generator = scenario.random
+    width, lines = 96, 6
+    scenario.power_on()
+    scenario.set_cursor_image(random_cursor(generator))
+
+    def pixels(x, y):
+        return (1, plane_word(generator.choice((1023, 0, 700)), generator.randint(100, 900),
+                              generator.randint(100, 900), generator.randint(100, 900)),
+                int(x % 4 == 0), plane_word(512, 600, 500, 400))
+
+    checked_writes(scenario, plane_writes(SET_PLANE0))
+    checked_writes(scenario, plane_writes(SET_PLANE1))
+    scenario.write_all(background(4000, 100, 900) + cursor_position(10, 0))
+    load_set(scenario, SET_PLANE0, transfer_set("srgb"))
+    load_set(scenario, SET_PLANE1, transfer_set("srgb"))
+    load_set(scenario, SET_OUTPUT, output_set("srgb"))
+    scenario.write(REG_CTRL, ctrl(cursor=True, banks=(1, 1, 1)))
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Pixel reset pulse of one clock while output curve words queue
+    def queued_load():
+        scenario.clear_refusals()
+        load_set(scenario, SET_OUTPUT, output_set("hlg", narrow=True))
+
+    scenario.frame(Frame(width, 12, pixels), ring_during=queued_load, reset=(500, 1), require_refusal=True)
+    scenario.after_reset(cursor_probe=(1, 1))
+    scenario.write(REG_CTRL, ctrl(cursor=True, banks=(1, 1, 0)))
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Pixel reset of five clocks; the next frame starts in the first cycle
+    # after it, before the copy ends
+    scenario.write_all(background(20000, 3000, 700))
+    scenario.write(REG_CTRL, ctrl(cursor=False, banks=(1, 1, 0)))
+    scenario.frame(Frame(width, lines, pixels))
+    # Long packets repeat stored values across the reset, so the copy after it
+    # waits for a packet boundary and the first outputs stay forced to zero
+    def long_packets():
+        for repeat in range(8):
+            scenario.write(REG_BG_B, 700, gap=30)
+
+    scenario.frame(Frame(width, lines, pixels), reset=(200, 5), ring_during=long_packets)
+    scenario.after_reset(probe=False, idle=0)
+    scenario.frame(Frame(width, 4, lambda x, y: (0, 0, 0, 0)), settling=True)
+    scenario.write(REG_CTRL, ctrl(cursor=True, banks=(1, 1, 0)))
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Pixel reset of 300 clocks: STATUS shows it, and curve writes are refused
+    # until it ends, then land in the hidden bank
+    def refused_in_reset():
+        scenario.poll(REG_STATUS, 0x1, 0x1)
+        scenario.clear_refusals()
+        scenario.load_curve(SET_PLANE1, 0, transfer_set("pq")[0], keep_all=True)
+        scenario.check_refusals(1)
+
+    scenario.frame(Frame(width, lines, pixels), reset=(100, 300), ring_during=refused_in_reset)
+    scenario.after_reset()
+    scenario.status_check()
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Ring reset pulse of one clock; reset values become active at the next
+    # frame start, then the settings come back
+    def ring_pulse():
+        scenario.write_all(background(20000, 3000, 700))
+        scenario.ring_reset(1, REG_BG_RG, 0x1234)
+        scenario.read(REG_CTRL, 0)
+
+    scenario.frame(Frame(width, lines, pixels), ring_during=ring_pulse)
+    scenario.frame(Frame(width, lines, pixels))
+    writes = plane_writes(SET_PLANE0) + plane_writes(SET_PLANE1)
+    scenario.write_all(writes + background(4000, 100, 900) + cursor_position(10, 0))
+    load_set(scenario, SET_PLANE0, transfer_set("srgb"))
+    load_set(scenario, SET_PLANE1, transfer_set("srgb"))
+    load_set(scenario, SET_OUTPUT, output_set("srgb"))
+    scenario.write(REG_CTRL, ctrl(cursor=True, banks=(1, 1, 1)))
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Ring reset of four clocks
+    def ring_hold():
+        scenario.ring_reset(4, REG_CTRL, 0)
+        scenario.write_all(writes + background(4000, 100, 900) + cursor_position(10, 0))
+        load_set(scenario, SET_PLANE0, transfer_set("pq"))
+        load_set(scenario, SET_PLANE1, transfer_set("hlg"))
+        load_set(scenario, SET_OUTPUT, output_set("srgb"))
+        scenario.write(REG_CTRL, ctrl(cursor=True, banks=(0, 0, 0)))
+
+    scenario.frame(Frame(width, lines, pixels), ring_during=ring_hold)
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.end()
+
+
+CASES = {
+    "stream":      (case_stream,      11, "sustained workload, both planes, cursor and output curve busy"),
+    "first_frame": (case_first_frame, 12, "reset state, disabled-plane load, out_enable"),
+    "curve_bank":  (case_curve_bank,  13, "bank flips, refused loads, frame-start freeze, frame count"),
+    "pq_tone":     (case_pq_tone,     14, "PQ near black and white, tone-map knees, saturation"),
+    "cursor":      (case_cursor,      15, "cursor edges, slot rewrites, beat staging"),
+    "resets":      (case_resets,      16, "each reset alone, one-clock pulses, first-cycle accesses"),
+}
+
+
+def build(name, keep=None):
+    # Every case is checked to give the same outputs with 8 and 16 knees
+    function, seed, summary = CASES[name]
+    scenario = Scenario(name, seed, keep)
+    scenario.knees = [16, 8]
+    function(scenario)
+    scenario.render()
+    return scenario
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                                      "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=sorted(CASES))
+    arguments = parser.parse_args()
+    for line in check_pq_output():
+        print(line)
+    for name in arguments.cases:
+        first = build(name)
+        final = build(name, keep=first.used)
+        final.write_files(os.path.join(arguments.out, name), GENERATOR, CASES[name][2])
+        writes = sum(1 for op in final.ring if op[0] == 1)
+        print("%-12s %6d pixel cycles %5d ring writes %5d outputs" % (
+            name, len(final.cycles), writes, sum(1 for entry in final.expected if entry[0] == "pixel")))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
