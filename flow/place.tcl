@@ -1,0 +1,123 @@
+# ============================================================================
+# place.tcl  Global placement, scan stitching and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/scan.tcl
+
+open_stage 2_3_pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------------
+
+# The cells that the RTL places by name keep their masters, since the
+# constraints name their pins and the clock path keeps to SLVT.
+set_dont_touch [get_cells $clock_root_cells]
+set_dont_touch [get_cells $clock_gate_cells]
+
+# The glitch-free mux and the ring root stand in the middle of the logic band
+# above the SRAM row, so the pixel tree starts from its centre, and the clock
+# gates stand in a row just below them.
+proc place_in_row {pattern x_middle y} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x_middle && $x_middle < [$box xMax]} {
+            set row $candidate
+        }
+    }
+    set site  [[$row getSite] getWidth]
+    set width 0
+    foreach inst $cells {
+        incr width [expr {[[$inst getMaster] getWidth] + $site}]
+    }
+    set left  [[$row getBBox] xMin]
+    set x     [expr {$left + ($x_middle - $width / 2 - $left) / $site * $site}]
+    foreach inst $cells {
+        place_inst -name [$inst getName] -status FIRM -orientation [$row getOrient] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [[$row getBBox] yMin]]]
+        incr x [expr {[[$inst getMaster] getWidth] + $site}]
+    }
+}
+
+set block       [ord::get_db_block]
+set core        [$block getCoreArea]
+set band_bottom [ord::microns_to_dbu [expr {[macro_top $curve_macro] + $macro_halo}]]
+set root_y      [expr {($band_bottom + [$core yMax]) / 2}]
+set centre      [expr {([$core xMin] + [$core xMax]) / 2}]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+place_in_row $clock_root_cells $centre $root_y
+place_in_row $clock_gate_cells $centre [expr {$root_y - 2 * $row_height}]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch_scan_chains $build_dir/scan_chains.tsv
+
+# Every endpoint, the scan ports' included, must now be constrained.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [utl::teeStringEnd]
+if {[string match *unconstrained* $unconstrained]} {
+    error "place: unconstrained endpoints after stitching"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers and design rules
+# ----------------------------------------------------------------------------
+
+# The ports under case analysis, scan_en with its 12,000 loads among them,
+# get a buffer tree too.
+buffer_ports
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+
+close_stage 3_1_global_place
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack                           > $report_dir/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators                        > $report_dir/place_limits.rpt
+report_cell_usage -verbose                                                                  > $report_dir/place_cells.rpt
+report_design_area
+report_worst_slack -max
+report_tns
+report_wns
+
+close_stage 3_2_detail_place
