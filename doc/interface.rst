@@ -270,8 +270,8 @@ Offset          Name              Contents                                 Reset
 0x09 + j        CSC_PRE_OFF[j]    [10:0] signed                            0
 0x0C + i        CSC_POST_OFF[i]   [10:0] signed                            0
 0x10 + 3i + j   GAMUT_COEF[i][j]  [15:0] signed, 14 fraction bits          0x4000 when i = j, else 0
-0x20 + 2k       KNEE_k            [15:0] position x[k], [31:16] gain g[k]  gain 0x1000 for k = 0,
-                                  with 12 fraction bits                    else 0
+0x20 + 2k       KNEE_k            [15:0] position x[k], [31:16] gain g[k]  gain 0x1000; position
+                                  with 12 fraction bits                    0xFFFF for k > 0
 0x21 + 2k       KNEE_k_SLOPE      [15:0] slope s[k] signed, 12 fraction    0
                                   bits
 =============== ================= ======================================== ==========================
@@ -280,8 +280,8 @@ There are KNEES knees, k = 0 to KNEES - 1, so the knee registers end at offset
 0x1F + 2 KNEES (0x3F for 16 knees). The offsets above the last knee are
 unmapped. The position of knee 0 is fixed at 0. It reads 0, and writes to it
 are ignored. The matrices reset to identity. After a ring reset every knee
-position is 0, so the last knee is selected for every pixel and its gain of 0
-makes the plane black. Software programs the knees before it enables a plane.
+has a gain of 1.0 and no slope, and the knees above knee 0 stand at 0xFFFF, so
+the tone map passes its input unchanged until software programs it.
 
 6 Settings and frame start
 ==========================
@@ -541,10 +541,11 @@ resource is given below. Where the order is free, the table says so.
        FRAME_COUNT to advance before it writes that curve set again.
    * - A ring write meets the frame-start copy.
      - A write whose header the node took before the freeze completes, and the
-       copy takes its value. This holds for a header taken in the same ring
-       clock in which the copy request arrives (R14). The freeze waits for the
-       data word of such a write. A settings or curve write whose header
-       arrives during the freeze is refused.
+       copy takes its value. The freeze waits for the data word of such a
+       write (R14). It begins in the first ring clock after the synchronized
+       request in which no taken write waits for its data. A settings or curve
+       write whose header arrives in that clock or during the freeze is
+       refused, so packets sent back to back cannot hold off a copy.
    * - A read meets the frame-start copy.
      - It is answered, with the ring-side value.
    * - Two writes to one setting fall in one frame.

@@ -61,7 +61,10 @@ KNEES      tone-map knees per plane         16      8 to 16
 
 KNEES is chosen after the first synthesis so that the placed cell count comes
 nearest to 50,000. It sets the number of knee registers and knee comparators.
-It does not change the latency.
+It does not change the latency. The trial netlist placed 66,652 cells with 16
+knees and 60,799 with 8, so KNEES is 8. The rest of the cells are the two
+planes' wide multipliers and the two copies of every setting, which no knee
+count reaches.
 
 2 Pixel formats and arithmetic
 ==============================
