@@ -1,0 +1,10 @@
+# ============================================================================
+# sim.mk  Simulator command lines of the project's own checks
+# ============================================================================
+
+SIMULATOR  = poppy
+SIM_SEED   = 1
+
+# Four-state simulation with the cells' timing left out
+# $(call simulate,TOP,INCLUDE_FOLDER,FILES,PLUSARGS)
+simulate   = $(SIMULATOR) sim -nospecify --seed $(SIM_SEED) -I $(2) --top $(1) $(3) $(4)
