@@ -1,0 +1,386 @@
+// ============================================================================
+// switching_tb.sv  HI-LO-HI clock switching with streaming pixels
+// ============================================================================
+
+`timescale 1ns/100fs
+
+module switching_tb;
+
+  localparam int      LATENCY        = 32;
+  localparam realtime HI_HALF        = 0.4715;
+  localparam realtime VID_HALF       = 0.8415;
+  localparam realtime RING_HALF      = 2.5;
+  localparam realtime SHORTEST_PHASE = 0.4715;
+  localparam realtime RESET_DELAY    = 0.060;
+  localparam int      CYCLE_LIMIT    = 50000;
+
+  // Test raster
+  localparam int WIDTH          = 64;
+  localparam int LINES          = 6;
+  localparam int LINE_BLANKING  = 16;
+  localparam int FRAME_BLANKING = 200;
+  localparam int LONG_WIDTH     = 1024;
+  localparam int GAP_RATE       = 16;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+  logic        clk_hi = 1'b0;
+  logic        clk_vid = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        clk_scan = 1'b0;
+  logic        clk_sel = 1'b0;
+  logic        rst_pix_n = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+  logic        in_valid = 1'b0;
+  logic        in_sof = 1'b0;
+  logic        in_eol = 1'b0;
+  logic        in_eof = 1'b0;
+  logic        in_p0_valid = 1'b0;
+  logic        in_p1_valid = 1'b0;
+  logic [39:0] in_p0_data = '0;
+  logic [39:0] in_p1_data = '0;
+  logic        cur_wr_valid = 1'b0;
+  logic [7:0]  cur_wr_addr = '0;
+  logic [63:0] cur_wr_data = '0;
+  wire         out_valid;
+  wire         out_sof;
+  wire         out_eol;
+  wire         out_eof;
+  wire  [29:0] out_rgb;
+  logic        ring_in_valid = 1'b0;
+  logic        ring_in_sop = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  wire         ring_out_valid;
+  wire         ring_out_sop;
+  wire  [31:0] ring_out_data;
+
+  ovl dut (
+    .clk_hi         (clk_hi),
+    .clk_vid        (clk_vid),
+    .clk_ring       (clk_ring),
+    .clk_scan       (clk_scan),
+    .clk_sel        (clk_sel),
+    .rst_pix_n      (rst_pix_n),
+    .rst_ring_n     (rst_ring_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .in_valid       (in_valid),
+    .in_sof         (in_sof),
+    .in_eol         (in_eol),
+    .in_eof         (in_eof),
+    .in_p0_valid    (in_p0_valid),
+    .in_p1_valid    (in_p1_valid),
+    .in_p0_data     (in_p0_data),
+    .in_p1_data     (in_p1_data),
+    .cur_wr_valid   (cur_wr_valid),
+    .cur_wr_addr    (cur_wr_addr),
+    .cur_wr_data    (cur_wr_data),
+    .out_valid      (out_valid),
+    .out_sof        (out_sof),
+    .out_eol        (out_eol),
+    .out_eof        (out_eof),
+    .out_rgb        (out_rgb),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sop    (ring_in_sop),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sop   (ring_out_sop),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // The mux output itself, ahead of any tree
+  wire clk_pix = dut.u_clock_mux.clk_pix;
+
+  `include "ovl_stimulus.svh"
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // Both sources run throughout, each with exact half periods.
+  initial begin
+    forever begin
+      #(HI_HALF) clk_hi = ~clk_hi;
+    end
+  end
+
+  initial begin
+    #0.2;
+    forever begin
+      #(VID_HALF) clk_vid = ~clk_vid;
+    end
+  end
+
+  initial begin
+    #0.35;
+    forever begin
+      #(RING_HALF) clk_ring = ~clk_ring;
+    end
+  end
+
+  // ==========================================================================
+  // Pulse widths at the mux output
+  // ==========================================================================
+  bit      watching = 1'b0;
+  bit      edge_seen = 1'b0;
+  realtime last_edge = 0.0;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+  int      edges = 0;
+  int      short_phases = 0;
+
+  always @(clk_pix) begin
+    realtime phase;
+    if (watching) begin
+      if ($isunknown(clk_pix)) begin
+        fail($sformatf("clk_pix unknown at %0t", $realtime));
+      end else begin
+        if (edge_seen) begin
+          phase = $realtime - last_edge;
+          if (clk_pix == 1'b0 && phase < shortest_high) begin
+            shortest_high = phase;
+          end
+          if (clk_pix == 1'b1 && phase < shortest_low) begin
+            shortest_low = phase;
+          end
+          if (phase < SHORTEST_PHASE - 0.0001) begin
+            short_phases++;
+            fail($sformatf("clk_pix %s phase of %0.1f ps ending at %0.1f ps", clk_pix ? "low" : "high",
+                           phase * 1000.0, $realtime * 1000.0));
+          end
+        end
+        edges++;
+        edge_seen = 1'b1;
+        last_edge = $realtime;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Curve SRAM writes
+  // ==========================================================================
+  int unsigned curve_writes = 0;
+  int unsigned reset_writes = 0;
+
+  always @(posedge clk_pix) begin
+    if (dut.curve_write_enable !== '0) begin
+      curve_writes++;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin
+    #200000;
+    fail("watchdog: the run did not finish");
+    finish_test();
+  end
+
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+  function automatic string mode_name();
+    return clk_sel ? "lo" : "hi";
+  endfunction
+
+  task automatic checked_frame(input int frame_blanking);
+    $display("[%0t] frame in %s, colours checked", $realtime, mode_name());
+    stream_frame(WIDTH, LINES, LINE_BLANKING, GAP_RATE, 1'b1, frame_blanking);
+  endtask
+
+  // The select changes at a random time in the middle of a frame.
+  task automatic switching_frame(input logic select);
+    fork
+      stream_frame(WIDTH, LINES, LINE_BLANKING, GAP_RATE, 1'b0, FRAME_BLANKING);
+      begin
+        repeat ($urandom_range(WIDTH * 2, WIDTH * 4)) begin
+          @(negedge clk_pix);
+        end
+        #($urandom_range(1, 1500) * 0.001);
+        $display("[%0t] clk_sel %b -> %b in the middle of a frame, pixel cycle %0d", $realtime, clk_sel,
+                 select, pixel_cycle);
+        clk_sel = select;
+      end
+    join
+  endtask
+
+  task automatic wait_drained();
+    ring_poll(ADDRESS_CURVE_FIFO_FREE, 32'hF, 32'd4, 400);
+  endtask
+
+  task automatic check_drained(input int unsigned words);
+    if (curve_writes != reset_writes + words) begin
+      fail($sformatf("%0d curve words written after the pixel reset, expected %0d",
+                     curve_writes - reset_writes, words));
+    end
+  endtask
+
+  task automatic next_frame_count(output int unsigned count);
+    frame_count(count);
+    count++;
+  endtask
+
+  // A pixel reset 60 ps after a rising edge of the selected source, while
+  // two acknowledged curve words wait in the FIFO behind the streaming line.
+  task automatic reset_frame(input int channel, input int first_word);
+    longint      asserted;
+    longint      released;
+    logic [31:0] free;
+    int unsigned writes_before;
+    $display("[%0t] long line in %s with a pixel reset behind queued curve words", $realtime, mode_name());
+    fork
+      stream_frame(LONG_WIDTH, 1, 0, 0, 1'b0, FRAME_BLANKING);
+      begin
+        repeat (16) begin
+          @(negedge clk_pix);
+        end
+        writes_before = curve_writes;
+        load_eotf(1 - active_bank, 1, channel, first_word, 2);
+        ring_read(ADDRESS_CURVE_FIFO_FREE, free);
+        if (free[3:0] > 4'd3) begin
+          fail($sformatf("%0d FIFO entries free before the pixel reset", free[3:0]));
+        end
+        if (clk_sel) begin
+          @(posedge clk_vid);
+        end else begin
+          @(posedge clk_hi);
+        end
+        #(RESET_DELAY);
+        rst_pix_n = 1'b0;
+        asserted = longint'(pixel_cycle);
+        if (curve_writes != writes_before) begin
+          fail("a curve word reached its SRAM before the pixel reset, so none was queued");
+        end
+        ignore_from = asserted - LATENCY - 1;
+        ignore_to = asserted + 1000000;
+        quiet_from = asserted + 4;
+        quiet_to = asserted + 1000000;
+        $display("[%0t] rst_pix_n falls %0.0f ps after the rising edge, pixel cycle %0d", $realtime,
+                 RESET_DELAY * 1000.0, asserted);
+        repeat (12) begin
+          @(negedge clk_pix);
+        end
+        #0.2;
+        rst_pix_n = 1'b1;
+        released = longint'(pixel_cycle);
+        reset_writes = curve_writes;
+        ignore_to = released + 3;
+        quiet_to = released + 3;
+        $display("[%0t] rst_pix_n rises, pixel cycle %0d", $realtime, released);
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  int unsigned count;
+
+  initial begin
+    $timeformat(-9, 3, " ns", 10);
+    $display("switching: clk_hi %0.1f ps, clk_vid %0.1f ps, shortest phase allowed %0.1f ps",
+             2000.0 * HI_HALF, 2000.0 * VID_HALF, 1000.0 * SHORTEST_PHASE);
+
+    // Power-up in HI
+    #30;
+    watching = 1'b1;
+    rst_ring_n = 1'b1;
+    #3.1;
+    rst_pix_n = 1'b1;
+    repeat (6) begin
+      @(negedge clk_ring);
+    end
+    latency = LATENCY;
+    checking = 1'b1;
+
+    // First copy after the reset, then curves into the hidden bank 1
+    ring_poll(ADDRESS_STATUS, 32'h5, 32'h4, 200);
+    program_knees();
+    for (int channel = 0; channel < 3; channel++) begin
+      load_eotf(1, 0, channel, 0, EOTF_WORDS);
+      load_oetf(channel, 0, 1);
+      load_oetf(channel, OETF_FIRST_WORD, OETF_WORDS);
+    end
+    ring_write(ADDRESS_CTRL, CTRL_OUT_ENABLE | CTRL_PLANE0_ENABLE | CTRL_P0_EOTF_BANK | CTRL_OETF_BANK);
+    wait_drained();
+
+    // Dark frame, whose end makes bank 1 active
+    next_frame_count(count);
+    $display("[%0t] frame in hi, output dark before the settings are active", $realtime);
+    stream_frame(WIDTH, LINES, LINE_BLANKING, GAP_RATE, 1'b1, FRAME_BLANKING);
+    wait_frame_count(count);
+    output_dark = 1'b0;
+    active_bank = 1;
+
+    // The same curves into bank 0, now hidden
+    for (int channel = 0; channel < 3; channel++) begin
+      load_eotf(0, 0, channel, 0, EOTF_WORDS);
+    end
+    wait_drained();
+
+    // HI, switch to LO, LO, switch to HI, HI
+    checked_frame(FRAME_BLANKING);
+    switching_frame(1'b1);
+    checked_frame(FRAME_BLANKING);
+    switching_frame(1'b0);
+    checked_frame(FRAME_BLANKING);
+
+    // Pixel reset in HI; the queued words must reach bank 0 alone
+    frame_count(count);
+    reset_frame(0, 0);
+    wait_frame_count(count + 2);
+    wait_drained();
+    check_drained(2);
+    ring_poll(ADDRESS_STATUS, 32'h7, 32'h4, 200);
+    ring_write(ADDRESS_CTRL, CTRL_OUT_ENABLE | CTRL_PLANE0_ENABLE | CTRL_OETF_BANK);
+    next_frame_count(count);
+    checked_frame(FRAME_BLANKING);
+    wait_frame_count(count);
+    active_bank = 0;
+    checked_frame(FRAME_BLANKING);
+
+    // Back to LO in the blanking, then a pixel reset in LO into bank 1
+    $display("[%0t] clk_sel 0 -> 1 in the blanking", $realtime);
+    #0.77;
+    clk_sel = 1'b1;
+    idle_cycles(40);
+    checked_frame(FRAME_BLANKING);
+    frame_count(count);
+    reset_frame(1, 2);
+    wait_frame_count(count + 2);
+    wait_drained();
+    check_drained(2);
+    ring_poll(ADDRESS_STATUS, 32'h7, 32'h4, 200);
+    ring_write(ADDRESS_CTRL, CTRL_OUT_ENABLE | CTRL_PLANE0_ENABLE | CTRL_P0_EOTF_BANK | CTRL_OETF_BANK);
+    next_frame_count(count);
+    checked_frame(FRAME_BLANKING);
+    wait_frame_count(count);
+    active_bank = 1;
+    checked_frame(FRAME_BLANKING);
+    idle_cycles(LATENCY + 8);
+
+    // Summary
+    $display("%0d pixels checked for latency and markers, %0d colours, %0d frames with in_sof to out_sof of %0d clocks",
+             pixels_checked, colours_checked, sof_latency.size(), LATENCY);
+    $display("clk_pix: %0d edges, shortest high %0.1f ps, shortest low %0.1f ps", edges,
+             shortest_high * 1000.0, shortest_low * 1000.0);
+    $display("FIGURE switching_cycles %0d", pixel_cycle);
+    $display("FIGURE clk_pix_shortest_high_ps %0.1f", shortest_high * 1000.0);
+    $display("FIGURE clk_pix_shortest_low_ps %0.1f", shortest_low * 1000.0);
+    if (pixel_cycle >= CYCLE_LIMIT) begin
+      fail($sformatf("%0d clk_pix cycles, the raster must stay under %0d", pixel_cycle, CYCLE_LIMIT));
+    end
+    if (sof_latency.size() != 13) begin
+      fail($sformatf("%0d frames left the east port, expected 13", sof_latency.size()));
+    end
+    finish_test();
+  end
+
+endmodule
