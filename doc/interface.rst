@@ -95,10 +95,13 @@ position of a frame, ``in_eol`` the last position of each line and ``in_eof``
 the last position of the frame. A marker in a clock with ``in_valid`` at 0 is
 ignored.
 
-The stream must keep one rule. At least 128 clocks must pass from the clock of
-the ``in_eof`` position to the clock of the next ``in_sof`` position, so that
+The stream must keep two rules. At least 128 clocks must pass from the clock
+of the ``in_eof`` position to the clock of the next ``in_sof`` position, so that
 the frame-start copy of section 6 completes in between. Every display timing
-exceeds this by far.
+exceeds this by far. A line must hold at least 64 positions, because the
+cursor buffer is read once for each word of texels that a line covers, and the
+two-entry write queue of section 8 is sized for reads at least eight positions
+apart over most of a line.
 
 3.2 Output stream
 -----------------
@@ -122,9 +125,12 @@ The ring carries packets of two words. The header is the word presented with
 with ``ring_in_valid`` at 1 and ``ring_in_sop`` at 0. Clocks with
 ``ring_in_valid`` at 0 are idle and may come between packets or between the two
 words of a packet. The master normally sends the data word in the clock after
-its header. A gap there delays a pending frame-start copy by as long, because
-the copy waits for the data word of a write that this node has taken. The
-header has the following fields.
+its header, and it must do so to meet the copy time of section 6. A gap there
+delays a pending frame-start copy by as long, because the copy waits for the
+data word of a write that this node has taken. A copy delayed into active video
+still loads every setting in one clock, and a cursor disabled by it stops
+reading its buffer at once, so cursor writes keep draining. The header has the
+following fields.
 
 ======= ========== ==========================================================
 Bits    Field      Meaning

@@ -55,6 +55,7 @@ module ovl_cursor (
   logic                valid_25;
   logic                covered;
   logic                cover_26;
+  logic                read_request_26;
   logic [2:0]          select_26;
   logic                read_27;
   logic                cover_27;
@@ -187,15 +188,20 @@ module ovl_cursor (
 
   always_ff @(posedge read_clk) begin
     if (rst) begin
-      buffer_read_enable <= 1'b0;
-      cover_26           <= 1'b0;
+      read_request_26 <= 1'b0;
+      cover_26        <= 1'b0;
     end else begin
-      buffer_read_enable <= covered && (column_offset_25[2:0] == 3'd0 || first_column_25);
-      cover_26           <= covered;
+      read_request_26 <= covered && (column_offset_25[2:0] == 3'd0 || first_column_25);
+      cover_26        <= covered;
     end
     buffer_read_address <= {slot_25, column_offset_25[5:3]};
     select_26           <= column_offset_25[2:0];
   end
+
+  // A copy that disables the cursor in mid-line stops this clock with a read
+  // request held. The request is masked by the active enable, so that the
+  // write queue never waits on a stopped read path.
+  assign buffer_read_enable = read_request_26 && cursor_enable;
 
   // Stage 27 macro read
   always_ff @(posedge read_clk) begin
@@ -203,7 +209,7 @@ module ovl_cursor (
       read_27  <= 1'b0;
       cover_27 <= 1'b0;
     end else begin
-      read_27  <= buffer_read_enable;
+      read_27  <= read_request_26;
       cover_27 <= cover_26;
     end
     select_27 <= select_26;
