@@ -431,6 +431,16 @@ def case_cursor(scenario):
         scenario.write_all(cursor_position(x, y))
         scenario.frame(Frame(width, lines, pixels))
 
+    # Tall rasters, so that the top and bottom cursor edges fall on lines
+    # at and beyond 32 and 64; a position becomes active one frame after its
+    # write, so the last frame shows the last position
+    def tall_pixels(x, y):
+        return pixels(x, y % lines)
+
+    for x, y in ((12, 20), (-30, -40), (width - 50, 40), (0, 0)):
+        scenario.write_all(cursor_position(x, y))
+        scenario.frame(Frame(width, 72, tall_pixels))
+
     # Rows 0 to 7 go into the slots, then with the cursor off screen word 1 of
     # slot 2 gets beats out of order (dropped) and word 4 of slot 3 is left
     # for word 4 of slot 5 (written); the next frame shows all three
@@ -447,6 +457,17 @@ def case_cursor(scenario):
     scenario.write_all(cursor_position(0, 0))
     scenario.frame(Frame(width, 4, pixels), extra_beats=[(offset + 8, address, data)
                                                        for offset, address, data in extra])
+    scenario.frame(Frame(width, 8, pixels))
+
+    # New contents for slots 4 to 7 while rows 0 to 3 are shown, one word
+    # every five clocks, so that words complete in every phase of the reads
+    # and some wait for a free cycle; the next frame shows them
+    fresh = []
+    for word in range(32):
+        address = ((4 + word // 8) << 5) | ((word % 8) << 2)
+        for beat in range(4):
+            fresh.append((10 + 5 * word + beat, address | beat, generator.getrandbits(64)))
+    scenario.frame(Frame(width, 4, pixels), extra_beats=fresh)
     scenario.frame(Frame(width, 8, pixels))
 
     # Beats 0 and 1 of word 3 of slot 6 before a pixel reset and beats 2 and
