@@ -11,10 +11,10 @@ import sys
 import curves
 from ovl_model import (
     CTRL_CURSOR_ENABLE, CTRL_OETF_BANK, CTRL_OUT_ENABLE, CTRL_P0_EOTF_BANK, CTRL_P1_EOTF_BANK,
-    CTRL_PLANE0_ENABLE, CTRL_PLANE1_ENABLE, CTRL_PLANE_ORDER, ID_VALUE, KNEES_MAX, REG_BG_B, REG_BG_RG,
-    REG_CTRL, REG_CURSOR_POS, REG_CURVE_ADDR, REG_FIFO_FREE, REG_ID, REG_STATUS, SET_OUTPUT,
-    SET_PLANE0, SET_PLANE1, CurveMemory, csc_coef_addr, csc_post_addr, csc_pre_addr, gamut_coef_addr,
-    knee_addr, knee_slope_addr, output_code, sat_u16)
+    CTRL_PLANE0_ENABLE, CTRL_PLANE1_ENABLE, CTRL_PLANE_ORDER, FIFO_DEPTH, ID_VALUE, KNEES_MAX, LAYOUT,
+    REG_BG_B, REG_BG_RG, REG_CTRL, REG_CURSOR_POS, REG_CURVE_ADDR, REG_CURVE_DATA, REG_FIFO_FREE, REG_ID,
+    REG_STATUS, SET_OUTPUT, SET_PLANE0, SET_PLANE1, CurveMemory, csc_coef_addr, csc_post_addr, csc_pre_addr,
+    gamut_coef_addr, knee_addr, knee_slope_addr, output_code, sat_u16)
 from scenario import Frame, Scenario
 
 GENERATOR = "model/gen_cases.py"
@@ -67,6 +67,37 @@ def knee_table(knees):
     for index in range(len(knees), KNEES_MAX):
         table.append((0xFFFF, tail_gain, 0x0101 * index))
     return table
+
+
+def varied_csc(generator, csc, spread=0x180, post=48):
+    # Coefficients and offsets with scattered bits, so that every register
+    # bit is 0 in some case and 1 in another where it changes the result
+    coef, pre, offsets = csc
+    coef = [[value + generator.randint(-spread, spread) for value in row] for row in coef]
+    pre = [value + generator.randint(-12, 12) for value in pre]
+    offsets = [generator.randint(-post, post) for value in offsets]
+    return coef, pre, offsets
+
+
+def varied_gamut(generator, rows=GAMUT_IDENTITY, spread=0x1400):
+    return [[min(0x7FFF, max(-0x8000, value + generator.randint(-spread, spread))) for value in row]
+            for row in rows]
+
+
+def varied_knees(generator, low, high):
+    # Eight knees spread over the peaks that the case reaches, the last one
+    # below the top so that real pixels use its gain and slope
+    positions = [0]
+    for index in range(1, 8):
+        positions.append(low + (high - low) * index // 8 + generator.randint(0, max(1, (high - low) // 24)))
+    knees = []
+    for index, position in enumerate(positions):
+        reach = (positions[index + 1] if index < 7 else high + (high - low) // 4) - position
+        gain = generator.randint(0x0A00, 0x1C00)
+        limit = min(0x7FFF, (0x0900 * 4096) // max(reach, 1))
+        slope = generator.randint(-limit, limit)
+        knees.append((position, gain, slope))
+    return knees
 
 
 def plane_writes(plane, csc=RGB_IDENTITY, gamut=GAMUT_IDENTITY, knees=((0, 0x1000, 0),)):
@@ -165,6 +196,22 @@ def checked_writes(scenario, writes):
         scenario.read(address, unmapped_zero=(address & 0xFF) >= 0x30)
 
 
+def register_walk(scenario):
+    # Every readable register takes a value of its own and then its
+    # complement, so that each bit is seen at 0 and at 1 and a write that
+    # also lands elsewhere shows in the read-back; then the reset values
+    addresses = sorted(LAYOUT) + list(REG_CURVE_ADDR)
+    for invert in (0, 0xFFFF_FFFF):
+        for address in addresses:
+            scenario.write(address, ((address * 0x9E37_79B1) & 0xFFFF_FFFF) ^ invert)
+        for address in addresses:
+            scenario.read(address, unmapped_zero=address >= 0x100 and (address & 0xFF) >= 0x30)
+    for address in sorted(LAYOUT):
+        scenario.write(address, LAYOUT[address][1])
+    for address in REG_CURVE_ADDR:
+        scenario.write(address, 0)
+
+
 def register_map_checks(scenario):
     # Read-only and unmapped addresses, write-only data, address auto-increment
     scenario.read(REG_ID, ID_VALUE)
@@ -189,10 +236,11 @@ def case_stream(scenario):
     width, lines = 96, 16
     scenario.power_on()
     scenario.set_cursor_image(random_cursor(generator))
-    checked_writes(scenario, plane_writes(SET_PLANE0, ycbcr_matrix("bt709", True), GAMUT_IDENTITY,
-                                          [(0, 0x1000, 0), (20000, 0x1000, -120), (45000, 0x0C00, -60)]))
-    checked_writes(scenario, plane_writes(SET_PLANE1, RGB_IDENTITY, gamut_matrix(BT709_TO_BT2020),
-                                          [(0, 0x2000, 0), (1200, 0x2000, -1500)]))
+    checked_writes(scenario, plane_writes(SET_PLANE0, varied_csc(generator, ycbcr_matrix("bt709", True)),
+                                          varied_gamut(generator), varied_knees(generator, 110, 900)))
+    checked_writes(scenario, plane_writes(SET_PLANE1, varied_csc(generator, RGB_IDENTITY),
+                                          varied_gamut(generator, gamut_matrix(BT709_TO_BT2020)),
+                                          varied_knees(generator, 140, 440)))
     scenario.write_all(background(900, 700, 500) + cursor_position(20, -20))
     load_set(scenario, SET_PLANE0, transfer_set("pq"))
     load_set(scenario, SET_PLANE1, transfer_set("srgb"))
@@ -224,8 +272,10 @@ def case_first_frame(scenario):
                               generator.randint(100, 400), generator.randint(100, 400)),
                 1, plane_word(generator.choice((1023, 600, 0)), 480 + (x & 63), 530 + (y & 3), 540 + (x & 3)))
 
+    register_walk(scenario)
     checked_writes(scenario, plane_writes(SET_PLANE0))
-    checked_writes(scenario, plane_writes(SET_PLANE1, knees=[(0, 0x1800, 0), (30000, 0x1800, -300)]))
+    checked_writes(scenario, plane_writes(SET_PLANE1, varied_csc(generator, RGB_IDENTITY, post=20),
+                                          varied_gamut(generator), varied_knees(generator, 1380, 1450)))
     scenario.write_all(background(3000, 200, 60000))
     load_set(scenario, SET_PLANE0, transfer_set("hlg"))
     load_set(scenario, SET_OUTPUT, output_set("hlg"))
@@ -265,8 +315,12 @@ def case_curve_bank(scenario):
                             generator.randint(0, 1023), generator.randint(0, 1023))
         return (int(region != 3), first, int(region >= 2), second)
 
-    checked_writes(scenario, plane_writes(SET_PLANE0, ycbcr_matrix("bt2020", True)))
-    checked_writes(scenario, plane_writes(SET_PLANE1, ycbcr_matrix("bt601", False)))
+    checked_writes(scenario, plane_writes(SET_PLANE0, varied_csc(generator, ycbcr_matrix("bt2020", True)),
+                                          varied_gamut(generator, spread=0x2000),
+                                          varied_knees(generator, 100, 6000)))
+    checked_writes(scenario, plane_writes(SET_PLANE1, varied_csc(generator, ycbcr_matrix("bt601", False)),
+                                          varied_gamut(generator, spread=0x2000),
+                                          varied_knees(generator, 200, 50000)))
     scenario.write_all(background(1000, 2000, 3000))
     load_set(scenario, SET_PLANE0, transfer_set("pq"))
     load_set(scenario, SET_PLANE1, transfer_set("hlg"))
@@ -275,27 +329,59 @@ def case_curve_bank(scenario):
     foreign_traffic(scenario)
     scenario.frame(Frame(width, lines, pixels))
 
+    # Output words fill the curve FIFO, and the word waiting for the SRAM
+    # behind it, while the output curve is read, so the plane word after
+    # them is refused until the frame ends. With the FIFO full, the first
+    # three quarters of a word are still accepted, in the output set and in
+    # the plane set; the address writes of the loads that follow discard them.
+    def fill_fifo(words, curve_set, first=0, between=None):
+        scenario.write(REG_CURVE_ADDR[SET_OUTPUT], first)
+        for word in range(first, first + FIFO_DEPTH + 1):
+            for quarter in range(4):
+                scenario.write(REG_CURVE_DATA[SET_OUTPUT], (words[word] >> (32 * quarter)) & 0xFFFFFFFF)
+            if word == first and between is not None:
+                between()
+        scenario.write(REG_CURVE_ADDR[curve_set], 0)
+        partial = words[first + FIFO_DEPTH + 1]
+        for target in (SET_OUTPUT, curve_set):
+            for quarter in range(3):
+                scenario.write(REG_CURVE_DATA[target], (partial >> (32 * quarter)) & 0xFFFFFFFF, accepted=True)
+
     def output_load():
         scenario.clear_refusals()
-        load_set(scenario, SET_OUTPUT, output_set("hlg"))
+        hlg = output_set("hlg")
+        fill_fifo(hlg[0], SET_PLANE0)
+        load_set(scenario, SET_PLANE0, transfer_set("srgb"))
+        load_set(scenario, SET_OUTPUT, hlg)
         scenario.check_refusals(1)
         scenario.write(REG_CTRL, ctrl(banks=(1, 1, 0)))
         scenario.read(REG_CTRL)
 
     scenario.frame(Frame(width, lines, pixels), ring_during=output_load)
 
+    # The first output word waits for its SRAM while a plane 1 word comes to
+    # the head of the FIFO, and the two sets have different banks active.
+    # Word 79 holds the red background of 1000.
+    def plane1_word():
+        first_word = transfer_set("srgb")[0][0]
+        scenario.write(REG_CURVE_ADDR[SET_PLANE1], 0)
+        for quarter in range(4):
+            scenario.write(REG_CURVE_DATA[SET_PLANE1], (first_word >> (32 * quarter)) & 0xFFFFFFFF)
+
     def plane0_load():
         scenario.clear_refusals()
-        load_set(scenario, SET_PLANE0, transfer_set("srgb"))
+        fill_fifo(output_set("pq")[0], SET_PLANE1, first=79, between=plane1_word)
+        load_set(scenario, SET_PLANE1, transfer_set("srgb"))
+        scenario.check_refusals(1)
         scenario.write(REG_CTRL, ctrl(banks=(0, 1, 0)))
         scenario.write(REG_BG_B, 0x0400)
         foreign_traffic(scenario)
 
     # Writes across the freeze: the race, then curve words of a set whose bank
-    # stays put at this frame start
+    # stays put at this frame start, shown in the last frame
     def freeze_traffic():
-        scenario.race(REG_BG_B, 0x9000, 0x0400, 0x2000)
-        load_set(scenario, SET_PLANE1, transfer_set("srgb"))
+        scenario.race(REG_BG_B, 0x9000, 0x0400, 0x2000, probe=0x119)
+        load_set(scenario, SET_OUTPUT, output_set("srgb"))
 
     scenario.frame(Frame(width, lines, pixels), ring_during=plane0_load, straddle=freeze_traffic)
     scenario.poll(REG_FIFO_FREE, 4, 0xF)
@@ -311,15 +397,25 @@ def case_curve_bank(scenario):
     scenario.frame(Frame(width, lines, pixels), straddle=words_across)
     scenario.write(REG_CTRL, ctrl(order=1, banks=(0, 1, 0)))
     scenario.frame(Frame(width, lines, pixels))
-    previous = 0x2000
-    for phase, value in ((1, 0x0100), (0, 0x7000), (1, 0x0800)):
-        final = value ^ 0x3000
+    # Races on registers of both planes and on the background, each with a
+    # probe of an unmapped or read-only address next to a mapped range. Two
+    # or three idle clocks before a race move the freeze by one packet, so
+    # that it meets the probe rather than the race write.
+    races = ((2, REG_BG_B, 0x0100, 0x21C),
+             (3, csc_post_addr(SET_PLANE0, 1), 0x7C3, 0x010),
+             (2, gamut_coef_addr(SET_PLANE1, 1, 1), 0x3A5C, 0x140),
+             (3, knee_addr(SET_PLANE0, 3), 0x1234_0390, 0x11F),
+             (0, csc_coef_addr(SET_PLANE1, 2, 0), 0x0F3F, 0x0FF),
+             (1, REG_BG_B, 0x7000, 0x003))
+    for phase, address, value, probe in races:
+        previous = scenario.ring_side.read(address)
+        final = value ^ 0x0100
 
-        def race_again(phase=phase, value=value, previous=previous, final=final):
-            scenario.race(REG_BG_B, value, previous, final, phase)
+        def race_again(phase=phase, address=address, value=value, previous=previous, final=final, probe=probe):
+            scenario.race(address, value, previous, final, phase, probe)
 
         scenario.frame(Frame(width, lines, pixels), straddle=race_again)
-        previous = final
+    scenario.write(REG_CTRL, ctrl(order=1, banks=(0, 1, 1)))
     scenario.frame(Frame(width, lines, pixels, line_gap=20))
     scenario.end()
 
@@ -355,7 +451,7 @@ def case_pq_tone(scenario):
         channels = ((code, low, 0), (low, code, 0), (0, low, code))[index % 3]
         return (0, 0, 1, plane_word(1023, *channels))
 
-    checked_writes(scenario, plane_writes(SET_PLANE0))
+    checked_writes(scenario, plane_writes(SET_PLANE0, gamut=varied_gamut(generator, spread=0x0800)))
     checked_writes(scenario, plane_writes(SET_PLANE1, knees=knees))
     scenario.write_all(background(0, 0, 0))
     for channel in range(3):
@@ -418,7 +514,9 @@ def case_cursor(scenario):
     def pixels(x, y):
         return (int((x + y) % 5 != 0), plane_word(1023, 200 + x * 3, 300 + y * 20, 600), 0, 0)
 
-    checked_writes(scenario, plane_writes(SET_PLANE0))
+    csc = varied_csc(generator, RGB_IDENTITY, spread=0x80, post=20)
+    checked_writes(scenario, plane_writes(SET_PLANE0, csc, varied_gamut(generator, spread=0x0C00),
+                                          varied_knees(generator, 39500, 40700)))
     scenario.write_all(background(2000, 2000, 2000))
     linear = [curves.transfer_words(curves.transfer_table("linear"))] * 3
     load_set(scenario, SET_PLANE0, linear)
@@ -494,8 +592,12 @@ def case_resets(scenario):
                               generator.randint(100, 900), generator.randint(100, 900)),
                 int(x % 4 == 0), plane_word(512, 600, 500, 400))
 
-    checked_writes(scenario, plane_writes(SET_PLANE0))
-    checked_writes(scenario, plane_writes(SET_PLANE1))
+    plane0 = plane_writes(SET_PLANE0, varied_csc(generator, RGB_IDENTITY), varied_gamut(generator),
+                          varied_knees(generator, 20, 1000))
+    plane1 = plane_writes(SET_PLANE1, varied_csc(generator, RGB_IDENTITY), varied_gamut(generator),
+                          varied_knees(generator, 400, 800))
+    checked_writes(scenario, plane0)
+    checked_writes(scenario, plane1)
     scenario.write_all(background(4000, 100, 900) + cursor_position(10, 0))
     load_set(scenario, SET_PLANE0, transfer_set("srgb"))
     load_set(scenario, SET_PLANE1, transfer_set("srgb"))
@@ -554,7 +656,7 @@ def case_resets(scenario):
 
     scenario.frame(Frame(width, lines, pixels), ring_during=ring_pulse)
     scenario.frame(Frame(width, lines, pixels))
-    writes = plane_writes(SET_PLANE0) + plane_writes(SET_PLANE1)
+    writes = plane0 + plane1
     scenario.write_all(writes + background(4000, 100, 900) + cursor_position(10, 0))
     load_set(scenario, SET_PLANE0, transfer_set("srgb"))
     load_set(scenario, SET_PLANE1, transfer_set("srgb"))

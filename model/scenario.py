@@ -6,7 +6,7 @@ import os
 import random
 
 from ovl_model import (
-    FIFO_DEPTH, LATENCY, REG_BG_B, REG_BG_RG, REG_CURVE_ADDR, REG_CURVE_DATA, REG_FIFO_FREE,
+    FIFO_DEPTH, LATENCY, LAYOUT, REG_BG_B, REG_BG_RG, REG_CURVE_ADDR, REG_CURVE_DATA, REG_FIFO_FREE,
     REG_FRAME_COUNT, REG_STATUS, SET_OUTPUT, CurveMemory, CursorBuffer, ModelError, RingSide,
     Settings, pixel_output)
 
@@ -121,10 +121,12 @@ class Scenario:
     def ring_op(self, op, address=0, data=0, extra=0, count=0, flags=0):
         self.ring.append((op, address & 0xFFFFFFFF, data & 0xFFFFFFFF, extra & 0xFFFFFFFF, count, flags))
 
-    def write(self, address, data, gap=0):
+    def write(self, address, data, gap=0, accepted=False):
+        # An accepted write is sent once and must be acknowledged, where a
+        # plain one is repeated until it is
         if self.straddle and address not in REG_CURVE_ADDR and address not in REG_CURVE_DATA:
             raise ModelError("settings write across a frame start: %#x" % address)
-        self.ring_op(RING_WRITE, address, data, flags=gap)
+        self.ring_op(RING_WRITE, address, data, flags=gap | (0x80 if accepted else 0))
         pushed = self.ring_side.write(address, data)
         if pushed is not None:
             curve_set, channel, word, value = pushed
@@ -174,13 +176,18 @@ class Scenario:
         self.ring_side.reset()
         self.frame_count = 0
 
-    def race(self, address, value_a, value_b, final, phase=0):
+    def race(self, address, value_a, value_b, final, phase=0, probe=None):
         # Writes of two values alternate across the frame-start freeze; the
         # frame after it carries both outcomes and the bench picks the one
-        # that the acknowledgements showed
+        # that the acknowledgements showed. A probe address, unmapped or read
+        # only, is written after every acknowledged write and must never be
+        # refused, in the freeze included.
         if self.ring_side.read(address) != value_b:
             raise ModelError("a race starts with the register at its second value")
-        self.ring_op(RING_RACE, address, value_a, value_b, count=400, flags=phase)
+        if probe is not None and (probe in LAYOUT or probe in REG_CURVE_ADDR or probe in REG_CURVE_DATA):
+            raise ModelError("probe address %#x is a register" % probe)
+        field = 0 if probe is None else (1 << 28) | (probe << 16)
+        self.ring_op(RING_RACE, field | address, value_a, value_b, count=400, flags=phase)
         self.race_pending = (address, value_a, value_b)
         self.straddle = False
         self.write(address, final)

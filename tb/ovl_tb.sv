@@ -749,7 +749,13 @@ module ovl_tb;
     finished = 1'b0;
     case (op)
       RING_WRITE:
-        ring_write(address[11:0], data, flags);
+        if (flags[7]) begin
+          write_once(address[11:0], data, flags[6:0], acknowledged);
+          if (!acknowledged)
+            fail($sformatf("write of %h to %h refused where no rule refuses it", data, address[11:0]));
+        end else begin
+          ring_write(address[11:0], data, flags);
+        end
       RING_READ: begin
         ring_read(address[11:0], value);
         if ((value & extra) !== (data & extra) && !(flags[0] && value === '0))
@@ -813,6 +819,7 @@ module ovl_tb;
         logic [31:0] last;
         logic [31:0] next;
         int          attempts;
+        bit          probe_acknowledged;
         last = extra;
         next = data;
         attempts = 0;
@@ -824,6 +831,13 @@ module ovl_tb;
             break;
           last = next;
           next = (next == data) ? extra : data;
+
+          // Unmapped and read-only addresses are acknowledged in the freeze too
+          if (address[28]) begin
+            write_once(address[27:16], $urandom, 0, probe_acknowledged);
+            if (!probe_acknowledged)
+              fail($sformatf("write to unmapped or read-only address %h refused", address[27:16]));
+          end
           if (attempts > count) begin
             fail("no write refused while the frame-start copy ran");
             finish_run();
