@@ -220,8 +220,9 @@ The faults, their fixes and their coverage are listed below.
      - serious
      - Only the deselected side is cleared, so the selected side runs through
        the reset, and clk_sel must not change while rst_pix_n is low.
-     - bench: pixel reset at every phase of clk_pix with the pulse-width
-       check; run: HI-LO-HI switching simulation
+     - run: HI-LO-HI switching simulation, with pixel resets 60 ps after a
+       rising edge in HI and in LO, the pulse-width check on every clk_pix
+       phase and queued curve words checked afterwards
    * - S3
      - The copy that runs as a pixel reset ends completes within about 60
        clocks, which ends the zero output of R16 while both banks still hold
