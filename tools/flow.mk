@@ -12,6 +12,9 @@ SYNTHESIS_RUN  = $(SYNTHESIS) tools/synth.tcl
 LAYOUT         = laypnr
 LAYOUT_RUN     = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 
+# GDS merge with KLayout's Python module
+GDS_RUN        = $(PYTHON_EXE)
+
 # Pictures
 PICTURE        = openroad
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit
