@@ -3,6 +3,8 @@
 # ============================================================================
 
 include tools/flow.mk
+include tools/equiv.mk
+-include tests/tests.mk checks/checks.mk
 
 DESIGN        = ovl
 BUILD_DIR     = build/flow/$(DESIGN)
@@ -22,7 +24,7 @@ define run_step
 	@$(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place picture clean
+.PHONY: synth floorplan place picture routed-picture clean
 .PHONY: cts route final gds views signoff
 
 # ----------------------------------------------------------------------------
@@ -65,10 +67,82 @@ runs/ovl_placed.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
 	$(PICTURE_SCALE) $(BUILD_DIR)/placed.png $@
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree
 # ----------------------------------------------------------------------------
 
-cts route final gds views signoff:
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_detail_place.odb flow/cts.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_step,4_cts,$(LAYOUT_RUN) flow/cts.tcl)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_step,5_route,$(LAYOUT_RUN) flow/route.tcl)
+
+# ----------------------------------------------------------------------------
+# Final database and reports
+# ----------------------------------------------------------------------------
+
+MODES         = hi lo shift
+CORNERS       = SS TT FF
+FINAL_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD_DIR)/reports/final_$(mode)_$(corner)_summary.rpt))
+
+final: $(FINAL_REPORTS)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/final.tcl $(SETTINGS)
+	$(call run_step,6_final,$(LAYOUT_RUN) flow/final.tcl)
+
+# Timing of one mode at one corner, each in a session of its own
+$(BUILD_DIR)/reports/final_%_summary.rpt: $(BUILD_DIR)/6_final.odb flow/report.tcl $(SDC_FILES)
+	$(call run_step,final_$*,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT_RUN) flow/report.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	$(call run_step,6_gds,$(GDS_RUN) flow/gds.py)
+
+routed-picture: runs/ovl_routed.png
+
+runs/ovl_routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	$(call run_step,routed_picture,DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/routed.png $(PICTURE_RUN) flow/picture.tcl)
+	$(PICTURE_SCALE) $(BUILD_DIR)/routed.png $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Liberty and SPEF for each corner in mode hi, constraints for each mode
+VIEWS_DIR     = $(BUILD_DIR)/views
+VIEW_FILES    = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ovl_$(corner).lib) \
+                $(foreach mode,lo shift,$(VIEWS_DIR)/ovl_$(mode).sdc) \
+                $(VIEWS_DIR)/ovl.gds
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/ovl_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+	$(call run_step,views_$*,VIEW_CORNER=$* VIEW_MODE=hi $(LAYOUT_RUN) flow/views.tcl)
+
+$(VIEWS_DIR)/ovl_%.sdc: $(BUILD_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+	$(call run_step,views_$*,VIEW_CORNER=SS VIEW_MODE=$* $(LAYOUT_RUN) flow/views.tcl)
+
+$(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
 	@echo "make $@: this stage of the flow is not written yet" >&2
 	@exit 1
 

@@ -43,6 +43,9 @@ set a           $core_aspect
 set b           [expr {-2.0 * $margin * ($a + 1.0)}]
 set c           [expr {4.0 * $margin * $margin - $core_area}]
 set die_height  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+if {[info exists frozen_die_height]} {
+    set die_height $frozen_die_height
+}
 set rows        [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
 set die_height  [expr {$rows * $row_height + 2.0 * $margin}]
 set die_width   [expr {$core_aspect * $die_height}]
@@ -50,8 +53,9 @@ set sites       [expr {int(floor(($die_width - 2.0 * $margin) / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $core_width $core_height $rows $sites $die_width $die_height \
+    [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan \
     -site      $site \

@@ -32,6 +32,18 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs $library_dir/fakeram_256x128.lib $library_dir/fakeram7_64x256.lib
 
+# The SRAMs have a typical view alone, which serves every corner.
+proc corner_libraries {corner} {
+    set libraries {}
+    foreach vt {LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            lappend libraries {*}[glob $::library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+        }
+    }
+    lappend libraries $::library_dir/fakeram_256x128.lib $::library_dir/fakeram7_64x256.lib
+    return $libraries
+}
+
 # ----------------------------------------------------------------------------
 # Stage start and end
 # ----------------------------------------------------------------------------
@@ -61,6 +73,31 @@ proc open_stage {previous} {
     read_db $::build_dir/$previous.odb
     read_constraints
     source $::platform_dir/setRC.tcl
+}
+
+# Stages that repair hold see the slow and the fast corner together.
+proc open_stage_corners {previous corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [corner_libraries $corner] {
+            read_liberty -corner $corner $library
+        }
+    }
+    read_db $::build_dir/$previous.odb
+    read_constraints
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Path reports and the worst slacks of a stage
+proc report_stage {stage} {
+    set dir $::report_dir
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $dir/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $dir/${stage}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators                          > $dir/${stage}_limits.rpt
+    puts [format "%s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (worst of SS and FF)" $stage \
+        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+        [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 }
 
 proc close_stage {name} {
@@ -98,6 +135,9 @@ set site              asap7sc7p5t
 set core_utilization  0.52
 set core_aspect       2.5
 set core_margin       2.16
+
+# Outline frozen with the RTL, from the trial netlist at 52% utilization
+set frozen_die_height 135.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
 
@@ -147,3 +187,101 @@ set clock_gate_cells  {*_clock_gate.u_gate}
 # Repair keeps to whole drives and adds no flops, latches or clock gates. The
 # scan flops may still be resized.
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M5 at
+# 19 ohm/um.
+set clock_wire_layer  M5
+set clock_cells       {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                       BUFx24_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_root_cell   BUFx24_ASAP7_75t_SL
+set clock_source_cell BUFx12f_ASAP7_75t_SL
+set clock_select_cell BUFx2_ASAP7_75t_L
+set clock_max_skew    25
+set clock_max_slew    50
+set sram_clock_pin    clk
+set pixel_root_pin    u_clock_mux.u_pix_root/Y
+
+# Repair margins
+set setup_margin      10
+set hold_margin       5
+set hold_uncertainty  8
+set sram_hold_margin  10
+set input_hold_margin 25
+set shift_inputs      {in_* cur_* scan_in*}
+
+# Registers right behind the input ports that match a pattern, through the
+# port buffers, hold buffers and inverter pairs that repair leaves there
+proc input_registers {patterns} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        while {[llength $nets] > 0} {
+            set net  [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$inst getMaster] isSequential]} {
+                    lappend registers $inst
+                } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst getFirstOutput] getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+# Hold is repaired with scan_en free, so the shift paths from each QN to the
+# next SI are repaired with the functional ones. The SRAM inputs keep a margin
+# on top of the macro's own hold check. In mode shift the input ports are
+# timed from the mean clk_scan arrival over both trees, which lies 10 to 20 ps
+# below the pixel tree's mean, so the registers behind the pixel inputs and
+# the scan inputs get a margin of their own.
+proc repair_hold {} {
+    set sram_clocks  [get_pins *u_macro/$::sram_clock_pin]
+    set input_clocks {}
+    foreach inst [input_registers $::shift_inputs] {
+        lappend input_clocks [get_pins [$inst getName]/CLK]
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}]  $sram_clocks
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::input_hold_margin}] $input_clocks
+
+    repair_timing -hold -hold_margin $::hold_margin
+
+    set_case_analysis 0 [get_ports scan_en]
+    set_clock_uncertainty -hold $::hold_uncertainty $sram_clocks
+    set_clock_uncertainty -hold $::hold_uncertainty $input_clocks
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing starts only with setup on the global routes within 2% of
+# the hi period.
+set routing_adjustment  0.25
+set global_route_limit  -19
+set extraction_rules    $platform_dir/rcx_patterns.rules
+set filler_cells        {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -1,0 +1,209 @@
+# ============================================================================
+# cts.tcl  Clock trees, timing repair and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage_corners 3_2_detail_place {SS FF}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_dont_touch [get_cells $clock_root_cells]
+set_dont_touch [get_cells $clock_gate_cells]
+
+set block      [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, balanced apart from the
+# registers, so the SRAM clock pins leave the net for the build and join
+# register leaves next to them afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+        [$inst findITerm $sram_clock_pin] disconnect
+    }
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The source pins feed the glitch-free mux's own flops besides the root cells.
+# The builder would delay those flops to the depth of the pixel tree and move
+# each enable late into its clock's low phase, so the source nets are left
+# out and get one buffer each afterwards.
+set_cts_config -skip_nets {clk_hi clk_vid clk_scan}
+
+# One clk_pix tree from the glitch-free mux and one clk_ring tree from the
+# ring root. Both roots and the three clock gates stand in the middle of the
+# logic band and keep their cells.
+clock_tree_synthesis \
+    -buf_list  $clock_cells \
+    -root_buf  $clock_root_cell \
+    -max_skew  $clock_max_skew \
+    -max_slew  $clock_max_slew
+
+# Source pins
+# One buffer on each source pin's net drives the root cells and the mux
+# flops' inverters, so no source reaches its loads unbuffered. clk_sel, under
+# case analysis in both functional modes, is passed over by the placement's
+# port buffering and gets its buffer here too.
+foreach {net_name buffer_name} {clk_hi clkbuf_source_hi clk_vid clkbuf_source_vid clk_scan clkbuf_source_scan} {
+    set_dont_touch [insert_buffer -buffer_cell $clock_source_cell -net $net_name \
+        -buffer_name $buffer_name -net_name ${net_name}_buffered]
+}
+set_dont_touch [insert_buffer -buffer_cell $clock_select_cell -net clk_sel \
+    -buffer_name buf_select -net_name clk_sel_buffered]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins back on the tree
+# ----------------------------------------------------------------------------
+
+# A leaf is a tree net that clocks registers. It is ungated when the buffers
+# above it lead straight to the pixel root cell.
+proc tree_top {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst getFirstInput] getNet]
+    }
+}
+
+proc ungated_pixel_leaves {root_name} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set clocks_registers 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isSequential]} {
+                set clocks_registers 1
+                break
+            }
+        }
+        if {$clocks_registers && [[tree_top $net] getName] eq $root_name} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc distance {iterm_a iterm_b} {
+    lassign [$iterm_a getAvgXY] found xa ya
+    lassign [$iterm_b getAvgXY] found xb yb
+    return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# Each SRAM clock pin gets a leaf buffer of its own, beside the pin and fed
+# from the net that feeds the nearest ungated leaf, so the pin sits at the
+# depth of the registers around it.
+set leaves [ungated_pixel_leaves [lindex [split $pixel_root_pin /] 0]]
+puts "cts: [llength $leaves] ungated leaves of the pixel tree"
+foreach inst $srams {
+    set pin     [$inst findITerm $sram_clock_pin]
+    set best    ""
+    set nearest 1e12
+    foreach leaf $leaves {
+        set gap [distance $pin [$leaf getFirstOutput]]
+        if {$gap < $nearest} {
+            set nearest $gap
+            set best    $leaf
+        }
+    }
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent      [[$leaf_driver getFirstInput] getNet]
+    $pin connect $parent
+    lassign [$pin getAvgXY] found x y
+    set name [string map {. _} [$inst getName]]
+    insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] \
+        -load_pins [get_pins [$inst getName]/$sram_clock_pin] \
+        -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts [format "cts: %s beside %s, fed from %s" [$inst getName] [$best getName] [$parent getName]]
+}
+
+close_stage 4_1_tree
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
+estimate_parasitics -placement
+
+proc report_tree {stage} {
+    set file $::report_dir/${stage}_clocks.rpt
+    set channel [open $file w]
+    close $channel
+    foreach corner {SS FF} {
+        report_clock_latency -corner $corner -clocks {clk_pix clk_ring} >> $file
+        report_clock_skew    -corner $corner -clocks {clk_pix clk_ring} >> $file
+    }
+}
+
+# Clock arrival at each SRAM pin against the registers' range
+proc report_sram_clocks {stage} {
+    set channel [open $::report_dir/${stage}_sram_clocks.rpt w]
+    foreach pin [get_pins *u_macro/$::sram_clock_pin] {
+        puts $channel [format "%-32s late %6.1f  early %6.1f" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    close $channel
+}
+
+
+report_tree         cts_tree
+report_sram_clocks  cts_tree
+report_stage        cts_tree
+
+close_stage 4_2_tree_timed
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design
+
+repair_timing -setup -setup_margin $setup_margin
+
+repair_hold
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_tree         cts
+report_sram_clocks  cts
+report_stage        cts
+report_cell_usage -verbose > $report_dir/cts_cells.rpt
+report_design_area
+
+close_stage 4_cts
