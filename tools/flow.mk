@@ -19,3 +19,6 @@ GDS_RUN        = $(PYTHON_EXE)
 PICTURE        = openroad
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit
 PICTURE_SCALE  = convert -resize 1000x -colors 64
+
+# Sign-off
+SIGNOFF        = signoff
