@@ -142,9 +142,14 @@ $(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	@echo "make $@: this stage of the flow is not written yet" >&2
-	@exit 1
+# The whole sign-off, then the project's own checks on the final layout
+FINAL_DEF     = $(BUILD_DIR)/6_final.def
+FINAL_SPEF    = $(BUILD_DIR)/6_final.spef
+
+signoff: gds views
+	$(SIGNOFF) run signoff/ovl.toml -j $(THREADS)
+	$(MAKE) sim_checks equiv check-floorplan check-cells
+	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 
 clean:
 	rm -rf $(BUILD_DIR)

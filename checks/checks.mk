@@ -1,0 +1,62 @@
+# ============================================================================
+# checks.mk  Design checks and the integration run
+# ============================================================================
+
+CHECK_DIR      = build/checks
+CHECK_RUN      = $(LAYOUT_RUN)
+PLACED_DB      = $(BUILD_DIR)/3_2_detail_place.odb
+PLACED_DEF     = $(BUILD_DIR)/3_2_detail_place.def
+CLOCK_DEF     ?= $(BUILD_DIR)/4_cts.def
+CLOCK_SPEF    ?=
+CLOCK_MODES    = hi lo
+CLOCK_CORNERS  = SS TT FF
+CLOCK_RUNS     = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clocks-$(mode)-$(corner)))
+
+.PHONY: ci check-floorplan check-cells check-clocks $(CLOCK_RUNS)
+
+# This file may be read before the flow's variables and targets, so the
+# placed database is named in a second expansion and the default goal is
+# left to the next target defined.
+.SECONDEXPANSION:
+checks_default_goal := $(.DEFAULT_GOAL)
+
+# A check prints its own lines and closing count, and its log keeps the rest.
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@$(3) $(CHECK_RUN) checks/$(1).tcl > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|INFO)  |^$(1): ' $(CHECK_DIR)/$(2).log; \
+	    if [ $$status -ne 0 ]; then \
+	        grep -q '^$(1): ' $(CHECK_DIR)/$(2).log || tail -n 20 $(CHECK_DIR)/$(2).log; \
+	        exit 1; \
+	    fi
+endef
+
+# ----------------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------------
+
+check-floorplan: $$(PLACED_DB)
+	$(call run_check,floorplan,floorplan,DEF_FILE=$(PLACED_DEF))
+
+check-cells: $$(PLACED_DB)
+	$(call run_check,cells,cells,DEF_FILE=$(PLACED_DEF))
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One run for each mode and corner; make -j6 runs them side by side.
+check-clocks: $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): check-clocks-%:
+	$(call run_check,clocks,clocks_$*,DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) \
+	    CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)))
+
+# ----------------------------------------------------------------------------
+# Integration run
+# ----------------------------------------------------------------------------
+
+ci:
+	@bash checks/ci.sh
+
+.DEFAULT_GOAL := $(checks_default_goal)

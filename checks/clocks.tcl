@@ -1,0 +1,203 @@
+# ============================================================================
+# clocks.tcl  Pixel clock skew and insertion delay per mode
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set skew_limit       80.0
+set insertion_limit  350.0
+set root_budget      80.0
+set port_limit       30.0
+set mode_sources     {hi clk_hi lo clk_vid}
+set root_pin         u_clock_mux.u_pix_root/Y
+
+# ----------------------------------------------------------------------------
+# Mode and corner
+# ----------------------------------------------------------------------------
+
+set mode   $env(CLOCK_MODE)
+set corner $env(CLOCK_CORNER)
+if {![dict exists $mode_sources $mode] || $corner ni {SS TT FF}} {
+    record 0 input "mode $mode and corner $corner are not known"
+    finish clocks
+}
+set source_port [dict get $mode_sources $mode]
+
+# One corner a session, so that the generated clock's source latency is
+# never taken from another corner's libraries.
+read_design_def $env(DEF_FILE)
+foreach vt {LVT SLVT} {
+    foreach library [list \
+        asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz] {
+        read_liberty $library_dir/$library
+    }
+}
+read_liberty $library_dir/fakeram_256x128.lib
+read_liberty $library_dir/fakeram7_64x256.lib
+
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints ovl_$mode.sdc]
+source $platform_dir/setRC.tcl
+
+# The derates come off, because the stage budget counts on-chip variation
+# apart from skew and insertion delay.
+unset_timing_derate
+
+# Routed designs are timed on their extracted parasitics, placed ones on
+# estimates from the placement.
+if {[info exists env(SPEF_FILE)] && $env(SPEF_FILE) ne ""} {
+    read_spef $env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the pixel tree
+# ----------------------------------------------------------------------------
+
+# Every register and SRAM clock pin below the mux's final cell
+set block    [ord::get_db_block]
+set sinks    {}
+set repeaters [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^ICG} [$master getName]]} {
+        continue
+    }
+    if {[$master isBlock]} {
+        set clock_pin [$inst findITerm clk]
+    } elseif {[$master isSequential]} {
+        set clock_pin [$inst findITerm CLK]
+    } else {
+        continue
+    }
+    if {$clock_pin ne "NULL" && [clock_root $clock_pin] eq "clk_pix"} {
+        lappend sinks "[$inst getName]/[[$clock_pin getMTerm] getName]"
+    }
+}
+
+# Buffers and inverters between the root and the sinks
+set pending [list [[[$block findInst u_clock_mux.u_pix_root] findITerm Y] getNet]]
+while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_repeater $inst] || [regexp {^ICG} [[$inst getMaster] getName]])} {
+            if {[is_repeater $inst]} {
+                dict set repeaters [$inst getName] 1
+            }
+            lappend pending [[repeater_output $inst] getNet]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Late arrivals of the rising edge, from the source pin at zero through the
+# mux and the tree
+set arrivals {}
+set latest_sink ""
+set earliest_sink ""
+foreach name $sinks {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        record 0 arrival_[plain_name $name] "no arrival of clk_pix"
+        continue
+    }
+    if {$arrivals eq {} || $arrival > [tcl::mathfunc::max {*}$arrivals]} {
+        set latest_sink $name
+    }
+    if {$arrivals eq {} || $arrival < [tcl::mathfunc::min {*}$arrivals]} {
+        set earliest_sink $name
+    }
+    lappend arrivals $arrival
+}
+set root_arrival [get_property [get_pins $root_pin] arrival_max_rise]
+
+set prefix "${mode}_[string tolower $corner]"
+record [expr {[dict size $repeaters] > 0}] ${prefix}_tree \
+    "[dict size $repeaters] repeaters from the root to [llength $sinks] sinks"
+if {[llength $arrivals]} {
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    record [expr {$latest - $earliest <= $skew_limit}] ${prefix}_skew \
+        [format "%.1f ps over %d sinks, earliest %.1f ps at %s (limit %.0f ps)" \
+            [expr {$latest - $earliest}] [llength $arrivals] $earliest [plain_name $earliest_sink] $skew_limit]
+    record [expr {$latest <= $insertion_limit}] ${prefix}_insertion \
+        [format "%.1f ps from %s to %s (limit %.0f ps)" \
+            $latest $source_port [plain_name $latest_sink] $insertion_limit]
+    report_figure ${prefix}_root \
+        [format "%.1f ps from %s to %s (budget %.0f ps)" $root_arrival $source_port $root_pin $root_budget]
+} else {
+    record 0 ${prefix}_sinks "no sink of clk_pix found"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that take the west inputs or drive the east outputs, found through
+# the port buffers, held to their mean arrival
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(in_|cur_|out_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set pending [list [$bterm getNet]]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$input && ![$iterm isInputSignal]} {
+                continue
+            }
+            if {!$input && ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$inst getMaster] isSequential]} {
+                dict set port_registers [$inst getName] 1
+            } elseif {[is_repeater $inst]} {
+                set next [expr {$input ? [repeater_output $inst] : [repeater_input $inst]}]
+                if {$next ne "NULL"} {
+                    lappend pending [$next getNet]
+                }
+            }
+        }
+    }
+}
+set port_arrivals {}
+foreach name [dict keys $port_registers] {
+    set arrival [get_property [get_pins -quiet $name/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+        lappend port_arrivals $arrival
+    }
+}
+if {[llength $port_arrivals] < [dict size $port_registers] || ![llength $port_arrivals]} {
+    record 0 ${prefix}_port_registers \
+        "[llength $port_arrivals] of [dict size $port_registers] port registers have a clk_pix arrival"
+} else {
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$port_arrivals]] / [llength $port_arrivals]}]
+    set spread 0.0
+    foreach arrival $port_arrivals {
+        set spread [expr {max($spread, abs($arrival - $mean))}]
+    }
+    record [expr {$spread <= $port_limit}] ${prefix}_port_registers \
+        [format "%d registers within %.1f ps of their mean %.1f ps (limit %.0f ps)" \
+            [llength $port_arrivals] $spread $mean $port_limit]
+}
+
+finish clocks
