@@ -55,11 +55,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $other_area) / $core_area}]
 set slvt_share  [expr {$cells ? 100.0 * $slvt_cells / $cells : 100.0}]
 
-record [expr {$cells > 0}] placed_cells \
-    [format "%d cells, %+.1f%% against the target of %d (reported)" \
+# The cell target is an estimate of the specification, tracked here and
+# listed as open in signoff/pending while it is missed.
+report_figure placed_cells \
+    [format "%d cells, %+.1f%% against the target of about %d" \
         $cells [expr {100.0 * ($cells - $target_cells) / $target_cells}] $target_cells]
-record [expr {$cells > 0}] utilization \
-    [format "%.1f%% of %.0f um2 core with taps and macros (reported)" $utilization $core_area]
+report_figure utilization \
+    [format "%.1f%% of %.0f um2 core with taps and macros" $utilization $core_area]
 record [expr {$slvt_share <= $slvt_share_limit}] slvt_share \
     [format "%.1f%% of cells (%d), %.1f%% of cell area (limit %.0f%% of cells)" \
         $slvt_share $slvt_cells [expr {100.0 * $slvt_area / max($cell_area, 1e-9)}] $slvt_share_limit]
