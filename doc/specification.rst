@@ -47,9 +47,9 @@ at the ports are given in the *OVL interface specification*. The review of this
 plan is kept in the *OVL design review*, and the cases that it found are cited
 here as R1 to R20 and S1 to S4.
 
-The RTL is not frozen yet. The outline in section 9 is derived from the
-planned area, and it is fixed at RTL freeze from the area of the trial
-netlist.
+The RTL is frozen. A later change to it needs a reason from a report, a
+review or a failing test. The outline in section 9 was fixed at the freeze
+from the area of the trial netlist.
 
 The design has one sizing parameter.
 
@@ -565,18 +565,20 @@ core at 52%                       42,460
 The macro sizes are those of the kit's LEF views. A margin of 2.16 um (eight
 rows) separates the core from the die edge on every side, which keeps the pin
 shapes and the ends of the power straps clear of the rows. With the die at
-2.5:1, the estimate gives the following outline.
+2.5:1, the estimate gives a die of 333.45 x 133.38 um.
+
+The outline was fixed at RTL freeze from the area of the trial netlist, with
+the same margin, aspect ratio and utilization. The synthesized cells and the
+macros of that netlist cover 22,673 um2, which gives the outline below.
 
 ============= ==================== =====================================
 Item          Size                 Derivation
 ============= ==================== =====================================
-die           333.45 x 133.38 um   core plus 2 x 2.16 um, 2.5:1
-core          329.13 x 129.06 um   478 rows of 0.270 um, 6,095 sites
-core area     42,480 um2           22,080 um2 at 52.0%
+die           337.500 x 135.000 um core plus 2 x 2.16 um, 2.5:1
+die area      45,562 um2
+core          333.180 x 130.680 um 484 rows of 0.270 um, 6,170 sites
+core area     43,540 um2           22,673 um2 at 52.1%
 ============= ==================== =====================================
-
-The outline is fixed at RTL freeze from the area of the trial netlist, with
-the same margin, aspect ratio and utilization.
 
 9.2 Macro row
 -------------
