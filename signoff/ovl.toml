@@ -87,12 +87,6 @@ modes  = ["hi", "lo"]
 reason = "each reset pin is taken by a two-flop reset synchronizer in its own domain, and rst_pix_n also clears the deselected side of the glitch-free mux"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_pix_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers to the pins, which the tester holds still while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_curve_write.link_idle", "u_curve_write.u_pixel_link_reset.u_sync.data_out"]
 reason = "the ring reset enters the pixel half of the curve FIFO through a reset synchronizer, and the pixel half's reset returns through a two-flop synchronizer"
