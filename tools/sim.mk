@@ -6,5 +6,5 @@ SIMULATOR  = poppy
 SIM_SEED   = 1
 
 # Four-state simulation with the cells' timing left out
-# $(call simulate,TOP,INCLUDE_FOLDER,FILES,PLUSARGS)
-simulate   = $(SIMULATOR) sim -nospecify --seed $(SIM_SEED) -I $(2) --top $(1) $(3) $(4)
+# $(call simulate,TOP,INCLUDE_FOLDERS,FILES,PLUSARGS)
+simulate   = $(SIMULATOR) sim -nospecify --seed $(SIM_SEED) $(addprefix -I ,$(2)) --top $(1) $(3) $(4)
