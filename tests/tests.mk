@@ -92,7 +92,7 @@ $(SCAN_DIR)/cells/made: $(SCAN_NETLIST) tests/netlist_cells.sh tb/kit_cells.sh
 
 sim_scan_shift: $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/cells/made
 	@echo "== scan shift simulation"
-	@$(call simulate,scan_shift_tb,$(SCAN_DIR),tests/scan_shift_tb.sv $(SCAN_NETLIST) \
+	@$(call simulate,scan_shift_tb,$(SCAN_DIR) tests,tests/scan_shift_tb.sv $(SCAN_NETLIST) \
 	    $(SIM_RTL_DIR)/sim/fakeram_256x128.v $(SIM_RTL_DIR)/sim/fakeram7_64x256.v $(SCAN_DIR)/cells/*.v) \
 	    > $(SIM_DIR)/scan_shift.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/scan_shift.log $$?
 
