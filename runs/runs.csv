@@ -4,3 +4,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 003,gds,25.7,0.0,1.1,0,0,24486,65739,"flow's own SS hi setup and worst hold at FF (shift); sign-off setup 32.7 ps, hold 0.3 ps, DRC 0"
 004,gds,29.6,0.0,5.7,0,0,24522,66112,"flow's own SS hi setup and worst hold at FF (all modes); sign-off setup 35.8 ps, hold 5.6 ps"
 005,signoff,35.8,0.0,5.6,0,0,24522,66112,"full sign-off on the frozen RTL; every check passed but exceptions, which met an SDC line shift during the run"
+006,signoff,35.8,0.0,5.6,0,0,24522,66112,"whole sign-off repeated on the same layout: SIGNOFF PASS"
