@@ -454,7 +454,7 @@ specification*.
 and is synchronized on each side of the clock mux. When it changes, the old
 source is switched off after two of its falling edges and the new source is
 switched on after two of its own falling edges. clk_pix has no edge in
-between, and none of its phases is shorter than 471 ps, half the hi period.
+between, and none of its phases is shorter than 471.5 ps, half the hi period.
 Both clocks must be running during a switch, and ``clk_sel`` must not change
 while ``rst_pix_n`` is low.
 

@@ -324,7 +324,7 @@ the side's enable. The hi request is ``~clk_sel & ~lo_enable``, and the lo
 request is ``clk_sel & ~hi_enable``. One side is therefore switched off before
 the other is switched on, and clk_pix stays low in between. No high or low
 phase of clk_pix is shorter than the shorter half period of the two sources,
-471 ps.
+471.5 ps.
 
 Both enables are ANDed with ``~scan_mode`` on the enable path. The final cell
 is an AND-OR of three terms, ``clk_hi & hi_gate | clk_vid & lo_gate | clk_scan
