@@ -5,3 +5,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 004,gds,29.6,0.0,5.7,0,0,24522,66112,"flow's own SS hi setup and worst hold at FF (all modes); sign-off setup 35.8 ps, hold 5.6 ps"
 005,signoff,35.8,0.0,5.6,0,0,24522,66112,"full sign-off on the frozen RTL; every check passed but exceptions, which met an SDC line shift during the run"
 006,signoff,35.8,0.0,5.6,0,0,24522,66112,"whole sign-off repeated on the same layout: SIGNOFF PASS"
+007,signoff,35.8,0.0,5.6,0,0,24522,66112,"make signoff on a clean checkout of 2bda469: SIGNOFF PASS and every own check passed"
