@@ -81,3 +81,24 @@ min = 1060
 [[goal]]
 figure = "bench_lo_mpixels_per_s"
 min = 594
+
+# Pipeline latency, west input register to east output register, equal in both modes
+[[goal]]
+figure = "bench_hi_latency_clocks"
+max = 36
+
+[[goal]]
+figure = "bench_lo_latency_clocks"
+max = 36
+
+[[goal]]
+figure = "latency_mode_difference"
+value = "bench_hi_latency_clocks - bench_lo_latency_clocks"
+min = 0
+max = 0
+
+# Outline fixed at RTL freeze: 337.5 x 135.0 um, 2.5:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 45562
+max = 45563
