@@ -22,3 +22,37 @@ PICTURE_SCALE  = convert -resize 1000x -colors 64
 
 # Sign-off
 SIGNOFF        = signoff
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+
+# A second synthesis of the same design, whose cells carry the names of their
+# units, and its table against the flat run. The flow's variables are set after
+# this file is read, so they are named in a second expansion, and the default
+# goal is left to the next target defined.
+UNITS_DIR            = build/units
+UNITS_REPORT_DIR     = $(UNITS_DIR)/reports
+SYNTHESIS_UNITS_RUN  = $(SYNTHESIS) tools/synth_units.tcl
+
+.PHONY: synth-units
+
+.SECONDEXPANSION:
+flow_default_goal := $(.DEFAULT_GOAL)
+
+synth-units: $(UNITS_DIR)/cells_by_unit.rst
+
+# A constraint that matches nothing (SDC-002) fails the run, because the
+# kept modules would then time another design than the flow's.
+$(UNITS_DIR)/cells_by_unit.rst: $$(RTL_FILES) $$(SDC_FILES) $$(BUILD_DIR)/1_synth.v \
+                                tools/synth_units.tcl tools/cells_by_unit.py
+	@mkdir -p $(UNITS_REPORT_DIR)
+	@echo "== synth_units"
+	@UNITS_DIR=$(UNITS_DIR) $(SYNTHESIS_UNITS_RUN) > $(UNITS_DIR)/synth_units.log 2>&1 \
+	    || { tail -n 30 $(UNITS_DIR)/synth_units.log; exit 1; }
+	@if grep 'SDC-002' $(UNITS_DIR)/synth_units.log; then exit 1; fi
+	@python3 tools/cells_by_unit.py $(UNITS_REPORT_DIR)/synth_cells.tsv \
+	    $(UNITS_REPORT_DIR)/synth_cells.txt $(UNITS_REPORT_DIR)/synth_results.txt \
+	    $(BUILD_DIR)/reports/synth_cells.txt $@
+
+.DEFAULT_GOAL := $(flow_default_goal)
