@@ -25,7 +25,7 @@ define run_step
 endef
 
 .PHONY: synth floorplan place picture routed-picture clean
-.PHONY: cts route final gds views signoff
+.PHONY: cts route final gds views signoff hold-breakdown
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -72,7 +72,7 @@ runs/ovl_placed.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_detail_place.odb flow/cts.tcl $(SETTINGS) $(SDC_FILES)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_detail_place.odb flow/cts.tcl flow/scan.tcl $(SETTINGS) $(SDC_FILES)
 	$(call run_step,4_cts,$(LAYOUT_RUN) flow/cts.tcl)
 
 # ----------------------------------------------------------------------------
@@ -83,6 +83,31 @@ route: $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(SETTINGS) $(SDC_FILES)
 	$(call run_step,5_route,$(LAYOUT_RUN) flow/route.tcl)
+
+# ----------------------------------------------------------------------------
+# Hold buffers by endpoint class
+# ----------------------------------------------------------------------------
+
+# Each hold buffer of the routed database is traced to the endpoints that it
+# delays, and each endpoint's hold slack is read before hold repair, after
+# setup repair at the clock tree, in every mode at both corners.
+HOLD_DIR      = $(BUILD_DIR)/hold
+HOLD_SCENES   = $(foreach mode,hi lo shift,$(foreach corner,SS FF,$(HOLD_DIR)/slack_$(mode)_$(corner).tsv))
+SRAM_LABELS   = u_cursor_buffer.u_macro=cursor_buffer \
+                $(foreach unit,p0_eotf p1_eotf oetf,$(foreach channel,r g b,u_$(unit)_$(channel).u_macro=$(unit)_$(channel)))
+
+hold-breakdown: $(BUILD_DIR)/reports/hold_breakdown.txt
+
+$(HOLD_DIR)/classes.tsv: $(BUILD_DIR)/5_route.odb flow/hold_classes.tcl
+	@mkdir -p $(HOLD_DIR)
+	$(call run_step,hold_classes,HOLD_CLASSES=$@ $(LAYOUT_RUN) flow/hold_classes.tcl)
+
+$(HOLD_DIR)/slack_%.tsv: $(HOLD_DIR)/classes.tsv flow/hold_slack.tcl $(SDC_FILES)
+	$(call run_step,hold_slack_$*,HOLD_MODE=$(word 1,$(subst _, ,$*)) HOLD_CORNER=$(word 2,$(subst _, ,$*)) HOLD_STAGE=4_3_setup_repaired HOLD_CLASSES=$< HOLD_SLACK=$@ $(LAYOUT_RUN) flow/hold_slack.tcl)
+
+$(BUILD_DIR)/reports/hold_breakdown.txt: $(HOLD_DIR)/classes.tsv $(HOLD_SCENES) flow/hold_table.py
+	python3 flow/hold_table.py $< $(HOLD_DIR) $(SRAM_LABELS) > $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Final database and reports

@@ -108,9 +108,24 @@ proc distance {iterm_a iterm_b} {
     return [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
+# Buffers between the pixel root cell and a net's driver
+proc tree_depth {net} {
+    set depth 0
+    while {1} {
+        set inst [[$net getFirstOutput] getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return $depth
+        }
+        incr depth
+        set net [[$inst getFirstInput] getNet]
+    }
+}
+
 # Each SRAM clock pin gets a leaf buffer of its own, beside the pin and fed
-# from the net that feeds the nearest ungated leaf, so the pin sits at the
-# depth of the registers around it.
+# from the tree at depth sram_clock_depth, on the path to the nearest
+# ungated leaf. The pin is then clocked one or two levels ahead of the
+# registers around it, which adds to hold at its inputs, where the macro
+# asks for 50 ps at every corner, and to setup after its reads.
 set leaves [ungated_pixel_leaves [lindex [split $pixel_root_pin /] 0]]
 puts "cts: [llength $leaves] ungated leaves of the pixel tree"
 foreach inst $srams {
@@ -126,6 +141,9 @@ foreach inst $srams {
     }
     set leaf_driver [[$best getFirstOutput] getInst]
     set parent      [[$leaf_driver getFirstInput] getNet]
+    while {[tree_depth $parent] > $sram_clock_depth} {
+        set parent [[[[$parent getFirstOutput] getInst] getFirstInput] getNet]
+    }
     $pin connect $parent
     lassign [$pin getAvgXY] found x y
     set name [string map {. _} [$inst getName]]
@@ -147,6 +165,14 @@ read_constraints
 estimate_parasitics -placement
 
 repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $flow_dir/scan.tcl
+restitch_scan_chains $build_dir/scan_chains_place.tsv $build_dir/scan_chains.tsv
 estimate_parasitics -placement
 
 proc report_tree {stage} {
@@ -183,6 +209,7 @@ close_stage 4_2_tree_timed
 repair_design
 
 repair_timing -setup -setup_margin $setup_margin
+close_stage 4_3_setup_repaired
 
 repair_hold
 

@@ -69,7 +69,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 # ----------------------------------------------------------------------------
 
-stitch_scan_chains $build_dir/scan_chains.tsv
+stitch_scan_chains $build_dir/scan_chains_place.tsv
 
 # Every endpoint, the scan ports' included, must now be constrained.
 utl::teeStringBegin

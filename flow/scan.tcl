@@ -241,3 +241,227 @@ proc stitch_scan_chains {chain_file} {
     }
     close $report
 }
+
+# ----------------------------------------------------------------------------
+# Stitching again by clock leaf, after the clock tree
+# ----------------------------------------------------------------------------
+
+# A stitch between two leaves of the tree adds their skew to its hold check,
+# while one within a leaf meets hold with no buffer. The flops of each tree
+# are therefore taken leaf by leaf from west to east and cut into chains of
+# equal count again. A chain visits its leaves as a snake from north to south
+# and back, and within a leaf runs from each flop to the nearest one left.
+proc leaf_order {flops start} {
+    set left    $flops
+    set ordered {}
+    lassign $start x y
+    while {[llength $left] > 0} {
+        set best    0
+        set nearest 1e18
+        set index   0
+        foreach inst $left {
+            lassign [$inst getLocation] fx fy
+            set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$gap < $nearest} {
+                set nearest $gap
+                set best    $index
+            }
+            incr index
+        }
+        set inst [lindex $left $best]
+        lappend ordered $inst
+        set left [lreplace $left $best $best]
+        lassign [$inst getLocation] x y
+    }
+    return $ordered
+}
+
+proc chains_by_leaf {flops count} {
+    set leaves [dict create]
+    foreach inst $flops {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+
+    # Leaves from west to east by their centroid
+    set keyed {}
+    dict for {net members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set size [llength $members]
+        lappend keyed [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] $members]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+
+    # Equal counts, a leaf split where a chain is full
+    set total  [llength $flops]
+    set chains {}
+    set chain  {}
+    set placed 0
+    foreach item $keyed {
+        lassign $item x y members
+        foreach inst $members {
+            lappend chain [list $x $y $inst]
+            incr placed
+            if {$placed == ([llength $chains] + 1) * $total / $count} {
+                lappend chains $chain
+                set chain {}
+            }
+        }
+    }
+
+    # Leaves in a snake, flops by nearest neighbour
+    set ordered {}
+    set index   0
+    foreach chain $chains {
+        set groups [dict create]
+        foreach item $chain {
+            lassign $item x y inst
+            dict lappend groups [list $x $y] $inst
+        }
+        set centres [lsort -integer -index 1 -decreasing [dict keys $groups]]
+        if {$index % 2} {
+            set centres [lreverse $centres]
+        }
+        set order {}
+        set start [lindex $centres 0]
+        foreach centre $centres {
+            set part  [leaf_order [dict get $groups $centre] $start]
+            lappend order {*}$part
+            set start [[lindex $part end] getLocation]
+        }
+
+        # A chain never ends on the first flop of a synchronizer.
+        set end [lindex $order end]
+        if {[string match $::synchronizer_first_stage [$end getName]]} {
+            set order [lreplace $order end-1 end $end [lindex $order end-1]]
+        }
+        lappend ordered $order
+        incr index
+    }
+    return $ordered
+}
+
+# Loads on a net that lead to a port through repeaters
+proc loads_to_port {net port} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set next [[$inst getFirstOutput] getNet]
+            if {$next ne "NULL" && ($next eq [$port getNet] || [llength [loads_to_port $next $port]] > 0)} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc restitch_scan_chains {old_file chain_file} {
+    set block [ord::get_db_block]
+
+    # Chains as stitched after placement
+    set channel [open $old_file r]
+    gets $channel
+    set members [dict create]
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] index clock position name
+        dict lappend members $index [$block findInst $name]
+    }
+    close $channel
+
+    set pixel_flops {}
+    set ring_flops  {}
+    dict for {index chain} $members {
+        if {$index < $::pixel_chains} {
+            lappend pixel_flops {*}$chain
+        } else {
+            lappend ring_flops {*}$chain
+        }
+    }
+    set chains [concat \
+        [chains_by_leaf $pixel_flops $::pixel_chains] \
+        [chains_by_leaf $ring_flops  $::ring_chains]]
+
+    # Chain ends: the scan_in net at the old first SI, the scan_out path at
+    # the old last QN
+    set heads {}
+    set tails {}
+    dict for {index chain} $members {
+        set first [lindex $chain 0]
+        set last  [lindex $chain end]
+        set port  [$block findBTerm "scan_out\[$index\]"]
+        set qn    [[$last findITerm QN] getNet]
+        lappend heads [[$first findITerm SI] getNet]
+        if {[$qn getBTermCount] > 0} {
+            $port disconnect
+            lappend tails [list port $port]
+        } else {
+            set loads [loads_to_port $qn $port]
+            if {[llength $loads] != 1} {
+                error "scan: [llength $loads] paths from [$last getName] to scan_out\[$index\]"
+            }
+            [lindex $loads 0] disconnect
+            lappend tails [list iterm [lindex $loads 0]]
+        }
+    }
+
+    # Old stitches
+    set touched {}
+    foreach inst [concat $pixel_flops $ring_flops] {
+        set si [$inst findITerm SI]
+        lappend touched [$si getNet]
+        $si disconnect
+    }
+
+    # New stitches
+    set report [open $chain_file w]
+    puts $report "chain\tclock\tposition\tinstance\tinverted"
+    set index      0
+    set crossings  0
+    foreach chain $chains {
+        set clock [expr {$index < $::pixel_chains ? "clk_pix" : "clk_ring"}]
+        set net   [lindex $heads $index]
+        set leaf  ""
+        set position 0
+        foreach inst $chain {
+            [$inst findITerm SI] connect $net
+            set qn  [$inst findITerm QN]
+            set net [$qn getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$inst getName]_scan_QN"]
+                $qn connect $net
+            }
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$position > 0 && $clock_net ne $leaf} {
+                incr crossings
+            }
+            set leaf $clock_net
+            set name [string map {\\ {}} [$inst getName]]
+            puts $report "$index\t$clock\t$position\t$name\t[expr {$position % 2 == 0}]"
+            incr position
+        }
+        lassign [lindex $tails $index] kind object
+        $object connect $net
+        incr index
+    }
+    close $report
+
+    # Repeaters that fed only old stitches
+    foreach net [lsort -unique $touched] {
+        if {[$net getBTermCount] == 0 && [llength [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]] == 0} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                remove_dead_drivers $net
+            }
+        }
+    }
+    puts "scan: chains stitched again by clock leaf, $crossings stitches between leaves"
+}

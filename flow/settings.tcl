@@ -203,13 +203,16 @@ set clock_select_cell BUFx2_ASAP7_75t_L
 set clock_max_skew    25
 set clock_max_slew    50
 set sram_clock_pin    clk
+set sram_clock_depth  3
 set pixel_root_pin    u_clock_mux.u_pix_root/Y
 
 # Repair margins
-set setup_margin      10
+# Setup at the end of routing came out up to 20 ps apart between layouts of
+# the same aim, so the repair after the tree aims 20 ps beyond zero.
+set setup_margin      20
 set hold_margin       5
 set hold_uncertainty  8
-set sram_hold_margin  10
+set sram_hold_margin  5
 set input_hold_margin 25
 set shift_inputs      {in_* cur_* scan_in*}
 
@@ -248,8 +251,9 @@ proc input_registers {patterns} {
 }
 
 # Hold is repaired with scan_en free, so the shift paths from each QN to the
-# next SI are repaired with the functional ones. The SRAM inputs keep a margin
-# on top of the macro's own hold check. In mode shift the input ports are
+# next SI are repaired with the functional ones. Sign-off derates the SRAMs'
+# typical hold check of 50 ps by 10%, which the flow's derates leave out, so
+# their inputs get 5 ps more. In mode shift the input ports are
 # timed from the mean clk_scan arrival over both trees, which lies 10 to 20 ps
 # below the pixel tree's mean, so the registers behind the pixel inputs and
 # the scan inputs get a margin of their own.
