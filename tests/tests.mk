@@ -9,9 +9,9 @@ endif
 
 SIM_DIR       ?= build/sim
 SIM_RTL_DIR   ?= rtl
-PLACED_DB     ?= build/flow/ovl/3_2_detail_place.odb
+SCAN_DB       ?= build/flow/ovl/6_final.odb
 SCAN_TABLE    ?= build/flow/ovl/scan_chains.tsv
-SCAN_NETLIST  ?= $(SIM_DIR)/scan/ovl_placed.v
+SCAN_NETLIST  ?= $(SIM_DIR)/scan/ovl_final.v
 
 SIM_CELLS      = $(SIM_DIR)/cells
 SIM_RTL        = $(wildcard $(SIM_RTL_DIR)/*.sv) $(SIM_RTL_DIR)/sim/fakeram_256x128.v \
@@ -19,9 +19,10 @@ SIM_RTL        = $(wildcard $(SIM_RTL_DIR)/*.sv) $(SIM_RTL_DIR)/sim/fakeram_256x
 SCAN_DIR       = $(SIM_DIR)/scan
 LATENCY_LIMIT  = 36
 
-.PHONY: sim_checks sim_switching sim_reset_x sim_latency sim_scan_shift sim_always
+.PHONY: sim_checks sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
+        fault_gated_reset
 
-sim_checks: sim_switching sim_reset_x sim_latency sim_scan_shift
+sim_checks: sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift
 
 # ----------------------------------------------------------------------------
 # Kit cell models
@@ -57,6 +58,49 @@ sim_reset_x: $(SIM_CELLS)/made
 	    > $(SIM_DIR)/reset_x_hi.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/reset_x_hi.log $$?
 
 # ----------------------------------------------------------------------------
+# Reset values behind the clock gates
+# ----------------------------------------------------------------------------
+
+GATED_FILES = tests/gated_reset_tb.sv $(SIM_RTL) $(SIM_CELLS)/*.v
+
+sim_gated_reset: $(SIM_CELLS)/made
+	@echo "== gated reset simulation"
+	@$(call simulate,gated_reset_tb,tests,$(GATED_FILES)) \
+	    > $(SIM_DIR)/gated_reset.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/gated_reset.log $$?
+
+# Each copy of the RTL inverts the reset term of one gate enable, which no
+# port shows. The target passes only when the check fails on both copies.
+GATED_FAULT_DIR = $(SIM_DIR)/bad/gated_reset
+CURSOR_FAULT    = s/cursor_enable | rst;/cursor_enable | ~rst;/
+PLANE_FAULT     = s/plane_enable | {2{rst}};/plane_enable | {2{~rst}};/
+
+# $(call gated_fault,NAME,SED_EXPRESSION)
+define gated_fault
+	@rm -rf $(GATED_FAULT_DIR)/$(1) $(GATED_FAULT_DIR)/$(1).log
+	@mkdir -p $(GATED_FAULT_DIR)
+	@cp -r $(SIM_RTL_DIR) $(GATED_FAULT_DIR)/$(1)
+	@sed -i '$(2)' $(GATED_FAULT_DIR)/$(1)/ovl_settings.sv
+	@if cmp -s $(SIM_RTL_DIR)/ovl_settings.sv $(GATED_FAULT_DIR)/$(1)/ovl_settings.sv; then \
+	    echo "   FAIL  $(1): the fault matched no line of ovl_settings.sv"; exit 1; \
+	fi
+	@$(call simulate,gated_reset_tb,tests,tests/gated_reset_tb.sv $(GATED_FAULT_DIR)/$(1)/*.sv \
+	    $(GATED_FAULT_DIR)/$(1)/sim/fakeram_256x128.v $(GATED_FAULT_DIR)/$(1)/sim/fakeram7_64x256.v \
+	    $(SIM_CELLS)/*.v) > $(GATED_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(GATED_FAULT_DIR)/$(1).log)" = "TEST FAIL" ]; then \
+	    grep -m 4 'at the end of the pixel reset' $(GATED_FAULT_DIR)/$(1).log; \
+	    echo "   pass  $(1): the check fails, exit status $$status"; \
+	else \
+	    tail -n 20 $(GATED_FAULT_DIR)/$(1).log; \
+	    echo "   FAIL  $(1): the check did not fail on the broken copy"; exit 1; \
+	fi
+endef
+
+fault_gated_reset: $(SIM_CELLS)/made
+	@echo "== gated reset simulation on broken RTL"
+	$(call gated_fault,cursor_gate,$(CURSOR_FAULT))
+	$(call gated_fault,plane_gate,$(PLANE_FAULT))
+
+# ----------------------------------------------------------------------------
 # Latency in both modes
 # ----------------------------------------------------------------------------
 
@@ -71,14 +115,16 @@ sim_latency: $(SIM_CELLS)/made
 	@sh tests/latency_compare.sh $(SIM_DIR)/latency_hi.log $(SIM_DIR)/latency_lo.log $(LATENCY_LIMIT)
 
 # ----------------------------------------------------------------------------
-# Scan shift on the placed netlist
+# Scan shift on the routed netlist
 # ----------------------------------------------------------------------------
 
-# The netlist is written afresh on every run from the placed database as it
-# stands. A stale database is not placed again from here; make place does that.
-$(SCAN_DIR)/ovl_placed.v: tests/write_netlist.tcl sim_always | $(PLACED_DB)
+# The chains are stitched again after the clock tree, so the routed database
+# and the chain table of that stage are simulated. The netlist is written
+# afresh on every run from the database as it stands, and a stale database is
+# not built again from here.
+$(SCAN_DIR)/ovl_final.v: tests/write_netlist.tcl sim_always | $(SCAN_DB)
 	@mkdir -p $(SCAN_DIR)
-	@PLACED_DB=$(PLACED_DB) NETLIST_FILE=$@ $(LAYOUT_RUN) tests/write_netlist.tcl \
+	@NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$@ $(LAYOUT_RUN) tests/write_netlist.tcl \
 	    > $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -n 20 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
 $(SCAN_DIR)/scan_chains.svh: tests/scan_chains.py sim_always | $(SCAN_TABLE)

@@ -2,7 +2,7 @@
 # write_netlist.tcl  Stitched netlist from the placed database
 # ============================================================================
 
-read_db $env(PLACED_DB)
+read_db $env(NETLIST_DB)
 
 # Masters with supply pins alone (taps, fill) have no simulation model.
 set physical_only {}
