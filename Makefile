@@ -167,13 +167,16 @@ $(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off, then the project's own checks on the final layout
+# The whole sign-off, then the project's own checks on the final layout. The
+# chains are stitched again after the clock tree, so the netlist of that stage
+# is proved equal to the RTL as well.
 FINAL_DEF     = $(BUILD_DIR)/6_final.def
 FINAL_SPEF    = $(BUILD_DIR)/6_final.spef
 
 signoff: gds views
 	$(SIGNOFF) run signoff/ovl.toml -j $(THREADS)
 	$(MAKE) sim_checks equiv check-floorplan check-cells
+	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv_tree
 	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 
 clean:

@@ -346,24 +346,6 @@ proc chains_by_leaf {flops count} {
     return $ordered
 }
 
-# Loads on a net that lead to a port through repeaters
-proc loads_to_port {net port} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            set next [[$inst getFirstOutput] getNet]
-            if {$next ne "NULL" && ($next eq [$port getNet] || [llength [loads_to_port $next $port]] > 0)} {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
-
 proc restitch_scan_chains {old_file chain_file} {
     set block [ord::get_db_block]
 
@@ -390,28 +372,21 @@ proc restitch_scan_chains {old_file chain_file} {
         [chains_by_leaf $pixel_flops $::pixel_chains] \
         [chains_by_leaf $ring_flops  $::ring_chains]]
 
-    # Chain ends: the scan_in net at the old first SI, the scan_out path at
-    # the old last QN
+    # Each chain keeps its last flop, whose output reaches scan_out through
+    # repeaters that may also drive the flop's functional loads. The scan_in
+    # net moves to the new first flop.
     set heads {}
-    set tails {}
+    set lasts {}
     dict for {index chain} $members {
-        set first [lindex $chain 0]
-        set last  [lindex $chain end]
-        set port  [$block findBTerm "scan_out\[$index\]"]
-        set qn    [[$last findITerm QN] getNet]
-        lappend heads [[$first findITerm SI] getNet]
-        if {[$qn getBTermCount] > 0} {
-            $port disconnect
-            lappend tails [list port $port]
-        } else {
-            set loads [loads_to_port $qn $port]
-            if {[llength $loads] != 1} {
-                error "scan: [llength $loads] paths from [$last getName] to scan_out\[$index\]"
-            }
-            [lindex $loads 0] disconnect
-            lappend tails [list iterm [lindex $loads 0]]
-        }
+        lappend heads [[[lindex $chain 0] findITerm SI] getNet]
+        lappend lasts [lindex $chain end]
     }
+    set kept {}
+    foreach chain $chains last $lasts {
+        set chain [lmap inst $chain {if {$inst in $lasts} continue; set inst}]
+        lappend kept [concat $chain [list $last]]
+    }
+    set chains $kept
 
     # Old stitches
     set touched {}
@@ -448,8 +423,6 @@ proc restitch_scan_chains {old_file chain_file} {
             puts $report "$index\t$clock\t$position\t$name\t[expr {$position % 2 == 0}]"
             incr position
         }
-        lassign [lindex $tails $index] kind object
-        $object connect $net
         incr index
     }
     close $report
