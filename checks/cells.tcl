@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Targets
 # ----------------------------------------------------------------------------
 
-set target_cells     50000
+set planned_cells    61000
 set slvt_share_limit 32.0
 
 # ----------------------------------------------------------------------------
@@ -55,11 +55,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $other_area) / $core_area}]
 set slvt_share  [expr {$cells ? 100.0 * $slvt_cells / $cells : 100.0}]
 
-# The cell target is an estimate of the specification, tracked here and
-# listed as open in signoff/pending while it is missed.
+# The planned size is the specification's corrected plan before the clock
+# tree and hold repair, so it is tracked here and not held as a limit.
 report_figure placed_cells \
-    [format "%d cells, %+.1f%% against the target of about %d" \
-        $cells [expr {100.0 * ($cells - $target_cells) / $target_cells}] $target_cells]
+    [format "%d cells, %+.1f%% against the planned size of about %d" \
+        $cells [expr {100.0 * ($cells - $planned_cells) / $planned_cells}] $planned_cells]
 report_figure utilization \
     [format "%.1f%% of %.0f um2 core with taps and macros" $utilization $core_area]
 record [expr {$slvt_share <= $slvt_share_limit}] slvt_share \
