@@ -145,9 +145,11 @@ The faults, their fixes and their coverage are listed below.
        50,000 placed cells.
      - serious
      - None. The ceiling is twice the estimate because synthesis settings
-       alone move the count by half, and the 50,000 target is met through
-       KNEES and tracked by the placed cell count.
-     - run: placed cell count against 50,000 in the targets table
+       alone move the count by half. Trial synthesis at full size placed
+       60,799 cells at the knee floor of 8, so the planned size is corrected
+       to about 61,000 placed cells, which the placed cell count tracks.
+     - run: placed and routed cell counts against the estimate and the
+       corrected plan in the targets table (runs 001 and 008)
    * - R13
      - Sign-off adds its macro power setting to the macro's Liberty power of
        about 3.0 mW, so 3.5 mW set directly would be counted twice.
@@ -201,8 +203,9 @@ The faults, their fixes and their coverage are listed below.
        3,600 for scan shift.
      - minor
      - The estimate includes them, and the nine curve SRAMs share one write
-       data register.
-     - run: cell count after the first synthesis and after placement
+       data register. The SRAM clocks lead the registers and the scan chains
+       are stitched again by clock leaf, which leaves 1,309 hold buffers.
+     - run: hold buffers by endpoint class, mode and corner (run 008)
    * - S1
      - With a tone-map slope in whole gain LSBs for each step of m, a gain
        that falls from 1.0 to 0.5 between m = 8,192 and 65,535 needs -0.036

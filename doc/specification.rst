@@ -488,13 +488,21 @@ clocked by clk_hi and clk_vid, not by clk_scan, and in shift mode their enables
 are forced off, so their state has no effect on the shift clock.
 
 Scan is inserted after synthesis by the project's own script, and the chains
-are stitched by location after the first global placement. There are 16
-chains of about equal length, and no chain mixes the two trees. About 3,300 of
-the 13,000 flops are in the ring domain, most of them the ring-side copies, the
-curve word assembly and the FIFO storage. Four chains therefore serve the ring
-tree and twelve the pixel tree, at about 800 to 830 flops a chain. ASAP7's
-SDFHx1 has only an inverted output, and the stitching keeps track of each
-chain's polarity.
+are stitched by location after the first global placement. After the clock tree
+is built they are stitched again, leaf by leaf. Each tree's flops are taken a
+leaf at a time from west to east and cut into chains of equal count, and a
+chain runs through its leaves from north to south and back, from each flop to
+the nearest one left on its leaf. A stitch within one leaf meets hold without a
+buffer, while one between two leaves adds their skew to its hold check, so
+about 300 of the 10,700 stitches cross between leaves. Each chain keeps the
+last flop that it had after placement, because the repeaters on the path to its
+``scan_out`` port may also drive that flop's functional loads. There are 16
+chains of about equal length, and no chain mixes the two trees. About 2,540 of
+the 10,706 scan flops are in the ring domain, most of them the ring-side
+copies, the curve word assembly and the FIFO storage. Four chains therefore
+serve the ring tree and twelve the pixel tree, at 636 to 681 flops a chain.
+ASAP7's SDFHx1 has only an inverted output, and the stitching keeps track of
+each chain's polarity.
 
 In shift mode clk_scan drives both trees, so the functional paths between the
 ring and pixel domains become paths of one clock. The shift constraints give
@@ -526,8 +534,9 @@ Each macro has one port. The wrapper drives ``ce_in`` with the OR of read and
 write enables and takes the write address during a write. Its writer raises a
 write only in a cycle without a read. A curve SRAM is read in every cycle in
 which a valid pixel is at its read stage. The nine curve SRAMs share one write
-data register, so the hold delay on ``wd_in`` is added once for each bit at its
-driver.
+data register. Its long fan-out along the macro row and the early SRAM clocks
+(section 11.2) meet the macros' hold at ``wd_in``, so the write data needs hold
+buffers at only a few pins and none at the register.
 
 The cursor buffer is read at the first covered position of a line and whenever
 a new group of eight texels begins. A completed write word waits in a
@@ -739,7 +748,14 @@ hold margin needed at each SRAM input          about 50 ps
 ============================================== ==========
 
 The two parts of the insertion delay add up to 330 ps, which leaves 20 ps of
-the 350 ps limit (R9). The port registers are the west input and east output
+the 350 ps limit (R9). The SRAM clock pins are taken off the tree while it is
+built, and each is then driven by a buffer of its own beside the pin, fed from
+the tree's third level below the root on the path to the nearest register
+leaf. An SRAM is therefore clocked one or two levels ahead of the registers
+around it, 12 to 49 ps before their mean arrival at SS and up to 32 ps at FF
+(run 008). This adds to hold at its
+inputs, where the macro asks for 50 ps at every corner, and to setup after
+its reads. The skew target counts the SRAM clock pins among the sinks. The port registers are the west input and east output
 registers, the farthest apart of all sinks, so their skew has its own target
 (R10). The project's own scripts measure the skew and insertion delay.
 
@@ -753,10 +769,37 @@ specification.
 11.4 Cells and threshold voltages
 ---------------------------------
 
-The estimate of about 50,000 placed cells holds 13,000 scan flops and 37,000
-other cells. These include about 4,000 hold buffers on SRAM inputs and about
-3,600 for hold in scan shift (R20). The sign-off cell ceiling is 100,000, twice
-the estimate, because synthesis settings alone move the count by half. The
-50,000 target is tracked by the placed cell count (R12). At most 32% of the
-cells may be SLVT. LVT is unrestricted and is used for the flops and most of
-the logic, and SLVT for the few hundred cells on the clock path.
+The size was estimated before synthesis at about 50,000 placed cells, with
+13,000 scan flops and 37,000 other cells. These included about 4,000 hold
+buffers on SRAM inputs and about 3,600 for hold in scan shift (R20). Trial
+synthesis with every unit at full size placed 66,652 cells at 16 knees and
+60,799 at 8 (run 001). The knee count is therefore 8, and the planned size is
+corrected to about 61,000 placed cells before the clock tree and hold repair.
+The estimate had undercounted the multiplier chains of the two planes and the
+two copies of every setting. Neither padding nor cutting a function is used
+to move the count. The sign-off cell ceiling of 100,000 is twice the first
+estimate, because synthesis settings alone move the count by half (R12).
+
+The counts are compared in the following table.
+
+=============================  ============  =====================================
+Figure                         Cells         Source
+=============================  ============  =====================================
+Estimate before synthesis      about 50,000  plan
+Corrected plan                 about 61,000  trial synthesis at 8 knees, run 001
+Synthesized                    57,884        ``make synth-units``
+Placed                         60,943        ``make check-cells``, run 008
+Routed, with tree and repair   62,777        final database, run 008
+=============================  ============  =====================================
+
+Placement adds the port buffers and the design-rule repair. The clock trees,
+timing repair and 1,309 hold buffers come after it (run 008).
+
+.. include:: cells_by_unit.rst
+
+Of the 2,374 cells on the top-level row, 2,299 are inverters on nets between
+units, which the per-unit run places outside every unit.
+
+At most 32% of the cells may be SLVT. LVT is unrestricted and is used for the
+flops and most of the logic, and SLVT for the cells on the clock path and on
+the slowest datapaths.
