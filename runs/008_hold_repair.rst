@@ -153,15 +153,16 @@ The whole sign-off run on this layout is recorded in section 4.
 4 Sign-off
 ==========
 
-The whole sign-off run on the layout of change 9 (commit fa38ae2) ended in
+The whole sign-off run on the layout of change 9 (commit fa38ae2, run 009 in
+``runs/runs.csv``) ended in
 ``SIGNOFF PASS`` with 28 checks passed, the new goals on latency and outline
 among them, in 48 minutes on eight cores. It was run with ``--record``, which
 wrote the main figures into ``runs/signoff.csv``. Its summary lines are kept
-in ``runs/excerpts/008_signoff_summary.txt``. The figures are compared with
+in ``runs/excerpts/009_signoff_summary.txt``. The figures are compared with
 those of run 006 in the next table.
 
 ==================================  ============  ============
-Figure                              Run 006       Run 008
+Figure                              Run 006       Run 009
 ==================================  ============  ============
 Setup slack, SS hi (ps)             35.8          48.5
 Setup slack, SS lo (ps)             577.6         523.0
@@ -175,11 +176,21 @@ Static IR drop (%)                  0.67          0.70
 Power, hi workload (mW)             48.4          48.2
 Hold buffers                        4,654         1,309
 Cells after routing                 66,112        62,777
+SLVT share of cells after routing   11.1 %        14.9 %
 Wire length (um)                    467,215       464,778
 ==================================  ============  ============
 
+``make signoff`` on a clean checkout of commit 54b6898 (run 010) rebuilt the
+same layout from the committed files, and its sign-off run ended in
+``SIGNOFF PASS`` with every main figure equal to the recorded ones. Every
+check of the project passed, the proofs of the placed netlist and of the
+netlist after the restitch among them
+(``runs/excerpts/010_make_signoff_clean.txt``).
+
 The sign-off skew, over registers alone, rose from 29.3 to 44.3 ps. Its cause
 was not traced. The project's own skew over flops and SRAM clock pins is 59.9
-ps at SS, within the 80 ps target. The worst hold at FF is a scan stitch
-in the cursor, and the worst setup at SS in hi is in the output curve's
+ps at SS, within the 80 ps target. The SLVT share after routing rose to 14.9%,
+below the limit of 32% (``make check-cells
+PLACED_DEF=build/flow/ovl/6_final.def``). The worst hold at FF is a scan
+stitch in the cursor, and the worst setup at SS in hi is in the output curve's
 interpolation.
