@@ -1,5 +1,5 @@
 # ============================================================================
-# equiv.mk  Equivalence of the placed netlist with the RTL
+# equiv.mk  Equivalence of a stage netlist with the RTL
 # ============================================================================
 
 EQUIVALENCE     = eqcheck
@@ -24,13 +24,13 @@ EQUIV_LIB_LIST  = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(E
 .PHONY: equiv
 
 # This file may be read before the flow's variables and targets, so the
-# placed database is named in a second expansion and the default goal is
+# stage database is named in a second expansion and the default goal is
 # left to the next target defined.
 .SECONDEXPANSION:
 equiv_default_goal := $(.DEFAULT_GOAL)
 
 # ----------------------------------------------------------------------------
-# Placed netlist against the RTL
+# Stage netlist against the RTL
 # ----------------------------------------------------------------------------
 
 # The checker refuses inputs in its working folder and paths through a

@@ -28,11 +28,13 @@ SIGNOFF        = signoff
 # ----------------------------------------------------------------------------
 
 # A second synthesis of the same design, whose cells carry the names of their
-# units, and its table against the flat run. The flow's variables are set after
-# this file is read, so they are named in a second expansion, and the default
-# goal is left to the next target defined.
+# units, and its table against the flat run. The table is written straight
+# into doc/. The flow's variables are set after this file is read, so they are
+# named in a second expansion, and the default goal is left to the next target
+# defined.
 UNITS_DIR            = build/units
 UNITS_REPORT_DIR     = $(UNITS_DIR)/reports
+UNITS_TABLE          = doc/cells_by_unit.rst
 SYNTHESIS_UNITS_RUN  = $(SYNTHESIS) tools/synth_units.tcl
 
 .PHONY: synth-units
@@ -40,12 +42,12 @@ SYNTHESIS_UNITS_RUN  = $(SYNTHESIS) tools/synth_units.tcl
 .SECONDEXPANSION:
 flow_default_goal := $(.DEFAULT_GOAL)
 
-synth-units: $(UNITS_DIR)/cells_by_unit.rst
+synth-units: $(UNITS_TABLE)
 
 # A constraint that matches nothing (SDC-002) fails the run, because the
 # kept modules would then time another design than the flow's.
-$(UNITS_DIR)/cells_by_unit.rst: $$(RTL_FILES) $$(SDC_FILES) $$(BUILD_DIR)/1_synth.v \
-                                tools/synth_units.tcl tools/cells_by_unit.py
+$(UNITS_TABLE): $$(RTL_FILES) $$(SDC_FILES) $$(BUILD_DIR)/1_synth.v \
+                tools/synth_units.tcl tools/cells_by_unit.py
 	@mkdir -p $(UNITS_REPORT_DIR)
 	@echo "== synth_units"
 	@UNITS_DIR=$(UNITS_DIR) $(SYNTHESIS_UNITS_RUN) > $(UNITS_DIR)/synth_units.log 2>&1 \

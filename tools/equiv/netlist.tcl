@@ -1,5 +1,5 @@
 # ============================================================================
-# netlist.tcl  Placed netlist without scan outputs for equivalence
+# netlist.tcl  Stage netlist without scan outputs for equivalence
 # ============================================================================
 
 read_db $env(EQUIV_DATABASE)
