@@ -145,19 +145,18 @@ runs/ovl_routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Liberty and SPEF for each corner in mode hi, constraints for each mode
+# Liberty for each mode and corner, SPEF for each corner, constraints for
+# each mode, one session each
 VIEWS_DIR     = $(BUILD_DIR)/views
-VIEW_FILES    = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ovl_$(corner).lib) \
-                $(foreach mode,lo shift,$(VIEWS_DIR)/ovl_$(mode).sdc) \
+VIEW_MODES    = hi lo shift
+VIEW_FILES    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/ovl_$(mode)_$(corner).lib)) \
                 $(VIEWS_DIR)/ovl.gds
 
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/ovl_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
-	$(call run_step,views_$*,VIEW_CORNER=$* VIEW_MODE=hi $(LAYOUT_RUN) flow/views.tcl)
-
-$(VIEWS_DIR)/ovl_%.sdc: $(BUILD_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
-	$(call run_step,views_$*,VIEW_CORNER=SS VIEW_MODE=$* $(LAYOUT_RUN) flow/views.tcl)
+	$(call run_step,views_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(LAYOUT_RUN) flow/views.tcl)
 
 $(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -167,17 +166,22 @@ $(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off, then the project's own checks on the final layout. The
-# chains are stitched again after the clock tree, so the netlist of that stage
-# is proved equal to the RTL as well.
+# The whole sign-off, then the project's own checks on the placed and the
+# final layout. The chains are stitched again after the clock tree, so the
+# netlist of that stage is proved equal to the RTL as well.
 FINAL_DEF     = $(BUILD_DIR)/6_final.def
 FINAL_SPEF    = $(BUILD_DIR)/6_final.spef
 
+# RELEASE=1 applies sign-off's release bars, under which nothing may be open.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
+
 signoff: gds views
-	$(SIGNOFF) run signoff/ovl.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ovl.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) sim_checks equiv check-floorplan check-cells
 	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv_tree
 	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
+	$(MAKE) check-cells PLACED_DEF=$(FINAL_DEF)
+	$(MAKE) check-views
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -11,8 +11,11 @@ CLOCK_SPEF    ?=
 CLOCK_MODES    = hi lo
 CLOCK_CORNERS  = SS TT FF
 CLOCK_RUNS     = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clocks-$(mode)-$(corner)))
+VIEW_MODES     = hi lo shift
+VIEW_CORNERS   = SS TT FF
+VIEW_RUNS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(mode)-$(corner)))
 
-.PHONY: ci check-floorplan check-cells check-clocks $(CLOCK_RUNS)
+.PHONY: ci check-floorplan check-cells check-clocks check-views $(CLOCK_RUNS) $(VIEW_RUNS)
 
 # This file may be read before the flow's variables and targets, so the
 # placed database is named in a second expansion and the default goal is
@@ -51,6 +54,18 @@ check-clocks: $(CLOCK_RUNS)
 $(CLOCK_RUNS): check-clocks-%:
 	$(call run_check,clocks,clocks_$*,DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) \
 	    CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One run for each mode and corner, against the routed DEF. VIEWS_DIR selects
+# another set of views, and the views are never rebuilt from here.
+check-views: $(VIEW_RUNS)
+
+$(VIEW_RUNS): check-views-%:
+	$(call run_check,views,views_$*,DEF_FILE=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)))
 
 # ----------------------------------------------------------------------------
 # Integration run

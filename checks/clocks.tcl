@@ -102,6 +102,44 @@ while {[llength $pending]} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Curve writes reach the SRAMs of a disabled plane, so no SRAM clock may be
+# taken from below a clock gate.
+set gated_srams {}
+set sram_count  0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr sram_count
+    set net [[$inst findITerm clk] getNet]
+    set reached 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set gate [$driver getInst]
+        if {[plain_name [$gate getName]] eq "u_clock_mux.u_pix_root"} {
+            set reached 1
+            break
+        }
+        if {![is_repeater $gate]} {
+            break
+        }
+        set net [[repeater_input $gate] getNet]
+    }
+    if {!$reached} {
+        lappend gated_srams [plain_name [$inst getName]]
+    }
+}
+set prefix "${mode}_[string tolower $corner]"
+record [expr {$sram_count == 10 && ![llength $gated_srams]}] ${prefix}_sram_clocks \
+    "[expr {$sram_count - [llength $gated_srams]}] of $sram_count SRAM clock pins reach the root through repeaters alone[misses $gated_srams]"
+
+# ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
 

@@ -44,7 +44,7 @@ set pixel_captures [get_cells {u_settings.*
 # clk_pix in the functional modes are paths of one clock here. Their hold is
 # not checked, because scan_en selects the scan input at every capturing flop
 # and no functional D input is captured while the chains shift. The scan shift
-# simulation asserts this on the placed netlist (make sim_scan_shift).
+# simulation asserts this on the routed netlist (make sim_scan_shift).
 set_false_path -hold -from $ring_sources -to $pixel_captures
 
 # The ring half's reset level crosses to its pixel-side synchronizer alone,

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Hand-off views of one corner or one mode
+# views.tcl  Hand-off views of one mode at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -26,17 +26,19 @@ read_spef $build_dir/6_final.spef
 # Constraints of the mode
 # ----------------------------------------------------------------------------
 
-write_sdc $views_dir/ovl_$mode.sdc
+if {$corner eq "SS"} {
+    write_sdc $views_dir/ovl_$mode.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Timing and parasitics of the corner
 # ----------------------------------------------------------------------------
 
-# The Liberty view and the SPEF are written in mode hi alone, the block's
-# main mode. The kit has one set of extraction rules, so every corner's
-# SPEF holds the same extraction.
+# Each mode has its own timing view, because the case analysis of the mode
+# decides which clock pin the port arcs refer to. The kit has one set of
+# extraction rules, so every corner's SPEF holds the same extraction.
+write_timing_model -library_name ovl_${mode}_$corner -cell_name ovl $views_dir/ovl_${mode}_$corner.lib
 if {$mode eq "hi"} {
-    write_timing_model -library_name ovl_$corner -cell_name ovl $views_dir/ovl_$corner.lib
     file copy -force $build_dir/6_final.spef $views_dir/ovl_$corner.spef
 }
 
@@ -44,7 +46,22 @@ if {$mode eq "hi"} {
 # Abstract and netlist
 # ----------------------------------------------------------------------------
 
+# Every layer is blocked over the whole outline, so the chip routes no signal
+# across the block. M9 holds nothing but the supply pins, so its blockage is
+# taken out and the chip's M9 straps can run onto the pins.
 if {$mode eq "hi" && $corner eq "SS"} {
-    write_abstract_lef $views_dir/ovl.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/ovl.lef
+
+    set lef_file [open $views_dir/ovl.lef]
+    set abstract [read $lef_file]
+    close $lef_file
+    set m9_blockage {\n *LAYER M9 ;\n *RECT +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ ;(?=\n *END)}
+    if {[regsub $m9_blockage $abstract {} abstract] != 1} {
+        error "views: no M9 blockage found in the abstract"
+    }
+    set lef_file [open $views_dir/ovl.lef w]
+    puts -nonewline $lef_file $abstract
+    close $lef_file
+
     file copy -force $build_dir/6_final.v $views_dir/ovl.v
 }

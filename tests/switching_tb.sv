@@ -67,6 +67,7 @@ module switching_tb;
   realtime last_edge = 0.0;
   realtime shortest_high = 1.0e9;
   realtime shortest_low = 1.0e9;
+  realtime longest_low = 0.0;
   int      edges = 0;
   int      short_phases = 0;
 
@@ -83,6 +84,9 @@ module switching_tb;
           end
           if (clk_pix == 1'b1 && phase < shortest_low) begin
             shortest_low = phase;
+          end
+          if (clk_pix == 1'b1 && phase > longest_low) begin
+            longest_low = phase;
           end
           if (phase < SHORTEST_PHASE - 0.0001) begin
             short_phases++;
@@ -309,6 +313,7 @@ module switching_tb;
     $display("FIGURE switching_cycles %0d", pixel_cycle);
     $display("FIGURE clk_pix_shortest_high_ps %0.1f", shortest_high * 1000.0);
     $display("FIGURE clk_pix_shortest_low_ps %0.1f", shortest_low * 1000.0);
+    $display("FIGURE clk_pix_longest_low_ps %0.1f", longest_low * 1000.0);
     if (pixel_cycle >= CYCLE_LIMIT) begin
       fail($sformatf("%0d clk_pix cycles, the raster must stay under %0d", pixel_cycle, CYCLE_LIMIT));
     end

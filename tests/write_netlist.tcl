@@ -1,5 +1,5 @@
 # ============================================================================
-# write_netlist.tcl  Stitched netlist from the placed database
+# write_netlist.tcl  Netlist for simulation from the routed database
 # ============================================================================
 
 read_db $env(NETLIST_DB)
