@@ -9,15 +9,14 @@ OVL design review
 1 Review
 ========
 
-The plan of the block was reviewed before any design work started. The
-reviewers had no part in the plan and worked only from the requirements and
-the plan. They worked concrete cases through it step by step: area and pin
-counts against the floorplan, timing budgets across boundaries and corners,
-the clock and power plans, and the hazards of the design itself. They
-recomputed the budgets and reported only the faults that they could show, each
-with its failing case. The plan was then fixed. A second pass over the fixed
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by reviewers who had no part in it. Each fault below was shown
+with a failing case worked through step by step, and the plan was then
+fixed. A second pass over the fixed
 plan, also before design work, found four more faults, listed here as S1 to
-S4.
+S4. The change to the clock and scan plan that came with the hold repair
+(SRAM clocks taken from the tree's third level, and scan chains stitched again
+by clock leaf) was reviewed in the same way, and its faults are C1 to C4.
 
 A fault is serious when a reachable case breaks a requirement, loses data or
 stops the block. It is minor when it gives a wrong result in a corner case or
@@ -75,7 +74,10 @@ The faults, their fixes and their coverage are listed below.
      - The synchronized pixel reset is ORed into every gate enable, and the
        SRAM idle test uses the valid bit ANDed with the unit's enable.
      - bench: reset with planes and cursor disabled, curve load into a
-       disabled plane, then enable; run: four-state reset simulation
+       disabled plane, then enable; run: four-state reset simulation; run:
+       gated reset simulation (``make sim_gated_reset``), which fails on
+       each gate enable with its reset term inverted
+       (``make fault_gated_reset``)
    * - R5
      - A pixel reset alone drops the queued curve words while the node goes
        on acknowledging, and the reset bank selects send later drains to the
@@ -111,7 +113,8 @@ The faults, their fixes and their coverage are listed below.
      - serious
      - Every three-product tree and the output interpolation take two stages,
        and L becomes 32.
-     - run: placed timing at SS with scan, clock gates, OCV and uncertainty
+     - run: sign-off setup at SS in hi with scan, clock gates, 5% OCV and
+       uncertainty, +48.5 ps (run 009)
    * - R9
      - Two mux levels, a test mux and an ICGx1 cost 110 to 150 ps before the
        first tree buffer, the root stood at the north edge, and an LVT tree
@@ -125,7 +128,8 @@ The faults, their fixes and their coverage are listed below.
    * - R10
      - The west input and east output registers are the farthest-apart sinks,
        so an 80 ps tree spread puts the east group 66 ps from the port
-       registers' mean, over sign-off's 30 ps.
+       registers' mean, over sign-off's 47 ps in hi (5% of the period) and
+       the plan's 30 ps.
      - serious
      - Port registers have a 30 ps target against their mean, and none is
        behind a clock gate.
@@ -156,8 +160,8 @@ The faults, their fixes and their coverage are listed below.
      - serious
      - The limit adds 0.5 mW to each 256x128 macro, for 3.5 mW, and nothing to
        the cursor buffer, which counts about 3.0 mW against its 1 mW.
-     - run: sign-off power report for each macro instance, in the power run
-       record
+     - run: sign-off power report for each macro instance
+       (``runs/005_full_signoff.rst``, section 3)
    * - R14
      - A ring write whose data word follows the copy request could change a
        setting while it is copied.
@@ -242,3 +246,37 @@ The faults, their fixes and their coverage are listed below.
      - serious
      - The value 0 has its own entry at index 1, which no other value uses.
      - bench: black and value 1 with a PQ output curve
+   * - C1
+     - The plan fed each SRAM clock from the tree's third level on the path to
+       the nearest register leaf. Where that leaf is a gated plane or cursor
+       register, the SRAM is clocked through the gate, and curve or cursor
+       words written while the unit is disabled are lost.
+     - serious
+     - The tap is taken on the path to the nearest ungated leaf, as the clock
+       tree script already did, and the plan now says so. No SRAM clock in the
+       routed layout passes a clock gate.
+     - run: SRAM clock item of the clock check at every mode and corner,
+       which fails on a layout with one SRAM clock moved below a gate
+   * - C2
+     - The new chain order is handed to test, and a chain with two flops
+       swapped in the table keeps its length and polarity, so a shift through
+       the chain alone passes.
+     - minor
+     - None in the design. The scan shift simulation reads every flop after
+       the shift and compares it with its position and polarity in the table.
+       A swap of two flops that hold equal bits of the pattern still escapes
+       it, and this is listed as open.
+     - run: scan shift simulation on the routed netlist
+   * - C3
+     - The plan said every SRAM is clocked ahead of the registers around it,
+       but at FF one is up to 1 ps late, and its inputs get no hold help.
+     - minor
+     - The text gives the measured range at FF, and the hold buffers cover the
+       difference.
+     - run: sign-off hold at FF in every mode (run 009)
+   * - C4
+     - The interface said the scan ports are timed in shift alone, while the
+       constraints of hi and lo time them against their chain's tree.
+     - minor
+     - The interface gives the budget of every port in every mode.
+     - run: sign-off port budgets in hi, lo and shift (run 009)

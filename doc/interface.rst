@@ -53,28 +53,37 @@ north  ring_out_data                          32      out  clk_ring          out
 ====== ====================================== ======= ==== ================= ===================
 
 Every input port is registered at the boundary, and every output port is driven
-straight from a flop. The percentages are of the period of the port's clock in
-the mode being timed. clk_pix is the clock at the boundary of the west and east
-ports in both modes. The scan ports are timed in shift mode only, and the other
-data ports in hi and lo. ``clk_sel`` selects clk_hi when it is 0 (mode hi) and
-clk_vid when it is 1 (mode lo).
+from a flop through one port buffer. The percentages are of the period of the
+port's clock in the mode being timed. clk_pix is the clock at the boundary of
+the west and east ports in both functional modes. Every data port is timed in
+every mode. In hi and lo the scan ports are timed against the tree of their
+chain, clk_pix for chains 0 to 11 and clk_ring for chains 12 to 15. In shift
+every data port is timed against clk_scan, which then drives both trees.
+``clk_sel`` selects clk_hi when it is 0 (mode hi) and clk_vid when it is 1
+(mode lo).
 
 2.2 Port budgets
 ----------------
 
 The budgets in each mode are given below.
 
-=========================== ========= ========= ==========
-Budget                      hi        lo        shift
-=========================== ========= ========= ==========
-clock period                0.943 ns  1.683 ns  10.0 ns
-west input delay, 40%       377 ps    673 ps
-east output delay, 45%      424 ps    757 ps
-ring input delay            2.5 ns    2.5 ns
-ring output delay           2.5 ns    2.5 ns
-scan_in input delay, 40%                        4.0 ns
-scan_out output delay, 45%                      4.5 ns
-=========================== ========= ========= ==========
+====================== ======== ======== =======
+Budget                 hi       lo       shift
+====================== ======== ======== =======
+clock period           0.943 ns 1.683 ns 10.0 ns
+west input delay, 40%  377 ps   673 ps   4.0 ns
+east output delay, 45% 424 ps   757 ps   4.5 ns
+ring input delay       2.5 ns   2.5 ns   2.5 ns
+ring output delay      2.5 ns   2.5 ns   2.5 ns
+scan_in 0 to 11, 40%   377 ps   673 ps   4.0 ns
+scan_out 0 to 11, 45%  424 ps   757 ps   4.5 ns
+scan_in 12 to 15, 40%  2.0 ns   2.0 ns   4.0 ns
+scan_out 12 to 15, 45% 2.25 ns  2.25 ns  4.5 ns
+====================== ======== ======== =======
+
+The clock period of the functional modes is that of clk_pix, and the ring
+ports and the ring chains count from the 5.0 ns period of clk_ring. Every
+minimum input and output delay is 0.
 
 3 Pixel streams
 ===============
@@ -283,7 +292,8 @@ Offset          Name              Contents                                 Reset
 =============== ================= ======================================== ==========================
 
 There are KNEES knees, k = 0 to KNEES - 1, so the knee registers end at offset
-0x1F + 2 KNEES (0x3F for 16 knees). The offsets above the last knee are
+0x1F + 2 KNEES. The block is built with KNEES = 8, so they end at 0x2F, and
+0x30 to 0x3F are unmapped. The offsets above the last knee are
 unmapped. The position of knee 0 is fixed at 0. It reads 0, and writes to it
 are ignored. The matrices reset to identity. After a ring reset every knee
 has a gain of 1.0 and no slope, and the knees above knee 0 stand at 0xFFFF, so

@@ -29,8 +29,8 @@ lo     594 MHz   594 Mpixel/s    4K at 60 Hz broadcast timing
 The block is hardened once as one flat ASAP7 partition and is placed twice in
 the chip, once for each display pipe. Nothing in it depends on the pipe that
 it serves, because the register ring addresses a node by its hop count. It
-contains about 50,000 placed cells and ten SRAM macros, and it has no hardened
-sub-blocks.
+contains about 61,000 placed cells and ten SRAM macros (section 11.4), and it
+has no hardened sub-blocks.
 
 Settings are written over a 32-bit daisy-chained register ring. Every setting
 has a ring-side copy, which the ring writes, and an active copy, which the
@@ -45,7 +45,7 @@ bank that is not shown before the bank select is flipped (section "Gamma").
 The ports, the ring protocol, the register map and every rule that is visible
 at the ports are given in the *OVL interface specification*. The review of this
 plan is kept in the *OVL design review*, and the cases that it found are cited
-here as R1 to R20 and S1 to S4.
+here as R1 to R20, S1 to S4 and C1 to C4.
 
 The RTL is frozen. A later change to it needs a reason from a report, a
 review or a failing test. The outline in section 9 was fixed at the freeze
@@ -244,8 +244,8 @@ ovl_timing                input register, marker pipeline, raster position
 
 The stages are counted from the west input register (stage 0) to the east
 output register (stage L). The latency is L = 32 clocks of clk_pix in both
-modes. It may grow to 36 during closure, and it stays equal in hi and lo. The
-budget of the stages is shown in the next table.
+modes, within the limit of 36, and it was fixed with the RTL. The budget of
+the stages is shown in the next table.
 
 ======= ========== ==============================================================
 Stages  Unit       Work
@@ -360,7 +360,8 @@ plane. No port register is gated (R10).
 The mux and the tree root stand at the centre of the logic band above the
 macro row, about 24 um below the north clock pins (section 9.3). One tree is
 built from there to every pixel-domain flop, the three clock gates and the
-clock pins of all ten SRAMs, about 13,000 sinks. The cells on the clock path
+clock pins of all ten SRAMs, about 8,200 sinks. The ring tree serves the
+other 2,540 flops. The cells on the clock path
 are SLVT. The targets are given in section 11.2.
 
 5 Resets
@@ -487,7 +488,7 @@ These are clock control and are listed as non-scan with that reason. They are
 clocked by clk_hi and clk_vid, not by clk_scan, and in shift mode their enables
 are forced off, so their state has no effect on the shift clock.
 
-Scan is inserted after synthesis by the project's own script, and the chains
+The scan flops are swapped in after the floorplan by the project's own script, and the chains
 are stitched by location after the first global placement. After the clock tree
 is built they are stitched again, leaf by leaf. Each tree's flops are taken a
 leaf at a time from west to east and cut into chains of equal count, and a
@@ -500,7 +501,7 @@ last flop that it had after placement, because the repeaters on the path to its
 chains of about equal length, and no chain mixes the two trees. About 2,540 of
 the 10,706 scan flops are in the ring domain, most of them the ring-side
 copies, the curve word assembly and the FIFO storage. Four chains therefore
-serve the ring tree and twelve the pixel tree, at 636 to 681 flops a chain.
+serve the ring tree and twelve the pixel tree, at 635 to 682 flops a chain.
 ASAP7's SDFHx1 has only an inverted output, and the stitching keeps track of
 each chain's polarity.
 
@@ -603,8 +604,9 @@ the clock tree, with the read data pins running down to the south end.
 Neighbouring macros face their pin edges to a shared channel 12 um wide. The
 first macro of each pair is MY, with its pins on its east edge, and the second
 is R0, with its pins on its west edge. The ninth macro is MY and faces east,
-towards the output logic under the cursor buffer. The channels carry no cells.
-They bring the 534 signal pins of the two macros north to the logic band. A
+towards the output logic under the cursor buffer. A soft placement blockage
+keeps the logic out of the channels during global placement, but repair later
+puts about 380 cells there. The channels bring the 534 signal pins of the two macros north to the logic band. A
 12 um channel offers about 770 vertical tracks on M3, M5 and M7 (pitches 36,
 48 and 64 nm), so those pins use about 70% of them in the worst case, in which
 every pin net leaves the channel. The 128-bit write data bus runs over the row
@@ -612,42 +614,44 @@ on M6, which the macros do not block, and drops into each channel.
 
 The row starts at the west edge of the core and ends 12 um short of the cursor
 buffer. The space left over is shared out equally between the five units of
-the row (four pairs and the ninth macro), which gives about 21.4 um of logic
-between back-to-back edges. The resulting positions are listed below.
+the row (four pairs and the ninth macro), which gives about 22.4 um of logic
+between back-to-back edges. The resulting positions, as placed in the routed
+layout, are listed below.
 
-=========== =========== ================== ===============================
-Instance    Orientation x (um)             Pin edge
-=========== =========== ================== ===============================
-u_p0_eotf_r MY          2.16 to 18.88      east, channel to u_p0_eotf_g
-u_p0_eotf_g R0          30.88 to 47.60     west
-u_p0_eotf_b MY          68.95 to 85.67     east, channel to u_p1_eotf_r
-u_p1_eotf_r R0          97.67 to 114.39    west
-u_p1_eotf_g MY          135.73 to 152.45   east, channel to u_p1_eotf_b
-u_p1_eotf_b R0          164.45 to 181.17   west
-u_oetf_r    MY          202.52 to 219.24   east, channel to u_oetf_g
-u_oetf_g    R0          231.24 to 247.96   west
-u_oetf_b    MY          269.31 to 286.03   east, open to the output logic
-=========== =========== ================== ===============================
+=========== =========== ================ ==============================
+Instance    Orientation x (um)           Pin edge
+=========== =========== ================ ==============================
+u_p0_eotf_r MY          2.16 to 18.88    east, channel to u_p0_eotf_g
+u_p0_eotf_g R0          30.83 to 47.55   west
+u_p0_eotf_b MY          69.93 to 86.65   east, channel to u_p1_eotf_r
+u_p1_eotf_r R0          98.66 to 115.38  west
+u_p1_eotf_g MY          137.75 to 154.47 east, channel to u_p1_eotf_b
+u_p1_eotf_b R0          166.43 to 183.15 west
+u_oetf_r    MY          205.52 to 222.24 east, channel to u_oetf_g
+u_oetf_g    R0          234.25 to 250.97 west
+u_oetf_b    MY          273.35 to 290.07 east, open to the output logic
+=========== =========== ================ ==============================
 
 Every curve SRAM spans y = 2.16 to 86.16 um. Each plane thus reaches its
 transfer curves in the west half, and the blender reaches the output curves in
 the east half.
 
 The cursor buffer stands at the north-east corner of the core, R0, flush with
-the north and east core edges (x = 298.03 to 331.28 um, y = 84.38 to
-131.18 um). Its pins face west, towards the cursor logic, and the cursor blend
+the north and east core edges (x = 302.08 to 335.33 um, y = 86.02 to
+132.82 um). Its pins face west, towards the cursor logic, and the cursor blend
 and the east output register sit below and beside it. Every macro has a halo
 of 2 um.
 
 9.3 Logic band and clock root
 -----------------------------
 
-The logic band runs above the row, from y = 88.16 um to the top of the core,
-43.1 um high. Its centre at y = 109.7 um holds the clock mux and the tree root,
-23.7 um below the north edge, because the die centre (y = 66.7 um) lies inside
-the macro row. The pixel pipeline runs west to east through the band and the
-gaps between the units. The area left for cells, between and above the macros,
-is about 28,300 um2, so the cells fill about 28% of it.
+The logic band runs above the row, from y = 88.16 um to the top of the core
+at 132.84 um, 44.7 um high. The clock mux and the tree root stand at its
+centre, in the row at y = 110.43 um, 24.6 um below the north clock pins,
+because the die centre (y = 67.5 um) lies inside the macro row. The pixel
+pipeline runs west to east through the band and the gaps between the units.
+The area left for cells, between and above the macros, is about 28,300 um2,
+and the routed cells cover 9,816 um2 of it, about 35% (run 009).
 
 9.4 Pins
 --------
@@ -663,15 +667,14 @@ east   34     M4, M6       output stream, below the cursor buffer, beside the ea
                            output register
 north  109    M5, M7       clock, reset, mode and mux pins at the centre above the
                            clock root, ring pins west of them above the ring node,
-                           scan pins spread between the west edge and the cursor
-                           buffer
+                           scan pins east of them, within x = 131.8 to 187.2 um
 south  0
 ====== ====== ============ ========================================================
 
 9.5 Routing layers
 ------------------
 
-Signals use M1 to M7. M8 and M9 carry power only. M5 and M6 carry power
+Signals use M1 to M7. M8 and M9 carry power only. M5, M6 and M7 carry power
 straps and signals.
 
 10 Power grid
@@ -680,22 +683,26 @@ straps and signals.
 The power grid is described in the next table. The block's supply pins are
 its M9 straps.
 
-====== =========== ========= ======== ==================================================
-Layer  Direction   Width     Pitch    Use
-====== =========== ========= ======== ==================================================
-M1     horizontal  0.018 um  0.54 um  cell rails
-M2     horizontal  0.018 um  0.54 um  followpins over the rails
-M5     vertical    0.120 um  5.40 um  straps, shared with signals, and over every macro
-                                      joining its M4 supply stripes
-M6     horizontal  0.288 um  5.40 um  straps, shared with signals
-M8     horizontal  0.480 um  8.10 um  power mesh
-M9     vertical    0.480 um  8.10 um  power mesh and supply pins
-====== =========== ========= ======== ==================================================
+===== ========== ======== ======== =================================================
+Layer Direction  Width    Pitch    Use
+===== ========== ======== ======== =================================================
+M1    horizontal 0.018 um 0.54 um  cell rails
+M2    horizontal 0.018 um 0.54 um  followpins over the rails
+M5    vertical   0.120 um 5.40 um  straps, shared with signals
+M5    vertical   0.120 um 2.70 um  over every macro, joining its M4 supply stripes
+M6    horizontal 0.288 um 5.40 um  straps, shared with signals
+M7    vertical   0.544 um 10.80 um straps, shared with signals
+M8    horizontal 1.600 um 16.20 um power mesh
+M9    vertical   1.600 um 16.20 um power mesh and supply pins, 21 straps of each net
+===== ========== ======== ======== =================================================
 
 The pitch is that of one net, and the VDD and VSS straps alternate. The M8 and
-M9 pitch of 8.10 um is under half the width of a curve SRAM, so every curve
-SRAM lies under at least two M9 straps and ten M8 straps of each net. Each
-256x128 macro draws 5.0 mA at 0.70 V.
+M9 pitch of 16.2 um is below the 16.72 um width of a curve SRAM, so every
+curve SRAM lies under one M9 strap and five M8 straps of each net. The M6 to
+M7 and M8 to M9 vias use a wider cut pitch than the default, because the
+default arrays break the kit's via spacing rules. Each 256x128 macro draws
+5.0 mA at 0.70 V. The connection of the chip's grid is given in the *OVL integration
+notes*, section 4.
 
 The static IR drop must stay within 3% of the supply on each rail, 21 mV of
 the nominal 0.70 V. The analysis takes 3.5 mW for each 256x128 macro and 1 mW for the
@@ -750,13 +757,13 @@ hold margin needed at each SRAM input          about 50 ps
 The two parts of the insertion delay add up to 330 ps, which leaves 20 ps of
 the 350 ps limit (R9). The SRAM clock pins are taken off the tree while it is
 built, and each is then driven by a buffer of its own beside the pin, fed from
-the tree's third level below the root on the path to the nearest register
-leaf. An SRAM is therefore clocked one or two levels ahead of the registers
-around it, 12 to 49 ps before their mean arrival at SS and up to 32 ps at FF
-(run 008). This adds to hold at its
-inputs, where the macro asks for 50 ps at every corner, and to setup after
-its reads. The skew target counts the SRAM clock pins among the sinks. The port registers are the west input and east output
-registers, the farthest apart of all sinks, so their skew has its own target
+the tree's third level below the root on the path to the nearest ungated
+register leaf, so that no SRAM is clocked through a clock gate (C1). An SRAM is therefore clocked one or two levels ahead of the registers
+around it, 12 to 49 ps before their mean arrival at SS, and between 1 ps
+after and 32 ps before it at FF (run 008). This adds to hold at its inputs,
+where the macro asks for 50 ps at every corner, and to setup after its reads.
+The skew target counts the SRAM clock pins among the sinks. The port
+registers are the west input and east output registers, the farthest apart of all sinks, so their skew has its own target
 (R10). The project's own scripts measure the skew and insertion delay.
 
 11.3 Port environment
@@ -787,7 +794,7 @@ Figure                         Cells         Source
 =============================  ============  =====================================
 Estimate before synthesis      about 50,000  plan
 Corrected plan                 about 61,000  trial synthesis at 8 knees, run 001
-Synthesized                    57,884        ``make synth-units``
+Synthesized, with 10 macros    57,884        ``make synth-units``
 Placed                         60,943        ``make check-cells``, run 008
 Routed, with tree and repair   62,777        final database, run 008
 =============================  ============  =====================================

@@ -1,0 +1,420 @@
+.. ============================================================================
+.. integration.rst  Integration notes for the chip
+.. ============================================================================
+
+=====================
+OVL integration notes
+=====================
+
+1 Design
+========
+
+The block ``ovl`` is the overlay blender with hardware cursor of one display
+pipe, hardened as one flat ASAP7 partition of 337.5 x 135.0 um. The chip
+places it twice, once for each pipe, and both instances are the same layout.
+The function, pipeline and clocking are given in the *OVL block
+specification*, and every port, register and software rule in the *OVL
+interface specification*. These notes give what the chip needs to place,
+supply, clock, reset, test and time the block.
+
+The figures below come from the sign-off run 009 and from ``make signoff`` on
+a clean checkout of the same layout, run 010, both listed in
+``runs/runs.csv``. Figures that rest on the SRAMs' typical-only Liberty views
+are estimates and are marked so.
+
+2 Views
+=======
+
+The views are built by ``make views`` from the routed database and land in
+``build/flow/ovl/views/``. They are listed in the next table.
+
+=========== ============================================== ============================================
+View        File                                           Content
+=========== ============================================== ============================================
+GDS         ``ovl.gds``                                    merged layout with the cells and SRAM macros
+Abstract    ``ovl.lef``                                    outline, pins, supply straps and blockages
+Timing      ``ovl_MODE_CORNER.lib``, nine files,           timing model of one mode at one corner
+            from ``ovl_hi_SS.lib`` to ``ovl_shift_FF.lib``
+Parasitics  ``ovl_SS.spef``, ``ovl_TT.spef``,              extraction of the routed block, one for each
+            ``ovl_FF.spef``                                corner
+Netlist     ``ovl.v``                                      routed netlist with clock tree and scan,
+                                                           without fill and tap cells
+Constraints ``ovl_hi.sdc``, ``ovl_lo.sdc``,                the block's constraints of each mode, as
+            ``ovl_shift.sdc``                              written after the clock tree was built
+=========== ============================================== ============================================
+
+The routed database is ``build/flow/ovl/6_final.odb``, in the format of the
+layout tool named in ``tools/README.rst``, and ``6_final.def`` holds the same
+layout for other tools. The scan chain order is ``build/flow/ovl/scan_chains.tsv``
+(section 7).
+
+The corners are those of the ASAP7 libraries, given below.
+
+====== ========= ============ =====================================
+Corner Supply    Temperature  Use
+====== ========= ============ =====================================
+SS     0.63 V    100 C        setup and hold
+TT     0.70 V    25 C         power, clock slew, typical timing
+FF     0.77 V    0 C          hold
+====== ========= ============ =====================================
+
+The kit extracts with one set of rules, so the three SPEF files hold the same
+parasitics. Each mode has its own timing views, because its case analysis
+decides the clock pin that the port arcs refer to: clk_hi in hi, clk_vid in
+lo and clk_scan in shift. Each timing view was written in a session that had
+only its own corner loaded, and without the port driving cells, so that no
+arc carries a driver's delay or another corner's clock-to-output. The views
+carry the block's 5% OCV derate and the 10% derate that stands in for the
+SRAMs' missing corners. The SRAMs have a typical Liberty view only. Every arc
+of the timing views that passes through an SRAM, and the power and IR drop
+figures of section 4, therefore rest on that view and are estimates.
+
+3 Placement
+===========
+
+3.1 Outline and orientation
+---------------------------
+
+The block is a rectangle of 337.5 x 135.0 um (45,562 um2), long side west to
+east. It is placed in orientation R0 only. The pins, the SRAM row along the
+south edge and the vertical M9 supply straps then lie as the floorplan of the
+*OVL block specification*, section 9, gives them. Mirrored or rotated
+placement has not been checked, and a rotation would turn the block's routing
+and strap directions against the chip's.
+
+3.2 Pins
+--------
+
+The signal pins are placed by edge as follows. Each pin is a 24 nm wide shape
+at the block edge, on a routing track of its layer.
+
+====== ====== ================ ==============================================================
+Edge   Pins   Layers           Span
+====== ====== ================ ==============================================================
+west   159    M4 (94), M6 (65) y = 88.6 to 132.3 um, level with the input registers above
+                               the SRAM row
+east   34     M4 (21), M6 (13) y = 56.8 to 84.0 um, below the cursor buffer
+north  109    M5 (66), M7 (43) x = 131.8 to 187.2 um, ring pins west of the clock pins,
+                               scan pins east of them
+south  0
+====== ====== ================ ==============================================================
+
+The six pins that feed the glitch-free mux (clk_hi, clk_sel, clk_vid,
+scan_mode, clk_scan and rst_pix_n) stand in that order within 0.5 um at
+x = 169.7 to 170.2 um on M5, directly above the mux. clk_ring and rst_ring_n
+stand at x = 166.7 and 164.8 um.
+
+3.3 Blockages and halo
+----------------------
+
+The abstract blocks M1 to M8 and the threshold-voltage layers over the whole
+outline, so the chip routes no signal across the block and reaches each pin
+from outside the edge. M9 holds only the supply pins (section 4) and carries
+no blockage. The abstract carries no halo. The chip must keep its cells and
+rows out of a 2 um band along the west, east and north edges, so that the
+302 pin nets can leave the edge on M4 to M7. The block's own rows end 2.16 um
+inside every edge.
+
+3.4 Layers left to the chip
+---------------------------
+
+Over the block, M1 to M8 are the block's. M9 is open for the chip's power
+straps only, which must run on the block's own M9 pins or between them. No
+chip signal crosses the block on any layer.
+
+3.5 Two instances
+-----------------
+
+Both instances are placed in R0. Each instance's x origin must put its M9
+pins on the chip's M9 grid (section 4.2). Its y origin is free, but the chip's
+M8 straps must stop at the block edge. An instance may stand with its south
+edge against the other instance or against other logic, because that edge has
+no pins. North of an instance a channel of at least 10 um must be left for
+the 109 north pin nets. As they turn towards the ring, the clock sources and
+the test controller, they take about 55 horizontal tracks on each of M4 and
+M6, 3.5 um at the M6 pitch, and their drivers need rows beside them. Nothing in
+the block depends on which pipe it serves, because the ring addresses a node
+by its position (section 8.2).
+
+4 Power
+=======
+
+4.1 Block grid
+--------------
+
+The block has one supply, VDD at 0.70 V nominal, and ground VSS. Its grid is
+given in the *OVL block specification*, section 10. The straps that matter to
+the chip are listed below.
+
+====== =========== ========= ======== ===========================================
+Layer  Direction   Width     Pitch    Use
+====== =========== ========= ======== ===========================================
+M7     vertical    0.544 um  10.8 um  block grid, under the blockage
+M8     horizontal  1.600 um  16.2 um  block mesh, under the blockage
+M9     vertical    1.600 um  16.2 um  block mesh and supply pins
+====== =========== ========= ======== ===========================================
+
+The supply pins are the block's 42 M9 straps, 21 of each net, which run from
+y = 2.15 to 132.85 um. The VSS straps start at x = 5.36 um and the VDD straps
+at x = 8.56 um, each repeated every 16.2 um, so the gap between a VDD strap and
+the next VSS strap is 11.4 um.
+
+4.2 Joining the chip grid
+-------------------------
+
+The chip joins the block on M9 only. Its M9 straps must run onto every one of
+the block's 42 M9 straps, across the block edge, so that each is fed at both
+ends and along its length. The chip's M9 pitch over the block is therefore
+16.2 um or a divisor of it, with the block's x origin chosen so that the
+straps coincide. Extra chip M9 straps in the gaps are allowed. The chip's M8
+straps stop at the block edge. The block's own M8 straps end 4.6 um inside
+its west edge and 3.3 um inside its east edge.
+
+4.3 IR drop
+-----------
+
+The static IR drop limit is 3% of the supply on each rail, 21 mV, and it is
+shared between the block and the chip's grid, because their drops add.
+Sign-off measured the block's own drop with every M9 strap fed at its pins.
+
+=================================== ======== =======================
+Item                                mV       Share of 0.70 V
+=================================== ======== =======================
+limit on each rail                  21.0     3.00%
+block grid, worst rail (run 009)    4.9      0.70%
+left to the chip's grid and bumps   16.1     2.30%
+=================================== ======== =======================
+
+The block figure takes each curve SRAM at 3.5 mW and the cursor buffer at
+its Liberty value, about 3.0 mW, both at 1.06 GHz. These macro powers are
+estimates (section 2).
+
+4.4 Power by mode
+-----------------
+
+Sign-off measures power in mode hi only, at the TT corner, from the activity
+of the testbench's sustained workload. The figures are listed below.
+
+=========================== ========= =========================================
+Item                        mW        Source
+=========================== ========= =========================================
+mode hi, total              48.2      sign-off, run 009
+SRAM macros                 34.3      sign-off, run 009, estimate
+flops                       7.8       sign-off, run 009
+clock network               3.2       sign-off, run 009
+other logic                 2.9       sign-off, run 009
+leakage, included above     1.5       sign-off, run 009
+mode lo, total              about 28  scaled from mode hi, not measured
+shift                                 not measured
+=========================== ========= =========================================
+
+The lo figure scales every dynamic term of hi by 594/1,060 at the same
+activity per clock and keeps the leakage. It is an estimate for budgeting and
+no run has measured it. Scan shift power is not measured.
+
+5 Clocks and modes
+==================
+
+5.1 Clock pins
+--------------
+
+The block takes four clocks, listed below. clk_pix is made inside the block
+and never appears at a pin.
+
+========= ========== ========== ============================================
+Pin       Frequency  Period     Use
+========= ========== ========== ============================================
+clk_hi    1.06 GHz   0.943 ns   clk_pix in mode hi, display PLL
+clk_vid   594 MHz    1.683 ns   clk_pix in mode lo, video PLL
+clk_ring  200 MHz    5.0 ns     ring node, ring-side copies, curve assembly
+clk_scan  100 MHz    10.0 ns    both trees while scan_mode is 1
+========= ========== ========== ============================================
+
+clk_hi, clk_vid and clk_ring are asynchronous to one another and to clk_scan.
+The chip's drivers at the clock pins must be at least as strong as the
+BUFx4_ASAP7_75t_L that sign-off assumed at every input.
+
+5.2 Mode selection
+------------------
+
+The modes are set by three pins, as given in the next table.
+
+====== ========= =========== ========= ======================================
+Mode   clk_sel   scan_mode   scan_en   clk_pix
+====== ========= =========== ========= ======================================
+hi     0         0           0         clk_hi
+lo     1         0           0         clk_vid
+shift  any       1           1         clk_scan, on the ring tree as well
+====== ========= =========== ========= ======================================
+
+clk_sel may change during operation. It is synchronized on each side of the
+glitch-free mux, so the chip needs no synchronizer of its own. The chip must
+keep two rules.
+
+- Both clk_hi and clk_vid must run while clk_sel changes and until the switch
+  has completed.
+- clk_sel must not change while rst_pix_n is low.
+
+A switch takes two falling edges of the old source to stop it and then two
+falling edges of the new source to start it, plus up to one period of each
+to synchronize clk_sel. clk_pix has no edge in between and no phase shorter
+than 471.5 ps. In the switching simulation (``make sim_switching``) the
+longest pause of clk_pix in a switch was 3.96 ns, and the shortest high and
+low phases were 471.5 ps. The pipeline keeps its state and its latency of 32
+clocks across a switch. The output is exact from the next frame start, as
+section 9 of the *OVL interface specification* gives.
+
+5.3 Latency and skew
+--------------------
+
+The chip balances its clock trees against the block's insertion delay at
+the pins. The figures below were measured on the routed block. The mean
+arrival is that at the port registers, against which the port budgets are
+timed.
+
+============================================== ========= ========= ========= =====================
+Figure                                         SS        TT        FF        Source
+============================================== ========= ========= ========= =====================
+clk_hi to clk_pix root (mux output)            54.6 ps   41.3 ps   34.1 ps   ``make check-clocks``
+clk_hi to the port registers, mean             245.3 ps  188.9 ps  158.8 ps  ``make check-clocks``
+clk_hi to any clk_pix sink, longest            255.0 ps  199.2 ps  170.0 ps  ``make check-clocks``
+clk_pix skew over every sink, hi and lo        59.9 ps   50.3 ps   46.3 ps   ``make check-clocks``
+clk_vid to the port registers, mean            243.9 ps  187.8 ps  157.8 ps  ``make check-clocks``
+clk_ring to its registers, mean arrival        215.1 ps  166.8 ps  140.9 ps  sign-off, run 009
+clk_scan to the scan flops, mean arrival       226.1 ps  173.8 ps  145.7 ps  sign-off, run 009
+============================================== ========= ========= ========= =====================
+
+The timing views carry the same insertion delays as clock tree path arcs of
+each clock pin. The limits of the *OVL block specification*, section 11.2,
+are 350 ps of insertion from either source pin and 80 ps of skew.
+
+5.4 Generated clock
+-------------------
+
+The mode constraints create clk_pix on the output pin of the mux's final
+AND-OR cell, ``u_clock_mux.u_pix_root/Y``, as a combinational generated clock
+of clk_hi in mode hi and of clk_vid in mode lo. Its latency is traced through
+the cell's clock input only, never through the enable flops. In mode shift no
+generated clock is made, and clk_scan propagates through the same cell and
+through the ring's root cell, ``u_clock_mux.u_ring_root``. The chip's
+constraints of the block must create clk_pix in the same way. The crossings
+between clk_pix and clk_ring are bounded by ``set_max_delay`` inside the
+block and need nothing at the chip.
+
+6 Resets and start-up
+=====================
+
+6.1 Reset pins
+--------------
+
+There are two reset pins, both active low and asynchronous. Each is
+synchronized inside the block, so both assertion and release are
+synchronous to the domain's clock. The clock must run during a reset, and a
+reset must last at least one period of its domain's clock.
+
+========== ========= ============================================================
+Pin        Domain    Resets
+========== ========= ============================================================
+rst_pix_n  clk_pix   pipeline, active copies, cursor write staging, deselected
+                     side of the clock mux
+rst_ring_n clk_ring  ring node, ring-side copies, curve address registers,
+                     FRAME_COUNT, both halves of the curve FIFO and handshake
+========== ========= ============================================================
+
+Each domain can be reset while the other runs on. The effect of a reset of
+one domain alone on every part of the block is given in the *OVL block
+specification*, section 5.3, and at the ports in the *OVL interface
+specification*, section 10.
+
+6.2 Start-up
+------------
+
+The two resets may be released in either order. The sequence below is the
+one that the switching simulation uses.
+
+1. Start clk_ring and the source that clk_sel selects, with scan_mode and
+   scan_en at 0. The other source may still be stopped.
+2. Hold rst_pix_n and rst_ring_n low for at least one period of their clocks.
+   clk_sel must stay still while rst_pix_n is low.
+3. Release rst_ring_n, then rst_pix_n. As the pixel reset ends, one
+   frame-start copy runs and loads the reset values, so the output stays 0,
+   and FRAME_COUNT advances to 1.
+4. Write the curves over the ring into the hidden banks and the settings,
+   then set out_enable and the bank selects in CTRL. They become active at the
+   next frame start.
+
+out_enable resets to 0, so the east stream carries 0 from power-up until
+software has set it (*OVL interface specification*, section 6). Curve writes
+are refused while STATUS bit 0 shows the pixel domain in reset. The software
+rules that the chip's driver must follow are given in the *OVL interface
+specification*, section 4.3 for the ring master, section 7.1 for curve
+loading and section 11 for writes that meet a copy or a reset.
+
+7 Scan
+======
+
+Every functional flop is a scan flop, except the four falling-edge flops of
+the clock mux. There are 16 chains, each on one clock tree, listed below.
+
+========= ========= =============== ==================== =========================
+Chains    Tree      Flops a chain   scan_in, scan_out    Port timing
+========= ========= =============== ==================== =========================
+0 to 11   clk_pix   678 to 682      bits 0 to 11         against the pixel tree
+12 to 15  clk_ring  635 to 637      bits 12 to 15        against the ring tree
+========= ========= =============== ==================== =========================
+
+In shift mode (scan_mode and scan_en at 1) clk_scan drives both trees through
+the two root cells, at up to 100 MHz. scan_mode also passes both reset pins
+around their synchronizers to the flops and holds the mux enables off.
+scan_en drives the SE pins of the three clock gates, so every gated register
+is clocked while the chains shift. The scan inputs have an input delay of 40%
+and the scan outputs an output delay of 45% of the clk_scan period.
+
+The chain order is written by the flow to ``build/flow/ovl/scan_chains.tsv``
+with one row per flop: chain, clock, position from scan_in, instance and
+whether the flop holds its bit inverted. ASAP7's SDFHx1 has only an inverted
+output, so a chain may invert between scan_in and scan_out, and the pattern
+generator must take the polarity of each position from that file. The scan
+shift simulation (``make sim_scan_shift``) shifts a pattern through every
+chain of the routed netlist in that order.
+
+Shift is the only test mode that sign-off times. Capture, with scan_mode at 1
+and scan_en at 0, is not one of the block's timed modes, so its paths between
+the ring and pixel trees under clk_scan have no setup or hold check.
+
+8 Port budgets and the ring
+===========================
+
+8.1 Port budgets
+----------------
+
+Every input is registered at the block edge and every output is driven from
+a flop through one port buffer. The budgets of every port in every mode are
+given in the *OVL interface specification*, section 2.2. Each is a delay
+outside the block, set against the clock at the mean arrival of the port
+registers, so the chip sees the block's clock latency at the pin (section
+5.3) ahead of every budget. The minimum input and output delay is 0 on every
+port. Sign-off timed the ports with a BUFx4_ASAP7_75t_L driving each input
+and 10 fF on each output.
+
+A west input, for example, must arrive at the pin no later than 377 ps after
+the clk_pix edge at the port registers in mode hi, which is 377 + 245 =
+622 ps after the clk_hi edge at its pin at SS. An east output is valid at
+the pin at most 943 - 424 = 519 ps after the clk_pix edge at the port
+registers, which leaves the output formatter 424 ps before its own capture
+edge.
+
+8.2 The ring
+------------
+
+The block is one node of the 32-bit register ring. ring_in comes from the
+previous node or the master, and ring_out goes to the next. Each word leaves
+ring_out two ring clocks after it entered ring_in, whether the node changes
+it or passes it. A node is addressed by its hop count, so the two instances
+are the same and only their order on the ring tells them apart. Two
+instances can be chained directly, ring_out of one to ring_in of the other,
+since the 2.5 ns output budget of one and the 2.5 ns input budget of the
+other add up to the 5.0 ns period, with the wire and the skew of clk_ring
+between the instances taken from both. The packets, the node's behaviour and
+the master's rules are given in the *OVL interface specification*,
+section 4, and the register map in section 5.
