@@ -17,10 +17,9 @@ specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The figures below come from the sign-off run 009 and from ``make signoff`` on
-a clean checkout of the same layout, run 010, both listed in
-``runs/runs.csv``. Figures that rest on the SRAMs' typical-only Liberty views
-are estimates and are marked so.
+The figures below come from release 1.0, whose ``make signoff`` on a clean
+checkout is run 011 of ``runs/runs.csv``. Figures that rest on the SRAMs'
+typical-only Liberty views are estimates and are marked so.
 
 2 Views
 =======
@@ -181,7 +180,7 @@ Sign-off measured the block's own drop with every M9 strap fed at its pins.
 Item                                mV       Share of 0.70 V
 =================================== ======== =======================
 limit on each rail                  21.0     3.00%
-block grid, worst rail (run 009)    4.9      0.70%
+block grid, worst rail (run 011)    4.9      0.70%
 left to the chip's grid and bumps   16.1     2.30%
 =================================== ======== =======================
 
@@ -198,12 +197,12 @@ of the testbench's sustained workload. The figures are listed below.
 =========================== ========= =========================================
 Item                        mW        Source
 =========================== ========= =========================================
-mode hi, total              48.2      sign-off, run 009
-SRAM macros                 34.3      sign-off, run 009, estimate
-flops                       7.8       sign-off, run 009
-clock network               3.2       sign-off, run 009
-other logic                 2.9       sign-off, run 009
-leakage, included above     1.5       sign-off, run 009
+mode hi, total              48.2      sign-off, run 011
+SRAM macros                 34.3      sign-off, run 011, estimate
+flops                       7.8       sign-off, run 011
+clock network               3.2       sign-off, run 011
+other logic                 2.9       sign-off, run 011
+leakage, included above     1.5       sign-off, run 011
 mode lo, total              about 28  scaled from mode hi, not measured
 shift                                 not measured
 =========================== ========= =========================================
@@ -272,17 +271,17 @@ the pins. The figures below were measured on the routed block. The mean
 arrival is that at the port registers, against which the port budgets are
 timed.
 
-============================================== ========= ========= ========= =====================
-Figure                                         SS        TT        FF        Source
-============================================== ========= ========= ========= =====================
-clk_hi to clk_pix root (mux output)            54.6 ps   41.3 ps   34.1 ps   ``make check-clocks``
-clk_hi to the port registers, mean             245.3 ps  188.9 ps  158.8 ps  ``make check-clocks``
-clk_hi to any clk_pix sink, longest            255.0 ps  199.2 ps  170.0 ps  ``make check-clocks``
-clk_pix skew over every sink, hi and lo        59.9 ps   50.3 ps   46.3 ps   ``make check-clocks``
-clk_vid to the port registers, mean            243.9 ps  187.8 ps  157.8 ps  ``make check-clocks``
-clk_ring to its registers, mean arrival        215.1 ps  166.8 ps  140.9 ps  sign-off, run 009
-clk_scan to the scan flops, mean arrival       226.1 ps  173.8 ps  145.7 ps  sign-off, run 009
-============================================== ========= ========= ========= =====================
+======================================== ======== ======== ======== =====================
+Figure                                   SS       TT       FF       Source
+======================================== ======== ======== ======== =====================
+clk_hi to clk_pix root (mux output)      54.6 ps  41.3 ps  34.1 ps  check-clocks, run 011
+clk_hi to the port registers, mean       245.3 ps 188.9 ps 158.8 ps check-clocks, run 011
+clk_hi to any clk_pix sink, longest      255.0 ps 199.2 ps 170.0 ps check-clocks, run 011
+clk_pix skew over every sink, hi and lo  59.9 ps  50.3 ps  46.3 ps  check-clocks, run 011
+clk_vid to the port registers, mean      243.9 ps 187.8 ps 157.8 ps check-clocks, run 011
+clk_ring arrival at its registers        215.1 ps 166.8 ps 140.9 ps sign-off, run 011
+clk_scan arrival at the scan flops       226.1 ps 173.8 ps 145.7 ps sign-off, run 011
+======================================== ======== ======== ======== =====================
 
 The timing views carry the same insertion delays as clock tree path arcs of
 each clock pin. The limits of the *OVL block specification*, section 11.2,
