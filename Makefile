@@ -70,10 +70,13 @@ runs/ovl_placed.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-cts: $(BUILD_DIR)/4_cts.odb
+cts: $(BUILD_DIR)/4_4_capture.odb
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_detail_place.odb flow/cts.tcl flow/scan.tcl $(SETTINGS) $(SDC_FILES)
 	$(call run_step,4_cts,$(LAYOUT_RUN) flow/cts.tcl)
+
+$(BUILD_DIR)/4_4_capture.odb: $(BUILD_DIR)/4_cts.odb flow/capture.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_step,4_capture,$(LAYOUT_RUN) flow/capture.tcl)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -81,7 +84,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_detail_place.odb flow/cts.tcl flow/scan
 
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(SETTINGS) $(SDC_FILES)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_4_capture.odb flow/route.tcl $(SETTINGS) $(SDC_FILES)
 	$(call run_step,5_route,$(LAYOUT_RUN) flow/route.tcl)
 
 # ----------------------------------------------------------------------------
@@ -180,6 +183,7 @@ signoff: gds views
 	$(MAKE) sim_checks equiv check-floorplan check-cells
 	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv_tree
 	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
+	$(MAKE) check-capture
 	$(MAKE) check-cells PLACED_DEF=$(FINAL_DEF)
 	$(MAKE) check-views
 

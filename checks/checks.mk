@@ -11,11 +11,15 @@ CLOCK_SPEF    ?=
 CLOCK_MODES    = hi lo
 CLOCK_CORNERS  = SS TT FF
 CLOCK_RUNS     = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clocks-$(mode)-$(corner)))
+CAPTURE_DEF   ?= $(BUILD_DIR)/6_final.def
+CAPTURE_SPEF  ?= $(BUILD_DIR)/6_final.spef
+CAPTURE_RUNS   = check-capture-SS check-capture-FF
 VIEW_MODES     = hi lo shift
 VIEW_CORNERS   = SS TT FF
 VIEW_RUNS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(mode)-$(corner)))
 
-.PHONY: ci check-floorplan check-cells check-clocks check-views $(CLOCK_RUNS) $(VIEW_RUNS)
+.PHONY: ci check-floorplan check-cells check-clocks check-capture check-views \
+        $(CLOCK_RUNS) $(CAPTURE_RUNS) $(VIEW_RUNS)
 
 # This file may be read before the flow's variables and targets, so the
 # placed database is named in a second expansion and the default goal is
@@ -54,6 +58,16 @@ check-clocks: $(CLOCK_RUNS)
 $(CLOCK_RUNS): check-clocks-%:
 	$(call run_check,clocks,clocks_$*,DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) \
 	    CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)))
+
+# ----------------------------------------------------------------------------
+# Scan capture
+# ----------------------------------------------------------------------------
+
+# Capture is timed on the routed layout at SS and FF, one session each.
+check-capture: $(CAPTURE_RUNS)
+
+$(CAPTURE_RUNS): check-capture-%:
+	$(call run_check,capture,capture_$*,DEF_FILE=$(CAPTURE_DEF) SPEF_FILE=$(CAPTURE_SPEF) CAPTURE_CORNER=$*)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

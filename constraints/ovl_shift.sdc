@@ -49,4 +49,5 @@ source $constraints/ports_control.sdc
 source $constraints/ports_pixel.sdc
 source $constraints/ports_ring.sdc
 source $constraints/ports_scan.sdc
+source $constraints/scan_bypass.sdc
 source $constraints/scan.sdc

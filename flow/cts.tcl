@@ -168,6 +168,47 @@ repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Ring tree delay
+# ----------------------------------------------------------------------------
+
+# In scan capture clk_scan drives both trees, and the copies from the ring
+# side to the pixel side become paths of one clock. The ring tree is much
+# smaller than the pixel tree and arrives earlier, so buffers at its root
+# move its mean arrival to a set lag behind the pixel tree's. About 2,300
+# copies run from the ring side to the pixel side against a few synchronizer
+# captures back, which is why the ring side is set late rather than equal.
+# The functional modes do not see the delay, because the ring ports are timed
+# at the ring registers' mean arrival and the crossings are bounded without
+# clock latency.
+proc mean_clock_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+set ring_root [get_pins u_clock_mux.u_ring_root/Y]
+lassign [[$block findInst u_clock_mux.u_ring_root] getLocation] root_x root_y
+for {set index 0} {$index < $ring_delay_limit} {incr index} {
+    set lead [expr {[mean_clock_arrival clk_pix] - [mean_clock_arrival clk_ring]}]
+    puts [format "cts: ring tree leads the pixel tree by %.1f ps at SS" $lead]
+    if {$lead < -$ring_delay_lag} {
+        break
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $ring_root] -filter "direction == input"]
+    insert_buffer -buffer_cell $ring_delay_cell -load_pins $loads \
+        -buffer_name clkbuf_ring_delay_$index -net_name clknet_ring_delay_$index \
+        -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 

@@ -202,6 +202,12 @@ set clock_source_cell BUFx12f_ASAP7_75t_SL
 set clock_select_cell BUFx2_ASAP7_75t_L
 set clock_max_skew    25
 set clock_max_slew    50
+
+# Ring tree delay, one buffer at a time until the ring tree's mean arrival
+# lags the pixel tree's by this much at SS
+set ring_delay_cell   BUFx12f_ASAP7_75t_SL
+set ring_delay_limit  8
+set ring_delay_lag    20.0
 set sram_clock_pin    clk
 set sram_clock_depth  3
 set pixel_root_pin    u_clock_mux.u_pix_root/Y
@@ -214,6 +220,7 @@ set hold_margin       5
 set hold_uncertainty  8
 set sram_hold_margin  5
 set input_hold_margin 25
+set capture_margin    10
 set shift_inputs      {in_* cur_* scan_in*}
 
 # Registers right behind the input ports that match a pattern, through the

@@ -23,7 +23,8 @@ module scan_shift_tb;
 
   `include "scan_chains.svh"
 
-  localparam int SHIFTS = LONGEST_CHAIN + PATTERN + 32;
+  localparam int SHIFTS    = LONGEST_CHAIN + PATTERN + 32;
+  localparam int CODE_BITS = $clog2(LONGEST_CHAIN);
 
   // ==========================================================================
   // Failures
@@ -124,6 +125,7 @@ module scan_shift_tb;
   logic        captured [FLOPS];
   int unsigned compared = 0;
   int unsigned changed = 0;
+  int unsigned code_compared = 0;
 
   initial begin
     logic expected;
@@ -167,6 +169,28 @@ module scan_shift_tb;
       end
     end
 
+    // Position codes. Load k shifts in bit k of each flop's position, so any
+    // two flops of a chain differ in at least one load, and a chain table
+    // with two flops swapped fails even where the pattern above had equal
+    // bits at both.
+    for (int code_bit = 0; code_bit < CODE_BITS; code_bit++) begin
+      for (int shift = 0; shift < LONGEST_CHAIN; shift++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          scan_in[chain] = 1'((LONGEST_CHAIN - 1 - shift) >> code_bit);
+        end
+        @(negedge clk_scan);
+      end
+      read_flops(state);
+      for (int flop = 0; flop < FLOPS; flop++) begin
+        expected = 1'(FLOP_POSITION[flop] >> code_bit) ^ FLOP_INVERTED[flop];
+        code_compared++;
+        if (state[flop] !== expected) begin
+          fail($sformatf("position code bit %0d: chain %0d position %0d holds %b, expected %b", code_bit,
+                         FLOP_CHAIN[flop], FLOP_POSITION[flop], state[flop], expected));
+        end
+      end
+    end
+
     // One capture with scan_en low shows that the functional inputs reach
     // the flops, so the shift above would have seen a capture.
     scan_en = 1'b0;
@@ -178,7 +202,8 @@ module scan_shift_tb;
         changed++;
       end
     end
-    $display("%0d scan_out bits compared, %0d flops read, %0d changed by one capture", compared, FLOPS, changed);
+    $display("%0d scan_out bits compared, %0d flops read, %0d position code bits compared, %0d changed by one capture",
+             compared, FLOPS, code_compared, changed);
     if (changed < MIN_CAPTURED) begin
       fail($sformatf("only %0d flops changed in a capture cycle, so the shift check proves little", changed));
     end
