@@ -17,6 +17,8 @@ plan, also before design work, found four more faults, listed here as S1 to
 S4. The change to the clock and scan plan that came with the hold repair
 (SRAM clocks taken from the tree's third level, and scan chains stitched again
 by clock leaf) was reviewed in the same way, and its faults are C1 to C4.
+C5 was found afterwards by timing scan capture, which no signed-off mode
+covers.
 
 A fault is serious when a reachable case breaks a requirement, loses data or
 stops the block. It is minor when it gives a wrong result in a corner case or
@@ -208,7 +210,8 @@ The faults, their fixes and their coverage are listed below.
      - minor
      - The estimate includes them, and the nine curve SRAMs share one write
        data register. The SRAM clocks lead the registers and the scan chains
-       are stitched again by clock leaf, which leaves 1,309 hold buffers.
+       are stitched again by clock leaf, which leaves 1,309 hold buffers,
+       and 1,454 with the capture repair of C5.
      - run: hold buffers by endpoint class, mode and corner (run 008)
    * - S1
      - With a tone-map slope in whole gain LSBs for each step of m, a gain
@@ -263,10 +266,11 @@ The faults, their fixes and their coverage are listed below.
        the chain alone passes.
      - minor
      - None in the design. The scan shift simulation reads every flop after
-       the shift and compares it with its position and polarity in the table.
-       A swap of two flops that hold equal bits of the pattern still escapes
-       it, and this is listed as open.
-     - run: scan shift simulation on the routed netlist
+       the shift and compares it with its position and polarity in the table,
+       and then loads each flop's position, one bit a load, so that any two
+       flops differ in some load.
+     - run: scan shift simulation on the routed netlist, which fails on a
+       table with two flops swapped that the first pattern alone passed
    * - C3
      - The plan said every SRAM is clocked ahead of the registers around it,
        but at FF one is up to 1 ps late, and its inputs get no hold help.
@@ -280,3 +284,15 @@ The faults, their fixes and their coverage are listed below.
      - minor
      - The interface gives the budget of every port in every mode.
      - run: sign-off port budgets in hi, lo and shift (run 009)
+   * - C5
+     - In capture clk_scan clocks both trees, and the copies from the ring
+       side to the pixel side become paths of one clock, which no signed-off
+       mode checks for hold. The ring tree arrives earlier, and the routed
+       layout of run 011 missed hold on 229 endpoints at FF, by up to
+       15.5 ps.
+     - serious
+     - The ring tree is delayed at its root to lag the pixel tree, the flow
+       repairs capture hold after the clock tree with constraints of its own,
+       and the capture check times the routed layout.
+     - run: capture check at SS and FF (``make check-capture``), which fails
+       on the layout of run 011

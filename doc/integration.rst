@@ -17,8 +17,8 @@ specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The figures below come from release 1.0, whose ``make signoff`` on a clean
-checkout is run 011 of ``runs/runs.csv``. Figures that rest on the SRAMs'
+The figures below come from run 012 of ``runs/runs.csv``, the whole sign-off
+run on the layout of release 1.0, and from the project's own checks on it. Figures that rest on the SRAMs'
 typical-only Liberty views are estimates and are marked so.
 
 2 Views
@@ -180,8 +180,8 @@ Sign-off measured the block's own drop with every M9 strap fed at its pins.
 Item                                mV       Share of 0.70 V
 =================================== ======== =======================
 limit on each rail                  21.0     3.00%
-block grid, worst rail (run 011)    4.9      0.70%
-left to the chip's grid and bumps   16.1     2.30%
+block grid, worst rail (run 012)    4.9      0.69%
+left to the chip's grid and bumps   16.1     2.31%
 =================================== ======== =======================
 
 The block figure takes each curve SRAM at 3.5 mW and the cursor buffer at
@@ -197,12 +197,12 @@ of the testbench's sustained workload. The figures are listed below.
 =========================== ========= =========================================
 Item                        mW        Source
 =========================== ========= =========================================
-mode hi, total              48.2      sign-off, run 011
-SRAM macros                 34.3      sign-off, run 011, estimate
-flops                       7.8       sign-off, run 011
-clock network               3.2       sign-off, run 011
-other logic                 2.9       sign-off, run 011
-leakage, included above     1.5       sign-off, run 011
+mode hi, total              48.3      sign-off, run 012
+SRAM macros                 34.3      sign-off, run 012, estimate
+flops                       7.9       sign-off, run 012
+clock network               3.2       sign-off, run 012
+other logic                 2.9       sign-off, run 012
+leakage, included above     1.5       sign-off, run 012
 mode lo, total              about 28  scaled from mode hi, not measured
 shift                                 not measured
 =========================== ========= =========================================
@@ -271,20 +271,22 @@ the pins. The figures below were measured on the routed block. The mean
 arrival is that at the port registers, against which the port budgets are
 timed.
 
-======================================== ======== ======== ======== =====================
-Figure                                   SS       TT       FF       Source
-======================================== ======== ======== ======== =====================
-clk_hi to clk_pix root (mux output)      54.6 ps  41.3 ps  34.1 ps  check-clocks, run 011
-clk_hi to the port registers, mean       245.3 ps 188.9 ps 158.8 ps check-clocks, run 011
-clk_hi to any clk_pix sink, longest      255.0 ps 199.2 ps 170.0 ps check-clocks, run 011
-clk_pix skew over every sink, hi and lo  59.9 ps  50.3 ps  46.3 ps  check-clocks, run 011
-clk_vid to the port registers, mean      243.9 ps 187.8 ps 157.8 ps check-clocks, run 011
-clk_ring arrival at its registers        215.1 ps 166.8 ps 140.9 ps sign-off, run 011
-clk_scan arrival at the scan flops       226.1 ps 173.8 ps 145.7 ps sign-off, run 011
-======================================== ======== ======== ======== =====================
+======================================= ======== ======== ======== =====================
+Figure                                  SS       TT       FF       Source
+======================================= ======== ======== ======== =====================
+clk_hi to clk_pix root (mux output)     54.6 ps  41.3 ps  34.1 ps  check-clocks, run 012
+clk_hi to the port registers, mean      245.4 ps 189.1 ps 159.0 ps check-clocks, run 012
+clk_hi to any clk_pix sink, longest     256.1 ps 200.3 ps 171.0 ps check-clocks, run 012
+clk_pix skew over every sink, hi and lo 60.6 ps  51.1 ps  47.1 ps  check-clocks, run 012
+clk_vid to the port registers, mean     244.1 ps 187.9 ps 158.0 ps check-clocks, run 012
+clk_ring arrival at its registers       265.3 ps 206.6 ps 175.6 ps sign-off, run 012
+clk_scan arrival at the scan flops      237.6 ps 183.0 ps 153.8 ps sign-off, run 012
+======================================= ======== ======== ======== =====================
 
-The timing views carry the same insertion delays as clock tree path arcs of
-each clock pin. The limits of the *OVL block specification*, section 11.2,
+clk_ring arrives later than clk_pix on purpose, because its tree is delayed
+at its root for scan capture (*OVL block specification*, section 4.5). The
+timing views carry the same insertion delays as clock tree path arcs of each
+clock pin. The limits of the *OVL block specification*, section 11.2,
 are 350 ps of insertion from either source pin and 80 ps of skew.
 
 5.4 Generated clock
@@ -377,9 +379,13 @@ generator must take the polarity of each position from that file. The scan
 shift simulation (``make sim_scan_shift``) shifts a pattern through every
 chain of the routed netlist in that order.
 
-Shift is the only test mode that sign-off times. Capture, with scan_mode at 1
-and scan_en at 0, is not one of the block's timed modes, so its paths between
-the ring and pixel trees under clk_scan have no setup or hold check.
+Capture, with scan_mode at 1 and scan_en at 0, is not one of the three modes
+that sign-off times. Its constraints are ``constraints/ovl_capture.sdc``, the
+flow repairs its hold after the clock tree, and ``make check-capture`` times
+the routed layout in capture at SS and FF. clk_scan then clocks both trees,
+so the copies from the ring side to the pixel side are paths of one clock.
+The ring tree is delayed at its root to lag the pixel tree for them
+(*OVL block specification*, section 4.5).
 
 8 Port budgets and the ring
 ===========================

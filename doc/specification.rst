@@ -45,7 +45,7 @@ bank that is not shown before the bank select is flipped (section "Gamma").
 The ports, the ring protocol, the register map and every rule that is visible
 at the ports are given in the *OVL interface specification*. The review of this
 plan is kept in the *OVL design review*, and the cases that it found are cited
-here as R1 to R20, S1 to S4 and C1 to C4.
+here as R1 to R20, S1 to S4 and C1 to C5.
 
 The RTL is frozen. A later change to it needs a reason from a report, a
 review or a failing test. The outline in section 9 was fixed at the freeze
@@ -314,6 +314,14 @@ shift  scan_mode = 1, scan_en = 1                 clk_scan on both trees,       
 The hold uncertainty is 8 ps on every clock in every mode. Setup is checked at
 the SS corner (0.63 V, 100 C) with OCV, and hold at the SS and FF corners.
 
+Scan capture, with scan_mode at 1 and scan_en at 0, is not one of the three
+signed-off modes, but its timing is held too, because clk_scan then clocks
+both trees and the copies from the ring side to the pixel side become paths
+of one clock. Its constraints are those of shift with scan_en at 0 and
+without the crossing exceptions of shift (C5). The flow repairs its hold
+after the clock tree, and the project's capture check times it on the routed
+layout at SS and FF.
+
 4.3 Glitch-free clock mux
 -------------------------
 
@@ -361,8 +369,16 @@ The mux and the tree root stand at the centre of the logic band above the
 macro row, about 24 um below the north clock pins (section 9.3). One tree is
 built from there to every pixel-domain flop, the three clock gates and the
 clock pins of all ten SRAMs, about 8,200 sinks. The ring tree serves the
-other 2,540 flops. The cells on the clock path
-are SLVT. The targets are given in section 11.2.
+other 2,540 flops. The cells on the clock path are SLVT. The targets are
+given in section 11.2.
+
+The ring tree is much smaller than the pixel tree and would arrive about
+25 ps earlier on average at SS. Buffers at its root, added one at a time
+after the trees are built, set its mean arrival 20 ps or more behind the
+pixel tree's, which in capture favours the 2,300 copies from the ring side
+over the few synchronizer paths back. The functional modes do not see this
+delay, because the ring ports are timed at the ring registers' mean arrival
+and the crossings are bounded without clock latency.
 
 5 Resets
 ========
@@ -509,10 +525,12 @@ In shift mode clk_scan drives both trees, so the functional paths between the
 ring and pixel domains become paths of one clock. The shift constraints give
 exactly these crossing paths ``set_false_path -hold``. The reason is that
 ``scan_en`` selects the scan input at every capturing flop during shift (R6).
-The scan shift simulation asserts that no functional D input is captured while
-``scan_en`` is 1, and it shifts a pattern through every chain. ``scan_en`` also
-drives the SE pins of the clock gates, so every gated register is clocked
-during shift.
+In capture, with ``scan_en`` at 0, these paths keep their hold checks
+(section 4.2). The scan shift simulation asserts that no functional D input
+is captured while ``scan_en`` is 1 and shifts a pattern through every chain.
+It then loads each flop's position in the chain table, one bit a load, so a
+table with two flops swapped fails (C2). ``scan_en`` also drives the SE pins
+of the clock gates, so every gated register is clocked during shift.
 
 8 Memories
 ==========
@@ -796,11 +814,12 @@ Estimate before synthesis      about 50,000  plan
 Corrected plan                 about 61,000  trial synthesis at 8 knees, run 001
 Synthesized, with 10 macros    57,884        ``make synth-units``
 Placed                         60,943        ``make check-cells``, run 008
-Routed, with tree and repair   62,777        final database, run 008
+Routed, with tree and repair   62,974        ``make check-cells``, run 012
 =============================  ============  =====================================
 
 Placement adds the port buffers and the design-rule repair. The clock trees,
-timing repair and 1,309 hold buffers come after it (run 008).
+timing repair and 1,454 hold buffers come after it, 145 of them for scan
+capture (runs 008 and 012).
 
 .. include:: cells_by_unit.rst
 

@@ -1,17 +1,18 @@
 .. ============================================================================
-.. 011_release.rst  Release 1.0, make signoff under the release bars
+.. 011_release.rst  First release candidate under the release bars
 .. ============================================================================
 
-=========================================
-Run 011: release 1.0, make signoff clean
-=========================================
+====================================================
+Run 011: first release candidate, make signoff clean
+====================================================
 
 1 Purpose
 =========
 
-Release 1.0 hands the block to chip integration. Since run 010 the hand-off
-views changed and two checks were added, while the RTL, the constraints and
-the flow up to the routed layout stayed as they were.
+Release 1.0 hands the block to chip integration, and it was first cut at
+commit f383c7a. Since run 010 the hand-off views changed and two checks were
+added, while the RTL, the constraints and the flow up to the routed layout
+stayed as they were.
 
 - The abstract blocks M1 to M8 over the whole outline and leaves M9 to the
   supply pins, so that the chip's M9 straps can run onto them.
@@ -74,3 +75,10 @@ The SRAMs have typical views only, so slack through them, power and IR drop
 are estimates. Power in lo and in shift is not measured, scan capture is not
 a timed mode, and the project's own equivalence proof of the routed netlist
 is not part of the run. Mirrored placement of the block is not checked.
+
+4 After the run
+===============
+
+Scan capture was then timed on this layout and missed hold on 229 endpoints
+at FF (run 012). Release 1.0 was cut again from the layout of run 012, and
+its make signoff is run 013.
