@@ -17,8 +17,8 @@ specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The figures below come from run 012 of ``runs/runs.csv``, the whole sign-off
-run on the layout of release 1.0, and from the project's own checks on it. Figures that rest on the SRAMs'
+The figures below come from release 1.0, whose ``make signoff`` on a clean
+checkout is run 013 of ``runs/runs.csv``. Figures that rest on the SRAMs'
 typical-only Liberty views are estimates and are marked so.
 
 2 Views
@@ -180,7 +180,7 @@ Sign-off measured the block's own drop with every M9 strap fed at its pins.
 Item                                mV       Share of 0.70 V
 =================================== ======== =======================
 limit on each rail                  21.0     3.00%
-block grid, worst rail (run 012)    4.9      0.69%
+block grid, worst rail (run 013)    4.9      0.69%
 left to the chip's grid and bumps   16.1     2.31%
 =================================== ======== =======================
 
@@ -197,12 +197,12 @@ of the testbench's sustained workload. The figures are listed below.
 =========================== ========= =========================================
 Item                        mW        Source
 =========================== ========= =========================================
-mode hi, total              48.3      sign-off, run 012
-SRAM macros                 34.3      sign-off, run 012, estimate
-flops                       7.9       sign-off, run 012
-clock network               3.2       sign-off, run 012
-other logic                 2.9       sign-off, run 012
-leakage, included above     1.5       sign-off, run 012
+mode hi, total              48.3      sign-off, run 013
+SRAM macros                 34.3      sign-off, run 013, estimate
+flops                       7.9       sign-off, run 013
+clock network               3.2       sign-off, run 013
+other logic                 2.9       sign-off, run 013
+leakage, included above     1.5       sign-off, run 013
 mode lo, total              about 28  scaled from mode hi, not measured
 shift                                 not measured
 =========================== ========= =========================================
@@ -274,13 +274,13 @@ timed.
 ======================================= ======== ======== ======== =====================
 Figure                                  SS       TT       FF       Source
 ======================================= ======== ======== ======== =====================
-clk_hi to clk_pix root (mux output)     54.6 ps  41.3 ps  34.1 ps  check-clocks, run 012
-clk_hi to the port registers, mean      245.4 ps 189.1 ps 159.0 ps check-clocks, run 012
-clk_hi to any clk_pix sink, longest     256.1 ps 200.3 ps 171.0 ps check-clocks, run 012
-clk_pix skew over every sink, hi and lo 60.6 ps  51.1 ps  47.1 ps  check-clocks, run 012
-clk_vid to the port registers, mean     244.1 ps 187.9 ps 158.0 ps check-clocks, run 012
-clk_ring arrival at its registers       265.3 ps 206.6 ps 175.6 ps sign-off, run 012
-clk_scan arrival at the scan flops      237.6 ps 183.0 ps 153.8 ps sign-off, run 012
+clk_hi to clk_pix root (mux output)     54.6 ps  41.3 ps  34.1 ps  check-clocks, run 013
+clk_hi to the port registers, mean      245.4 ps 189.1 ps 159.0 ps check-clocks, run 013
+clk_hi to any clk_pix sink, longest     256.1 ps 200.3 ps 171.0 ps check-clocks, run 013
+clk_pix skew over every sink, hi and lo 60.6 ps  51.1 ps  47.1 ps  check-clocks, run 013
+clk_vid to the port registers, mean     244.1 ps 187.9 ps 158.0 ps check-clocks, run 013
+clk_ring arrival at its registers       265.3 ps 206.6 ps 175.6 ps sign-off, run 013
+clk_scan arrival at the scan flops      237.6 ps 183.0 ps 153.8 ps sign-off, run 013
 ======================================= ======== ======== ======== =====================
 
 clk_ring arrives later than clk_pix on purpose, because its tree is delayed

@@ -11,3 +11,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 010,signoff,48.5,0.0,7.9,0,0,24221,62777,"make signoff on a clean checkout of 54b6898: SIGNOFF PASS with record 21 of 21 and every own check passed"
 011,signoff,48.5,0.0,7.9,0,0,24221,62777,"first release candidate: make signoff RELEASE=1 on a clean checkout of f383c7a, SIGNOFF PASS under the release bars, every own check passed, nine timing views held to the layout"
 012,signoff,48.4,0.0,9.0,0,0,24243,62974,"scan capture timed: ring tree delayed at its root, capture hold repaired after the tree (138 buffers); whole sign-off with --record: SIGNOFF PASS, capture hold +9.2 ps at FF"
+013,signoff,48.4,0.0,9.0,0,0,24243,62974,"release 1.0: make signoff RELEASE=1 on a clean checkout of 73d4b13, SIGNOFF PASS under the release bars with record 21 of 21, every own check passed, capture hold +9.2 ps at FF"
