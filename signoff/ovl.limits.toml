@@ -9,13 +9,22 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Power over the sustained-streaming part of the hi workload run: frames two and
+# three of the stream case with the frame-start copy between them, pipeline full.
+# The locked testbench and cases fix these times while the block's cycle
+# behaviour is unchanged.
+#
 # Macro power for IR drop at 1.06 GHz. Sign-off adds this figure to the power that
 # each macro's Liberty already gives (1.345 pJ per clock edge, 129 uW leakage, about
-# 3.0 mW at 1.06 GHz), so 0.5 mW brings each 256x128 macro to the specification's
-# 3.5 mW. The cursor buffer's Liberty alone gives about 3.0 mW, above its 1 mW.
+# 3.0 mW at 1.06 GHz when clocked every cycle), so 0.5 mW brings each 256x128 macro
+# to the specification's 3.5 mW. The cursor buffer gets its 1 mW less its leakage,
+# so that it counts at least the specification's 1 mW however rarely it is clocked.
 [power]
 mode = "hi"
+from_ns = 16030
+to_ns = 19010
 macro_mw.fakeram_256x128 = 0.5
+macro_mw.fakeram7_64x256 = 0.87
 
 [[timing.clock]]
 name = "clk_pix"
@@ -102,3 +111,15 @@ max = 0
 figure = "die_area_um2"
 min = 45562
 max = 45563
+
+# Power recovery, release 1.1: logic power over the streaming window (32.1 mW on
+# release 1.0) and total power (66.6 mW on release 1.0, 67.5 mW with the cursor
+# buffer's macro power above)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.0
+
+[[goal]]
+figure = "power_mw"
+max = 62.0
