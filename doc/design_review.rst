@@ -18,7 +18,12 @@ S4. The change to the clock and scan plan that came with the hold repair
 (SRAM clocks taken from the tree's third level, and scan chains stitched again
 by clock leaf) was reviewed in the same way, and its faults are C1 to C4.
 C5 was found afterwards by timing scan capture, which no signed-off mode
-covers.
+covers. The power recovery of release 1.1, which adds clock gates to the
+active copies, the ring-side registers and the cursor buffer, was reviewed in
+the same way from the requirements and the changed plan. Streaming in hi and
+lo, ring and curve writes, the frame-start copy, cursor reads and writes, and
+each reset alone with the first access after it showed no fault. Its faults
+are P1 to P5.
 
 A fault is serious when a reachable case breaks a requirement, loses data or
 stops the block. It is minor when it gives a wrong result in a corner case or
@@ -296,3 +301,75 @@ The faults, their fixes and their coverage are listed below.
        and the capture check times the routed layout.
      - run: capture check at SS and FF (``make check-capture``), which fails
        on the layout of run 011
+   * - P1
+     - A gate on the cursor buffer clock contradicts the SRAM clock rule,
+       because the clock tree step joins every SRAM clock pin to an ungated
+       early tap, so the gate would drive nothing and the netlist would differ
+       from the RTL. Placed below the cursor unit gate instead, a frame-start
+       copy that turns the cursor off stops the macro clock while a queued
+       word pops, and the word is lost.
+     - serious
+     - The cursor buffer has a gate of its own beside its clock pin, fed from
+       the same early tap and never below a unit gate, enabled by any read or
+       write of the cycle, a queue pop included, or the pixel reset. The SRAM
+       clock check is restated, and hold at the macro's inputs is timed again
+       at FF.
+     - run: cursor copy simulation (``make sim_cursor_copy``), in which a copy
+       turns the cursor off with a word queued and every word is read back,
+       and which fails with the pop dropped from the gate enable and with the
+       macro clocked from clk_cursor (``make fault_cursor_copy``); run:
+       equivalence of the placed and clock tree netlists with the RTL
+       (``make equiv``); run: SRAM clock item of the clock check
+       (``make check-clocks``); run: sign-off hold at FF in every mode
+   * - P2
+     - The clk_pix sinks of release 1.0 spread from 195.5 to 256.1 ps at SS
+       (60.6 ps of 80), and a gate at a leaf adds about 30 ps, which gives
+       about 90 ps. Gates fed a level higher failed the skew and port
+       register targets in run 008.
+     - serious
+     - In clk_pix, gates stand only in the row below the root, one for each
+       group of active copies, each driving a subtree that the tree builder
+       balances. No gate stands below another, and leaf gates are used in
+       clk_ring alone.
+     - run: skew and insertion delay at every corner over all sinks, and for
+       the gated and the ungated sinks apart (``make check-clocks``); run:
+       sign-off clock checks in hi and lo
+   * - P3
+     - Gating erodes hold on paths that are already tight, while the plan
+       read as if hold buffers were not allowed. Scan capture at FF stands at
+       +9.2 ps on the ring-to-pixel copy paths, a later capture clock on the
+       active copies takes that away, and every gated bank becomes a leaf of
+       its own for the scan stitches.
+     - serious
+     - Hold is repaired after the tree in hi, lo, shift and capture, and its
+       cells and power count in the goals. The ring tree's lag is measured
+       again, and the chains are stitched again by leaf with the gated
+       subtrees as groups.
+     - run: sign-off hold at SS and FF in every mode; run: capture check at
+       SS and FF (``make check-capture``); run: scan shift simulation on the
+       routed netlist (``make sim_scan_shift``)
+   * - P4
+     - The power goals were read as unmeasurable, because only the locked
+       bench could mark the streaming window.
+     - minor
+     - None for the measurement. Sign-off takes the window as absolute times
+       in the limits, and its macro power holds the Liberty power and the
+       added setting together, so the logic power is the total less the
+       macro power (32.1 mW on the release 1.0 layout, 66.6 mW less
+       34.5 mW). The plan said that 66.6 mW is drawn, although 4.5 mW of it
+       is the allowance for the IR analysis, and that wording is corrected.
+     - run: goals check of the whole sign-off run (``make signoff``)
+   * - P5
+     - A cursor buffer setting of 0.6 mW counts under the specification's
+       1 mW on a 4K raster, where the gated macro is clocked in well under
+       10% of cycles. A gate on the curve address registers enabled by their
+       writes alone misses the address step on the fourth data write and the
+       quarter count on every data write.
+     - serious
+     - The cursor buffer setting is 0.87 mW, its 1 mW less its leakage. The
+       gate enables of the curve address registers include both steps. The
+       return from SLVT to LVT leaves clock-path cells and gates alone (R9).
+     - run: sign-off power and IR drop, with the cursor buffer's figure in
+       the power report; bench: curve loads of up to 128 words after one
+       address write in every case, read back through the pixel path; run:
+       insertion-delay item of the clock check (``make check-clocks``)

@@ -45,6 +45,7 @@ module ovl #(
   logic                        clk_ring_root;
   logic [1:0]                  clk_plane;
   logic                        clk_cursor;
+  logic                        clk_cursor_buffer;
   logic                        pixel_reset;
   logic                        ring_reset;
   logic                        ring_link_reset;
@@ -133,6 +134,7 @@ module ovl #(
   logic                        buffer_write_enable;
   logic [5:0]                  buffer_write_address;
   logic [255:0]                buffer_write_data;
+  logic                        buffer_clock_enable;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
@@ -198,6 +200,7 @@ module ovl #(
     .clk                       (clk_ring_root),
     .rst                       (ring_reset),
     .link_reset                (ring_link_reset),
+    .scan_en                   (scan_en),
     .ring_in_valid             (ring_in_valid),
     .ring_in_sop               (ring_in_sop),
     .ring_in_data              (ring_in_data),
@@ -235,6 +238,7 @@ module ovl #(
     .ring_rst           (ring_reset),
     .pixel_clk          (clk_pix),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .address_write      (curve_address_write),
     .data_write         (curve_data_write),
     .write_set          (curve_set),
@@ -264,6 +268,7 @@ module ovl #(
     .clk                       (clk_pix),
     .rst                       (pixel_reset),
     .link_reset                (pixel_link_reset),
+    .scan_en                   (scan_en),
     .ring_side_control         (ring_side_control),
     .ring_side_background      (ring_side_background),
     .ring_side_cursor_x        (ring_side_cursor_x),
@@ -408,6 +413,7 @@ module ovl #(
     .clk                  (clk_pix),
     .read_clk             (clk_cursor),
     .rst                  (pixel_reset),
+    .scan_en              (scan_en),
     .cur_wr_valid         (cur_wr_valid),
     .cur_wr_addr          (cur_wr_addr),
     .cur_wr_data          (cur_wr_data),
@@ -524,8 +530,20 @@ module ovl #(
     .write_data    (curve_write_data)
   );
 
+  // The cursor buffer's own gate runs in every cycle with a read or a queue
+  // pop. It takes clk_pix and never the cursor unit's clock, because a copy
+  // that turns the cursor off must not stop a queued word.
+  assign buffer_clock_enable = buffer_read_enable | buffer_write_enable | pixel_reset;
+
+  ovl_clock_gate u_cursor_buffer_gate (
+    .clk         (clk_pix),
+    .enable      (buffer_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cursor_buffer)
+  );
+
   ovl_sram_64x256 u_cursor_buffer (
-    .clk           (clk_pix),
+    .clk           (clk_cursor_buffer),
     .read_enable   (buffer_read_enable),
     .read_address  (buffer_read_address),
     .read_data     (buffer_read_data),

@@ -6,6 +6,7 @@ module ovl_cursor (
   input  logic             clk,
   input  logic             read_clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             cur_wr_valid,
   input  logic [7:0]       cur_wr_addr,
   input  logic [63:0]      cur_wr_data,
@@ -40,6 +41,8 @@ module ovl_cursor (
   logic [2:0][63:0]    staging_data;
 
   // Write queue
+  logic                write_clock_enable;
+  logic                clk_write;
   logic [1:0]          queue_valid;
   logic [1:0]          kept_valid;
   logic [1:0][5:0]     queue_address;
@@ -97,10 +100,22 @@ module ovl_cursor (
   assign beat_in_order = staging_address == word_address && staging_valid == 3'((4'd1 << beat) - 4'd1);
   assign word_complete = write_valid && beat == 2'd3 && beat_in_order;
 
+  // The staging and queue registers share one gate below the clock root,
+  // which runs while a beat arrives or a word waits. The port registers above
+  // stay on the ungated clock.
+  assign write_clock_enable = write_valid | (|queue_valid) | rst;
+
+  ovl_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
+
   // Beat tracking
   // Beat 0 always starts a word. Any other beat must follow its predecessor
   // on the same address, or the word is dropped.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write) begin
     if (rst) begin
       staging_valid <= '0;
     end else if (write_valid) begin
@@ -114,7 +129,7 @@ module ovl_cursor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write) begin
     if (write_valid && beat == 2'd0) begin
       staging_address <= word_address;
     end
@@ -133,7 +148,7 @@ module ovl_cursor (
   assign queue_pop  = queue_valid[0] && !buffer_read_enable;
   assign kept_valid = queue_pop ? {1'b0, queue_valid[1]} : queue_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write) begin
     if (rst) begin
       queue_valid <= '0;
     end else if (word_complete) begin
@@ -143,7 +158,7 @@ module ovl_cursor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write) begin
     if (word_complete && !kept_valid[0]) begin
       queue_address[0] <= word_address;
       queue_data[0]    <= {write_data, staging_data[2], staging_data[1], staging_data[0]};

@@ -7,6 +7,7 @@ module ovl_curve_write (
   input  logic             ring_rst,
   input  logic             pixel_clk,
   input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             address_write,
   input  logic             data_write,
   input  logic [1:0]       write_set,
@@ -50,6 +51,8 @@ module ovl_curve_write (
   logic [3:0]              push_index;
   logic [6:0]              push_word;
   logic [95:0]             push_staging;
+  logic                    clk_address;
+  logic                    clk_write_data;
 
   // FIFO
   logic [ENTRY_WIDTH-1:0]  memory [DEPTH];
@@ -134,7 +137,17 @@ module ovl_curve_write (
   // Words of channel 3 have no SRAM and are discarded at the drain.
   assign push_index = (push_channel == 2'd3) ? 4'hF : 4'(3 * write_set) + 4'(push_channel);
 
-  always_ff @(posedge ring_clk) begin
+  // The address registers of the three sets share one gate, which runs at
+  // every address write and every data write, since each data write steps the
+  // quarter count and the fourth steps the address.
+  ovl_clock_gate u_address_ring_gate (
+    .clk         (ring_clk),
+    .enable      (address_write | data_write | ring_rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
     if (ring_rst) begin
       curve_address <= '0;
       quarter       <= '0;
@@ -155,12 +168,21 @@ module ovl_curve_write (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    for (int s = 0; s < 3; s++) begin
-      for (int q = 0; q < 3; q++) begin
-        if (data_write && write_set == 2'(s) && quarter[s] == 2'(q)) begin
-          staging[s][q] <= write_value;
-        end
+  // Each staging register has its own gate, opened by the data write that
+  // fills it.
+  for (genvar s = 0; s < 3; s++) begin : g_set
+    for (genvar q = 0; q < 3; q++) begin : g_quarter
+      logic clk_staging;
+
+      ovl_clock_gate u_staging_ring_gate (
+        .clk         (ring_clk),
+        .enable      ((data_write && write_set == 2'(s) && quarter[s] == 2'(q)) || ring_rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_staging)
+      );
+
+      always_ff @(posedge clk_staging) begin
+        staging[s][q] <= write_value;
       end
     end
   end
@@ -190,9 +212,21 @@ module ovl_curve_write (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (push) begin
-      memory[write_pointer[1:0]] <= {push_index, push_word, write_value, push_staging};
+  // Each entry has its own gate, opened by the push into it. The gate takes no
+  // reset term, because an entry loaded during a ring reset could still be
+  // drained by the pixel half before the reset reaches it.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic clk_entry;
+
+    ovl_clock_gate u_entry_ring_gate (
+      .clk         (ring_clk),
+      .enable      (push && write_pointer[1:0] == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      memory[e] <= {push_index, push_word, write_value, push_staging};
     end
   end
 
@@ -262,7 +296,15 @@ module ovl_curve_write (
   end
 
   // Shared write data register of the nine curve SRAMs
-  always_ff @(posedge pixel_clk) begin
+  // Its gate stands below the clock root and runs at every pop.
+  ovl_clock_gate u_write_data_clock_gate (
+    .clk         (pixel_clk),
+    .enable      (pop | pixel_link_reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write_data)
+  );
+
+  always_ff @(posedge clk_write_data) begin
     if (pop) begin
       pending_set     <= head_set;
       pending_select  <= head_select;

@@ -8,6 +8,7 @@ module ovl_ring_node #(
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        link_reset,
+  input  logic                        scan_en,
   input  logic                        ring_in_valid,
   input  logic                        ring_in_sop,
   input  logic [31:0]                 ring_in_data,
@@ -92,6 +93,16 @@ module ovl_ring_node #(
 
   // Ring-side knee positions above the first
   logic [1:0][KNEES-1:1][15:0] knee_position_store;
+
+  // Write decodes and gated clocks of the ring-side copies
+  logic                        control_write;
+  logic                        background_rg_write;
+  logic                        background_b_write;
+  logic                        cursor_position_write;
+  logic [5:0]                  plane_offset;
+  logic                        clk_control;
+  logic                        clk_background_b;
+  logic                        clk_cursor_position;
 
   // ==========================================================================
   // Address decode
@@ -295,83 +306,209 @@ module ovl_ring_node #(
   // Ring-side copies
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  // Every register has its own gate, enabled by its write decode and the
+  // reset, and loads on each gated edge. Registers narrower than 16 bits share
+  // a gate with their neighbours and keep their own load conditions.
+  assign control_write         = register_write && is_global(packet_address) && packet_address[3:0] == CTRL;
+  assign background_rg_write   = register_write && is_global(packet_address) && packet_address[3:0] == BG_RG;
+  assign background_b_write    = register_write && is_global(packet_address) && packet_address[3:0] == BG_B;
+  assign cursor_position_write = register_write && is_global(packet_address) && packet_address[3:0] == CURSOR_POS;
+  assign plane_offset          = packet_address[5:0];
+
+  // Global settings
+  ovl_clock_gate u_control_ring_gate (
+    .clk         (clk),
+    .enable      (control_write | background_rg_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  always_ff @(posedge clk_control) begin
     if (rst) begin
-      ring_side_control    <= '0;
-      ring_side_background <= '0;
-      ring_side_cursor_x   <= '0;
-      ring_side_cursor_y   <= '0;
-      for (int p = 0; p < 2; p++) begin
-        for (int i = 0; i < 3; i++) begin
-          for (int j = 0; j < 3; j++) begin
-            ring_side_csc_coef[p][3*i+j]   <= (i == j) ? 16'h1000 : 16'h0000;
-            ring_side_gamut_coef[p][3*i+j] <= (i == j) ? 16'h4000 : 16'h0000;
-          end
+      ring_side_control       <= '0;
+      ring_side_background[0] <= '0;
+      ring_side_background[1] <= '0;
+    end else begin
+      if (control_write) begin
+        ring_side_control <= word_data[7:0];
+      end
+      if (background_rg_write) begin
+        ring_side_background[0] <= word_data[15:0];
+        ring_side_background[1] <= word_data[31:16];
+      end
+    end
+  end
+
+  ovl_clock_gate u_background_ring_gate (
+    .clk         (clk),
+    .enable      (background_b_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_background_b)
+  );
+
+  always_ff @(posedge clk_background_b) begin
+    if (rst) begin
+      ring_side_background[2] <= '0;
+    end else begin
+      ring_side_background[2] <= word_data[15:0];
+    end
+  end
+
+  ovl_clock_gate u_cursor_position_ring_gate (
+    .clk         (clk),
+    .enable      (cursor_position_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cursor_position)
+  );
+
+  always_ff @(posedge clk_cursor_position) begin
+    if (rst) begin
+      ring_side_cursor_x <= '0;
+      ring_side_cursor_y <= '0;
+    end else begin
+      ring_side_cursor_x <= word_data[12:0];
+      ring_side_cursor_y <= word_data[28:16];
+    end
+  end
+
+  // Plane settings
+  for (genvar p = 0; p < 2; p++) begin : g_plane
+    logic       plane_write;
+    logic [2:0] pre_offset_write;
+    logic [2:0] post_offset_write;
+    logic       clk_pre_offset;
+    logic       clk_post_offset;
+
+    assign plane_write = register_write && plane_hit(packet_address, p);
+
+    // Matrix coefficients
+    for (genvar i = 0; i < 9; i++) begin : g_coef
+      logic csc_coef_write;
+      logic gamut_coef_write;
+      logic clk_csc_coef;
+      logic clk_gamut_coef;
+
+      assign csc_coef_write   = plane_write && plane_offset == 6'(CSC_COEF + i);
+      assign gamut_coef_write = plane_write && plane_offset == 6'(GAMUT_COEF + i);
+
+      ovl_clock_gate u_csc_coef_ring_gate (
+        .clk         (clk),
+        .enable      (csc_coef_write | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_csc_coef)
+      );
+
+      always_ff @(posedge clk_csc_coef) begin
+        if (rst) begin
+          ring_side_csc_coef[p][i] <= (i / 3 == i % 3) ? 16'h1000 : 16'h0000;
+        end else begin
+          ring_side_csc_coef[p][i] <= word_data[15:0];
         end
-        ring_side_csc_pre_offset[p]  <= '0;
-        ring_side_csc_post_offset[p] <= '0;
-        ring_side_knee_slope[p]      <= '0;
-        for (int k = 1; k < KNEES; k++) begin
-          knee_position_store[p][k] <= 16'hFFFF;
+      end
+
+      ovl_clock_gate u_gamut_coef_ring_gate (
+        .clk         (clk),
+        .enable      (gamut_coef_write | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_gamut_coef)
+      );
+
+      always_ff @(posedge clk_gamut_coef) begin
+        if (rst) begin
+          ring_side_gamut_coef[p][i] <= (i / 3 == i % 3) ? 16'h4000 : 16'h0000;
+        end else begin
+          ring_side_gamut_coef[p][i] <= word_data[15:0];
         end
-        for (int k = 0; k < KNEES; k++) begin
+      end
+    end
+
+    // Offsets, three to a gate
+    for (genvar j = 0; j < 3; j++) begin : g_offset_decode
+      assign pre_offset_write[j]  = plane_write && plane_offset == 6'(CSC_PRE_OFF + j);
+      assign post_offset_write[j] = plane_write && plane_offset == 6'(CSC_POST_OFF + j);
+    end
+
+    ovl_clock_gate u_pre_offset_ring_gate (
+      .clk         (clk),
+      .enable      ((|pre_offset_write) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (clk_pre_offset)
+    );
+
+    always_ff @(posedge clk_pre_offset) begin
+      for (int j = 0; j < 3; j++) begin
+        if (rst) begin
+          ring_side_csc_pre_offset[p][j] <= '0;
+        end else if (pre_offset_write[j]) begin
+          ring_side_csc_pre_offset[p][j] <= word_data[10:0];
+        end
+      end
+    end
+
+    ovl_clock_gate u_post_offset_ring_gate (
+      .clk         (clk),
+      .enable      ((|post_offset_write) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (clk_post_offset)
+    );
+
+    always_ff @(posedge clk_post_offset) begin
+      for (int j = 0; j < 3; j++) begin
+        if (rst) begin
+          ring_side_csc_post_offset[p][j] <= '0;
+        end else if (post_offset_write[j]) begin
+          ring_side_csc_post_offset[p][j] <= word_data[10:0];
+        end
+      end
+    end
+
+    // Knees, gain with position and slope
+    for (genvar k = 0; k < KNEES; k++) begin : g_knee
+      logic knee_write;
+      logic slope_write;
+      logic clk_knee;
+      logic clk_slope;
+
+      assign knee_write  = plane_write && plane_offset == 6'(KNEE + 2 * k);
+      assign slope_write = plane_write && plane_offset == 6'(KNEE + 2 * k + 1);
+
+      ovl_clock_gate u_knee_ring_gate (
+        .clk         (clk),
+        .enable      (knee_write | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_knee)
+      );
+
+      always_ff @(posedge clk_knee) begin
+        if (rst) begin
           ring_side_knee_gain[p][k] <= 16'h1000;
+        end else begin
+          ring_side_knee_gain[p][k] <= word_data[31:16];
         end
       end
-    end else if (register_write) begin
 
-      // Global settings
-      if (is_global(packet_address)) begin
-        case (packet_address[3:0])
-          CTRL: begin
-            ring_side_control <= word_data[7:0];
+      if (k > 0) begin : g_position
+        always_ff @(posedge clk_knee) begin
+          if (rst) begin
+            knee_position_store[p][k] <= 16'hFFFF;
+          end else begin
+            knee_position_store[p][k] <= word_data[15:0];
           end
-          BG_RG: begin
-            ring_side_background[0] <= word_data[15:0];
-            ring_side_background[1] <= word_data[31:16];
-          end
-          BG_B: begin
-            ring_side_background[2] <= word_data[15:0];
-          end
-          CURSOR_POS: begin
-            ring_side_cursor_x <= word_data[12:0];
-            ring_side_cursor_y <= word_data[28:16];
-          end
-          default: begin
-          end
-        endcase
+        end
       end
 
-      // Plane settings
-      for (int p = 0; p < 2; p++) begin
-        if (plane_hit(packet_address, p)) begin
-          for (int i = 0; i < 9; i++) begin
-            if (packet_address[5:0] == 6'(CSC_COEF + i)) begin
-              ring_side_csc_coef[p][i] <= word_data[15:0];
-            end
-            if (packet_address[5:0] == 6'(GAMUT_COEF + i)) begin
-              ring_side_gamut_coef[p][i] <= word_data[15:0];
-            end
-          end
-          for (int j = 0; j < 3; j++) begin
-            if (packet_address[5:0] == 6'(CSC_PRE_OFF + j)) begin
-              ring_side_csc_pre_offset[p][j] <= word_data[10:0];
-            end
-            if (packet_address[5:0] == 6'(CSC_POST_OFF + j)) begin
-              ring_side_csc_post_offset[p][j] <= word_data[10:0];
-            end
-          end
-          for (int k = 0; k < KNEES; k++) begin
-            if (packet_address[5:0] == 6'(KNEE + 2 * k)) begin
-              ring_side_knee_gain[p][k] <= word_data[31:16];
-              if (k > 0) begin
-                knee_position_store[p][k] <= word_data[15:0];
-              end
-            end
-            if (packet_address[5:0] == 6'(KNEE + 2 * k + 1)) begin
-              ring_side_knee_slope[p][k] <= word_data[15:0];
-            end
-          end
+      ovl_clock_gate u_slope_ring_gate (
+        .clk         (clk),
+        .enable      (slope_write | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_slope)
+      );
+
+      always_ff @(posedge clk_slope) begin
+        if (rst) begin
+          ring_side_knee_slope[p][k] <= '0;
+        end else begin
+          ring_side_knee_slope[p][k] <= word_data[15:0];
         end
       end
     end

@@ -8,6 +8,7 @@ module ovl_settings #(
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        link_reset,
+  input  logic                        scan_en,
   input  logic [7:0]                  ring_side_control,
   input  logic [2:0][15:0]            ring_side_background,
   input  logic [12:0]                 ring_side_cursor_x,
@@ -61,6 +62,9 @@ module ovl_settings #(
   logic [2:0]                  drain_target;
   logic                        drain_complete;
   logic                        load;
+  logic                        copy_clock_enable;
+  logic                        clk_output_copy;
+  logic [1:0]                  clk_plane_copy;
   logic [7:0]                  control;
   logic [1:0][KNEES-1:1][15:0] knee_position_store;
 
@@ -151,41 +155,72 @@ module ovl_settings #(
   // Active copies
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  // Each group of copies loads on every edge of its own gated clock, which
+  // runs only in the load cycle and during a reset.
+  assign copy_clock_enable = load | rst;
+
+  ovl_clock_gate u_output_copy_clock_gate (
+    .clk         (clk),
+    .enable      (copy_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_output_copy)
+  );
+
+  ovl_clock_gate u_plane0_copy_clock_gate (
+    .clk         (clk),
+    .enable      (copy_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_plane_copy[0])
+  );
+
+  ovl_clock_gate u_plane1_copy_clock_gate (
+    .clk         (clk),
+    .enable      (copy_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_plane_copy[1])
+  );
+
+  // Output and cursor settings
+  always_ff @(posedge clk_output_copy) begin
     if (rst) begin
       control    <= '0;
       background <= '0;
       cursor_x   <= '0;
       cursor_y   <= '0;
-      for (int p = 0; p < 2; p++) begin
+    end else begin
+      control    <= ring_side_control;
+      background <= ring_side_background;
+      cursor_x   <= ring_side_cursor_x;
+      cursor_y   <= ring_side_cursor_y;
+    end
+  end
+
+  // Plane settings
+  for (genvar p = 0; p < 2; p++) begin : g_plane_copy
+    always_ff @(posedge clk_plane_copy[p]) begin
+      if (rst) begin
         for (int i = 0; i < 3; i++) begin
           for (int j = 0; j < 3; j++) begin
             csc_coef[p][3*i+j]   <= (i == j) ? 16'h1000 : 16'h0000;
             gamut_coef[p][3*i+j] <= (i == j) ? 16'h4000 : 16'h0000;
           end
         end
-        csc_pre_offset[p]      <= '0;
-        csc_post_offset[p]     <= '0;
-        knee_slope[p]          <= '0;
+        csc_pre_offset[p]  <= '0;
+        csc_post_offset[p] <= '0;
+        knee_slope[p]      <= '0;
         for (int k = 1; k < KNEES; k++) begin
           knee_position_store[p][k] <= 16'hFFFF;
         end
         for (int k = 0; k < KNEES; k++) begin
           knee_gain[p][k] <= 16'h1000;
         end
-      end
-    end else if (load) begin
-      control                <= ring_side_control;
-      background             <= ring_side_background;
-      cursor_x               <= ring_side_cursor_x;
-      cursor_y               <= ring_side_cursor_y;
-      csc_coef               <= ring_side_csc_coef;
-      csc_pre_offset         <= ring_side_csc_pre_offset;
-      csc_post_offset        <= ring_side_csc_post_offset;
-      gamut_coef             <= ring_side_gamut_coef;
-      knee_gain              <= ring_side_knee_gain;
-      knee_slope             <= ring_side_knee_slope;
-      for (int p = 0; p < 2; p++) begin
+      end else begin
+        csc_coef[p]            <= ring_side_csc_coef[p];
+        csc_pre_offset[p]      <= ring_side_csc_pre_offset[p];
+        csc_post_offset[p]     <= ring_side_csc_post_offset[p];
+        gamut_coef[p]          <= ring_side_gamut_coef[p];
+        knee_gain[p]           <= ring_side_knee_gain[p];
+        knee_slope[p]          <= ring_side_knee_slope[p];
         knee_position_store[p] <= ring_side_knee_position[p][KNEES-1:1];
       end
     end

@@ -134,18 +134,41 @@ module reset_x_tb;
     end
   end
 
-  // Gated registers must see clean clock edges while the pixel reset holds
-  // them, whatever their enables.
-  int unsigned gated_rises [3] = '{0, 0, 0};
+  // Gated registers must see clean clock edges while their reset holds them,
+  // whatever their enables. The unit gates come first, then the copy gates,
+  // the cursor buffer's own gate, the cursor write gate and the gate of the
+  // curve SRAMs' write data register. That register's gate takes the pixel
+  // half's link reset, which the ring reset asserts, and every other gate
+  // the pixel reset.
+  localparam int GATES = 9;
 
-  logic [2:0]  gated_previous = 'x;
+  localparam string GATE_NAMES [GATES] = '{
+    "plane 0", "plane 1", "cursor", "plane 0 copy", "plane 1 copy", "output copy", "cursor buffer",
+    "cursor write", "curve write data"
+  };
 
-  always @(dut.clk_plane[0] or dut.clk_plane[1] or dut.clk_cursor) begin
-    logic [2:0] gated_now;
-    gated_now = {dut.clk_cursor, dut.clk_plane};
-    for (int unit = 0; unit < 3; unit++) begin
-      if (gated_previous[unit] === 1'b0 && gated_now[unit] === 1'b1 && dut.pixel_reset === 1'b1) begin
-        gated_rises[unit]++;
+  function automatic logic [GATES-1:0] gated_clocks();
+    return {dut.u_curve_write.clk_write_data, dut.u_cursor.clk_write, dut.clk_cursor_buffer,
+            dut.u_settings.clk_output_copy, dut.u_settings.clk_plane_copy, dut.clk_cursor, dut.clk_plane};
+  endfunction
+
+  function automatic logic [GATES-1:0] gate_resets();
+    return {dut.u_curve_write.pixel_link_reset, {(GATES - 1){dut.pixel_reset}}};
+  endfunction
+
+  int unsigned       gated_rises [GATES] = '{default: 0};
+  logic [GATES-1:0]  gated_previous = 'x;
+
+  always @(dut.clk_plane[0] or dut.clk_plane[1] or dut.clk_cursor or dut.u_settings.clk_plane_copy[0]
+           or dut.u_settings.clk_plane_copy[1] or dut.u_settings.clk_output_copy or dut.clk_cursor_buffer
+           or dut.u_cursor.clk_write or dut.u_curve_write.clk_write_data) begin
+    logic [GATES-1:0] gated_now;
+    logic [GATES-1:0] resets;
+    gated_now = gated_clocks();
+    resets = gate_resets();
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gated_previous[gate] === 1'b0 && gated_now[gate] === 1'b1 && resets[gate] === 1'b1) begin
+        gated_rises[gate]++;
       end
     end
     gated_previous = gated_now;
@@ -169,8 +192,8 @@ module reset_x_tb;
       if ($isunknown(sram_enables())) begin
         unknown("SRAM read and write enables", sram_enables());
       end
-      if ($isunknown({dut.clk_plane, dut.clk_cursor})) begin
-        unknown("gated clocks", {dut.clk_plane, dut.clk_cursor});
+      if ($isunknown(gated_clocks())) begin
+        unknown("gated clocks", gated_clocks());
       end
       if (first_frame) begin
         dark_samples++;
@@ -220,11 +243,10 @@ module reset_x_tb;
     rst_pix_n = 1'b1;
     checking = 1'b1;
 
-    for (int unit = 0; unit < 3; unit++) begin
-      if (gated_rises[unit] < MIN_GATED_EDGES) begin
-        fail($sformatf("%s clock rose %0d times in the reset, expected %0d or more",
-                       unit == 2 ? "cursor" : unit == 1 ? "plane 1" : "plane 0", gated_rises[unit],
-                       MIN_GATED_EDGES));
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gated_rises[gate] < MIN_GATED_EDGES) begin
+        fail($sformatf("%s clock rose %0d times in the reset, expected %0d or more", GATE_NAMES[gate],
+                       gated_rises[gate], MIN_GATED_EDGES));
       end
     end
 
@@ -265,8 +287,9 @@ module reset_x_tb;
     if (sof_latency.size() != 1) begin
       fail("the first frame did not leave the east port");
     end
-    $display("gated clock edges in the reset: plane 0 %0d, plane 1 %0d, cursor %0d", gated_rises[0],
-             gated_rises[1], gated_rises[2]);
+    $display("gated clock edges in the reset: plane 0 %0d, plane 1 %0d, cursor %0d, plane 0 copy %0d, plane 1 copy %0d, output copy %0d, cursor buffer %0d, cursor write %0d, curve write data %0d",
+             gated_rises[0], gated_rises[1], gated_rises[2], gated_rises[3], gated_rises[4], gated_rises[5],
+             gated_rises[6], gated_rises[7], gated_rises[8]);
     $display("%0d clk_pix edges, %0d pixel samples, %0d ring samples, %0d dark samples of the first frame",
              clk_pix_rises, pixel_samples, ring_samples, dark_samples);
     finish_test();

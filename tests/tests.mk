@@ -20,9 +20,9 @@ SCAN_DIR       = $(SIM_DIR)/scan
 LATENCY_LIMIT  = 36
 
 .PHONY: sim_checks sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
-        fault_gated_reset
+        fault_gated_reset sim_cursor_copy fault_cursor_copy
 
-sim_checks: sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift
+sim_checks: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latency sim_scan_shift
 
 # ----------------------------------------------------------------------------
 # Kit cell models
@@ -68,26 +68,34 @@ sim_gated_reset: $(SIM_CELLS)/made
 	@$(call simulate,gated_reset_tb,tests,$(GATED_FILES)) \
 	    > $(SIM_DIR)/gated_reset.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/gated_reset.log $$?
 
-# Each copy of the RTL inverts the reset term of one gate enable, which no
-# port shows. The target passes only when the check fails on both copies.
-GATED_FAULT_DIR = $(SIM_DIR)/bad/gated_reset
-CURSOR_FAULT    = s/cursor_enable | rst;/cursor_enable | ~rst;/
-PLANE_FAULT     = s/plane_enable | {2{rst}};/plane_enable | {2{~rst}};/
+# Each copy of the RTL breaks the reset term of one kind of gate enable. The
+# unit gates' terms are inverted, which no port shows, and the other gates
+# lose theirs. The target passes only when the check fails on every copy.
+GATED_FAULT_DIR  = $(SIM_DIR)/bad/gated_reset
+CURSOR_FAULT     = s/cursor_enable | rst;/cursor_enable | ~rst;/
+PLANE_FAULT      = s/plane_enable | {2{rst}};/plane_enable | {2{~rst}};/
+COPY_FAULT       = s/copy_clock_enable = load | rst;/copy_clock_enable = load;/
+RING_FAULT       = s/ | rst),/),/
+ADDRESS_FAULT    = s/address_write | data_write | ring_rst/address_write | data_write/
+WRITE_FAULT      = s/write_valid | (|queue_valid) | rst;/write_valid | (|queue_valid);/
+STAGING_FAULT    = s/) || ring_rst),/)),/
+WRITE_DATA_FAULT = s/pop | pixel_link_reset/pop/
 
-# $(call gated_fault,NAME,SED_EXPRESSION)
+# $(call gated_fault,NAME,SED_EXPRESSION[,FILE]), FILE being ovl_settings.sv
+# unless given
 define gated_fault
 	@rm -rf $(GATED_FAULT_DIR)/$(1) $(GATED_FAULT_DIR)/$(1).log
 	@mkdir -p $(GATED_FAULT_DIR)
 	@cp -r $(SIM_RTL_DIR) $(GATED_FAULT_DIR)/$(1)
-	@sed -i '$(2)' $(GATED_FAULT_DIR)/$(1)/ovl_settings.sv
-	@if cmp -s $(SIM_RTL_DIR)/ovl_settings.sv $(GATED_FAULT_DIR)/$(1)/ovl_settings.sv; then \
-	    echo "   FAIL  $(1): the fault matched no line of ovl_settings.sv"; exit 1; \
+	@sed -i '$(2)' $(GATED_FAULT_DIR)/$(1)/$(or $(3),ovl_settings.sv)
+	@if cmp -s $(SIM_RTL_DIR)/$(or $(3),ovl_settings.sv) $(GATED_FAULT_DIR)/$(1)/$(or $(3),ovl_settings.sv); then \
+	    echo "   FAIL  $(1): the fault matched no line of $(or $(3),ovl_settings.sv)"; exit 1; \
 	fi
 	@$(call simulate,gated_reset_tb,tests,tests/gated_reset_tb.sv $(GATED_FAULT_DIR)/$(1)/*.sv \
 	    $(GATED_FAULT_DIR)/$(1)/sim/fakeram_256x128.v $(GATED_FAULT_DIR)/$(1)/sim/fakeram7_64x256.v \
 	    $(SIM_CELLS)/*.v) > $(GATED_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(GATED_FAULT_DIR)/$(1).log)" = "TEST FAIL" ]; then \
-	    grep -m 4 'at the end of the pixel reset' $(GATED_FAULT_DIR)/$(1).log; \
+	    grep -m 4 -E 'at the end of the|times in a reset' $(GATED_FAULT_DIR)/$(1).log; \
 	    echo "   pass  $(1): the check fails, exit status $$status"; \
 	else \
 	    tail -n 20 $(GATED_FAULT_DIR)/$(1).log; \
@@ -99,6 +107,57 @@ fault_gated_reset: $(SIM_CELLS)/made
 	@echo "== gated reset simulation on broken RTL"
 	$(call gated_fault,cursor_gate,$(CURSOR_FAULT))
 	$(call gated_fault,plane_gate,$(PLANE_FAULT))
+	$(call gated_fault,copy_gate,$(COPY_FAULT))
+	$(call gated_fault,ring_gate,$(RING_FAULT),ovl_ring_node.sv)
+	$(call gated_fault,address_gate,$(ADDRESS_FAULT),ovl_curve_write.sv)
+	$(call gated_fault,cursor_write_gate,$(WRITE_FAULT),ovl_cursor.sv)
+	$(call gated_fault,staging_gate,$(STAGING_FAULT),ovl_curve_write.sv)
+	$(call gated_fault,write_data_gate,$(WRITE_DATA_FAULT),ovl_curve_write.sv)
+
+# ----------------------------------------------------------------------------
+# Cursor words across a copy that turns the cursor off
+# ----------------------------------------------------------------------------
+
+CURSOR_COPY_FILES = tests/cursor_copy_tb.sv $(SIM_RTL) $(SIM_CELLS)/*.v
+
+sim_cursor_copy: $(SIM_CELLS)/made
+	@echo "== cursor copy simulation"
+	@$(call simulate,cursor_copy_tb,tests,$(CURSOR_COPY_FILES)) \
+	    > $(SIM_DIR)/cursor_copy.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/cursor_copy.log $$?
+
+# Each copy of the RTL breaks the cursor buffer's own clock, one by dropping
+# the queue pop from its gate enable and one by clocking the macro from the
+# cursor read path's gated clock. The target passes only when the check fails
+# on both copies.
+CURSOR_FAULT_DIR = $(SIM_DIR)/bad/cursor_copy
+POP_FAULT        = s/buffer_read_enable | buffer_write_enable | pixel_reset;/buffer_read_enable | pixel_reset;/
+BUFFER_FAULT     = /ovl_sram_64x256 u_cursor_buffer (/,/);/s/(clk_cursor_buffer)/(clk_cursor)/
+
+# $(call cursor_fault,NAME,SED_EXPRESSION)
+define cursor_fault
+	@rm -rf $(CURSOR_FAULT_DIR)/$(1) $(CURSOR_FAULT_DIR)/$(1).log
+	@mkdir -p $(CURSOR_FAULT_DIR)
+	@cp -r $(SIM_RTL_DIR) $(CURSOR_FAULT_DIR)/$(1)
+	@sed -i '$(2)' $(CURSOR_FAULT_DIR)/$(1)/ovl.sv
+	@if cmp -s $(SIM_RTL_DIR)/ovl.sv $(CURSOR_FAULT_DIR)/$(1)/ovl.sv; then \
+	    echo "   FAIL  $(1): the fault matched no line of ovl.sv"; exit 1; \
+	fi
+	@$(call simulate,cursor_copy_tb,tests,tests/cursor_copy_tb.sv $(CURSOR_FAULT_DIR)/$(1)/*.sv \
+	    $(CURSOR_FAULT_DIR)/$(1)/sim/fakeram_256x128.v $(CURSOR_FAULT_DIR)/$(1)/sim/fakeram7_64x256.v \
+	    $(SIM_CELLS)/*.v) > $(CURSOR_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(CURSOR_FAULT_DIR)/$(1).log)" = "TEST FAIL" ]; then \
+	    grep -m 4 -E 'queued at the load|positions mismatch|cursor SRAM word' $(CURSOR_FAULT_DIR)/$(1).log; \
+	    echo "   pass  $(1): the check fails, exit status $$status"; \
+	else \
+	    tail -n 20 $(CURSOR_FAULT_DIR)/$(1).log; \
+	    echo "   FAIL  $(1): the check did not fail on the broken copy"; exit 1; \
+	fi
+endef
+
+fault_cursor_copy: $(SIM_CELLS)/made
+	@echo "== cursor copy simulation on broken RTL"
+	$(call cursor_fault,buffer_pop,$(POP_FAULT))
+	$(call cursor_fault,buffer_clock,$(BUFFER_FAULT))
 
 # ----------------------------------------------------------------------------
 # Latency in both modes
