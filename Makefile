@@ -122,7 +122,11 @@ FINAL_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD_DIR)
 
 final: $(FINAL_REPORTS)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/final.tcl $(SETTINGS)
+# Data-path SLVT cells back to LVT where the routed slack allows
+$(BUILD_DIR)/5_2_vt.odb: $(BUILD_DIR)/5_route.odb flow/vt.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_step,5_2_vt,$(LAYOUT_RUN) flow/vt.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_vt.odb flow/final.tcl $(SETTINGS)
 	$(call run_step,6_final,$(LAYOUT_RUN) flow/final.tcl)
 
 # Timing of one mode at one corner, each in a session of its own

@@ -64,8 +64,29 @@ if {[info exists env(SPEF_FILE)] && $env(SPEF_FILE) ne ""} {
 # Sinks of the pixel tree
 # ----------------------------------------------------------------------------
 
+# A sink is gated when a clock gate stands between it and the root.
+proc behind_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            return 1
+        }
+        if {![is_repeater $inst]} {
+            return 0
+        }
+        set net [[repeater_input $inst] getNet]
+    }
+    return 0
+}
+
 # Every register and SRAM clock pin below the mux's final cell
 set block    [ord::get_db_block]
+set gated_sinks [dict create]
 set sinks    {}
 set repeaters [dict create]
 foreach inst [$block getInsts] {
@@ -81,7 +102,9 @@ foreach inst [$block getInsts] {
         continue
     }
     if {$clock_pin ne "NULL" && [clock_root $clock_pin] eq "clk_pix"} {
-        lappend sinks "[$inst getName]/[[$clock_pin getMTerm] getName]"
+        set name "[$inst getName]/[[$clock_pin getMTerm] getName]"
+        lappend sinks $name
+        dict set gated_sinks $name [behind_gate $clock_pin]
     }
 }
 
@@ -106,38 +129,48 @@ while {[llength $pending]} {
 # ----------------------------------------------------------------------------
 
 # Curve writes reach the SRAMs of a disabled plane, so no SRAM clock may be
-# taken from below a clock gate.
-set gated_srams {}
+# taken from below a unit clock gate. The cursor buffer has a gate of its
+# own, which must be the only cell besides repeaters on its way to the root.
+set sram_gate      u_cursor_buffer_gate.u_gate
+set cursor_sram    u_cursor_buffer.u_macro
+set misrouted_srams {}
 set sram_count  0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     incr sram_count
-    set net [[$inst findITerm clk] getNet]
+    set net     [[$inst findITerm clk] getNet]
     set reached 0
+    set cells   {}
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             break
         }
-        set gate [$driver getInst]
-        if {[plain_name [$gate getName]] eq "u_clock_mux.u_pix_root"} {
+        set cell [$driver getInst]
+        if {[plain_name [$cell getName]] eq "u_clock_mux.u_pix_root"} {
             set reached 1
             break
         }
-        if {![is_repeater $gate]} {
+        if {[is_repeater $cell]} {
+            set net [[repeater_input $cell] getNet]
+        } elseif {[regexp {^ICG} [[$cell getMaster] getName]]} {
+            lappend cells [plain_name [$cell getName]]
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            lappend cells [plain_name [$cell getName]]
             break
         }
-        set net [[repeater_input $gate] getNet]
     }
-    if {!$reached} {
-        lappend gated_srams [plain_name [$inst getName]]
+    set expected [expr {[plain_name [$inst getName]] eq $cursor_sram ? [list $sram_gate] : {}}]
+    if {!$reached || $cells ne $expected} {
+        lappend misrouted_srams "[plain_name [$inst getName]] through {$cells}"
     }
 }
 set prefix "${mode}_[string tolower $corner]"
-record [expr {$sram_count == 10 && ![llength $gated_srams]}] ${prefix}_sram_clocks \
-    "[expr {$sram_count - [llength $gated_srams]}] of $sram_count SRAM clock pins reach the root through repeaters alone[misses $gated_srams]"
+record [expr {$sram_count == 10 && ![llength $misrouted_srams]}] ${prefix}_sram_clocks \
+    "[expr {$sram_count - [llength $misrouted_srams]}] of $sram_count SRAM clock pins reach the root through repeaters alone, the cursor buffer's through its own gate[misses $misrouted_srams]"
 
 # ----------------------------------------------------------------------------
 # Arrivals
@@ -146,6 +179,8 @@ record [expr {$sram_count == 10 && ![llength $gated_srams]}] ${prefix}_sram_cloc
 # Late arrivals of the rising edge, from the source pin at zero through the
 # mux and the tree
 set arrivals {}
+set gated_arrivals {}
+set ungated_arrivals {}
 set latest_sink ""
 set earliest_sink ""
 foreach name $sinks {
@@ -153,6 +188,11 @@ foreach name $sinks {
     if {![string is double -strict $arrival]} {
         record 0 arrival_[plain_name $name] "no arrival of clk_pix"
         continue
+    }
+    if {[dict get $gated_sinks $name]} {
+        lappend gated_arrivals $arrival
+    } else {
+        lappend ungated_arrivals $arrival
     }
     if {$arrivals eq {} || $arrival > [tcl::mathfunc::max {*}$arrivals]} {
         set latest_sink $name
@@ -176,6 +216,19 @@ if {[llength $arrivals]} {
     record [expr {$latest <= $insertion_limit}] ${prefix}_insertion \
         [format "%.1f ps from %s to %s (limit %.0f ps)" \
             $latest $source_port [plain_name $latest_sink] $insertion_limit]
+    foreach {kind group} [list gated $gated_arrivals ungated $ungated_arrivals] {
+        if {![llength $group]} {
+            record 0 ${prefix}_${kind}_sinks "no $kind sink of clk_pix found"
+            continue
+        }
+        set group_latest   [tcl::mathfunc::max {*}$group]
+        set group_earliest [tcl::mathfunc::min {*}$group]
+        record [expr {$group_latest - $group_earliest <= $skew_limit}] ${prefix}_${kind}_skew \
+            [format "%.1f ps over %d %s sinks, %.1f to %.1f ps (limit %.0f ps)" \
+                [expr {$group_latest - $group_earliest}] [llength $group] $kind $group_earliest $group_latest $skew_limit]
+        record [expr {$group_latest <= $insertion_limit}] ${prefix}_${kind}_insertion \
+            [format "%.1f ps from %s to the latest %s sink (limit %.0f ps)" $group_latest $source_port $kind $insertion_limit]
+    }
     report_figure ${prefix}_root \
         [format "%.1f ps from %s to %s (budget %.0f ps)" $root_arrival $source_port $root_pin $root_budget]
 } else {

@@ -15,8 +15,7 @@ set sdc_file constraints/ovl_capture.sdc
 open_stage_corners 4_cts {SS FF}
 
 set_dont_use $dont_use_cells
-set_dont_touch [get_cells $clock_root_cells]
-set_dont_touch [get_cells $clock_gate_cells]
+keep_clock_cells
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

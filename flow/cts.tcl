@@ -8,8 +8,7 @@ open_stage_corners 3_2_detail_place {SS FF}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_dont_touch [get_cells $clock_root_cells]
-set_dont_touch [get_cells $clock_gate_cells]
+keep_clock_cells
 
 set block      [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -21,12 +20,23 @@ file mkdir $report_dir
 
 # The tree builder gives macros a tree of their own, balanced apart from the
 # registers, so the SRAM clock pins leave the net for the build and join
-# register leaves next to them afterwards.
+# register leaves next to them afterwards. The cursor buffer's own gate
+# leaves in its place and keeps the short net to the macro.
 set srams {}
+set sram_taps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm $sram_clock_pin]
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match $sram_gate_cells [[$driver getInst] getName]]} {
+            set pin [[$driver getInst] findITerm CLK]
+        }
         lappend srams $inst
-        [$inst findITerm $sram_clock_pin] disconnect
+        lappend sram_taps $pin
+        set kept [[$pin getInst] isDoNotTouch]
+        [$pin getInst] setDoNotTouch 0
+        $pin disconnect
+        [$pin getInst] setDoNotTouch $kept
     }
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
@@ -42,8 +52,9 @@ puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 set_cts_config -skip_nets {clk_hi clk_vid clk_scan}
 
 # One clk_pix tree from the glitch-free mux and one clk_ring tree from the
-# ring root. Both roots and the three clock gates stand in the middle of the
-# logic band and keep their cells.
+# ring root. Both roots and the eight clk_pix gates stand in the middle of the
+# logic band and keep their cells, so each gate's subtree is balanced against
+# the ungated sinks. The ring gates stand at their loads.
 clock_tree_synthesis \
     -buf_list  $clock_cells \
     -root_buf  $clock_root_cell \
@@ -66,8 +77,8 @@ set_dont_touch [insert_buffer -buffer_cell $clock_select_cell -net clk_sel \
 # SRAM clock pins back on the tree
 # ----------------------------------------------------------------------------
 
-# A leaf is a tree net that clocks registers. It is ungated when the buffers
-# above it lead straight to the pixel root cell.
+# A leaf is a tree net that clocks registers, clock gates aside. It is
+# ungated when the buffers above it lead straight to the pixel root cell.
 proc tree_top {net} {
     while {1} {
         set driver [$net getFirstOutput]
@@ -90,7 +101,8 @@ proc ungated_pixel_leaves {root_name} {
         }
         set clocks_registers 0
         foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isSequential]} {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 set clocks_registers 1
                 break
             }
@@ -128,8 +140,7 @@ proc tree_depth {net} {
 # asks for 50 ps at every corner, and to setup after its reads.
 set leaves [ungated_pixel_leaves [lindex [split $pixel_root_pin /] 0]]
 puts "cts: [llength $leaves] ungated leaves of the pixel tree"
-foreach inst $srams {
-    set pin     [$inst findITerm $sram_clock_pin]
+foreach inst $srams pin $sram_taps {
     set best    ""
     set nearest 1e12
     foreach leaf $leaves {
@@ -144,14 +155,18 @@ foreach inst $srams {
     while {[tree_depth $parent] > $sram_clock_depth} {
         set parent [[[[$parent getFirstOutput] getInst] getFirstInput] getNet]
     }
+    set kept [[$pin getInst] isDoNotTouch]
+    [$pin getInst] setDoNotTouch 0
     $pin connect $parent
     lassign [$pin getAvgXY] found x y
     set name [string map {. _} [$inst getName]]
     insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] \
-        -load_pins [get_pins [$inst getName]/$sram_clock_pin] \
+        -load_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
         -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts [format "cts: %s beside %s, fed from %s" [$inst getName] [$best getName] [$parent getName]]
+    [$pin getInst] setDoNotTouch $kept
+    puts [format "cts: %s through %s beside %s, fed from %s" [$inst getName] [[$pin getInst] getName] \
+        [$best getName] [$parent getName]]
 }
 
 close_stage 4_1_tree

@@ -14,10 +14,7 @@ set_dont_use $dont_use_cells
 # Clock roots
 # ----------------------------------------------------------------------------
 
-# The cells that the RTL places by name keep their masters, since the
-# constraints name their pins and the clock path keeps to SLVT.
-set_dont_touch [get_cells $clock_root_cells]
-set_dont_touch [get_cells $clock_gate_cells]
+keep_clock_cells
 
 # The glitch-free mux and the ring root stand in the middle of the logic band
 # above the SRAM row, so the pixel tree starts from its centre, and the clock
@@ -58,6 +55,16 @@ set centre      [expr {([$core xMin] + [$core xMax]) / 2}]
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 place_in_row $clock_root_cells $centre $root_y
 place_in_row $clock_gate_cells $centre [expr {$root_y - 2 * $row_height}]
+
+# The cursor buffer's own gate stands beside the macro's clock pin on its west
+# edge, so that the gated net is a few microns long.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cursor_macro} {
+        lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found pin_x pin_y
+        set gate_x [expr {$pin_x - [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]}]
+        place_in_row $sram_gate_cells $gate_x $pin_y
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Global placement

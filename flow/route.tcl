@@ -10,8 +10,7 @@ open_stage_corners 4_4_capture {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_dont_use $dont_use_cells
-set_dont_touch [get_cells $clock_root_cells]
-set_dont_touch [get_cells $clock_gate_cells]
+keep_clock_cells
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -85,4 +84,5 @@ close_stage 5_route
 
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
+write_spef $build_dir/5_route.spef
 report_stage route

@@ -183,6 +183,19 @@ set clock_layers      M4-M7
 set place_density     0.60
 set clock_root_cells  {u_clock_mux.*}
 set clock_gate_cells  {*_clock_gate.u_gate}
+set ring_gate_cells   {*_ring_gate.u_gate}
+set sram_gate_cells   {u_cursor_buffer_gate.u_gate}
+
+# The cells that the RTL places by name keep their masters, since the
+# constraints name their pins and the clock path keeps to SLVT.
+proc keep_clock_cells {} {
+    foreach pattern [concat $::clock_root_cells $::clock_gate_cells $::ring_gate_cells $::sram_gate_cells] {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells]} {
+            set_dont_touch $cells
+        }
+    }
+}
 
 # Repair keeps to whole drives and adds no flops, latches or clock gates. The
 # scan flops may still be resized.
@@ -296,3 +309,14 @@ foreach vt {L SL} {
         lappend filler_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# ----------------------------------------------------------------------------
+# Threshold voltage recovery
+# ----------------------------------------------------------------------------
+
+# Data-path SLVT cells go back to LVT in rounds, from those with the most
+# setup slack at SS in hi down to 25 ps. A swap costs a cell 5 to 10 ps, and
+# no swapped cell may leave its output below the floor, or below the routed
+# worst slack where that is lower. Fill and decap cells all go to LVT.
+set vt_thresholds       {150 100 70 50 35 25}
+set vt_floor            15
