@@ -20,6 +20,10 @@ PICTURE        = openroad
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit
 PICTURE_SCALE  = convert -resize 1000x -colors 64
 
+# Power reports, on fewer threads than the flow
+POWER_THREADS  = 4
+POWER_RUN      = $(LAYOUT) -no_init -no_splash -threads $(POWER_THREADS) -exit
+
 # Sign-off
 SIGNOFF        = signoff
 
