@@ -55,7 +55,7 @@ module ovl_curve_write (
   logic                    clk_write_data;
 
   // FIFO
-  logic [ENTRY_WIDTH-1:0]  memory [DEPTH];
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] memory;
   logic [1:0]              write_gray_low;
   logic [1:0]              read_gray_low;
   logic [2:0]              write_gray;
