@@ -72,12 +72,45 @@ set_io_pin_constraint -pin_names $scan_pins \
 # Placement
 # ----------------------------------------------------------------------------
 
-place_pins \
-    -hor_layers       $horizontal_pin_layers \
-    -ver_layers       $vertical_pin_layers \
-    -corner_avoidance $core_margin \
-    -min_distance     2 \
-    -min_distance_in_tracks \
-    -exclude          bottom:*
+# The pins keep the places that the constraints above gave them in release
+# 1.0, so that a chip built around that release takes this one unchanged. The
+# table was written from that release's routed DEF by flow/pin_table.py.
+# Without a table the pins are placed afresh within their edges.
+if {$pin_table ne ""} {
+    set channel [open $pin_table r]
+    set placed  0
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string match port\t* $line]} {
+            continue
+        }
+        lassign [split $line \t] name layer x_min y_min x_max y_max
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pins: $name in $pin_table is no port of the design"
+        }
+        # Shapes of an odd width in database units have no centre on the grid,
+        # so each is drawn from its corners.
+        set pin [odb::dbBPin_create [$block findBTerm $name]]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+            [ord::microns_to_dbu $x_min] [ord::microns_to_dbu $y_min] \
+            [ord::microns_to_dbu $x_max] [ord::microns_to_dbu $y_max]
+        $pin setPlacementStatus FIRM
+        incr placed
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+            error "pins: [$bterm getName] has no row in $pin_table"
+        }
+    }
+    puts "pins: $placed pins placed from $pin_table"
+} else {
+    place_pins \
+        -hor_layers       $horizontal_pin_layers \
+        -ver_layers       $vertical_pin_layers \
+        -corner_avoidance $core_margin \
+        -min_distance     2 \
+        -min_distance_in_tracks \
+        -exclude          bottom:*
+}
 
 close_stage 2_2_pins

@@ -161,6 +161,7 @@ set macro_halo        2.0
 set horizontal_pin_layers  {M4 M6}
 set vertical_pin_layers    {M5 M7}
 set pin_pitch              0.5
+set pin_table              $flow_dir/pins_release_1_0.tsv
 
 # ----------------------------------------------------------------------------
 # Scan
