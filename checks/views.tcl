@@ -329,7 +329,20 @@ foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> driver]} {
         continue
     }
-    set net [get_nets -quiet -of_objects [concat [get_pins -quiet $driver] [get_ports -quiet $driver]]]
+    # A driver that names no pin or port is a miss. One whose pin has no net
+    # (an unused output, such as a full adder's CON) drives no wire.
+    set objects [concat [get_pins -quiet $driver] [get_ports -quiet $driver]]
+    if {![llength $objects]} {
+        lappend bare $driver
+        continue
+    }
+    if {[llength [get_ports -quiet $driver]]} {
+        set net [get_nets -quiet -of_objects $objects]
+    } else {
+        set pin [lindex $objects 0]
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        set net [expr {[$iterm getNet] eq "NULL" ? {} : [get_nets -quiet -of_objects $pin]}]
+    }
     if {[llength $net] && [dict exists $wired_nets [get_full_name $net]]} {
         lappend bare $driver
     } else {
