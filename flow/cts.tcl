@@ -152,7 +152,11 @@ foreach inst $srams pin $sram_taps {
     }
     set leaf_driver [[$best getFirstOutput] getInst]
     set parent      [[$leaf_driver getFirstInput] getNet]
-    while {[tree_depth $parent] > $sram_clock_depth} {
+    set depth       $sram_clock_depth
+    if {[string match $sram_gate_cells [[$pin getInst] getName]]} {
+        set depth $sram_gate_clock_depth
+    }
+    while {[tree_depth $parent] > $depth} {
         set parent [[[[$parent getFirstOutput] getInst] getFirstInput] getNet]
     }
     set kept [[$pin getInst] isDoNotTouch]

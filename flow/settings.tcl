@@ -224,6 +224,11 @@ set ring_delay_limit  8
 set ring_delay_lag    20.0
 set sram_clock_pin    clk
 set sram_clock_depth  3
+
+# The cursor buffer's own gate adds its delay to the macro's clock, so its
+# tap stands one level nearer the root. At the same level as the curve
+# SRAMs, its 264 inputs took about 1,000 hold buffers.
+set sram_gate_clock_depth 2
 set pixel_root_pin    u_clock_mux.u_pix_root/Y
 
 # Repair margins
