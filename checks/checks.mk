@@ -240,12 +240,15 @@ GATES_BEFORE       ?=
 GATES_AFTER        ?= build/signoff/ovl/power/instances.tsv
 GATES_KEPT          = u_plane0_clock_gate u_plane1_clock_gate u_cursor_clock_gate
 
+# The curve FIFO's entries became one packed array when they got their gates.
+GATES_FLATTEN       = --flatten u_curve_write.memory=139
+
 .PHONY: gate-savings
 
 gate-savings:
 	@test -n "$(GATES_BEFORE)" || { echo "FAIL  gate_savings  GATES_BEFORE names no power table"; exit 1; }
 	$(call run_check,gate_banks,gate_banks,DEF_FILE=$(GATES_DEF) BANK_FILE=$(CHECK_DIR)/gate_banks.tsv)
-	@python3 checks/gate_savings.py $(CHECK_DIR)/gate_banks.tsv $(GATES_BEFORE) $(GATES_AFTER) $(GATES_KEPT) \
+	@python3 checks/gate_savings.py $(CHECK_DIR)/gate_banks.tsv $(GATES_BEFORE) $(GATES_AFTER) $(GATES_FLATTEN) $(GATES_KEPT) \
 	    > $(CHECK_DIR)/gate_savings.txt; status=$$?; cat $(CHECK_DIR)/gate_savings.txt; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # ============================================================================
 # gate_savings.py  Measured saving of each group of clock gates
 # ============================================================================
-"""Usage: gate_savings.py BANKS BEFORE_INSTANCES AFTER_INSTANCES [KEPT_GATE ...]
+"""Usage: gate_savings.py BANKS BEFORE_INSTANCES AFTER_INSTANCES [--flatten NAME=WIDTH ...] [KEPT_GATE ...]
 
 BANKS is the table of gate_banks.tcl on the gated layout. The instance tables
 are sign-off's power tables of the ungated and the gated layout over the same
@@ -25,10 +25,18 @@ def fail(message):
     sys.exit(1)
 
 
+FLATTENED = {}
+
+
 # A register's cell name ends in its flop type, which a gate changes (an
 # enable flop becomes a plain one), so the type is left out of the match.
 def register_name(instance):
-    return re.sub(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$", "", instance.replace("\\", ""))
+    name = re.sub(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$", "", instance.replace("\\", ""))
+    for array, width in FLATTENED.items():
+        match = re.fullmatch(re.escape(array) + r"\[(\d+)\]\[(\d+)\]", name)
+        if match:
+            return f"{array}[{int(match.group(1)) * width + int(match.group(2))}]"
+    return name
 
 
 def read_power(path):
@@ -58,7 +66,17 @@ def main():
     if len(sys.argv) < 4:
         fail(__doc__.splitlines()[0])
     banks_path, before_path, after_path = sys.argv[1:4]
-    kept = set(sys.argv[4:])
+    rest = sys.argv[4:]
+    kept = set()
+    while rest:
+        argument = rest.pop(0)
+        if argument == "--flatten":
+            if not rest or not re.fullmatch(r"\S+=\d+", rest[0]):
+                fail("--flatten needs NAME=WIDTH")
+            array, width = rest.pop(0).split("=")
+            FLATTENED[array] = int(width)
+        else:
+            kept.add(argument)
     before = read_power(before_path)
     after = read_power(after_path)
 
