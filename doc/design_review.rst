@@ -310,10 +310,12 @@ The faults, their fixes and their coverage are listed below.
        word pops, and the word is lost.
      - serious
      - The cursor buffer has a gate of its own beside its clock pin, fed from
-       the same early tap and never below a unit gate, enabled by any read or
+       an early tap and never below a unit gate, enabled by any read or
        write of the cycle, a queue pop included, or the pixel reset. The SRAM
        clock check is restated, and hold at the macro's inputs is timed again
-       at FF.
+       at FF. That timing found 1,076 hold buffers at the macro's inputs with
+       the gate on the curve SRAMs' tap level (run 017), so its tap stands one
+       level nearer the root.
      - run: cursor copy simulation (``make sim_cursor_copy``), in which a copy
        turns the cursor off with a word queued and every word is read back,
        and which fails with the pop dropped from the gate enable and with the

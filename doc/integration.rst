@@ -17,15 +17,40 @@ specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The figures below come from release 1.0, whose ``make signoff`` on a clean
-checkout is run 013 of ``runs/runs.csv``. Figures that rest on the SRAMs'
-typical-only Liberty views are estimates and are marked so.
+The figures below come from release 1.1. Run 018 of ``runs/runs.csv`` is
+the whole sign-off run on its routed layout, and the project's own checks on
+the same layout are cited as the run 018 layout. Run 018 ended with the
+following line::
+
+    SIGNOFF PASS ovl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.1 is therefore signed off in modes hi, lo and shift on one layout.
+The goals check of run 018 measured 26.901 mW of logic power against the goal
+of at most 28.0 mW, and 59.842 mW in all against at most 62.0 mW. These are
+the two power goals of the *OVL block specification*, section 10. The
+project's own checks also passed on the run 018 layout:
+
+- clock skew and insertion delay in hi and lo at every corner
+- scan capture timing at SS and FF
+- cell count, SLVT share, floorplan and scan chains
+- the nine timing views
+- clock gate savings, and power in lo and with no pixels
+- the scan shift simulation
+- equivalence of the placed and the clock tree netlists with the RTL
+
+The switching, four-state reset, gated reset, cursor copy and latency
+simulations run on the RTL alone, and they passed on the release 1.1 RTL.
+
+Figures that rest on the SRAMs' typical-only Liberty views are estimates and
+are marked so.
 
 2 Views
 =======
 
 The views are built by ``make views`` from the routed database and land in
-``build/flow/ovl/views/``. They are listed in the next table.
+``build/flow/ovl/views/``. They are listed in the next table. The views of the
+run 018 layout were built and passed ``make check-views`` in all nine modes
+and corners.
 
 =========== ============================================== ============================================
 View        File                                           Content
@@ -84,8 +109,13 @@ and strap directions against the chip's.
 3.2 Pins
 --------
 
-The signal pins are placed by edge as follows. Each pin is a 24 nm wide shape
-at the block edge, on a routing track of its layer.
+Every signal pin stands exactly where release 1.0 placed it. The flow takes
+the pins from a table written from release 1.0's routed DEF, and the 302
+signal pins and both supply pins of the routed layout of run 018 agree with
+those of release 1.0 in layer, shape and position. A chip route made to the
+pins of release 1.0 therefore serves release 1.1 unchanged. Each pin is a
+shape at the block edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7,
+on a routing track of its layer. The pins are placed by edge as follows.
 
 ====== ====== ================ ==============================================================
 Edge   Pins   Layers           Span
@@ -180,36 +210,48 @@ Sign-off measured the block's own drop with every M9 strap fed at its pins.
 Item                                mV       Share of 0.70 V
 =================================== ======== =======================
 limit on each rail                  21.0     3.00%
-block grid, worst rail (run 013)    4.9      0.69%
-left to the chip's grid and bumps   16.1     2.31%
+block grid, worst rail (run 018)    4.4      0.63%
+left to the chip's grid and bumps   16.6     2.37%
 =================================== ======== =======================
 
 The block figure takes each curve SRAM at 3.5 mW and the cursor buffer at
-its Liberty value, about 3.0 mW, both at 1.06 GHz. These macro powers are
-estimates (section 2).
+its Liberty power in the window plus 0.87 mW, about 1.4 mW, all at 1.06 GHz
+over the streaming window of the hi workload. The worst point is on VSS at a
+clock leaf buffer in the channel between ``u_p1_eotf_g`` and ``u_p1_eotf_b``
+(x = 163.8 um, y = 22.7 um). These macro powers are estimates (section 2).
 
 4.4 Power by mode
 -----------------
 
-Sign-off measures power in mode hi only, at the TT corner, from the activity
-of the testbench's sustained workload. The figures are listed below.
+Sign-off measures power in mode hi, at the TT corner, over the streaming part
+of the testbench's sustained workload (16,030 to 19,010 ns, frames two and
+three with the frame-start copy between them). The project's own measurement
+(``make power-lo``, ``make power-idle``) simulates the routed netlist over the
+same two frames in lo, found by their frame markers, and with no pixels
+(planes, cursor and output disabled, every input still, clocks running), and
+reports power at TT with the routed parasitics. Its hi figure for release 1.0
+lay 0.7% above sign-off's (run 014). The figures are listed below, in mW,
+with the macro settings of the limits included in the totals.
 
-=========================== ========= =========================================
-Item                        mW        Source
-=========================== ========= =========================================
-mode hi, total              48.3      sign-off, run 013
-SRAM macros                 34.3      sign-off, run 013, estimate
-flops                       7.9       sign-off, run 013
-clock network               3.2       sign-off, run 013
-other logic                 2.9       sign-off, run 013
-leakage, included above     1.5       sign-off, run 013
-mode lo, total              about 28  scaled from mode hi, not measured
-shift                                 not measured
-=========================== ========= =========================================
+=============================== ========= ========= ===========================
+Item                            Total     Logic     Source
+=============================== ========= ========= ===========================
+mode hi, streaming              59.8      26.9      sign-off, run 018
+mode lo, streaming              36.9      15.5      own, run 018 layout
+mode hi, no pixels              35.9      3.6       own, run 018 layout
+mode lo, no pixels              23.2      2.2       own, run 018 layout
+scan shift                                          not measured
+=============================== ========= ========= ===========================
 
-The lo figure scales every dynamic term of hi by 594/1,060 at the same
-activity per clock and keeps the leakage. It is an estimate for budgeting and
-no run has measured it. Scan shift power is not measured.
+Logic is the total less the ten SRAMs with their settings. In hi streaming,
+the SRAMs account for 32.9 mW, 27.6 mW from their Liberty views and 5.4 mW
+added by the limits for the IR analysis. The nine curve SRAMs are clocked at
+every edge and draw about 27 mW from their Liberty views even with no pixels,
+which is most of the idle power. Leakage is 1.4 mW, 1.3 mW of it in the SRAMs.
+Release 1.0's 48.3 mW was the average over the whole workload run, most of
+which waits for ring writes with no pixels in the pipeline. Over the
+streaming window release 1.0 drew 67.5 mW. Every figure through the SRAMs
+is an estimate (section 2).
 
 5 Clocks and modes
 ==================
@@ -269,19 +311,21 @@ section 9 of the *OVL interface specification* gives.
 The chip balances its clock trees against the block's insertion delay at
 the pins. The figures below were measured on the routed block. The mean
 arrival is that at the port registers, against which the port budgets are
-timed.
+timed. The gated sinks are those behind the nine clk_pix gates.
 
-======================================= ======== ======== ======== =====================
+======================================= ======== ======== ======== ================================
 Figure                                  SS       TT       FF       Source
-======================================= ======== ======== ======== =====================
-clk_hi to clk_pix root (mux output)     54.6 ps  41.3 ps  34.1 ps  check-clocks, run 013
-clk_hi to the port registers, mean      245.4 ps 189.1 ps 159.0 ps check-clocks, run 013
-clk_hi to any clk_pix sink, longest     256.1 ps 200.3 ps 171.0 ps check-clocks, run 013
-clk_pix skew over every sink, hi and lo 60.6 ps  51.1 ps  47.1 ps  check-clocks, run 013
-clk_vid to the port registers, mean     244.1 ps 187.9 ps 158.0 ps check-clocks, run 013
-clk_ring arrival at its registers       265.3 ps 206.6 ps 175.6 ps sign-off, run 013
-clk_scan arrival at the scan flops      237.6 ps 183.0 ps 153.8 ps sign-off, run 013
-======================================= ======== ======== ======== =====================
+======================================= ======== ======== ======== ================================
+clk_hi to clk_pix root (mux output)     50.9 ps  38.9 ps  32.4 ps  check-clocks, run 018 layout
+clk_hi to the port registers, mean      239.8 ps 186.4 ps 157.9 ps check-clocks, run 018 layout
+clk_hi to any clk_pix sink, longest     264.9 ps 200.9 ps 167.3 ps check-clocks, run 018 layout
+clk_pix skew over every sink, hi and lo 77.3 ps  57.0 ps  48.4 ps  check-clocks, run 018 layout
+clk_pix skew over the gated sinks       77.3 ps  55.9 ps  45.1 ps  check-clocks, run 018 layout
+clk_pix skew over the ungated sinks     69.8 ps  55.4 ps  48.4 ps  check-clocks, run 018 layout
+clk_vid to the port registers, mean     238.5 ps 185.3 ps 157.0 ps check-clocks, run 018 layout
+clk_ring to its port registers, mean    269.4 ps 208.2 ps 175.8 ps sign-off, run 018
+clk_scan to the port registers, mean    240.4 ps 185.7 ps 156.6 ps sign-off, run 018
+======================================= ======== ======== ======== ================================
 
 clk_ring arrives later than clk_pix on purpose, because its tree is delayed
 at its root for scan capture (*OVL block specification*, section 4.5). The
@@ -355,21 +399,23 @@ loading and section 11 for writes that meet a copy or a reset.
 ======
 
 Every functional flop is a scan flop, except the four falling-edge flops of
-the clock mux. There are 16 chains, each on one clock tree, listed below.
+the clock mux. There are 16 chains, each on one clock tree, listed below from
+the chain order of the routed layout of run 018.
 
 ========= ========= =============== ==================== =========================
 Chains    Tree      Flops a chain   scan_in, scan_out    Port timing
 ========= ========= =============== ==================== =========================
-0 to 11   clk_pix   678 to 682      bits 0 to 11         against the pixel tree
+0 to 11   clk_pix   679 to 682      bits 0 to 11         against the pixel tree
 12 to 15  clk_ring  635 to 637      bits 12 to 15        against the ring tree
 ========= ========= =============== ==================== =========================
 
 In shift mode (scan_mode and scan_en at 1) clk_scan drives both trees through
 the two root cells, at up to 100 MHz. scan_mode also passes both reset pins
 around their synchronizers to the flops and holds the mux enables off.
-scan_en drives the SE pins of the three clock gates, so every gated register
-is clocked while the chains shift. The scan inputs have an input delay of 40%
-and the scan outputs an output delay of 45% of the clk_scan period.
+scan_en drives the SE pin of each of the 98 clock gates, so every gated
+register and the cursor buffer are clocked while the chains shift. The scan
+inputs have an input delay of 40% and the scan outputs an output delay of 45%
+of the clk_scan period.
 
 The chain order is written by the flow to ``build/flow/ovl/scan_chains.tsv``
 with one row per flop: chain, clock, position from scan_in, instance and
@@ -377,7 +423,8 @@ whether the flop holds its bit inverted. ASAP7's SDFHx1 has only an inverted
 output, so a chain may invert between scan_in and scan_out, and the pattern
 generator must take the polarity of each position from that file. The scan
 shift simulation (``make sim_scan_shift``) shifts a pattern through every
-chain of the routed netlist in that order.
+chain of the routed netlist in that order, and it passed on the run 018
+layout.
 
 Capture, with scan_mode at 1 and scan_en at 0, is not one of the three modes
 that sign-off times. Its constraints are ``constraints/ovl_capture.sdc``, the
@@ -385,7 +432,9 @@ flow repairs its hold after the clock tree, and ``make check-capture`` times
 the routed layout in capture at SS and FF. clk_scan then clocks both trees,
 so the copies from the ring side to the pixel side are paths of one clock.
 The ring tree is delayed at its root to lag the pixel tree for them
-(*OVL block specification*, section 4.5).
+(*OVL block specification*, section 4.5). In capture every clock gate follows
+its enable, so the pattern generator must model the gates (listed in the *OVL
+block specification*, section 4.6) to know which registers capture.
 
 8 Port budgets and the ring
 ===========================
@@ -403,11 +452,11 @@ port. Sign-off timed the ports with a BUFx4_ASAP7_75t_L driving each input
 and 10 fF on each output.
 
 A west input, for example, must arrive at the pin no later than 377 ps after
-the clk_pix edge at the port registers in mode hi, which is 377 + 245 =
-622 ps after the clk_hi edge at its pin at SS. An east output is valid at
-the pin at most 943 - 424 = 519 ps after the clk_pix edge at the port
-registers, which leaves the output formatter 424 ps before its own capture
-edge.
+the clk_pix edge at the port registers in mode hi, which is 377 + 240 =
+617 ps after the clk_hi edge at its pin at SS (section 5.3). An east output
+is valid at the pin at most 943 - 424 = 519 ps after the clk_pix edge at the
+port registers, which leaves the output formatter 424 ps before its own
+capture edge.
 
 8.2 The ring
 ------------

@@ -29,8 +29,8 @@ lo     594 MHz   594 Mpixel/s    4K at 60 Hz broadcast timing
 The block is hardened once as one flat ASAP7 partition and is placed twice in
 the chip, once for each display pipe. Nothing in it depends on the pipe that
 it serves, because the register ring addresses a node by its hop count. It
-contains about 61,000 placed cells and ten SRAM macros (section 11.4), and it
-has no hardened sub-blocks.
+contains 58,499 cells after routing (run 018 layout) and ten SRAM macros
+(section 11.4), and it has no hardened sub-blocks.
 
 Settings are written over a 32-bit daisy-chained register ring. Every setting
 has a ring-side copy, which the ring writes, and an active copy, which the
@@ -354,31 +354,218 @@ cannot hold its enable high and block the selected one (R7). Two rules follow:
 4.4 Clock gates
 ---------------
 
-Three integrated clock gates, each an ICGx4 or larger, sit directly below the
-clock root. They gate the plane 0 datapath, the plane 1 datapath and the
-cursor read path. The SE pin of each gate is driven by ``scan_en``. The enable
-of each gate is the unit's active enable ORed with the synchronized pixel
-reset, so that gated registers see clock edges during a reset (R4). The SRAMs
-are never gated, because curve writes must reach the memories of a disabled
-plane. No port register is gated (R10).
+Every clock gate is an integrated clock gate of ICGx4 or larger behind the
+wrapper ``ovl_clock_gate``, and its SE pin is driven by ``scan_en``. The
+enable of a gate is ORed with the synchronized reset of the registers behind
+it, so that gated registers see clock edges during a reset (R4). The gates of
+the curve FIFO entries are the one exception (section 4.6).
+
+In clk_pix eight gates sit in the row directly below the clock root, and no
+gate stands below another. The three unit gates clock the plane 0 datapath,
+the plane 1 datapath and the cursor read path, each enabled by the unit's
+active enable. Three copy gates clock the active copies in the cycle of the
+frame-start copy. The cursor write gate clocks the cursor write staging and
+queue while a beat arrives or a word waits, and the curve write data gate
+clocks the write data register of the curve SRAMs at each drain of the curve
+FIFO. The cursor buffer has a gate of its own beside its clock pin, enabled
+in every cycle with a read or a write of the macro. The nine curve SRAMs are
+never gated, because each is read in every streaming cycle and curve writes
+must reach the memories of a disabled plane. No port register is gated (R10).
+
+In clk_ring the gates stand beside the registers that they clock. These are
+the ring-side copies, the curve address and staging registers and the FIFO
+entries. Section 4.6 lists every gate.
 
 4.5 Clock tree
 --------------
 
 The mux and the tree root stand at the centre of the logic band above the
 macro row, about 24 um below the north clock pins (section 9.3). One tree is
-built from there to every pixel-domain flop, the three clock gates and the
-clock pins of all ten SRAMs, about 8,200 sinks. The ring tree serves the
-other 2,540 flops. The cells on the clock path are SLVT. The targets are
+built from there to every pixel-domain flop, directly or through the eight
+gates below the root, to the clock pins of the nine curve SRAMs and to the
+cursor buffer's own gate, about 8,200 sinks. The ring tree serves the other
+2,540 flops. The cells on the clock path are SLVT. The targets are
 given in section 11.2.
 
-The ring tree is much smaller than the pixel tree and would arrive about
-25 ps earlier on average at SS. Buffers at its root, added one at a time
-after the trees are built, set its mean arrival 20 ps or more behind the
-pixel tree's, which in capture favours the 2,300 copies from the ring side
-over the few synchronizer paths back. The functional modes do not see this
+The ring tree is much smaller than the pixel tree and arrived 24.6 ps
+earlier on average at SS when it was built for the layout of run 018. Buffers
+at its root, added one at a time after the trees are built, set its mean
+arrival 20 ps or more behind the pixel tree's, 25.9 ps on that layout, which
+in capture favours the 2,300 copies from the ring side over the few
+synchronizer paths back. The functional modes do not see this
 delay, because the ring ports are timed at the ring registers' mean arrival
 and the crossings are bounded without clock latency.
+
+4.6 Clock gate list
+-------------------
+
+The block has 98 clock gates, nine in clk_pix and 89 in clk_ring. The write
+data register of the curve SRAMs belongs to the pixel half of the curve FIFO,
+so its gate takes that half's reset, which only the ring reset asserts
+(section 5.2). The curve staging registers have no reset, but their gates
+take the ring reset as every other ring gate does. The FIFO entries have no
+reset, and their gates have no reset term. Such a term would load FIFO
+entries during a ring reset, which the pixel half could still drain before
+the reset reaches it.
+
+The gates in the row below the clk_pix root end in ``_clock_gate``.
+``u_cursor_buffer_gate`` is placed beside the cursor buffer's clock pin and
+fed from the tree's early tap. The ring gates end in ``_ring_gate``. Each ring
+gate drives at least 16 flops, so registers narrower than 16 bits share a gate
+with their neighbours in the register map and keep their own load conditions.
+The registers behind the cursor write gate and the curve write data gate also
+keep their own load conditions. Every other register behind a gate loads on
+each gated edge without an enable multiplexer, because the gate's enable is
+its load condition.
+
+The gates are listed in the next table, one row for each gate or for each
+family of gates made by one generate loop. The indices are p for the plane, i
+for the matrix coefficient, k for the knee, s for the curve set, q for the
+quarter and e for the FIFO entry. The flop counts are those of one gate in the
+synthesized netlist with KNEES = 8. Together the gates drive 9,082 of the
+10,710 flops. The saving of a gate is the power that its registers drew in
+release 1.0 less what its registers, its own cell and the tree cells below it
+draw in release 1.1, both from sign-off's power check over the streaming
+window of the hi workload (``make gate-savings``, run 018). The tree cells
+that fed the registers in release 1.0 are not counted, so each saving is a
+lower bound. The cursor buffer gate's saving is macro power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 8 20 25 8 12
+
+   * - Instance
+     - Clock
+     - Enable, ORed with the reset
+     - Flops behind the gate
+     - Flops
+     - Saving (mW)
+   * - ``u_plane0_clock_gate``
+     - clk_pix
+     - active plane 0 enable
+     - plane 0 datapath
+     - 1,975
+     - release 1.0 gate
+   * - ``u_plane1_clock_gate``
+     - clk_pix
+     - active plane 1 enable
+     - plane 1 datapath
+     - 1,975
+     - release 1.0 gate
+   * - ``u_cursor_clock_gate``
+     - clk_pix
+     - active cursor enable
+     - cursor read path, stages 25 to 29
+     - 330
+     - release 1.0 gate
+   * - ``u_cursor_buffer_gate``
+     - clk_pix
+     - read or write of the cursor buffer, the write queue's pop included
+     - clock pin of ``u_cursor_buffer``, no flops
+     - 0
+     - 2.446 (macro)
+   * - ``u_settings.u_output_copy_clock_gate``
+     - clk_pix
+     - load of the frame-start copy
+     - control, background, cursor_x, cursor_y
+     - 82
+     - 0.115
+   * - ``u_settings.u_plane0_copy_clock_gate``
+     - clk_pix
+     - load of the frame-start copy
+     - plane 0 active copies: CSC coefficients and offsets, gamut coefficients, knee positions, gains and slopes
+     - 722
+     - 1.078
+   * - ``u_settings.u_plane1_copy_clock_gate``
+     - clk_pix
+     - load of the frame-start copy
+     - plane 1 active copies, as plane 0
+     - 722
+     - 1.062
+   * - ``u_cursor.u_write_clock_gate``
+     - clk_pix
+     - beat in the cursor port register, or a word in the write queue
+     - staging_valid, staging_address, staging_data, queue_valid, queue_address, queue_data
+     - 727
+     - 0.604
+   * - ``u_curve_write.u_write_data_clock_gate``
+     - clk_pix
+     - pop of the curve FIFO (the reset is that of the FIFO's pixel half)
+     - pending_set, pending_select, pending_word, sram_write_data
+     - 146
+     - 0.215
+   * - ``u_ring_node.u_control_ring_gate``
+     - clk_ring
+     - write of CTRL or BG_RG
+     - ring_side_control, ring_side_background[0] and [1]
+     - 40
+     - 0.010
+   * - ``u_ring_node.u_background_ring_gate``
+     - clk_ring
+     - write of BG_B
+     - ring_side_background[2]
+     - 16
+     - 0.003
+   * - ``u_ring_node.u_cursor_position_ring_gate``
+     - clk_ring
+     - write of CURSOR_POS
+     - ring_side_cursor_x, ring_side_cursor_y
+     - 26
+     - 0.005
+   * - ``u_ring_node.g_plane[p].g_coef[i].u_csc_coef_ring_gate``, 18 gates
+     - clk_ring
+     - write of CSC_COEF i of plane p
+     - ring_side_csc_coef[p][i]
+     - 16
+     - 0.051 for all 18
+   * - ``u_ring_node.g_plane[p].g_coef[i].u_gamut_coef_ring_gate``, 18 gates
+     - clk_ring
+     - write of GAMUT_COEF i of plane p
+     - ring_side_gamut_coef[p][i]
+     - 16
+     - 0.050 for all 18
+   * - ``u_ring_node.g_plane[p].u_pre_offset_ring_gate``, 2 gates
+     - clk_ring
+     - write of any CSC_PRE_OFF of plane p
+     - ring_side_csc_pre_offset[p]
+     - 33
+     - 0.016 for both
+   * - ``u_ring_node.g_plane[p].u_post_offset_ring_gate``, 2 gates
+     - clk_ring
+     - write of any CSC_POST_OFF of plane p
+     - ring_side_csc_post_offset[p]
+     - 33
+     - 0.016 for both
+   * - ``u_ring_node.g_plane[p].g_knee[k].u_knee_ring_gate``, 16 gates
+     - clk_ring
+     - write of KNEE_k of plane p
+     - ring_side_knee_gain[p][k], knee_position_store[p][k]
+     - 32, 16 for k = 0
+     - 0.086 for all 16
+   * - ``u_ring_node.g_plane[p].g_knee[k].u_slope_ring_gate``, 16 gates
+     - clk_ring
+     - write of KNEE_k_SLOPE of plane p
+     - ring_side_knee_slope[p][k]
+     - 16
+     - 0.044 for all 16
+   * - ``u_curve_write.u_address_ring_gate``
+     - clk_ring
+     - write of any CURVE_ADDR or CURVE_DATA register
+     - curve_address and quarter of the three sets
+     - 33
+     - 0.008
+   * - ``u_curve_write.g_set[s].g_quarter[q].u_staging_ring_gate``, 9 gates
+     - clk_ring
+     - CURVE_DATA write of set s in quarter q
+     - staging[s][q]
+     - 32
+     - 0.052 for all 9
+   * - ``u_curve_write.g_entry[e].u_entry_ring_gate``, 4 gates
+     - clk_ring
+     - push into entry e, no reset term
+     - memory[e]
+     - 139
+     - 0.129 for all 4
 
 5 Resets
 ========
@@ -423,7 +610,9 @@ active copies                        reset values, then reloaded by   kept, then
                                      the reset-exit copy              loaded at the next copy
 cursor write staging and queue       cleared, port ignored            runs on
 SRAM contents                        kept                             kept
-clock gates                          forced open                      unchanged
+clock gates                          clk_pix gates forced open,       clk_ring gates forced open,
+                                     except the curve write data      except the FIFO entry gates,
+                                     gate                             and the curve write data gate
 clk_pix                              keeps running                    unaffected
 ring node, ring-side copies,         run on                           reset values, ring port neither
 curve address registers                                               forwards nor accepts
@@ -510,10 +699,11 @@ is built they are stitched again, leaf by leaf. Each tree's flops are taken a
 leaf at a time from west to east and cut into chains of equal count, and a
 chain runs through its leaves from north to south and back, from each flop to
 the nearest one left on its leaf. A stitch within one leaf meets hold without a
-buffer, while one between two leaves adds their skew to its hold check, so
-about 300 of the 10,700 stitches cross between leaves. Each chain keeps the
-last flop that it had after placement, because the repeaters on the path to its
-``scan_out`` port may also drive that flop's functional loads. There are 16
+buffer, while one between two leaves adds their skew to its hold check. Each
+gated subtree has leaves of its own, and 554 of the 10,690 stitches cross
+between leaves (run 018 layout), against about 300 in release 1.0. Each chain
+keeps the last flop that it had after placement, because the repeaters on the
+path to its ``scan_out`` port may also drive that flop's functional loads. There are 16
 chains of about equal length, and no chain mixes the two trees. About 2,540 of
 the 10,706 scan flops are in the ring domain, most of them the ring-side
 copies, the curve word assembly and the FIFO storage. Four chains therefore
@@ -554,8 +744,11 @@ write enables and takes the write address during a write. Its writer raises a
 write only in a cycle without a read. A curve SRAM is read in every cycle in
 which a valid pixel is at its read stage. The nine curve SRAMs share one write
 data register. Its long fan-out along the macro row and the early SRAM clocks
-(section 11.2) meet the macros' hold at ``wd_in``, so the write data needs hold
-buffers at only a few pins and none at the register.
+(section 11.2) meet the macros' hold at ``wd_in``, so the write data needs no
+hold buffer at the register. The register is clocked through its own gate
+(section 4.6). None of the 1,152 ``wd_in`` pins of the curve SRAMs has a hold
+buffer on its path from the register (run 018 layout), against 29 in release
+1.0.
 
 The cursor buffer is read at the first covered position of a line and whenever
 a new group of eight texels begins. A completed write word waits in a
@@ -669,12 +862,13 @@ centre, in the row at y = 110.43 um, 24.6 um below the north clock pins,
 because the die centre (y = 67.5 um) lies inside the macro row. The pixel
 pipeline runs west to east through the band and the gaps between the units.
 The area left for cells, between and above the macros, is about 28,300 um2,
-and the routed cells cover 9,816 um2 of it, about 35% (run 009).
+and the routed cells cover 9,486 um2 of it, about 34% (run 018).
 
 9.4 Pins
 --------
 
-The pins are placed by edge as follows.
+The pins are placed by edge as follows. Release 1.1 keeps every signal pin
+where release 1.0 placed it.
 
 ====== ====== ============ ========================================================
 Edge   Pins   Layers       Placement
@@ -727,10 +921,23 @@ the nominal 0.70 V. The analysis takes 3.5 mW for each 256x128 macro and 1 mW fo
 cursor buffer at 1.06 GHz. Sign-off adds its macro power setting to the power
 that the macro's Liberty view already gives, which is 1.345 pJ for each clock
 edge and 129 uW of leakage, about 3.0 mW at 1.06 GHz. The limits therefore add
-0.5 mW to each 256x128 macro, for 3.5 mW, and nothing to the cursor buffer,
-which then counts about 3.0 mW against its 1 mW (R13). These macro powers rest
-on the typical-only Liberty views and are estimates. The cell power is taken
+0.5 mW to each 256x128 macro, for 3.5 mW (R13). The cursor buffer is clocked
+through its own gate only in cycles with a read or a write, so the limits add
+0.87 mW to it, its 1 mW less its leakage, and it counts at least 1 mW however
+rarely its clock runs (P5). These macro powers rest on the typical-only
+Liberty views and are estimates. The cell power is taken
 from the activity of the sustained workload in the testbench.
+
+Power is judged over the streaming part of that workload, 16,030 to 19,010 ns
+(frames two and three of the stream case with the frame-start copy between
+them, the pipeline full), at TT. The logic power, the total less the macro
+power with its settings, must be at most 28.0 mW, and the total at most
+62.0 mW. Release 1.1 draws 26.9 mW of logic power and 59.8 mW in all there
+(run 018), against 32.1 and 67.5 mW for release 1.0 (run 014). Release 1.0's
+48.3 mW was the average over the whole workload run, most of which waits for
+ring writes with no pixels in the pipeline. The clock gates of section 4.6
+and the return of data-path cells from SLVT to LVT after routing make the
+difference (run 015).
 
 11 Budgets
 ==========
@@ -775,14 +982,29 @@ hold margin needed at each SRAM input          about 50 ps
 The two parts of the insertion delay add up to 330 ps, which leaves 20 ps of
 the 350 ps limit (R9). The SRAM clock pins are taken off the tree while it is
 built, and each is then driven by a buffer of its own beside the pin, fed from
-the tree's third level below the root on the path to the nearest ungated
-register leaf, so that no SRAM is clocked through a clock gate (C1). An SRAM is therefore clocked one or two levels ahead of the registers
-around it, 12 to 49 ps before their mean arrival at SS, and between 1 ps
-after and 32 ps before it at FF (run 008). This adds to hold at its inputs,
-where the macro asks for 50 ps at every corner, and to setup after its reads.
+the tree on the path to the nearest ungated register leaf, so that no SRAM is
+clocked through a unit clock gate (C1). The nine curve SRAMs are fed from the
+tree's third level below the root. The cursor buffer's own gate stands between
+its buffer and its pin and is the only cell besides repeaters on its way to
+the root. Its tap is taken from the second level, so that the macro leads its
+registers despite the gate's delay. With the tap at the third level, the gate
+moved the macro's clock to the registers' arrival, and its inputs took 1,076
+hold buffers (run 017). Every SRAM is thus clocked one or two tree levels
+ahead of the registers around it. This adds to hold at its inputs, where the
+macro asks for 50 ps at every corner, and to setup after its reads.
+
+On the routed layout of run 018 the earliest clk_pix sink is an SRAM clock
+pin at every corner. At SS it is the cursor buffer's, at 187.6 ps from clk_hi,
+52.2 ps before the port registers' mean arrival of 239.8 ps. At FF it is that
+of ``u_p1_eotf_g``, at 118.9 ps, 39.0 ps before their mean of 157.9 ps. The
+arrival of each SRAM against the registers around it was not measured again
+after release 1.0, in which it lay 12 to 49 ps before their mean arrival at
+SS, and between 1 ps after and 32 ps before it at FF (run 008).
+
 The skew target counts the SRAM clock pins among the sinks. The port
-registers are the west input and east output registers, the farthest apart of all sinks, so their skew has its own target
-(R10). The project's own scripts measure the skew and insertion delay.
+registers are the west input and east output registers, the farthest apart of
+all sinks, so their skew has its own target (R10). The project's own scripts
+measure the skew and insertion delay.
 
 11.3 Port environment
 ---------------------
@@ -812,20 +1034,47 @@ Figure                         Cells         Source
 =============================  ============  =====================================
 Estimate before synthesis      about 50,000  plan
 Corrected plan                 about 61,000  trial synthesis at 8 knees, run 001
-Synthesized, with 10 macros    57,884        ``make synth-units``
-Placed                         60,943        ``make check-cells``, run 008
-Routed, with tree and repair   62,974        ``make check-cells``, run 012
+Synthesized, with 10 macros    52,985        ``make synth-units``, release 1.1 RTL
+Placed                         55,649        ``make check-cells``, run 018 layout
+Routed, with tree and repair   58,499        ``make check-cells``, run 018 layout
 =============================  ============  =====================================
 
-Placement adds the port buffers and the design-rule repair. The clock trees,
-timing repair and 1,454 hold buffers come after it, 145 of them for scan
-capture (runs 008 and 012).
+Release 1.0 had 57,884 cells after synthesis, 60,943 after placement (run 008)
+and 62,974 after routing (run 012). Most of the difference lies in the ring
+node, the settings and the curve write unit, whose registers behind a gate
+load without an enable multiplexer (section 4.6). Placement adds the port
+buffers and the design-rule repair. The clock trees, timing repair and 2,291
+hold buffers come after it, 196 of them for scan capture (run 018 layout).
+
+The hold buffers are counted by the class of their endpoint in the next table,
+from ``make hold-breakdown``. Release 1.0 had 1,454 hold buffers, which were
+not traced by class. In run 017 the cursor buffer's gate was fed from the
+tree's third level (section 11.2).
+
+=============================  ============  ============  ============
+Class                          Run 018       Run 017       Release 1.0
+=============================  ============  ============  ============
+SRAM write data                545           1,052
+SRAM address                   116           127
+SRAM enables                   2             4
+Scan stitch (SI)               601           658
+Behind input ports             656           857
+Register to register           371           330
+All hold buffers               2,291         3,028         1,454
+=============================  ============  ============  ============
+
+Of the 2,291, 560 stand at the 264 inputs of the cursor buffer, against 1,076
+in run 017. Every one of its 545 write data buffers was added for the repair
+margin alone, with no mode or corner below zero before the repair.
 
 .. include:: cells_by_unit.rst
 
-Of the 2,374 cells on the top-level row, 2,299 are inverters on nets between
+Of the 795 cells on the top-level row, 714 are inverters on nets between
 units, which the per-unit run places outside every unit.
 
 At most 32% of the cells may be SLVT. LVT is unrestricted and is used for the
-flops and most of the logic, and SLVT for the cells on the clock path and on
-the slowest datapaths.
+flops and most of the logic, and SLVT for the cells on the clock path, the
+clock gates and the slowest data paths. After routing, a flow stage returns
+data-path SLVT cells to LVT wherever every swapped cell keeps 15 ps of setup
+slack at SS in hi. It leaves 2,657 of the routed cells SLVT (4.5%, run 018
+layout), against 14.2% in release 1.0 (run 012).

@@ -12,3 +12,10 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 011,signoff,48.5,0.0,7.9,0,0,24221,62777,"first release candidate: make signoff RELEASE=1 on a clean checkout of f383c7a, SIGNOFF PASS under the release bars, every own check passed, nine timing views held to the layout"
 012,signoff,48.4,0.0,9.0,0,0,24243,62974,"scan capture timed: ring tree delayed at its root, capture hold repaired after the tree (138 buffers); whole sign-off with --record: SIGNOFF PASS, capture hold +9.2 ps at FF"
 013,signoff,48.4,0.0,9.0,0,0,24243,62974,"release 1.0: make signoff RELEASE=1 on a clean checkout of 73d4b13, SIGNOFF PASS under the release bars with record 21 of 21, every own check passed, capture hold +9.2 ps at FF"
+014,signoff,48.4,0.0,9.0,0,0,24243,62974,"power and IR of the release 1.0 layout under the release 1.1 limits: power_mw 67.49, logic 32.09 mW over the streaming window, IR 0.71%; own lo and idle measurements added"
+015A,power,not run,not run,not run,not run,not run,24243,62974,"Vt recovery alone on the release 1.0 layout (6,868 cells to LVT, 3.3% SLVT): logic 31.56 mW, power_mw 66.96; power measured only"
+015B,gds,20.3,0.0,6.5,0,0,23914,58967,"gates of the plan (copies, ring, cursor buffer) and Vt stage: logic 28.10 mW misses 28.0, power_mw 61.02; clk_pix skew at SS 82.2 ps misses 80; sign-off slack and hold"
+015C,gds,15.0,0.0,24.4,0,0,23913,59307,"two more gates below the root (cursor write path, curve write data): logic 26.77 mW, power_mw 59.72, skew at SS 75.9 ps; flow's own SS hi setup after the Vt stage and SS hold"
+016,signoff,20.5,0.0,6.7,0,0,23913,59307,"whole sign-off on attempt C of run 015: every check passed but rtl, which met a $mem_v2 cell from the gated FIFO entries; SIGNOFF FAIL; the pins had moved against release 1.0"
+017,signoff,20.1,0.0,10.2,0,0,23934,59328,"whole sign-off with --record after the packed FIFO and the pins of release 1.0: SIGNOFF PASS, power_mw 59.90, logic 26.96 mW; 3,028 hold buffers, 1,076 of them at the cursor buffer inputs"
+018,signoff,18.5,0.0,4.7,0,0,23890,58499,"release 1.1 layout, cursor buffer gate tapped a level nearer the root: whole sign-off with --record, SIGNOFF PASS, power_mw 59.84, logic 26.90 mW, 2,291 hold buffers, every own check passed"
