@@ -19,3 +19,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 016,signoff,20.5,0.0,6.7,0,0,23913,59307,"whole sign-off on attempt C of run 015: every check passed but rtl, which met a $mem_v2 cell from the gated FIFO entries; SIGNOFF FAIL; the pins had moved against release 1.0"
 017,signoff,20.1,0.0,10.2,0,0,23934,59328,"whole sign-off with --record after the packed FIFO and the pins of release 1.0: SIGNOFF PASS, power_mw 59.90, logic 26.96 mW; 3,028 hold buffers, 1,076 of them at the cursor buffer inputs"
 018,signoff,18.5,0.0,4.7,0,0,23890,58499,"release 1.1 layout, cursor buffer gate tapped a level nearer the root: whole sign-off with --record, SIGNOFF PASS, power_mw 59.84, logic 26.90 mW, 2,291 hold buffers, every own check passed"
+019,signoff,18.5,0.0,4.7,0,0,23890,58499,"release 1.1: make signoff RELEASE=1 on a clean checkout of 5165a75, SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 018"
