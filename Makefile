@@ -57,8 +57,12 @@ $(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_pins.odb flow/pdn.tcl $(SETTINGS)
 
 place: $(BUILD_DIR)/3_2_detail_place.odb
 
-$(BUILD_DIR)/3_2_detail_place.odb: $(BUILD_DIR)/2_3_pdn.odb flow/place.tcl flow/scan.tcl $(SETTINGS)
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_3_pdn.odb flow/place.tcl flow/scan.tcl $(SETTINGS)
 	$(call run_step,3_place,$(LAYOUT_RUN) flow/place.tcl)
+
+# Spare-cell clusters, then detailed placement
+$(BUILD_DIR)/3_2_detail_place.odb: $(BUILD_DIR)/3_1_global_place.odb flow/spares.tcl $(SETTINGS)
+	$(call run_step,3_2_spares,$(LAYOUT_RUN) flow/spares.tcl)
 
 picture: runs/ovl_placed.png
 
@@ -188,8 +192,10 @@ signoff: gds views
 	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv_tree
 	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 	$(MAKE) check-capture
-	$(MAKE) check-cells PLACED_DEF=$(FINAL_DEF)
+	$(MAKE) check-cells-stages
 	$(MAKE) check-views
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include eco/eco.mk

@@ -15,6 +15,9 @@ read_def $env(DEF_FILE)
 set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 set resolution [expr {$die_height / 800.0}]
 
+# Instances named by HIGHLIGHT, the spare cells for one, stand out in colour.
+set highlight [expr {[info exists env(HIGHLIGHT)] ? $env(HIGHLIGHT) : ""}]
+
 # Cells, macros and pins, without rows, tracks, wires or the supply grid.
 # The display controls exist only inside the window, so the picture is drawn
 # by a script that the window runs.
@@ -27,6 +30,9 @@ gui::show "
     gui::set_display_controls {Shape Types/*}            visible true
     gui::set_display_controls {Misc/Instances/Blockages} visible true
     gui::set_display_controls {Misc/Scale bar}           visible true
+    foreach pattern {$highlight} {
+        select -type Inst -name \$pattern -highlight 1
+    }
     gui::fit
     save_image -resolution $resolution $env(IMAGE_FILE)
 " false

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl  Global placement, scan stitching and detailed placement
+# place.tcl  Global placement, scan stitching and port buffers
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -98,33 +98,3 @@ repair_design -case_ports
 global_connect
 
 close_stage 3_1_global_place
-
-# ----------------------------------------------------------------------------
-# Detailed placement
-# ----------------------------------------------------------------------------
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-
-set report_dir $build_dir/reports
-file mkdir $report_dir
-
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $report_dir/place_setup.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack                           > $report_dir/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators                        > $report_dir/place_limits.rpt
-report_cell_usage -verbose                                                                  > $report_dir/place_cells.rpt
-report_design_area
-report_worst_slack -max
-report_tns
-report_wns
-
-close_stage 3_2_detail_place

@@ -203,6 +203,22 @@ proc keep_clock_cells {} {
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters on a grid of about 30 um over the free core, at half that pitch
+# around the ring node's word pipeline and read registers. A tile with less
+# free area than the share below gets none.
+set spare_pitch         30.0
+set spare_dense_cells   {u_ring_node.word_* u_ring_node.ring_out_* u_ring_node.packet_address*
+                         u_ring_node.data_expected* u_ring_node.read_claimed* u_ring_node.write_claimed*}
+set spare_dense_margin  10.0
+set spare_clearance     3.0
+set spare_edge_margin   5.0
+set spare_sample_step   1.0
+set spare_min_free      0.2
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
