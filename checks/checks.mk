@@ -17,9 +17,15 @@ CAPTURE_RUNS   = check-capture-SS check-capture-FF
 VIEW_MODES     = hi lo shift
 VIEW_CORNERS   = SS TT FF
 VIEW_RUNS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(mode)-$(corner)))
+SPARE_TABLE   ?= $(BUILD_DIR)/spares.tsv
+SPARE_PLACES  ?= $(BUILD_DIR)/3_2_detail_place.def
+SPARE_CHAINS  ?=
+USED_SPARES   ?=
+CELL_STAGES    = 3_2_detail_place 4_cts 4_4_capture 5_route 5_2_vt 6_final
+CELL_RUNS      = $(foreach stage,$(CELL_STAGES),check-cells-$(stage))
 
-.PHONY: ci check-floorplan check-cells check-clocks check-capture check-views \
-        $(CLOCK_RUNS) $(CAPTURE_RUNS) $(VIEW_RUNS)
+.PHONY: ci check-floorplan check-cells check-cells-stages check-clocks check-capture check-views \
+        $(CLOCK_RUNS) $(CAPTURE_RUNS) $(VIEW_RUNS) $(CELL_RUNS)
 
 # This file may be read before the flow's variables and targets, so the
 # placed database is named in a second expansion and the default goal is
@@ -38,15 +44,30 @@ define run_check
 	    fi
 endef
 
+# $(call spare_settings,STAGE) names the spare table, the placed stage's DEF
+# and the spares that an ECO used. The chains stitched at placement serve the
+# placed stage, and those stitched again by clock leaf every later one, unless
+# SPARE_CHAINS names another table.
+spare_settings = SPARE_TABLE=$(SPARE_TABLE) SPARE_PLACE_DEF=$(SPARE_PLACES) USED_SPARES=$(USED_SPARES) \
+    SCAN_CHAINS=$(or $(SPARE_CHAINS),$(BUILD_DIR)/$(if $(filter 3_2_detail_place,$(1)),scan_chains_place.tsv,scan_chains.tsv))
+
 # ----------------------------------------------------------------------------
 # Placed design
 # ----------------------------------------------------------------------------
 
 check-floorplan: $$(PLACED_DB)
-	$(call run_check,floorplan,floorplan,DEF_FILE=$(PLACED_DEF))
+	$(call run_check,floorplan,floorplan,DEF_FILE=$(PLACED_DEF) $(call spare_settings,3_2_detail_place))
 
 check-cells: $$(PLACED_DB)
-	$(call run_check,cells,cells,DEF_FILE=$(PLACED_DEF))
+	$(call run_check,cells,cells,DEF_FILE=$(PLACED_DEF) $(call spare_settings,$(basename $(notdir $(PLACED_DEF)))))
+
+# The cell check on the DEF of each stage from detailed placement on, so that
+# a spare changed by any stage is seen. A missing DEF fails its stage.
+check-cells-stages: $(CELL_RUNS)
+
+$(CELL_RUNS): check-cells-%:
+	@echo "== cells, $*"
+	$(call run_check,cells,cells_$*,DEF_FILE=$(BUILD_DIR)/$*.def $(call spare_settings,$*))
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -56,7 +77,7 @@ check-cells: $$(PLACED_DB)
 check-clocks: $(CLOCK_RUNS)
 
 $(CLOCK_RUNS): check-clocks-%:
-	$(call run_check,clocks,clocks_$*,DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) \
+	$(call run_check,clocks,clocks_$*,DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) USED_SPARES=$(USED_SPARES) \
 	    CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)))
 
 # ----------------------------------------------------------------------------
@@ -98,6 +119,9 @@ POWER_SPEF         ?= $(POWER_DIR)/6_final.spef
 POWER_OUT          ?= build/power/$(notdir $(POWER_DIR))
 POWER_LIMITS        = signoff/ovl.limits.toml
 POWER_SRAMS         = rtl/sim/fakeram_256x128.v rtl/sim/fakeram7_64x256.v
+POWER_BENCH        ?= tb/ovl_tb.sv
+POWER_CASES        ?= tests/cases
+POWER_BENCH_ARGS   ?=
 POWER_CELLS         = $(POWER_OUT)/cells
 POWER_WINDOW_MAX    = 8
 
@@ -136,11 +160,11 @@ $(POWER_CELLS)/made: $(POWER_NETLIST) tests/netlist_cells.sh tb/kit_cells.sh
 	@touch $@
 
 # Each run leaves its log only when the bench passes, and prints its window.
-$(POWER_OUT)/stream_%.log: $(POWER_CELLS)/made tests/power_window_tb.sv tb/ovl_tb.sv $(wildcard tests/cases/stream/*)
+$(POWER_OUT)/stream_%.log: $(POWER_CELLS)/made tests/power_window_tb.sv $(POWER_BENCH) $(wildcard $(POWER_CASES)/stream/*)
 	@echo "== $* stream simulation, $(POWER_NETLIST)"
 	@rm -f $@ $(POWER_OUT)/stream_$*.vcd
-	@$(call simulate_netlist,power_window_tb,tests,tests/power_window_tb.sv tb/ovl_tb.sv $(POWER_NETLIST) \
-	    $(POWER_SRAMS) $(POWER_CELLS)/*.v,$(POWER_STREAM_$*) +power_vcd=$(POWER_OUT)/stream_$*.vcd) \
+	@$(call simulate_netlist,power_window_tb,tests,tests/power_window_tb.sv $(POWER_BENCH) $(POWER_NETLIST) \
+	    $(POWER_SRAMS) $(POWER_CELLS)/*.v,$(POWER_STREAM_$*) $(POWER_BENCH_ARGS) +power_vcd=$(POWER_OUT)/stream_$*.vcd) \
 	    > $(POWER_OUT)/stream_$*.run 2>&1; sh tests/verdict.sh $(POWER_OUT)/stream_$*.run $$?
 	@grep '^WINDOW' $(POWER_OUT)/stream_$*.run
 	@mv $(POWER_OUT)/stream_$*.run $@
@@ -250,6 +274,290 @@ gate-savings:
 	$(call run_check,gate_banks,gate_banks,DEF_FILE=$(GATES_DEF) BANK_FILE=$(CHECK_DIR)/gate_banks.tsv)
 	@python3 checks/gate_savings.py $(CHECK_DIR)/gate_banks.tsv $(GATES_BEFORE) $(GATES_AFTER) $(GATES_FLATTEN) $(GATES_KEPT) \
 	    > $(CHECK_DIR)/gate_savings.txt; status=$$?; cat $(CHECK_DIR)/gate_savings.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Spare rules on broken copies
+# ----------------------------------------------------------------------------
+
+# Each case copies a layout to SPARE_FAULT_DIR, breaks one spare rule in the
+# copy and runs the check on it, which must fail on that rule. A target
+# passes only when the check fails on every copy.
+SPARE_FAULT_DIR      = build/checks_spares
+SPARE_FINAL          = $(BUILD_DIR)/6_final.def
+SPARE_PLACED         = $(BUILD_DIR)/3_2_detail_place.def
+SPARE_FINAL_CHAINS   = $(BUILD_DIR)/scan_chains.tsv
+SPARE_PLACED_CHAINS  = $(BUILD_DIR)/scan_chains_place.tsv
+SPARE_FINAL_CHECK    = SPARE_TABLE=$(SPARE_TABLE) SPARE_PLACE_DEF=$(SPARE_PLACES) SCAN_CHAINS=$(SPARE_FINAL_CHAINS) USED_SPARES=
+SPARE_PLACED_CHECK   = SPARE_TABLE=$(SPARE_TABLE) SPARE_PLACE_DEF=$(SPARE_PLACES) SCAN_CHAINS=$(SPARE_PLACED_CHAINS) USED_SPARES=
+SPARE_CLOCK_CHECK    = CLOCK_MODE=hi CLOCK_CORNER=SS SPEF_FILE=$(BUILD_DIR)/6_final.spef USED_SPARES=
+SPARE_EDIT_RUN       = python3 $(SPARE_FAULT_DIR)/spare_edit.py
+
+.PHONY: fault_spares fault_spare_cells fault_spare_floorplan fault_spare_clocks fault_spare_used
+
+# The copies are edited as text by the script below. An edit moves a pin to
+# a net (by name, or @INSTANCE/PIN for the net that holds that pin), shifts
+# a cell or places it against another, swaps a master, deletes cells, adds a
+# repair buffer or an empty net. chain.N.P names the flop at place P of
+# chain N in the table given with --chains. An edit that finds nothing stops
+# the script.
+define SPARE_EDIT
+import fnmatch
+import re
+import sys
+
+arguments = sys.argv[1:]
+chains = {}
+if arguments[0] == "--chains":
+    with open(arguments[1]) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        for line in handle:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            chains[(row["chain"], row["position"])] = row["instance"]
+    arguments = arguments[2:]
+source, target, edits = arguments[0], arguments[1], arguments[2:]
+with open(source) as handle:
+    text = handle.read()
+scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def def_name(name):
+    match = re.fullmatch(r"chain\.(\d+)\.(\d+)", name)
+    if match:
+        name = chains[match.groups()]
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def section(name):
+    start = text.index("\n" + name + " ")
+    return start, text.index("\nEND " + name, start)
+
+
+def component(name):
+    start, end = section("COMPONENTS")
+    pattern = r"^    - " + re.escape(def_name(name)) + r" (\S+) .*?\( (-?\d+) (-?\d+) \).*\n"
+    match = re.compile(pattern, re.M).search(text, start, end)
+    if not match:
+        sys.exit(f"spare edit: no component {name}")
+    return match
+
+
+def pin_text(reference):
+    name, pin = reference.rsplit("/", 1)
+    return f"( {def_name(name)} {pin} )"
+
+
+def net_end(reference):
+    if reference.startswith("@"):
+        start, end = section("SPECIALNETS")[0], section("NETS")[1]
+        found = text.find(pin_text(reference[1:]), start, end)
+        if found < 0:
+            sys.exit(f"spare edit: no net holds {reference[1:]}")
+        header = text.rindex("\n    - ", 0, found) + 7
+        return re.compile(r"\S+").match(text, header).end()
+    for name in ("SPECIALNETS", "NETS"):
+        start, end = section(name)
+        match = re.compile(r"^    - " + re.escape(reference) + r"(?=[ \n])", re.M).search(text, start, end)
+        if match:
+            return match.end()
+    sys.exit(f"spare edit: no net {reference}")
+
+
+def insert(position, addition):
+    global text
+    text = text[:position] + addition + text[position:]
+
+
+def replace_line(match, line):
+    global text
+    text = text[:match.start()] + line + text[match.end():]
+
+
+for edit in edits:
+    operation, *fields = edit.split(":")
+    if operation == "move":
+        pin, net = fields
+        component(pin.rsplit("/", 1)[0])
+        text = text.replace(" " + pin_text(pin), "")
+        insert(net_end(net), " " + pin_text(pin))
+    elif operation in ("shift", "at"):
+        match = component(fields[0])
+        anchor = component(fields[1]) if operation == "at" else match
+        x = int(anchor.group(2)) + round(float(fields[-2]) * scale)
+        y = int(anchor.group(3)) + round(float(fields[-1]) * scale)
+        replace_line(match, re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y} )", match.group(0), count=1))
+    elif operation == "master":
+        match = component(fields[0])
+        replace_line(match, match.group(0).replace(f" {match.group(1)} ", f" {fields[1]} ", 1))
+    elif operation == "delete":
+        start, end = section("COMPONENTS")
+        kept, removed = [], []
+        for line in text[start:end].split("\n"):
+            if line.startswith("    - ") and fnmatch.fnmatchcase(line.split()[1], fields[0]):
+                removed.append(line.split()[1])
+            else:
+                kept.append(line)
+        if not removed:
+            sys.exit(f"spare edit: no component matches {fields[0]}")
+        text = text[:start] + "\n".join(kept) + text[end:]
+        for name in removed:
+            text = re.sub(r" \( " + re.escape(name) + r" \S+ \)", "", text)
+    elif operation == "buffer":
+        name, master, near = fields
+        match = component(near)
+        line = f"    - {name} {master} + SOURCE TIMING + PLACED ( {match.group(2)} {match.group(3)} ) N ;\n"
+        insert(text.index("\n", section("COMPONENTS")[0] + 1) + 1, line)
+    elif operation == "net":
+        insert(text.index("\n", section("NETS")[0] + 1) + 1, f"    - {fields[0]} + USE SIGNAL ;\n")
+    else:
+        sys.exit(f"spare edit: unknown edit {edit}")
+
+for name in ("COMPONENTS", "NETS"):
+    start, end = section(name)
+    count = len(re.findall(r"^    - ", text[start:end], re.M))
+    replace_line(re.compile(r"\n" + name + r" \d+ ;").match(text, start), f"\n{name} {count} ;")
+
+with open(target, "w") as handle:
+    handle.write(text)
+endef
+
+$(SPARE_FAULT_DIR):
+	@mkdir -p $@
+
+$(SPARE_FAULT_DIR)/spare_edit.py: checks/checks.mk | $(SPARE_FAULT_DIR)
+	$(file >$@,$(SPARE_EDIT))
+
+# $(call spare_fault,NAME,CHECK,RECORD,SETTINGS) runs CHECK on a broken
+# input, which must end with a miss of RECORD.
+define spare_fault
+	@$(4) $(CHECK_RUN) checks/$(2).tcl > $(SPARE_FAULT_DIR)/bad_$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -E '^FAIL  $(3) ' $(SPARE_FAULT_DIR)/bad_$(1).log; then \
+	    grep -m 1 -E '^FAIL  $(3) ' $(SPARE_FAULT_DIR)/bad_$(1).log | cut -c 1-180; \
+	    echo "   pass  $(1): the check fails, exit status $$status"; \
+	else \
+	    grep -E '^FAIL  |^$(2): ' $(SPARE_FAULT_DIR)/bad_$(1).log | tail -n 20; \
+	    echo "   FAIL  $(1): the check did not fail on the broken copy"; exit 1; \
+	fi
+endef
+
+# $(call spare_case,NAME,CHECK,RECORD,SOURCE,CHAINS,EDITS,SETTINGS) breaks a
+# copy of SOURCE by EDITS and runs CHECK on it.
+define spare_case
+	@$(SPARE_EDIT_RUN) --chains $(5) $(4) $(SPARE_FAULT_DIR)/bad_$(1).def $(6)
+	$(call spare_fault,$(1),$(2),$(3),DEF_FILE=$(SPARE_FAULT_DIR)/bad_$(1).def $(7))
+endef
+
+fault_spares: fault_spare_cells fault_spare_floorplan fault_spare_clocks fault_spare_used
+
+# Cell check on the final layout
+SPARE_HOLD_EDITS     = buffer:hold900000:BUFx2_ASAP7_75t_L:spare_c10_nand0 net:hold_net900000 \
+                       move:hold900000/A:spare_c10_low move:hold900000/Y:hold_net900000 \
+                       move:spare_c10_nand0/A:hold_net900000
+SPARE_TABLE_FAULT    = s/\tspare_c13_xor0\tXOR2x1_ASAP7_75t_L/\tspare_c13_xor0\tXNOR2x1_ASAP7_75t_L/
+
+fault_spare_cells: $(SPARE_FAULT_DIR)/spare_edit.py
+	@echo "== spare rules of the cell check on broken copies of $(SPARE_FINAL)"
+	$(call spare_case,moved,cells,spare_places,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    shift:spare_c07_nand1:0.216:0,$(SPARE_FINAL_CHECK))
+	$(call spare_case,master,cells,spare_masters,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    master:spare_c07_nand2:NAND2x2_ASAP7_75t_L,$(SPARE_FINAL_CHECK))
+	$(call spare_case,missing,cells,spare_instances,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    delete:spare_c15_xor0,$(SPARE_FINAL_CHECK))
+	$(call spare_case,rail,cells,spare_ties,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    move:spare_c08_inv0/A:VSS,$(SPARE_FINAL_CHECK))
+	$(call spare_case,other_cluster,cells,spare_tie_nets,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    move:spare_c08_inv1/A:spare_c09_low,$(SPARE_FINAL_CHECK))
+	$(call spare_case,functional,cells,spare_ties,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    move:spare_c08_nand0/A:@chain.0.100/D,$(SPARE_FINAL_CHECK))
+	$(call spare_case,output,cells,spare_outputs,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    move:spare_c08_buf0/Y:@chain.0.101/D,$(SPARE_FINAL_CHECK))
+	$(call spare_case,hold_buffer,cells,spare_hold_repair,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    $(SPARE_HOLD_EDITS),$(SPARE_FINAL_CHECK))
+	$(call spare_case,scan_input,cells,spare_scan_chains,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    move:spare_c11_flop1/SI:@chain.1.100/SI,$(SPARE_FINAL_CHECK))
+	$(call spare_case,clock,cells,spare_clock_trees,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    move:spare_c12_flop0/CLK:@chain.13.100/CLK,$(SPARE_FINAL_CHECK))
+	@cp $(SPARE_FINAL_CHAINS) $(SPARE_FAULT_DIR)/bad_chain_table.tsv
+	@printf '0\tclk_pix\t9999\tspare_c11_flop0\t0\n' >> $(SPARE_FAULT_DIR)/bad_chain_table.tsv
+	$(call spare_fault,chain_table,cells,spare_scan_chains, \
+	    DEF_FILE=$(SPARE_FINAL) $(SPARE_FINAL_CHECK) SCAN_CHAINS=$(SPARE_FAULT_DIR)/bad_chain_table.tsv)
+	@sed '$(SPARE_TABLE_FAULT)' $(SPARE_TABLE) > $(SPARE_FAULT_DIR)/bad_spare_table.tsv
+	$(call spare_fault,spare_table,cells,spare_table, \
+	    DEF_FILE=$(SPARE_FINAL) $(SPARE_FINAL_CHECK) SPARE_TABLE=$(SPARE_FAULT_DIR)/bad_spare_table.tsv)
+	@printf 'u_ring_node.word_valid\n' > $(SPARE_FAULT_DIR)/bad_used_spares.txt
+	$(call spare_fault,used_unknown,cells,used_spares, \
+	    DEF_FILE=$(SPARE_FINAL) $(SPARE_FINAL_CHECK) USED_SPARES=$(SPARE_FAULT_DIR)/bad_used_spares.txt)
+
+# Floorplan check on the placed layout. While the placed layout itself misses
+# the coverage limit, the coverage case cannot tell the broken copy apart.
+SPARE_GRID_FAULT     = BEGIN { FS = OFS = "\t" } $$1 == "c28" { $$3 = sprintf("%.3f", $$3 - 12) } { print }
+
+fault_spare_floorplan: $(SPARE_FAULT_DIR)/spare_edit.py
+	@echo "== spare rules of the floorplan check on broken copies of $(SPARE_PLACED)"
+	$(call spare_case,cluster_cell,floorplan,spare_clusters,$(SPARE_PLACED),$(SPARE_PLACED_CHAINS), \
+	    delete:spare_c15_xor0,$(SPARE_PLACED_CHECK))
+	$(call spare_case,halo,floorplan,spare_keep_outs,$(SPARE_PLACED),$(SPARE_PLACED_CHAINS), \
+	    at:spare_c00_inv0:u_p0_eotf_b.u_macro:-1.0:10.0,$(SPARE_PLACED_CHECK))
+	$(call spare_case,far,floorplan,spare_grid_distance,$(SPARE_PLACED),$(SPARE_PLACED_CHAINS), \
+	    shift:spare_c20_nand0:8.0:0,$(SPARE_PLACED_CHECK))
+	$(call spare_case,coverage,floorplan,spare_coverage,$(SPARE_PLACED),$(SPARE_PLACED_CHAINS), \
+	    delete:spare_c33_*,$(SPARE_PLACED_CHECK))
+	@awk '$(SPARE_GRID_FAULT)' $(SPARE_TABLE) > $(SPARE_FAULT_DIR)/bad_grid.tsv
+	$(call spare_fault,grid,floorplan,spare_grid_pitch, \
+	    DEF_FILE=$(SPARE_PLACED) $(SPARE_PLACED_CHECK) SPARE_TABLE=$(SPARE_FAULT_DIR)/bad_grid.tsv)
+
+# Clock check on the final layout with its parasitics, which lack only the
+# moved pins
+fault_spare_clocks: $(SPARE_FAULT_DIR)/spare_edit.py
+	@echo "== spare rule of the clock check on a broken copy of $(SPARE_FINAL)"
+	$(call spare_case,clock_sink,clocks,hi_ss_spare_sinks,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
+	    move:spare_c12_flop0/CLK:@chain.13.100/CLK,$(SPARE_CLOCK_CHECK))
+
+# A spare flop and a spare gate of cluster c30 connected as an ECO connects
+# them: the flop on a ring leaf and stitched into chain 12 ahead of place
+# 100, the gate between a register input and the flop. With USED_SPARES
+# naming both, each check must miss nothing beyond the unbroken layout's own
+# misses, and without it each must miss more.
+SPARE_USED_EDITS     = move:spare_c30_flop0/SI:@chain.12.100/SI net:eco_stitch move:chain.12.100/SI:eco_stitch \
+                       move:spare_c30_flop0/QN:eco_stitch move:spare_c30_flop0/CLK:@chain.12.100/CLK \
+                       net:eco_data move:spare_c30_nand0/A:@chain.12.100/D move:spare_c30_nand0/Y:eco_data \
+                       move:spare_c30_flop0/D:eco_data
+SPARE_USED_LIST      = $(SPARE_FAULT_DIR)/used_spares.tsv
+
+# $(call spare_used,NAME,CHECK,SOURCE,SETTINGS,COPY_SETTINGS)
+define spare_used
+	@$(4) DEF_FILE=$(3) $(CHECK_RUN) checks/$(2).tcl > $(SPARE_FAULT_DIR)/used_$(1)_base.log 2>&1; \
+	$(5) DEF_FILE=$(SPARE_FAULT_DIR)/bad_used_$(1).def USED_SPARES=$(SPARE_USED_LIST) $(CHECK_RUN) checks/$(2).tcl \
+	    > $(SPARE_FAULT_DIR)/used_$(1)_listed.log 2>&1; \
+	$(5) DEF_FILE=$(SPARE_FAULT_DIR)/bad_used_$(1).def $(CHECK_RUN) checks/$(2).tcl \
+	    > $(SPARE_FAULT_DIR)/used_$(1)_unlisted.log 2>&1; \
+	for run in base listed unlisted; do \
+	    grep -q '^$(2): ' $(SPARE_FAULT_DIR)/used_$(1)_$$run.log || { tail -n 20 $(SPARE_FAULT_DIR)/used_$(1)_$$run.log; \
+	        echo "   FAIL  $(1): the $$run run did not finish"; exit 1; }; \
+	    grep -E '^FAIL  ' $(SPARE_FAULT_DIR)/used_$(1)_$$run.log | awk '{ print $$2 }' | sort > $(SPARE_FAULT_DIR)/used_$(1)_$$run.misses; \
+	done; \
+	grep -E '^(PASS|FAIL|INFO)  .*used' $(SPARE_FAULT_DIR)/used_$(1)_listed.log | cut -c 1-180; \
+	extra=$$(comm -13 $(SPARE_FAULT_DIR)/used_$(1)_base.misses $(SPARE_FAULT_DIR)/used_$(1)_unlisted.misses | tr '\n' ' '); \
+	if cmp -s $(SPARE_FAULT_DIR)/used_$(1)_base.misses $(SPARE_FAULT_DIR)/used_$(1)_listed.misses && [ -n "$$extra" ]; then \
+	    echo "   pass  $(1): with the used spares listed the misses are the layout's own ($$(wc -l < $(SPARE_FAULT_DIR)/used_$(1)_base.misses)), without them $$extra"; \
+	else \
+	    grep -E '^FAIL  ' $(SPARE_FAULT_DIR)/used_$(1)_listed.log | cut -c 1-180; \
+	    echo "   FAIL  $(1): listed misses $$(tr '\n' ' ' < $(SPARE_FAULT_DIR)/used_$(1)_listed.misses), unlisted extra misses $$extra"; exit 1; \
+	fi
+endef
+
+fault_spare_used: $(SPARE_FAULT_DIR)/spare_edit.py
+	@echo "== spares used by an ECO, $(SPARE_FINAL) and $(SPARE_PLACED)"
+	@printf 'instance\tmaster\tcluster\tfunction\nspare_c30_flop0\tSDFHx1_ASAP7_75t_L\tc30\tregister\nspare_c30_nand0\tNAND2x1_ASAP7_75t_L\tc30\tgate\n' \
+	    > $(SPARE_USED_LIST)
+	@cp $(SPARE_FINAL_CHAINS) $(SPARE_FAULT_DIR)/used_chains.tsv
+	@printf '12\tclk_ring\t100\tspare_c30_flop0\t0\n' >> $(SPARE_FAULT_DIR)/used_chains.tsv
+	@$(SPARE_EDIT_RUN) --chains $(SPARE_FINAL_CHAINS) $(SPARE_FINAL) $(SPARE_FAULT_DIR)/bad_used_cells.def $(SPARE_USED_EDITS)
+	@ln -sf bad_used_cells.def $(SPARE_FAULT_DIR)/bad_used_clocks.def
+	@$(SPARE_EDIT_RUN) --chains $(SPARE_PLACED_CHAINS) $(SPARE_PLACED) $(SPARE_FAULT_DIR)/bad_used_floorplan.def $(SPARE_USED_EDITS)
+	$(call spare_used,cells,cells,$(SPARE_FINAL),$(SPARE_FINAL_CHECK), \
+	    $(SPARE_FINAL_CHECK) SCAN_CHAINS=$(SPARE_FAULT_DIR)/used_chains.tsv)
+	$(call spare_used,clocks,clocks,$(SPARE_FINAL),$(SPARE_CLOCK_CHECK),$(SPARE_CLOCK_CHECK))
+	$(call spare_used,floorplan,floorplan,$(SPARE_PLACED),$(SPARE_PLACED_CHECK),$(SPARE_PLACED_CHECK))
 
 # ----------------------------------------------------------------------------
 # Integration run

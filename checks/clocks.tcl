@@ -1,5 +1,5 @@
 # ============================================================================
-# clocks.tcl  Pixel clock skew and insertion delay per mode
+# clocks.tcl  Pixel clock skew, insertion delay and spare loads
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -61,6 +61,43 @@ if {[info exists env(SPEF_FILE)] && $env(SPEF_FILE) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# No unused spare is a load of any clock tree. A spare that an ECO connected
+# is a design cell, and a used spare flop a sink like any other.
+set block       [ord::get_db_block]
+set spare_names {}
+foreach inst [$block getInsts] {
+    if {[llength [spare_parts [plain_name [$inst getName]]]]} {
+        lappend spare_names [plain_name [$inst getName]]
+    }
+}
+set used_spares   [read_used_spares $spare_names]
+set unused_spares [dict create]
+foreach name $spare_names {
+    if {$name ni $used_spares} {
+        dict set unused_spares $name 1
+    }
+}
+set clock_names {clk_pix clk_ring clk_hi clk_vid clk_scan}
+set spare_loads {}
+foreach name [dict keys $unused_spares] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set root [clock_root $iterm]
+        if {$root in $clock_names} {
+            lappend spare_loads "$name/[$mterm getName] from $root"
+        }
+    }
+}
+record [expr {[dict size $unused_spares] > 0 && ![llength $spare_loads]}] ${mode}_[string tolower $corner]_spare_sinks \
+    "[dict size $unused_spares] unused spares, none on a clock tree, [llength $used_spares] used[misses $spare_loads]"
+
+# ----------------------------------------------------------------------------
 # Sinks of the pixel tree
 # ----------------------------------------------------------------------------
 
@@ -85,13 +122,12 @@ proc behind_gate {iterm} {
 }
 
 # Every register and SRAM clock pin below the mux's final cell
-set block    [ord::get_db_block]
 set gated_sinks [dict create]
 set sinks    {}
 set repeaters [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^ICG} [$master getName]]} {
+    if {[regexp {^ICG} [$master getName]] || [dict exists $unused_spares [plain_name [$inst getName]]]} {
         continue
     }
     if {[$master isBlock]} {

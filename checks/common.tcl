@@ -215,3 +215,185 @@ proc is_first_stage {inst} {
     }
     return 0
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cells of one cluster by kind: count, master and the tie net of the inputs,
+# or of the output for the tie cells
+set spare_mix [dict create \
+    flop   {2  SDFHx1_ASAP7_75t_L   low}  \
+    nand   {4  NAND2x1_ASAP7_75t_L  low}  \
+    nor    {4  NOR2x1_ASAP7_75t_L   high} \
+    inv    {2  INVx1_ASAP7_75t_L    low}  \
+    aoi    {1  AOI22x1_ASAP7_75t_L  low}  \
+    oai    {1  OAI22x1_ASAP7_75t_L  high} \
+    xor    {1  XOR2x1_ASAP7_75t_L   low}  \
+    xnor   {1  XNOR2x1_ASAP7_75t_L  high} \
+    mux    {1  AO22x1_ASAP7_75t_L   low}  \
+    buf    {2  BUFx2_ASAP7_75t_L    low}  \
+    tiehi  {1  TIEHIx1_ASAP7_75t_L  high} \
+    tielo  {1  TIELOx1_ASAP7_75t_L  low}]
+set spare_cluster_size 0
+dict for {kind entry} $spare_mix {
+    incr spare_cluster_size [lindex $entry 0]
+}
+
+proc environment_value {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Cluster, kind and index of a spare name of the mix, or nothing
+proc spare_parts {name} {
+    if {![regexp {^spare_(c[0-9]+)_([a-z]+)(0|[1-9][0-9]*)$} $name -> cluster kind index]} {
+        return {}
+    }
+    if {![dict exists $::spare_mix $kind] || $index >= [lindex [dict get $::spare_mix $kind] 0]} {
+        return {}
+    }
+    return [list $cluster $kind $index]
+}
+
+proc spare_master {kind} {
+    return [lindex [dict get $::spare_mix $kind] 1]
+}
+
+proc spare_tie {kind} {
+    return [lindex [dict get $::spare_mix $kind] 2]
+}
+
+# Rows of the flow's spare table by instance: cluster, grid point, pitch,
+# area kind and master. A missing or unreadable table is a miss.
+proc read_spare_table {file_name} {
+    set table [dict create]
+    if {![file readable $file_name]} {
+        record 0 spare_table "$file_name is missing"
+        return $table
+    }
+    set channel [open $file_name r]
+    set header  [split [gets $channel] \t]
+    set wanted  {cluster grid_x grid_y pitch kind instance master}
+    set columns {}
+    foreach column $wanted {
+        lappend columns [lsearch -exact $header $column]
+    }
+    if {-1 in $columns} {
+        close $channel
+        record 0 spare_table "$file_name lacks a column of $wanted"
+        return $table
+    }
+    set problems {}
+    set clusters [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        set row [dict create]
+        foreach column $wanted index $columns {
+            dict set row $column [lindex $fields $index]
+        }
+        set name  [dict get $row instance]
+        set parts [spare_parts $name]
+        if {![llength $parts] || [lindex $parts 0] ne [dict get $row cluster]
+            || [dict get $row master] ne [spare_master [lindex $parts 1]]
+            || ![string is double -strict [dict get $row grid_x]]
+            || ![string is double -strict [dict get $row grid_y]]
+            || ![string is double -strict [dict get $row pitch]]
+            || [dict get $row kind] ni {main dense} || [dict exists $table $name]} {
+            lappend problems $name
+            continue
+        }
+        dict set table $name $row
+        dict set clusters [dict get $row cluster] 1
+    }
+    close $channel
+    record [expr {![llength $problems] && [dict size $table] > 0}] spare_table \
+        "[dict size $table] spares in [dict size $clusters] clusters in $file_name, names, masters and grid points readable[misses $problems]"
+    if {[llength $problems]} {
+        return [dict create]
+    }
+    return $table
+}
+
+# The spares that an ECO connected, by the file named in USED_SPARES: one
+# instance a line, or a table whose first column is the instance under the
+# header instance. Every name must be a known spare.
+proc read_used_spares {known} {
+    set file_name [environment_value USED_SPARES ""]
+    if {$file_name eq ""} {
+        report_figure used_spares "none, USED_SPARES is not set"
+        return {}
+    }
+    if {![file readable $file_name]} {
+        record 0 used_spares "$file_name is missing"
+        return {}
+    }
+    set channel [open $file_name r]
+    set used    {}
+    set unknown {}
+    set first   1
+    while {[gets $channel line] >= 0} {
+        set name [lindex [split [string trim $line] \t] 0]
+        if {$first && $name eq "instance"} {
+            set first 0
+            continue
+        }
+        set first 0
+        if {$name eq "" || [string index $name 0] eq "#"} {
+            continue
+        }
+        if {$name ni $known} {
+            lappend unknown $name
+        }
+        lappend used $name
+    }
+    close $channel
+    record [expr {![llength $unknown]}] used_spares \
+        "[llength $used] spares used by $file_name, counted as design cells[misses $unknown]"
+    return $used
+}
+
+# Place of every spare in a DEF, read as text, so that a second layout
+# needs no second database
+proc read_spare_places {def_file} {
+    set places [dict create]
+    set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+    set channel [open $def_file r]
+    set inside 0
+    while {[gets $channel line] >= 0} {
+        if {!$inside} {
+            set inside [string match "COMPONENTS *" $line]
+            continue
+        }
+        if {[string match "END COMPONENTS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*- (spare_\S+) (\S+) .*\+ (FIXED|PLACED|COVER) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} \
+                $line -> name master status x y orient]} {
+            dict set places $name [list $master $status $x $y [dict get $orients $orient]]
+        }
+    }
+    close $channel
+    return $places
+}
+
+# Instances of a scan chain table, by its instance column
+proc read_chain_instances {file_name} {
+    set channel [open $file_name r]
+    set column  [lsearch -exact [split [gets $channel] \t] instance]
+    if {$column < 0} {
+        close $channel
+        error "$file_name has no instance column"
+    }
+    set names [dict create]
+    while {[gets $channel line] >= 0} {
+        dict set names [lindex [split $line \t] $column] 1
+    }
+    close $channel
+    return $names
+}

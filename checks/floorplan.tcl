@@ -27,6 +27,10 @@ set chain_spread           0.10
 set non_scan_flops         {u_clock_mux.u_hi_sync u_clock_mux.u_hi_enable
                             u_clock_mux.u_lo_sync u_clock_mux.u_lo_enable}
 set top_signal_layer       7
+set spare_spacing_window   0.20
+set spare_point_distance   5.0
+set spare_coverage_limit   21.0
+set coverage_step          1.0
 set settings_expected      [dict create \
     core_utilization [expr {$target_utilization / 100.0}] \
     core_aspect      $target_aspect \
@@ -52,6 +56,14 @@ set core_bottom [microns [$core yMin]]
 set core_right  [microns [$core xMax]]
 set core_top    [microns [$core yMax]]
 set core_area   [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+# Spares that an ECO connected count as design cells.
+set spare_table [read_spare_table [environment_value SPARE_TABLE $build_dir/spares.tsv]]
+set used_spares [read_used_spares [dict keys $spare_table]]
+
+proc is_unused_spare {name} {
+    return [expr {[llength [spare_parts $name]] && $name ni $::used_spares}]
+}
 
 # ----------------------------------------------------------------------------
 # Flow settings
@@ -99,7 +111,8 @@ record [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_tolerance}] outline
 
 # The outline was sized from the synthesized cells and the macros. Scan flops
 # count at the area of the flops they replaced, and the buffers of placement,
-# taps and fill are left out, so the start can be seen in the placed design.
+# spares, taps and fill are left out, so the start can be seen in the placed
+# design.
 set placed_area 0.0
 set start_area  0.0
 foreach inst [$block getInsts] {
@@ -109,7 +122,7 @@ foreach inst [$block getInsts] {
     }
     set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set placed_area [expr {$placed_area + $area}]
-    if {[$inst getSourceType] eq "TIMING" || [is_tap $master]} {
+    if {[$inst getSourceType] eq "TIMING" || [is_tap $master] || [llength [spare_parts [$inst getName]]]} {
         continue
     }
     if {[regexp {^SDFH(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] -> suffix]} {
@@ -331,17 +344,18 @@ record [expr {[llength $layer_misses] == 0}] pin_layers \
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Clock domain of every register, by the root its clock pin reaches
+# Clock domain of every register, by the root its clock pin reaches. Unused
+# spare flops are tied and belong to no chain.
 set domains [dict create]
 set unknown {}
 set non_scan {}
 set scan_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [regexp {^ICG} [$master getName]]} {
+    set name [plain_name [$inst getName]]
+    if {![$master isSequential] || [regexp {^ICG} [$master getName]] || [is_unused_spare $name]} {
         continue
     }
-    set name [plain_name [$inst getName]]
     set root [clock_root [$inst findITerm CLK]]
     dict set domains $name $root
     if {$root eq ""} {
@@ -394,7 +408,7 @@ for {set index 0} {$index < $pixel_chain_count + $ring_chain_count} {incr index}
     }
     set foreign {}
     foreach name $order {
-        if {[dict get $domains $name] ne $wanted_domain} {
+        if {![dict exists $domains $name] || [dict get $domains $name] ne $wanted_domain} {
             lappend foreign $name
         }
     }
@@ -424,5 +438,236 @@ record [expr {$spread <= $chain_spread}] chain_lengths \
         [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] [expr {100 * $spread}] $mean [expr {100 * $chain_spread}]]
 record [expr {[dict size $chained] == $scan_count}] chain_coverage \
     "[dict size $chained] of $scan_count scan flops on a chain"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every cell of the layout with a spare name, used ones included, since an
+# ECO keeps the count of each cluster
+set cluster_cells [dict create]
+foreach inst [$block getInsts] {
+    set name  [plain_name [$inst getName]]
+    set parts [spare_parts $name]
+    if {[llength $parts]} {
+        dict lappend cluster_cells [lindex $parts 0] $inst
+    }
+}
+set grid_points [dict create]
+dict for {name row} $spare_table {
+    dict set grid_points [dict get $row cluster] \
+        [list [dict get $row grid_x] [dict get $row grid_y] [dict get $row pitch] [dict get $row kind]]
+}
+
+# Mix of each cluster
+set wrong_clusters {}
+foreach cluster [lsort -unique [concat [dict keys $grid_points] [dict keys $cluster_cells]]] {
+    set present [dict create]
+    set faults  {}
+    foreach inst [expr {[dict exists $cluster_cells $cluster] ? [dict get $cluster_cells $cluster] : {}}] {
+        set name [plain_name [$inst getName]]
+        dict set present $name 1
+        if {[is_unused_spare $name] && [[$inst getMaster] getName] ne [spare_master [lindex [spare_parts $name] 1]]} {
+            lappend faults "$name is [[$inst getMaster] getName]"
+        }
+    }
+    dict for {kind entry} $spare_mix {
+        for {set index 0} {$index < [lindex $entry 0]} {incr index} {
+            if {![dict exists $present spare_${cluster}_$kind$index]} {
+                lappend faults "spare_${cluster}_$kind$index missing"
+            }
+        }
+    }
+    if {![dict exists $grid_points $cluster]} {
+        lappend faults "$cluster not in the table"
+    }
+    if {[llength $faults]} {
+        lappend wrong_clusters "$cluster: [join $faults {, }]"
+    }
+}
+record [expr {[dict size $cluster_cells] > 0 && ![llength $wrong_clusters]}] spare_clusters \
+    "[dict size $cluster_cells] clusters of $spare_cluster_size cells, each the mix of its kinds and masters[misses $wrong_clusters]"
+
+# The flow cuts each core side into the fewest tiles no longer than the
+# pitch, which with four or more pitches along a side gives tiles of at least
+# 0.8 of the pitch, and moves each point to free area inside its tile. So a
+# point's nearest neighbour is held within 20% of its pitch, or of the dense
+# pitch where the main and the dense grid meet.
+set spacing_misses {}
+set spacings [dict create main {} dense {}]
+dict for {cluster point} $grid_points {
+    lassign $point x y pitch kind
+    set wanted [expr {$kind eq "dense" ? $spare_pitch / 2.0 : $spare_pitch}]
+    if {abs($pitch - $wanted) > 1e-6} {
+        lappend spacing_misses "$cluster $kind pitch $pitch um"
+    }
+    set nearest 1e9
+    set neighbour_pitch $wanted
+    dict for {other other_point} $grid_points {
+        lassign $other_point other_x other_y other_pitch
+        set distance [expr {hypot($x - $other_x, $y - $other_y)}]
+        if {$other ne $cluster && $distance < $nearest} {
+            set nearest $distance
+            set neighbour_pitch $other_pitch
+        }
+    }
+    if {[dict size $grid_points] < 2} {
+        continue
+    }
+    dict lappend spacings $kind $nearest
+    set low  [expr {(1.0 - $spare_spacing_window) * min($wanted, $neighbour_pitch)}]
+    set high [expr {(1.0 + $spare_spacing_window) * $wanted}]
+    if {$nearest < $low || $nearest > $high} {
+        lappend spacing_misses [format "%s %.2f um (%.1f to %.1f)" $cluster $nearest $low $high]
+    }
+}
+set spacing_text {}
+dict for {kind values} $spacings {
+    if {[llength $values]} {
+        lappend spacing_text [format "%s %d points %.2f to %.2f um, mean %.2f" $kind [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+}
+report_figure spare_grid_spacing "nearest grid point: [join $spacing_text {, }]"
+record [expr {[dict size $grid_points] > 1 && ![llength $spacing_misses]}] spare_grid_pitch \
+    [format "nearest neighbour within %.0f%% of the pitch, %.1f um main and %.1f um dense%s" \
+        [expr {100 * $spare_spacing_window}] $spare_pitch [expr {$spare_pitch / 2.0}] [misses $spacing_misses]]
+
+# A cluster stands in two rows of about 5 um centred on its grid point, and
+# legalization moves it by a few sites, so each cell's centre is held within
+# 5 um of the point.
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}] \
+                 [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]]
+}
+
+set farthest 0.0
+set strayed {}
+dict for {cluster insts} $cluster_cells {
+    if {![dict exists $grid_points $cluster]} {
+        continue
+    }
+    lassign [dict get $grid_points $cluster] grid_x grid_y
+    foreach inst $insts {
+        lassign [cell_centre $inst] x y
+        set distance [expr {hypot($x - $grid_x, $y - $grid_y)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $spare_point_distance} {
+            lappend strayed [format "%s %.2f um" [plain_name [$inst getName]] $distance]
+        }
+    }
+}
+record [expr {[dict size $cluster_cells] > 0 && ![llength $strayed]}] spare_grid_distance \
+    [format "farthest spare %.2f um from its grid point (limit %.1f um)%s" $farthest $spare_point_distance [misses $strayed]]
+
+# No spare on a macro, a halo or a placement blockage
+set keep_out_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out_boxes [list [plain_macro $inst] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_out_boxes [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set intruding {}
+dict for {cluster insts} $cluster_cells {
+    foreach inst $insts {
+        foreach keep_out $keep_out_boxes {
+            lassign $keep_out owner left bottom right top
+            if {[overlaps [$inst getBBox] $left $bottom $right $top]} {
+                lappend intruding "[plain_name [$inst getName]] on $owner"
+            }
+        }
+    }
+}
+record [expr {[dict size $cluster_cells] > 0 && ![llength $intruding]}] spare_keep_outs \
+    "no spare on a macro with its [format %.1f $macro_halo] um halo or on a placement blockage[misses $intruding]"
+
+# Coverage. Every point of a 1 um lattice over the core, less the macros with
+# their halos, is measured to the centre of the nearest cluster. The limit is
+# the plan's 21 um, half the diagonal of a 30 um square. The pin channels,
+# where no cluster may stand, are measured again apart for comparison.
+set centres {}
+dict for {cluster insts} $cluster_cells {
+    set left 1e9
+    set bottom 1e9
+    set right -1e9
+    set top -1e9
+    foreach inst $insts {
+        set box    [$inst getBBox]
+        set left   [expr {min($left, [microns [$box xMin]])}]
+        set bottom [expr {min($bottom, [microns [$box yMin]])}]
+        set right  [expr {max($right, [microns [$box xMax]])}]
+        set top    [expr {max($top, [microns [$box yMax]])}]
+    }
+    lappend centres [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+}
+set macro_boxes   {}
+set channel_boxes {}
+foreach keep_out $keep_out_boxes {
+    lassign $keep_out owner left bottom right top
+    set box [list [microns $left] [microns $bottom] [microns $right] [microns $top]]
+    if {$owner eq "blockage"} {
+        lappend channel_boxes $box
+    } else {
+        lappend macro_boxes $box
+    }
+}
+
+proc inside_any {x y boxes} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc point_text {point} {
+    return [expr {[llength $point] ? [format "%.1f %.1f um" {*}$point] : "no point"}]
+}
+
+set samples 0
+set worst 0.0
+set worst_point {}
+set worst_outside 0.0
+set worst_outside_point {}
+for {set x [expr {$core_left + $coverage_step / 2}]} {$x < $core_right && [llength $centres]} {set x [expr {$x + $coverage_step}]} {
+    for {set y [expr {$core_bottom + $coverage_step / 2}]} {$y < $core_top} {set y [expr {$y + $coverage_step}]} {
+        if {[inside_any $x $y $macro_boxes]} {
+            continue
+        }
+        incr samples
+        set nearest 1e9
+        foreach centre $centres {
+            lassign $centre centre_x centre_y
+            set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_point [list $x $y]
+        }
+        if {$nearest > $worst_outside && ![inside_any $x $y $channel_boxes]} {
+            set worst_outside $nearest
+            set worst_outside_point [list $x $y]
+        }
+    }
+}
+# The pin channels between facing SRAMs are the macros' pin access areas,
+# which hold no cluster by plan and no logic but the macros' repeaters, so the
+# limit holds over the rest of the standard-cell area. The figure over the
+# channels as well is printed beside it.
+record [expr {$samples > 0 && $worst_outside <= $spare_coverage_limit}] spare_coverage \
+    [format "%.1f um at %s to the nearest of %d clusters, pin channels left out, over %d lattice points (limit %.1f um)" \
+        $worst_outside [point_text $worst_outside_point] [llength $centres] $samples $spare_coverage_limit]
+report_figure spare_coverage_channels \
+    [format "%.1f um at %s with the pin channels included" $worst [point_text $worst_point]]
 
 finish floorplan
