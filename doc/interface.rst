@@ -21,6 +21,12 @@ block specification*. This document gives everything that is seen at the
 ports and registers, the outcome wherever two requests meet on one address or
 resource, and the rules that the neighbouring units must keep.
 
+Two revisions of the block exist, and software tells them apart by the ID
+register. Revision 1 (ID 0x4F564C01) is the base layout. Revision 2 (ID
+0x4F564C02) is the same layout after a metal-only change that adds the
+write_refused bit of STATUS. Everything else is identical in both, and nothing
+in the pixel domain differs.
+
 2 Ports
 =======
 
@@ -217,8 +223,8 @@ ring-side copy.
 ====== ================ ====== ========== ======= ===================================================
 Addr   Name             Access Reset      Active  Contents
 ====== ================ ====== ========== ======= ===================================================
-0x000  ID               RO     0x4F564C01         block identifier
-0x001  STATUS           RO     see 5.3            state of the pixel domain and the copy
+0x000  ID               RO     0x4F564C02         block identifier and revision, 0x4F564C01 in revision 1
+0x001  STATUS           RO     see 5.3            state of the pixel domain and the copy, bit 3 cleared by writing 1
 0x002  FRAME_COUNT      RO     0                  completed frame-start copies since the ring reset
 0x003  CURVE_FIFO_FREE  RO     4                  [3:0] free entries of the four-entry curve FIFO
 0x004  CTRL             RW     0          yes     enables, plane order and bank selects, see 5.2
@@ -268,7 +274,28 @@ Bit   Field                   Meaning when 1
 0     pixel_reset             the pixel domain is in reset
 1     copy_in_progress        a frame-start copy holds the ring side frozen
 2     first_copy_done         the first copy after the last pixel reset has completed
+3     write_refused           a write was refused since the bit was last cleared (revision 2)
 ===== ======================= ============================================================
+
+Bit 3 is kept in the ring domain and exists in revision 2 only. Revision 1
+reads it as 0. In revision 2 it behaves as follows.
+
+- It is set at the end of the ring clock that carries the header of a refused
+  write, for each of the three causes of section 4.2, and reads 1 from the
+  next clock on.
+- A write to STATUS with data bit 3 at 1 clears it at the end of the clock
+  that carries the data word. The write is accepted and acknowledged, as every
+  write to a read-only address, and is never refused, because STATUS is not a
+  setting. The other data bits are ignored.
+- A write to STATUS with data bit 3 at 0 changes nothing.
+- If a refusal and a clearing write take effect in one clock, the bit stays
+  set. At this node they cannot, because each clock carries one word and a
+  refusal is taken at a header and a clearing write at a data word. A refused
+  header in the clock right after a clearing data word sets the bit again.
+- Reading STATUS never changes it.
+- The ring reset clears it, and it reads 0 in the first clock after the reset
+  ends. The pixel reset does not change it directly, but the writes that the
+  pixel reset causes to be refused set it, as any refusal does (section 10.1).
 
 5.4 Plane registers
 -------------------
@@ -491,6 +518,9 @@ SRAMs are kept. The ring node forwards and answers as usual. It accepts
 writes to settings, which change only the ring-side copies. It refuses writes
 to the CURVE_ADDR and CURVE_DATA registers while STATUS bit 0 is 1, and curve
 words already in the FIFO are kept.
+In revision 2 each of these refusals sets STATUS bit 3, and so does a
+settings or curve write refused during the copy that follows the reset, while
+STATUS bit 1 is 1.
 
 In the first clock after the reset ends, the west stream and the cursor port
 take positions and beats as usual. The copy of section 6 runs at once, and
@@ -510,8 +540,9 @@ falls to the second edge after it rises, give or take one clock.
 
 While the ring node is in reset, ``ring_out_valid`` is 0 and words presented
 on ``ring_in`` are lost, neither forwarded nor taken, packets for other nodes
-included. The ring-side copies, the curve address registers and FRAME_COUNT
-return to their reset values, and the curve words in the FIFO are lost. The
+included. The ring-side copies, the curve address registers, FRAME_COUNT and,
+in revision 2, STATUS bit 3 return to their reset values, and the curve words
+in the FIFO are lost. The
 pixel streams run on with the active copies that they have.
 
 In the first clock after the node leaves reset, a word presented on
@@ -598,6 +629,14 @@ resource is given below. Where the order is free, the table says so.
    * - A settings write arrives during a pixel reset.
      - It is accepted into the ring-side copy and becomes active at the
        reset-exit copy, if it was accepted before that copy's freeze.
+   * - A write is refused around a clearing write to STATUS (revision 2).
+     - Each event takes effect at the end of its own clock, in ring order. A
+       refusal after the clearing data word leaves bit 3 set, and a clearing
+       write after a refusal leaves it clear. A refusal and a clearing write in
+       one clock would leave it set.
+   * - STATUS is read in the clock after a refusal (revision 2).
+     - The read returns bit 3 set, because the bit is set at the end of the
+       refused header's clock and the read's data word comes later.
    * - A curve write arrives during a pixel reset.
      - It is refused while STATUS bit 0 is 1. A word accepted in the few ring
        clocks before the ring side sees the reset stays in the FIFO and is
