@@ -177,9 +177,11 @@ $(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off, then the project's own checks on the placed and the
-# final layout. The chains are stitched again after the clock tree, so the
-# netlist of that stage is proved equal to the RTL as well.
+# The whole sign-off of the base, then the project's own checks on its placed
+# layout, on every stage from detailed placement on and on its final layout,
+# and then the same for the layout of ECO 1 (eco/eco.mk). The chains are
+# stitched again after the clock tree, so the netlist of that stage is proved
+# equal to the RTL as well.
 FINAL_DEF     = $(BUILD_DIR)/6_final.def
 FINAL_SPEF    = $(BUILD_DIR)/6_final.spef
 
@@ -194,6 +196,8 @@ signoff: gds views
 	$(MAKE) check-capture
 	$(MAKE) check-cells-stages
 	$(MAKE) check-views
+	$(MAKE) power-lo power-idle
+	$(MAKE) eco-signoff
 
 clean:
 	rm -rf $(BUILD_DIR)
