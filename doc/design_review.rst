@@ -23,7 +23,8 @@ active copies, the ring-side registers and the cursor buffer, was reviewed in
 the same way from the requirements and the changed plan. Streaming in hi and
 lo, ring and curve writes, the frame-start copy, cursor reads and writes, and
 each reset alone with the first access after it showed no fault. Its faults
-are P1 to P5.
+are P1 to P5. The spare-cell base and the first metal-only change of release
+1.2 were reviewed in the same way, and their faults are E1 to E5.
 
 A fault is serious when a reachable case breaks a requirement, loses data or
 stops the block. It is minor when it gives a wrong result in a corner case or
@@ -375,3 +376,68 @@ The faults, their fixes and their coverage are listed below.
        the power report; bench: curve loads of up to 128 words after one
        address write in every case, read back through the pixel path; run:
        insertion-delay item of the clock check (``make check-clocks``)
+   * - E1
+     - Every spare marked dont-touch, the spare flops included, stops the
+       base at the clock tree, because the tree builder stops on a
+       dont-touch flop. Integration ends after global placement and would not
+       show it.
+     - serious
+     - The spare gates, buffers and tie cells and the tie nets are
+       dont-touch, and the spare flops are FIXED only. The cell check confirms
+       after each stage that every spare keeps its master, place and ties and
+       is in no chain, tree or hold repair.
+     - run: the base built to GDS by ``make signoff``; run: cell check on the
+       DEF of every stage from detailed placement to the final layout
+       (``make check-cells-stages``), which fails on 13 broken copies
+       (``make fault_spares``)
+   * - E2
+     - Incremental routing on the routed database moves neighbouring wires
+       and clock trunks, whatever their wire type. The change lies beside the
+       ring node, about 25 um from the clk_pix root, so a moved trunk would
+       change the skew (77.3 of 80 ps at SS in release 1.1), the port
+       register spread, the insertion delay and the SRAM hold, and no SLVT
+       clock cell may be added to repair it.
+     - serious
+     - Only the touched nets are routed, in a scratch session read from the
+       patched DEF with every other net made special with its wires, and
+       their wiring is spliced into the patched DEF. A goal of the ECO's
+       sign-off holds the rerouted nets to exactly the touched ones.
+     - run: the ECO sign-off's frozen check and its nets_rerouted goal; run:
+       clock check on the ECO layout (``make eco-checks``)
+   * - E3
+     - One committed chain order cannot serve both layouts. The ECO flop adds
+       a stage and, through SDFHx1's QN, an inversion, so either the base's
+       or the ECO's flush fails, and a committed order goes stale whenever
+       placement changes.
+     - serious
+     - The ECO script writes the ECO's chain table from the base's own
+       stitching output beside the ECO database, and each scan shift
+       simulation reads the table of its own layout. No committed file holds
+       a chain order.
+     - run: scan shift simulation through every chain of the base and of the
+       ECO layout (``make sim_scan_shift``, ``make eco-checks``)
+   * - E4
+     - The plan's pixel-reset case expected the bit unchanged. A pixel reset
+       refuses curve writes, and the copy that follows it refuses settings,
+       so a correct design sets the bit under traffic. The first access after
+       the pixel reset ends was missing.
+     - serious
+     - Three cases: a pixel reset in mid-traffic, in which exactly the refused
+       writes set the bit, one with no refused write, which leaves it
+       unchanged, and a curve write and a STATUS read in the first ring cycle
+       after rst_pix_n is released.
+     - bench: run write_refused of the patched bench, with four pixel resets
+       in mid-traffic and STATUS read after every write attempt, a pixel reset
+       with no refused write, and a curve write and a STATUS read in the
+       first ring clock after rst_pix_n rises; every STATUS read of every run
+       compared with the bench's own count of refused writes
+   * - E5
+     - The spare rules of the project's checks fail on the ECO layout, where
+       the used flop stands on a ring leaf and in a chain.
+     - minor
+     - The ECO script lists the used spares. The rules hold for the unused
+       ones, the used ones count as design cells, and the count of cells in
+       each cluster stays the base's.
+     - run: cell, clock and floorplan checks on the ECO layout
+       (``make eco-checks``); run: the same checks on a broken copy with and
+       without the list of used spares (``make fault_spares``)

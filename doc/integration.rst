@@ -17,29 +17,39 @@ specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The figures below come from release 1.1. Run 018 of ``runs/runs.csv`` is
-the whole sign-off run on its routed layout, and the project's own checks on
-the same layout are cited as the run 018 layout. Run 018 ended with the
-following line::
+The chip receives the layout of ECO 1, revision 2 of the block, which reads
+ID 0x4F564C02 and has STATUS bit 3 (write_refused). It is the base layout of
+release 1.2 with a change in the metal and via layers alone: every cell,
+fill included, every pin and the outline are the base's, and so are V7, M8,
+V8 and M9. M1 to M7 and V1 to V6 change. The base, revision 1, reads ID
+0x4F564C01 and is built from the same commit, but it is not handed off.
+Software tells the two apart by the ID (*OVL interface specification*,
+section 1).
 
-    SIGNOFF PASS ovl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The figures below come from release 1.2. Run 021 of ``runs/runs.csv`` is the
+whole sign-off run of the ECO layout, and the project's own checks on the
+same layout are cited as the run 021 layout. Run 021 ended with the following
+line::
 
-Release 1.1 is therefore signed off in modes hi, lo and shift on one layout.
-The goals check of run 018 measured 26.901 mW of logic power against the goal
-of at most 28.0 mW, and 59.842 mW in all against at most 62.0 mW. These are
-the two power goals of the *OVL block specification*, section 10. The
-project's own checks also passed on the run 018 layout:
+    SIGNOFF PASS ovl_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.2 is therefore signed off in modes hi, lo and shift on one layout,
+and so is its base (run 020). The goals check of run 021 measured 27.086 mW
+of logic power against the goal of at most 28.0 mW, and 60.026 mW in all
+against at most 62.0 mW. These are the two power goals of the *OVL block
+specification*, section 10. The project's own checks also passed on the run
+021 layout:
 
 - clock skew and insertion delay in hi and lo at every corner
 - scan capture timing at SS and FF
-- cell count, SLVT share, floorplan and scan chains
+- cell count, SLVT share, spare cells, floorplan and scan chains
 - the nine timing views
-- clock gate savings, and power in lo and with no pixels
-- the scan shift simulation
-- equivalence of the placed and the clock tree netlists with the RTL
+- power in lo and with no pixels
+- the scan shift simulation, with the ECO layout's own chain table
+- the switching simulation on the patched RTL
 
-The switching, four-state reset, gated reset, cursor copy and latency
-simulations run on the RTL alone, and they passed on the release 1.1 RTL.
+The four-state reset, gated reset, cursor copy and latency simulations run on
+the RTL alone, and they passed on the release 1.1 RTL, which the base keeps.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates and
 are marked so.
@@ -47,10 +57,10 @@ are marked so.
 2 Views
 =======
 
-The views are built by ``make views`` from the routed database and land in
-``build/flow/ovl/views/``. They are listed in the next table. The views of the
-run 018 layout were built and passed ``make check-views`` in all nine modes
-and corners.
+The views are built by ``make eco-views`` from the routed database of the ECO
+layout and land in ``build/eco/flow/views/``. They are listed in the next
+table. The views of the run 021 layout were built and passed
+``make check-views`` in all nine modes and corners.
 
 =========== ============================================== ============================================
 View        File                                           Content
@@ -67,10 +77,11 @@ Constraints ``ovl_hi.sdc``, ``ovl_lo.sdc``,                the block's constrain
             ``ovl_shift.sdc``                              written after the clock tree was built
 =========== ============================================== ============================================
 
-The routed database is ``build/flow/ovl/6_final.odb``, in the format of the
+The routed database is ``build/eco/flow/6_final.odb``, in the format of the
 layout tool named in ``tools/README.rst``, and ``6_final.def`` holds the same
-layout for other tools. The scan chain order is ``build/flow/ovl/scan_chains.tsv``
-(section 7).
+layout for other tools. The scan chain order is ``build/eco/flow/scan_chains.tsv``
+(section 7). The spares that the ECO used and the nets that it rerouted are
+listed in ``spares_used.tsv`` and ``touched_nets.txt`` beside them.
 
 The corners are those of the ASAP7 libraries, given below.
 
@@ -112,8 +123,10 @@ and strap directions against the chip's.
 Every signal pin stands exactly where release 1.0 placed it. The flow takes
 the pins from a table written from release 1.0's routed DEF, and the 302
 signal pins and both supply pins of the routed layout of run 018 agree with
-those of release 1.0 in layer, shape and position. A chip route made to the
-pins of release 1.0 therefore serves release 1.1 unchanged. Each pin is a
+those of release 1.0 in layer, shape and position. Sign-off's frozen check
+of run 021 found the pins of the ECO layout equal to those of the base of
+release 1.2, which takes them from the same table. A chip route made to the
+pins of release 1.0 therefore serves release 1.2 unchanged. Each pin is a
 shape at the block edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7,
 on a routing track of its layer. The pins are placed by edge as follows.
 
@@ -210,15 +223,15 @@ Sign-off measured the block's own drop with every M9 strap fed at its pins.
 Item                                mV       Share of 0.70 V
 =================================== ======== =======================
 limit on each rail                  21.0     3.00%
-block grid, worst rail (run 018)    4.4      0.63%
-left to the chip's grid and bumps   16.6     2.37%
+block grid, worst rail (run 021)    8.7      1.25%
+left to the chip's grid and bumps   12.3     1.75%
 =================================== ======== =======================
 
 The block figure takes each curve SRAM at 3.5 mW and the cursor buffer at
 its Liberty power in the window plus 0.87 mW, about 1.4 mW, all at 1.06 GHz
 over the streaming window of the hi workload. The worst point is on VSS at a
-clock leaf buffer in the channel between ``u_p1_eotf_g`` and ``u_p1_eotf_b``
-(x = 163.8 um, y = 22.7 um). These macro powers are estimates (section 2).
+clock buffer at the top edge of the SRAM row below the clock root (x = 163.1
+um, y = 77.8 um). These macro powers are estimates (section 2).
 
 4.4 Power by mode
 -----------------
@@ -236,10 +249,10 @@ with the macro settings of the limits included in the totals.
 =============================== ========= ========= ===========================
 Item                            Total     Logic     Source
 =============================== ========= ========= ===========================
-mode hi, streaming              59.8      26.9      sign-off, run 018
-mode lo, streaming              36.9      15.5      own, run 018 layout
-mode hi, no pixels              35.9      3.6       own, run 018 layout
-mode lo, no pixels              23.2      2.2       own, run 018 layout
+mode hi, streaming              60.0      27.1      sign-off, run 021
+mode lo, streaming              37.0      15.6      own, run 021 layout
+mode hi, no pixels              35.8      3.5       own, run 021 layout
+mode lo, no pixels              23.2      2.1       own, run 021 layout
 scan shift                                          not measured
 =============================== ========= ========= ===========================
 
@@ -316,15 +329,15 @@ timed. The gated sinks are those behind the nine clk_pix gates.
 ======================================= ======== ======== ======== ================================
 Figure                                  SS       TT       FF       Source
 ======================================= ======== ======== ======== ================================
-clk_hi to clk_pix root (mux output)     50.9 ps  38.9 ps  32.4 ps  check-clocks, run 018 layout
-clk_hi to the port registers, mean      239.8 ps 186.4 ps 157.9 ps check-clocks, run 018 layout
-clk_hi to any clk_pix sink, longest     264.9 ps 200.9 ps 167.3 ps check-clocks, run 018 layout
-clk_pix skew over every sink, hi and lo 77.3 ps  57.0 ps  48.4 ps  check-clocks, run 018 layout
-clk_pix skew over the gated sinks       77.3 ps  55.9 ps  45.1 ps  check-clocks, run 018 layout
-clk_pix skew over the ungated sinks     69.8 ps  55.4 ps  48.4 ps  check-clocks, run 018 layout
-clk_vid to the port registers, mean     238.5 ps 185.3 ps 157.0 ps check-clocks, run 018 layout
-clk_ring to its port registers, mean    269.4 ps 208.2 ps 175.8 ps sign-off, run 018
-clk_scan to the port registers, mean    240.4 ps 185.7 ps 156.6 ps sign-off, run 018
+clk_hi to clk_pix root (mux output)     54.2 ps  41.2 ps  34.1 ps  check-clocks, run 021 layout
+clk_hi to the port registers, mean      230.7 ps 180.6 ps 154.0 ps check-clocks, run 021 layout
+clk_hi to any clk_pix sink, longest     246.8 ps 196.7 ps 170.6 ps check-clocks, run 021 layout
+clk_pix skew over every sink, hi and lo 48.1 ps  43.4 ps  41.6 ps  check-clocks, run 021 layout
+clk_pix skew over the gated sinks       32.0 ps  23.6 ps  21.7 ps  check-clocks, run 021 layout
+clk_pix skew over the ungated sinks     48.1 ps  43.4 ps  41.6 ps  check-clocks, run 021 layout
+clk_vid to the port registers, mean     229.3 ps 179.5 ps 153.0 ps check-clocks, run 021 layout
+clk_ring to its port registers, mean    247.2 ps 191.3 ps 161.8 ps sign-off, run 021
+clk_scan to the port registers, mean    223.9 ps 172.8 ps 145.6 ps sign-off, run 021
 ======================================= ======== ======== ======== ================================
 
 clk_ring arrives later than clk_pix on purpose, because its tree is delayed
@@ -399,8 +412,9 @@ loading and section 11 for writes that meet a copy or a reset.
 ======
 
 Every functional flop is a scan flop, except the four falling-edge flops of
-the clock mux. There are 16 chains, each on one clock tree, listed below from
-the chain order of the routed layout of run 018.
+the clock mux. The 91 spare flops that ECO 1 left unused are in no chain,
+and their inputs are tied low. There are 16 chains, each on one clock tree, listed below from
+the chain order of the routed layout of run 021.
 
 ========= ========= =============== ==================== =========================
 Chains    Tree      Flops a chain   scan_in, scan_out    Port timing
@@ -417,13 +431,17 @@ register and the cursor buffer are clocked while the chains shift. The scan
 inputs have an input delay of 40% and the scan outputs an output delay of 45%
 of the clk_scan period.
 
-The chain order is written by the flow to ``build/flow/ovl/scan_chains.tsv``
-with one row per flop: chain, clock, position from scan_in, instance and
+The chain order of the base is written by the flow to
+``build/flow/ovl/scan_chains.tsv``, and that of the ECO layout by the ECO's
+script to ``build/eco/flow/scan_chains.tsv``. The ECO's spare flop stands in
+chain 13, which it lengthens by one flop and one inversion, so the pattern
+generator must take the table of the layout that it tests. Each table has
+one row per flop: chain, clock, position from scan_in, instance and
 whether the flop holds its bit inverted. ASAP7's SDFHx1 has only an inverted
 output, so a chain may invert between scan_in and scan_out, and the pattern
 generator must take the polarity of each position from that file. The scan
 shift simulation (``make sim_scan_shift``) shifts a pattern through every
-chain of the routed netlist in that order, and it passed on the run 018
+chain of the routed netlist in that order, and it passed on the run 021
 layout.
 
 Capture, with scan_mode at 1 and scan_en at 0, is not one of the three modes

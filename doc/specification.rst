@@ -933,7 +933,9 @@ Power is judged over the streaming part of that workload, 16,030 to 19,010 ns
 them, the pipeline full), at TT. The logic power, the total less the macro
 power with its settings, must be at most 28.0 mW, and the total at most
 62.0 mW. Release 1.1 draws 26.9 mW of logic power and 59.8 mW in all there
-(run 018), against 32.1 and 67.5 mW for release 1.0 (run 014). Release 1.0's
+(run 018), against 32.1 and 67.5 mW for release 1.0 (run 014). The base of
+release 1.2 draws 27.1 and 60.0 mW (run 020), and its ECO layout the same
+within 0.01 mW (run 021). Release 1.0's
 48.3 mW was the average over the whole workload run, most of which waits for
 ring writes with no pixels in the pipeline. The clock gates of section 4.6
 and the return of data-path cells from SLVT to LVT after routing make the
@@ -1001,6 +1003,11 @@ arrival of each SRAM against the registers around it was not measured again
 after release 1.0, in which it lay 12 to 49 ps before their mean arrival at
 SS, and between 1 ps after and 32 ps before it at FF (run 008).
 
+On the base of release 1.2 (run 020) the earliest sink at SS is
+``u_p1_eotf_g``'s clock pin, at 198.6 ps, and the cursor buffer's clock
+arrives later than in release 1.1, which brings the skew at SS from 77.3 to
+48.1 ps. Its inputs took 826 hold buffers, against 560.
+
 The skew target counts the SRAM clock pins among the sinks. The port
 registers are the west input and east output registers, the farthest apart of
 all sinks, so their skew has its own target (R10). The project's own scripts
@@ -1037,6 +1044,11 @@ Corrected plan                 about 61,000  trial synthesis at 8 knees, run 001
 Synthesized, with 10 macros    52,985        ``make synth-units``, release 1.1 RTL
 Placed                         55,649        ``make check-cells``, run 018 layout
 Routed, with tree and repair   58,499        ``make check-cells``, run 018 layout
+Placed, release 1.2 base       55,649        ``make check-cells``, run 020 layout,
+                                             966 spare cells apart
+Routed, release 1.2 base       59,109        ``make check-cells``, run 020 layout
+Routed, ECO 1                  59,155        ``make check-cells``, run 021 layout,
+                                             with the 46 spares that it used
 =============================  ============  =====================================
 
 Release 1.0 had 57,884 cells after synthesis, 60,943 after placement (run 008)
@@ -1063,6 +1075,9 @@ Register to register           371           330
 All hold buffers               2,291         3,028         1,454
 =============================  ============  ============  ============
 
+The base of release 1.2 has 2,870 hold buffers (run 020), 826 of them at
+the cursor buffer's inputs (section 11.2).
+
 Of the 2,291, 560 stand at the 264 inputs of the cursor buffer, against 1,076
 in run 017. Every one of its 545 write data buffers was added for the repair
 margin alone, with no mode or corner below zero before the repair.
@@ -1078,3 +1093,123 @@ clock gates and the slowest data paths. After routing, a flow stage returns
 data-path SLVT cells to LVT wherever every swapped cell keeps 15 ps of setup
 slack at SS in hi. It leaves 2,657 of the routed cells SLVT (4.5%, run 018
 layout), against 14.2% in release 1.0 (run 012).
+
+12 Spare cells and metal-only changes
+=====================================
+
+12.1 Clusters
+-------------
+
+The base layout holds 46 clusters of spare cells, so that a later functional
+change can be made in the metal and via layers alone. Each cluster holds the
+21 cells of the next table, all LVT, 2.52 um2 in all. The 46 clusters hold
+966 cells and 116.0 um2, 1.2% of the 9,486 um2 of standard cells of release
+1.1.
+
+====== ================ ===== ==============
+Kind   Cell             Count Inputs tied to
+====== ================ ===== ==============
+flop   SDFHx1           2     low
+nand   NAND2x1          4     low
+nor    NOR2x1           4     high
+inv    INVx1            2     low
+aoi    AOI22x1          1     low
+oai    OAI22x1          1     high
+xor    XOR2x1           1     low
+xnor   XNOR2x1          1     high
+mux    AO22x1           1     low
+buf    BUFx2            2     low
+tiehi  TIEHIx1          1
+tielo  TIELOx1          1
+====== ================ ===== ==============
+
+The kit has no 2-input multiplexer cell, so the cluster holds an AO22, which
+forms one with one of the cluster's inverters. The spare flop is the scan flop
+that the design uses, and its clock, D, SE and SI pins are tied low like the
+gate inputs. A cell is named ``spare_cNN_KINDn``, with the clusters numbered
+from the south-west, row by row. Every input is tied through the cluster's own
+tie cell, on the net ``spare_cNN_high`` or ``spare_cNN_low``, and never to a
+rail, so that a change frees a pin by cutting one wire. The outputs are
+unconnected. The tie-driven inputs are static, so the spares draw leakage
+only.
+
+12.2 Grid
+---------
+
+The clusters are made by a flow stage of their own, after global placement
+and before detailed placement. It cuts the core into tiles of about 30 um, 12
+columns of 27.77 um and 5 rows of 26.14 um, so that no point of a tile is
+more than 19.2 um from its centre. A tile whose centre lies within 10 um of
+the ring node's word pipeline, packet and ring output registers is cut into
+four, because the register decode and read logic there take most later
+changes. Each tile with at least 20% free area gets one cluster, at the free
+point nearest its centre. A point is free when it lies at least 3 um outside
+every macro halo and every pin channel blockage, and 5 um inside the core
+edge, where the port buffers stand. Of two points closer than half their
+pitch, the first is kept. Detailed placement legalizes the clusters next to
+their points, and they are FIXED from then on.
+
+The grid gives 38 clusters at the full pitch, 20 in the logic band and 18 in
+the gaps between the SRAM units and below the cursor buffer, and 8 at half
+pitch over the ring node (x = 141 to 196 um, y = 106 to 133 um). No point of
+the standard-cell area is more than 20.8 um from a cluster. The pin channels
+between facing SRAMs are the macros' pin access areas and hold no cluster, so
+the bottom of the first channel lies 44.6 um from the nearest one. Only the
+macros' repeaters stand there. The clusters of the placed base are shown
+below, in yellow.
+
+.. image:: ../runs/ovl_spares.png
+   :width: 600
+
+12.3 Protection
+---------------
+
+The spare gates, buffers and tie cells and the tie nets are dont-touch, so no
+repair, sizing, Vt or buffering step moves, sizes or removes them. The spare
+flops are FIXED but not dont-touch, because the tree builder stops on a
+dont-touch flop. Their tied inputs and unread outputs give no step anything
+to repair, and the scan stitching, the clock tree and the hold repair leave
+them out. The project's cell check counts the spares apart from the design's
+cells and confirms after every stage that each spare keeps its master, its
+place and its ties and is in no chain, tree or hold repair. The floorplan
+check holds the grid: the cells of each cluster, the pitch, and no spare
+over a macro, a halo or a blockage.
+
+12.4 Metal-only changes
+-----------------------
+
+A change is a script on the routed database of the base, which make builds
+from the committed files. It takes the nearest unused spares of each kind to
+the nets that they join, cuts each used input from its tie net, and uses only
+spares and wires, for its logic and for any timing repair. A spare flop takes
+its clock from the nearest ungated leaf net of its tree and joins the scan
+chain of that leaf, ahead of the nearest chained flop on it, so that the
+chain gains one stage and one inversion. The script writes the list of the
+used spares, the touched nets and the chain table of the new layout. The
+used spares then count as design cells, and the spare rules hold for the
+unused ones.
+
+Only the touched nets are routed again, in a scratch session read from the
+patched DEF in which every other net is made special, with its wires as
+special shapes, so that the router cannot move them. A net that lost a pin is
+routed anew, and a net that only gained pins keeps its wires and gets a
+branch. The routed nets' wiring is then spliced into the patched DEF, from
+which the final database is read. The router moves neighbouring wires and
+clock trunks, whatever their wire type, when it routes on the full database,
+and a moved clk_pix trunk would change the skew, the port register spread,
+the insertion delay and the SRAM hold.
+
+12.5 ECO 1
+----------
+
+ECO 1 makes revision 2 of the block: STATUS bit 3, write_refused, and the ID
+0x4F564C02 (*OVL interface specification*, section 5.3). The bit is one spare
+flop, which stores the bit and takes the ring reset through its D logic. Its
+set term is the claim of an untaken hop-0 write header that the node does not
+accept, read from the D input of the write_claimed register, and its clear
+term is the data word of an accepted write to STATUS with data bit 3 at 1.
+The read path adds the bit to the D input of the ring output register's bit
+3 during the data word of a claimed STATUS read, and at the ID address moves
+bits 0 and 1 of the same register's D inputs. The logic uses 45 spare gates,
+15 NAND2, 20 NOR2 and 10 inverters, and one spare flop, from 7 clusters of
+the ring node area. It touches 92 nets, 46 of them new.
