@@ -68,7 +68,7 @@ the layers whose wires or vias changed against the base.
 - D: as B with no global routing capacity on M5 to M7 and the detailed router
   free up to M7. This is the version kept.
 - E: the kept nets' wires made special shapes of their own net, routed on M2
-  to M4. The router found no access to 15 pins (DRT-0073), because it took
+  to M4. The router found no access to 15 pins, because it took
   those shapes as obstacles, and stopped.
 
 With D, sign-off's frozen check, run with every signal layer listed, found
