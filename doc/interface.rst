@@ -634,9 +634,9 @@ resource is given below. Where the order is free, the table says so.
        refusal after the clearing data word leaves bit 3 set, and a clearing
        write after a refusal leaves it clear. A refusal and a clearing write in
        one clock would leave it set.
-   * - STATUS is read in the clock after a refusal (revision 2).
+   * - STATUS is read right after a refused write (revision 2).
      - The read returns bit 3 set, because the bit is set at the end of the
-       refused header's clock and the read's data word comes later.
+       refused header's clock, before the data word of any later packet.
    * - A curve write arrives during a pixel reset.
      - It is refused while STATUS bit 0 is 1. A word accepted in the few ring
        clocks before the ring side sees the reset stays in the FIFO and is

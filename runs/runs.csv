@@ -22,3 +22,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 019,signoff,18.5,0.0,4.7,0,0,23890,58499,"release 1.1: make signoff RELEASE=1 on a clean checkout of 5165a75, SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 018"
 020,signoff,20.1,0.0,8.0,0,0,24072,59109,"base of release 1.2 with 46 spare clusters (966 cells): whole sign-off with --record, SIGNOFF PASS, power_mw 60.02, logic 27.08 mW, skew 48.1 ps at SS, 2,870 hold buffers, every own check passed"
 021,signoff,20.1,0.0,7.2,0,0,24072,59155,"ECO 1 on the run 020 base, 46 spares used and 92 nets rerouted in M1 to M7: whole sign-off of signoff/ovl_eco.toml with --record, SIGNOFF PASS, frozen base layers, pins, outline, V7 to M9, every own check passed"
+022,signoff,20.1,0.0,7.2,0,0,24072,59155,"release 1.2: make signoff RELEASE=1 on a clean checkout of v1.2 (128 min), base and ECO layout both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed on both, DEFs equal to runs 020 and 021"
