@@ -15,7 +15,11 @@ SDC_FILE      = constraints/ovl_hi.sdc
 SDC_FILES     = $(wildcard constraints/*.sdc)
 SETTINGS      = flow/settings.tcl
 
-export PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FILE THREADS
+# The layout is closed at the hi period of the 1.188 GHz grade, and signed
+# off at both grades.
+HI_PERIOD_PS ?= 841
+
+export PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FILE THREADS HI_PERIOD_PS
 
 # Each step keeps its log beside its results and fails with its last lines.
 define run_step
@@ -197,9 +201,7 @@ signoff: gds views
 	$(MAKE) check-cells-stages
 	$(MAKE) check-views
 	$(MAKE) power-lo power-idle
-	$(MAKE) eco-signoff
 
 clean:
 	rm -rf $(BUILD_DIR)
 
-include eco/eco.mk

@@ -69,11 +69,11 @@
     "plusargs": [
       "+test=hi_workload +case=stream +figure=hi_mpixels_per_s",
       "+test=lo_throughput +case=stream +clk_sel=1 +figure=lo_mpixels_per_s",
-      "+test=first_frame +case=first_frame",
+      "+test=first_frame_pq_tone +case=first_frame +second_case=pq_tone +vid_still",
       "+test=first_frame_lo +case=first_frame +clk_sel=1 +hi_still",
       "+test=curve_bank +case=curve_bank",
       "+test=curve_bank_lo +case=curve_bank +clk_sel=1 +ring_ns=3.7",
-      "+test=pq_tone +case=pq_tone +vid_still",
+      "+test=write_refused +case=write_refused",
       "+test=cursor +case=cursor",
       "+test=cursor_lo +case=cursor +clk_sel=1 +ring_ns=2.2",
       "+test=resets +case=resets",

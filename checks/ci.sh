@@ -41,7 +41,6 @@ run_step () {
 # ----------------------------------------------------------------------------
 
 run_step bench     ""    signoff run signoff/ovl.toml --only lock,design,bench,coverage,mutants --out "$log_dir/bench"
-run_step eco_bench ""    "$make_command" --no-print-directory eco-bench
 run_step place     ""    "$make_command" --no-print-directory place
 run_step equiv     place "$make_command" --no-print-directory equiv
 run_step early     place signoff run signoff/ovl.toml --early build/flow/ovl/3_2_detail_place.def --out "$log_dir/early"

@@ -13,9 +13,10 @@ from ovl_model import (
     CTRL_CURSOR_ENABLE, CTRL_OETF_BANK, CTRL_OUT_ENABLE, CTRL_P0_EOTF_BANK, CTRL_P1_EOTF_BANK,
     CTRL_PLANE0_ENABLE, CTRL_PLANE1_ENABLE, CTRL_PLANE_ORDER, FIFO_DEPTH, ID_VALUE, KNEES_MAX, LAYOUT,
     REG_BG_B, REG_BG_RG, REG_CTRL, REG_CURSOR_POS, REG_CURVE_ADDR, REG_CURVE_DATA, REG_FIFO_FREE, REG_ID,
-    REG_STATUS, SET_OUTPUT, SET_PLANE0, SET_PLANE1, CurveMemory, csc_coef_addr, csc_post_addr, csc_pre_addr,
+    REG_FRAME_COUNT, REG_STATUS, SET_OUTPUT, SET_PLANE0, SET_PLANE1, STATUS_COPY, STATUS_FIRST_COPY,
+    STATUS_PIXEL_RESET, STATUS_WRITE_REFUSED, CurveMemory, csc_coef_addr, csc_post_addr, csc_pre_addr,
     gamut_coef_addr, knee_addr, knee_slope_addr, output_code, sat_u16)
-from scenario import Frame, Scenario
+from scenario import RESET_CLEAR_STATUS, RESET_READ_STATUS, Frame, Scenario
 
 GENERATOR = "model/gen_cases.py"
 
@@ -678,13 +679,211 @@ def case_resets(scenario):
     scenario.end()
 
 
+def case_write_refused(scenario):
+    # STATUS bit 3 of revision 2 for each refusal cause, its clearing write,
+    # both resets and the first ring clock after each, and the new ID
+    generator = scenario.random
+    width, lines = 64, 4
+    scenario.power_on()
+    scenario.read(REG_ID, ID_VALUE)
+    scenario.status_read(False)
+
+    def pixels(x, y):
+        return (1, plane_word(generator.choice((1023, 1023, 0, 600)), 200 + 24 * (x % 5), 300 + 8 * y,
+                              generator.choice((380, 420))), 0, 0)
+
+    blue = 700
+    settings = background(3000, 1500, blue) + [(REG_CTRL, ctrl(plane1=False, banks=(1, 0, 1)))]
+    linear = [curves.transfer_words(curves.transfer_table("linear"))] * 3
+    load_set(scenario, SET_PLANE0, linear)
+    load_set(scenario, SET_OUTPUT, output_set("srgb"))
+    scenario.write_all(settings)
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Clearing writes with bit 3 at 1 and at 0, and reads, leave it at 0
+    scenario.read(REG_STATUS, 0, 0)
+    scenario.clear_refused()
+    scenario.status_read(False)
+    scenario.clear_refused(0xFFFF_FFF7)
+    scenario.status_read(False)
+    scenario.status_read(False)
+
+    # Settings write refused by the frame-start freeze, with a clearing write
+    # to STATUS after each accepted attempt. Reads, writes of bit 3 to other
+    # read-only and unmapped addresses whose low bits match STATUS, and a
+    # write to STATUS with bit 3 at 0 leave the bit set, and the clearing
+    # write is acknowledged.
+    def freeze_settings():
+        scenario.until_refused(REG_BG_B, blue, probe=True)
+        for repeat in range(3):
+            scenario.status_read(True)
+        for address in (REG_ID, REG_FRAME_COUNT, 0x011, 0x0F1, 0x301, 0xFF1):
+            scenario.write(address, STATUS_WRITE_REFUSED, accepted=True)
+        scenario.status_read(True)
+        scenario.clear_refused(0xFFFF_FFF7)
+        scenario.status_read(True)
+        scenario.clear_refused()
+        scenario.status_read(False)
+        scenario.status_read(False)
+
+    scenario.frame(Frame(width, lines, pixels), straddle=freeze_settings)
+
+    # Curve write refused by the freeze. The master rules let a clearing write
+    # follow a refusal only once the refused write has been repeated and
+    # taken, so the clearing write comes right after the taken repeat and
+    # leaves the bit at 0.
+    def freeze_curve():
+        scenario.until_refused(REG_CURVE_ADDR[SET_PLANE1], 0)
+        scenario.clear_refused()
+        scenario.status_read(False)
+
+    scenario.frame(Frame(width, lines, pixels), straddle=freeze_curve)
+
+    # CURVE_DATA that completes a word while CURVE_FIFO_FREE is 0: five
+    # output words fill the FIFO and the SRAM write behind it in active video.
+    # They start 40 clocks into the frame, once the first positions read the
+    # output curve, so that none of them is written at once.
+    def fifo_full():
+        words = output_set("hlg")[0]
+        scenario.wait_pixel(scenario.pixel_signal(len(scenario.cycles) + 40))
+        scenario.clear_refusals()
+        scenario.write(REG_CURVE_ADDR[SET_OUTPUT], 0)
+        for word in range(FIFO_DEPTH + 1):
+            for quarter in range(4):
+                scenario.write(REG_CURVE_DATA[SET_OUTPUT], (words[word] >> (32 * quarter)) & 0xFFFF_FFFF)
+        scenario.poll(REG_FIFO_FREE, 0, 0xF)
+        quarters = [(words[FIFO_DEPTH + 1] >> (32 * quarter)) & 0xFFFF_FFFF for quarter in range(4)]
+        for quarter in range(3):
+            scenario.write(REG_CURVE_DATA[SET_OUTPUT], quarters[quarter], accepted=True)
+        scenario.refused_write(REG_CURVE_DATA[SET_OUTPUT], quarters[3])
+        scenario.status_read(True, 0, STATUS_PIXEL_RESET | STATUS_COPY)
+        scenario.write(REG_CURVE_DATA[SET_OUTPUT], quarters[3])
+        scenario.check_refusals(1)
+
+    scenario.frame(Frame(width, 10, pixels), ring_during=fifo_full)
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Curve write refused while STATUS bit 0 shows the pixel reset. A refusal
+    # and a clearing write can never fall in one ring clock at this node,
+    # because a clock carries one word, and a refusal is taken at a header and
+    # a clearing write at a data word. The nearest sequences are tested both
+    # ways round instead. First the refused header comes in the clock right
+    # after the clearing write's data word, and the bit reads 1. Then the
+    # refusal comes first. The master may send the clearing write only after
+    # the refused write has been repeated and taken, so the clearing write
+    # follows that repeat at once, after the reset-exit copy, and the bit
+    # reads 0.
+    def reset_refusal():
+        scenario.poll(REG_STATUS, STATUS_PIXEL_RESET, STATUS_PIXEL_RESET)
+        scenario.status_read(True, STATUS_PIXEL_RESET, STATUS_PIXEL_RESET)
+        scenario.clear_refused()
+        scenario.refused_write(REG_CURVE_ADDR[SET_PLANE1], 0)
+        scenario.status_read(True)
+        scenario.release_pixel_reset()
+        scenario.write(REG_CURVE_ADDR[SET_PLANE1], 0)
+        scenario.clear_refused()
+        scenario.status_read(False)
+
+    scenario.frame(Frame(width, lines, pixels), reset=(100, 20), ring_during=reset_refusal, hold_reset=True)
+    scenario.after_reset()
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Curve write in the first ring clock after rst_pix_n rises is refused.
+    # The reset alone, and reads of registers whose writes it refuses, left
+    # the bit at 0.
+    def first_write():
+        scenario.poll(REG_STATUS, STATUS_PIXEL_RESET, STATUS_PIXEL_RESET)
+        for address in (REG_CURVE_ADDR[SET_PLANE1], REG_CURVE_DATA[SET_PLANE1], REG_BG_B):
+            scenario.read(address)
+        scenario.status_read(False, STATUS_PIXEL_RESET, STATUS_PIXEL_RESET)
+        scenario.release_pixel_reset()
+        scenario.refused_write(REG_CURVE_ADDR[SET_PLANE1], 0)
+        scenario.status_read(True)
+        scenario.write(REG_CURVE_ADDR[SET_PLANE1], 0)
+
+    scenario.frame(Frame(width, lines, pixels), reset=(130, 8), ring_during=first_write, hold_reset=True)
+    scenario.after_reset()
+    scenario.frame(Frame(width, lines, pixels))
+
+    # STATUS read in the first ring clock after rst_pix_n rises; a pixel reset
+    # with no refused write leaves the bit set
+    def first_read():
+        scenario.poll(REG_STATUS, STATUS_PIXEL_RESET, STATUS_PIXEL_RESET)
+        scenario.release_pixel_reset()
+        scenario.status_read(True)
+
+    scenario.frame(Frame(width, lines, pixels), reset=(30, 1), ring_during=first_read, hold_reset=True)
+    scenario.after_reset()
+    scenario.status_read(True, STATUS_FIRST_COPY, STATUS_FIRST_COPY | STATUS_PIXEL_RESET)
+    scenario.clear_refused()
+    scenario.status_read(False)
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Settings write refused by the reset-exit copy; settings writes are
+    # taken during the reset itself, so only the copy refuses this one
+    def copy_refusal():
+        scenario.poll(REG_STATUS, STATUS_PIXEL_RESET, STATUS_PIXEL_RESET)
+        scenario.status_read(False, STATUS_PIXEL_RESET, STATUS_PIXEL_RESET)
+        scenario.release_pixel_reset()
+        scenario.until_refused(REG_BG_B, blue)
+        scenario.clear_refused()
+        scenario.status_read(False)
+
+    scenario.frame(Frame(width, lines, pixels), reset=(50, 4), ring_during=copy_refusal, hold_reset=True)
+    scenario.after_reset()
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Pixel reset alone with curve and settings writes in flight across both
+    # synchronized edges and the reset-exit copy. STATUS is read after every
+    # attempt, so the bit is held against each refused and each taken write,
+    # and cleared after each write that needed repeating. The settings writes
+    # repeat the stored value, so the copy takes the same value whenever they
+    # land. Four phases of the traffic against the reset edges.
+    for cut, low, gap in ((60, 150, 0), (90, 40, 1), (45, 97, 2), (70, 13, 0)):
+        def watched_traffic(gap=gap):
+            scenario.clear_refusals()
+            scenario.write(REG_CURVE_ADDR[SET_PLANE1], 0, watched=True)
+            for word in range(6):
+                for quarter in range(4):
+                    scenario.write(REG_CURVE_DATA[SET_PLANE1], generator.getrandbits(32), gap, watched=True)
+                    scenario.write(REG_BG_B, blue, gap, watched=True)
+            scenario.check_refusals(1, anywhere=True)
+            scenario.status_read(False)
+
+        scenario.frame(Frame(width, lines, pixels), reset=(cut, low), ring_during=watched_traffic)
+        scenario.after_reset()
+        scenario.frame(Frame(width, lines, pixels))
+
+    # Ring reset alone in mid-traffic clears the bit, with a STATUS read as
+    # the first access after it; then again with a clearing write first
+    for first in (RESET_READ_STATUS, RESET_CLEAR_STATUS):
+        scenario.frame(Frame(width, lines, pixels),
+                       straddle=lambda: scenario.until_refused(REG_BG_B, scenario.ring_side.read(REG_BG_B)))
+
+        def ring_pulse(first=first):
+            scenario.status_read(True)
+            scenario.ring_reset(1 if first == RESET_READ_STATUS else 4, REG_BG_RG, 0x1234, first)
+            scenario.status_read(False)
+            scenario.read(REG_ID, ID_VALUE)
+
+        scenario.frame(Frame(width, lines, pixels), ring_during=ring_pulse)
+
+    # Settings back; the curves stayed in the SRAMs
+    scenario.write_all(settings)
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.end()
+
+
 CASES = {
-    "stream":      (case_stream,      11, "sustained workload, both planes, cursor and output curve busy"),
-    "first_frame": (case_first_frame, 12, "reset state, disabled-plane load, out_enable"),
-    "curve_bank":  (case_curve_bank,  13, "bank flips, refused loads, frame-start freeze, frame count"),
-    "pq_tone":     (case_pq_tone,     14, "PQ near black and white, tone-map knees, saturation"),
-    "cursor":      (case_cursor,      15, "cursor edges, slot rewrites, beat staging"),
-    "resets":      (case_resets,      16, "each reset alone, one-clock pulses, first-cycle accesses"),
+    "stream":        (case_stream,        11, "sustained workload, both planes, cursor and output curve busy"),
+    "first_frame":   (case_first_frame,   12, "reset state, disabled-plane load, out_enable"),
+    "curve_bank":    (case_curve_bank,    13, "bank flips, refused loads, frame-start freeze, frame count"),
+    "pq_tone":       (case_pq_tone,       14, "PQ near black and white, tone-map knees, saturation"),
+    "cursor":        (case_cursor,        15, "cursor edges, slot rewrites, beat staging"),
+    "resets":        (case_resets,        16, "each reset alone, one-clock pulses, first-cycle accesses"),
+    "write_refused": (case_write_refused, 17, "revision 2 STATUS write_refused, each cause, clearing, resets, ID"),
 }
 
 

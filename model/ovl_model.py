@@ -4,7 +4,7 @@
 
 LATENCY    = 32
 KNEES_MAX  = 16
-ID_VALUE   = 0x4F564C01
+ID_VALUE   = 0x4F564C02
 FIFO_DEPTH = 4
 
 
@@ -32,6 +32,11 @@ OFFSET_CSC_PRE    = 0x09
 OFFSET_CSC_POST   = 0x0C
 OFFSET_GAMUT_COEF = 0x10
 OFFSET_KNEE       = 0x20
+
+STATUS_PIXEL_RESET   = 1 << 0
+STATUS_COPY          = 1 << 1
+STATUS_FIRST_COPY    = 1 << 2
+STATUS_WRITE_REFUSED = 1 << 3
 
 CTRL_OUT_ENABLE    = 1 << 0
 CTRL_PLANE0_ENABLE = 1 << 1
@@ -119,10 +124,27 @@ class RingSide:
         self.curve_address = [0, 0, 0]
         self.curve_quarter = [0, 0, 0]
         self.curve_data = [0, 0, 0]
+        self.write_refused = False
+
+    def refusable(self, address):
+        return address in LAYOUT or address in REG_CURVE_ADDR or address in REG_CURVE_DATA
+
+    # STATUS bit 3 is None where the case cannot tell whether a write was
+    # refused; only a clearing write or the ring reset makes it known again
+    def refuse(self):
+        self.write_refused = True
+
+    def maybe_refused(self):
+        if not self.write_refused:
+            self.write_refused = None
 
     def write(self, address, data):
         # Returns the curve word pushed into the FIFO, if any
         data &= 0xFFFFFFFF
+        if address == REG_STATUS:
+            if data & STATUS_WRITE_REFUSED:
+                self.write_refused = False
+            return None
         if address in LAYOUT:
             mask = LAYOUT[address][0]
             self.registers[address] = data & mask
@@ -152,6 +174,8 @@ class RingSide:
     def read(self, address):
         if address == REG_ID:
             return ID_VALUE
+        if address == REG_STATUS:
+            return STATUS_WRITE_REFUSED if self.write_refused else 0
         if address in LAYOUT:
             return self.registers[address]
         if address in REG_CURVE_ADDR:

@@ -7,8 +7,8 @@ import random
 
 from ovl_model import (
     FIFO_DEPTH, LATENCY, LAYOUT, REG_BG_B, REG_BG_RG, REG_CURVE_ADDR, REG_CURVE_DATA, REG_FIFO_FREE,
-    REG_FRAME_COUNT, REG_STATUS, SET_OUTPUT, CurveMemory, CursorBuffer, ModelError, RingSide,
-    Settings, pixel_output)
+    REG_FRAME_COUNT, REG_STATUS, SET_OUTPUT, STATUS_WRITE_REFUSED, CurveMemory, CursorBuffer, ModelError,
+    RingSide, Settings, pixel_output)
 
 # ----------------------------------------------------------------------------
 # Program encodings shared with the testbench
@@ -25,7 +25,15 @@ RING_IDLE           = 9
 RING_RACE           = 10
 RING_CLEAR_REFUSALS = 11
 RING_CHECK_REFUSALS = 12
+RING_REFUSED        = 13
+RING_UNTIL_REFUSED  = 14
 RING_END            = 15
+
+RESET_READ_ID      = 0
+RESET_READ_STATUS  = 1
+RESET_CLEAR_STATUS = 2
+
+WRITE_WATCHED = 1
 
 PIXEL_CYCLE           = 0
 PIXEL_WAIT_RING       = 1
@@ -93,6 +101,8 @@ class Scenario:
         self.ring_marker = 0
         self.pixel_marker = 0
         self.pending_pixel_wait = None
+        self.release_marker = None
+        self.outstanding = None
         self.load_tag = 0
         self.current_tag = None
         self.frame_number = 0
@@ -121,13 +131,24 @@ class Scenario:
     def ring_op(self, op, address=0, data=0, extra=0, count=0, flags=0):
         self.ring.append((op, address & 0xFFFFFFFF, data & 0xFFFFFFFF, extra & 0xFFFFFFFF, count, flags))
 
-    def write(self, address, data, gap=0, accepted=False):
+    def write(self, address, data, gap=0, accepted=False, watched=False):
         # An accepted write is sent once and must be acknowledged, where a
-        # plain one is repeated until it is
-        if self.straddle and address not in REG_CURVE_ADDR and address not in REG_CURVE_DATA:
+        # plain one is repeated until it is. A watched one reads STATUS after
+        # every attempt and clears bit 3 once it has been acknowledged.
+        if self.straddle and address in LAYOUT:
             raise ModelError("settings write across a frame start: %#x" % address)
-        self.ring_op(RING_WRITE, address, data, flags=gap | (0x80 if accepted else 0))
+        if self.outstanding is not None:
+            if self.outstanding != (address, data & 0xFFFFFFFF) or accepted or watched:
+                raise ModelError("write to %#x before the refused write to %#x is repeated"
+                                 % (address, self.outstanding[0]))
+            self.outstanding = None
+        self.ring_op(RING_WRITE, address, data, count=WRITE_WATCHED if watched else 0,
+                     flags=gap | (0x80 if accepted else 0))
+        if not accepted and self.ring_side.refusable(address):
+            self.ring_side.maybe_refused()
         pushed = self.ring_side.write(address, data)
+        if watched:
+            self.ring_side.write(REG_STATUS, STATUS_WRITE_REFUSED)
         if pushed is not None:
             curve_set, channel, word, value = pushed
             self.epoch.words.append((curve_set, channel, word, value, self.current_tag))
@@ -152,6 +173,48 @@ class Scenario:
     def status_check(self):
         self.read(REG_STATUS, 0x4, 0x5)
 
+    # ------------------------------------------------------------------------
+    # STATUS bit 3, write_refused
+    # ------------------------------------------------------------------------
+    def status_read(self, refused, value=0, mask=0):
+        # Bit 3 as the case expects it, which the model must know; the bench
+        # also holds it against its own record of refused writes
+        if self.ring_side.write_refused != refused:
+            raise ModelError("STATUS bit 3 expected %s, model holds %s" % (refused, self.ring_side.write_refused))
+        self.read(REG_STATUS, value | (STATUS_WRITE_REFUSED if refused else 0), mask | STATUS_WRITE_REFUSED)
+
+    def clear_refused(self, data=STATUS_WRITE_REFUSED):
+        self.write(REG_STATUS, data, accepted=True)
+
+    def refused_write(self, address, data, gap=0):
+        # Sent once and must be refused; the next write repeats it
+        if not self.ring_side.refusable(address):
+            raise ModelError("no rule refuses a write to %#x" % address)
+        self.ring_op(RING_REFUSED, address, data, flags=gap)
+        self.ring_side.refuse()
+        self.outstanding = (address, data & 0xFFFFFFFF)
+
+    def until_refused(self, address, data, probe=False, limit=400):
+        # The same write until one is refused, then again until it is taken.
+        # It must leave the registers as they were, so the frame-start copy
+        # takes the same values whichever write the freeze meets.
+        if address in LAYOUT:
+            if self.ring_side.registers[address] != data & LAYOUT[address][0]:
+                raise ModelError("write to %#x would change the setting" % address)
+        elif address in REG_CURVE_ADDR:
+            curve_set = REG_CURVE_ADDR.index(address)
+            if self.ring_side.curve_quarter[curve_set] or self.ring_side.curve_address[curve_set] != data & 0x1FF:
+                raise ModelError("write to %#x would change the curve address" % address)
+        else:
+            raise ModelError("write to %#x is not repeated unchanged" % address)
+        self.ring_op(RING_UNTIL_REFUSED, address, data, count=limit, flags=int(probe))
+        self.ring_side.refuse()
+
+    def release_pixel_reset(self):
+        # The held pixel reset rises in the first pixel clock after this mark,
+        # so the next ring word falls in the first ring clock after the rise
+        self.release_marker = self.ring_signal()
+
     def foreign(self, header, data, gap=0):
         self.ring_op(RING_FOREIGN, header, data, flags=gap)
 
@@ -166,15 +229,17 @@ class Scenario:
     def clear_refusals(self):
         self.ring_op(RING_CLEAR_REFUSALS)
 
-    def check_refusals(self, least, most=0xFFFFFFFF):
-        self.ring_op(RING_CHECK_REFUSALS, data=least, extra=most)
+    def check_refusals(self, least, most=0xFFFFFFFF, anywhere=False):
+        # At least `least` refusals in active video, or anywhere if asked
+        self.ring_op(RING_CHECK_REFUSALS, data=least, extra=most, flags=int(anywhere))
 
-    def ring_reset(self, pulse, cut_address, cut_data):
+    def ring_reset(self, pulse, cut_address, cut_data, first=RESET_READ_ID):
         # The cut write meets the reset, so its value must not matter
         self.poll(REG_FIFO_FREE, FIFO_DEPTH, 0xF)
-        self.ring_op(RING_RESET, cut_address, cut_data, count=pulse, flags=1)
+        self.ring_op(RING_RESET, cut_address, cut_data, count=pulse, flags=1 | (first << 1))
         self.ring_side.reset()
         self.frame_count = 0
+        self.outstanding = None
 
     def race(self, address, value_a, value_b, final, phase=0, probe=None):
         # Writes of two values alternate across the frame-start freeze; the
@@ -188,6 +253,7 @@ class Scenario:
             raise ModelError("probe address %#x is a register" % probe)
         field = 0 if probe is None else (1 << 28) | (probe << 16)
         self.ring_op(RING_RACE, field | address, value_a, value_b, count=400, flags=phase)
+        self.ring_side.refuse()
         self.race_pending = (address, value_a, value_b)
         self.straddle = False
         self.write(address, final)
@@ -373,7 +439,7 @@ class Scenario:
         return slots, eols, cycle
 
     def frame(self, frame, wait_ring=True, settling=False, reset=None, extra_beats=(),
-              ring_during=None, straddle=None, strict_wait=False, require_refusal=False):
+              ring_during=None, straddle=None, strict_wait=False, require_refusal=False, hold_reset=False):
         settings = self.epoch.settings
         start = len(self.cycles)
         while True:
@@ -391,12 +457,15 @@ class Scenario:
         if reset is not None:
             self.command(start, (PIXEL_WAIT_RING, self.ring_signal(), 0))
         frame_signal = self.pixel_signal(start)
+        self.release_marker = None
         if ring_during is not None:
             self.wait_pixel(frame_signal)
             before = dict(self.ring_side.registers)
             ring_during()
             if reset is not None and self.ring_side.registers != before:
                 raise ModelError("only curve writes may run while a pixel reset is pending")
+        if hold_reset and (reset is None or self.release_marker is None):
+            raise ModelError("a held pixel reset needs a release mark from the ring program")
 
         # Positions
         self.extend(end)
@@ -438,7 +507,7 @@ class Scenario:
         if cut is not None:
             if require_refusal:
                 self.command(cut, (PIXEL_REQUIRE_REFUSAL, 1))
-            self.finish_cut(plan, cut, reset[1])
+            self.finish_cut(plan, cut, reset[1], self.release_marker if hold_reset else None)
             return number
 
         # End of frame and the frame-start copy
@@ -468,11 +537,15 @@ class Scenario:
     # ------------------------------------------------------------------------
     # Pixel reset
     # ------------------------------------------------------------------------
-    def finish_cut(self, plan, cut, low):
+    def finish_cut(self, plan, cut, low, release_marker=None):
+        # A held reset stays low past its length until the ring program
+        # releases it
         release = cut + low + 2
         for cycle in range(cut, cut + low):
             self.cycles[cycle]["rst"] = 0
         del self.cycles[release:]
+        if release_marker is not None:
+            self.command(cut + low, (PIXEL_WAIT_RING, release_marker, 0))
         for begin, slot, row in plan:
             if begin + 32 > cut - 8:
                 self.slot_rows[slot] = None

@@ -21,6 +21,8 @@ module ovl_tb;
   localparam int RING_RACE           = 10;
   localparam int RING_CLEAR_REFUSALS = 11;
   localparam int RING_CHECK_REFUSALS = 12;
+  localparam int RING_REFUSED        = 13;
+  localparam int RING_UNTIL_REFUSED  = 14;
   localparam int RING_END            = 15;
 
   localparam int PIXEL_CYCLE           = 0;
@@ -32,6 +34,9 @@ module ovl_tb;
   localparam int EXPECT_PIXEL = 0;
   localparam int EXPECT_CUT   = 1;
   localparam int EXPECT_END   = 2;
+
+  localparam int RESET_READ_STATUS  = 1;
+  localparam int RESET_CLEAR_STATUS = 2;
 
   localparam int MODE_EXACT    = 0;
   localparam int MODE_ANY      = 1;
@@ -53,12 +58,17 @@ module ovl_tb;
   localparam int WORD_OTHER_DATA    = 5;
   localparam int WORD_DROPPED       = 6;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F56_4C01;
+  localparam logic [31:0] ID_VALUE = 32'h4F56_4C02;
+
+  localparam logic [11:0] STATUS_ADDRESS       = 12'h001;
+  localparam logic [31:0] STATUS_WRITE_REFUSED = 32'h0000_0008;
 
   // ==========================================================================
   // Run options
   // ==========================================================================
   string case_name;
+  string case_dir;
+  string second_case;
   string test_name;
   string figure_name;
   real   hi_ns;
@@ -170,6 +180,10 @@ module ovl_tb;
   int          ring_pc = 0;
   int          pixel_pc = 0;
   int unsigned checked = 0;
+  int unsigned refused_count = 0;
+  bit          ring_restart = 1'b0;
+  int unsigned watched_writes = 0;
+  int unsigned watched_refusals = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -205,6 +219,10 @@ module ovl_tb;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = case_name;
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = "tests/cases";
+    if (!$value$plusargs("second_case=%s", second_case))
+      second_case = "";
     if (!$value$plusargs("figure=%s", figure_name))
       figure_name = "";
     if (!$value$plusargs("period_ns=%f", hi_ns))
@@ -226,13 +244,17 @@ module ovl_tb;
     trace_ring = $test$plusargs("trace_ring") ? 1 : 0;
     clk_sel = select_lo[0];
     scan_mode = scan_run[0];
-    $readmemh({"tests/cases/", case_name, "/pixel.hex"}, pixel_program);
-    $readmemh({"tests/cases/", case_name, "/ring.hex"}, ring_program);
-    $readmemh({"tests/cases/", case_name, "/expect.hex"}, expect_list);
+    load_case();
+  end
+
+  task automatic load_case();
+    $readmemh({case_dir, "/", case_name, "/pixel.hex"}, pixel_program);
+    $readmemh({case_dir, "/", case_name, "/ring.hex"}, ring_program);
+    $readmemh({case_dir, "/", case_name, "/expect.hex"}, expect_list);
     $display("case %s: test %s, clk_hi %0.3f ns, clk_vid %0.3f ns, clk_ring %0.3f ns, clk_scan %0.3f ns, %s",
              case_name, test_name, hi_ns, vid_ns, ring_ns, scan_ns,
              scan_run != 0 ? "scan_mode" : select_lo != 0 ? "clk_sel 1 (lo)" : "clk_sel 0 (hi)");
-  end
+  endtask
 
   initial begin
     #0.001;
@@ -521,28 +543,69 @@ module ovl_tb;
     drive_idle();
     rst_pix_n = 1'b0;
     forever begin
-      @(negedge pixel_clock);
-      pixel_cycle++;
-      if (skip_at >= 0 && longint'(pixel_cycle) == skip_at) begin
-        skip_to_cut();
-        skip_at = -1;
+      forever begin
+        @(negedge pixel_clock);
+        pixel_cycle++;
+        if (skip_at >= 0 && longint'(pixel_cycle) == skip_at) begin
+          skip_to_cut();
+          skip_at = -1;
+        end
+        check_output();
+        pixel_step();
+        if (pixel_done && ring_done)
+          break;
       end
-      check_output();
-      pixel_step();
-      if (pixel_done && ring_done)
+      repeat (LATENCY + 8) begin
+        @(negedge pixel_clock);
+        pixel_cycle++;
+        check_output();
+      end
+      if (int'(expect_list[expect_pc][127:124]) != EXPECT_END)
+        fail($sformatf("outputs missing: stopped at expected entry %0d (%s)", expect_pc,
+                       where(expect_list[expect_pc])));
+      report();
+      if (second_case == "")
         break;
+      start_second_case();
     end
-    repeat (LATENCY + 8) begin
-      @(negedge pixel_clock);
-      pixel_cycle++;
-      check_output();
-    end
-    if (int'(expect_list[expect_pc][127:124]) != EXPECT_END)
-      fail($sformatf("outputs missing: stopped at expected entry %0d (%s)", expect_pc,
-                     where(expect_list[expect_pc])));
-    report();
     finish_run();
   end
+
+  // The second case of a run starts from its own power-on resets, with both
+  // programs and every count from their beginning
+  task automatic start_second_case();
+    case_name = second_case;
+    second_case = "";
+    load_case();
+    pixel_pc = 0;
+    repeat_left = 0;
+    previous_rst = 1'b1;
+    skip_at = -1;
+    reset_drive = 0;
+    comparing = 1'b0;
+    expect_pc = 0;
+    drive_queue.delete();
+    settle_state = 0;
+    settle_count = '{0, 0, 0};
+    wait_start = 0;
+    latency_seen = 0;
+    pixel_waits = 0;
+    checked = 0;
+    video_active = 1'b0;
+    pixel_done = 1'b0;
+    pixel_marker = 0;
+    ring_marker = 0;
+    refusals_total = 0;
+    refusals_active = 0;
+    race_result = -1;
+    ring_writes = 0;
+    ring_reads = 0;
+    ring_refused = 0;
+    watched_writes = 0;
+    watched_refusals = 0;
+    ring_done = 1'b0;
+    ring_restart = 1'b1;
+  endtask
 
   function automatic void report();
     real rate;
@@ -553,6 +616,9 @@ module ovl_tb;
     if (settle_count[0] + settle_count[1] + settle_count[2] != 0)
       $display("after the pixel reset: %0d outputs forced to zero, %0d partly copied, %0d with the copy",
                settle_count[0], settle_count[1], settle_count[2]);
+    if (watched_writes != 0)
+      $display("case %s: %0d writes watched through STATUS, %0d of their attempts refused",
+               case_name, watched_writes, watched_refusals);
     $display("FIGURE %s_latency_clocks %0d", mode_name, latency_seen);
     if (figure_name != "") begin
       if (best_burst < 2) begin
@@ -679,6 +745,9 @@ module ovl_tb;
       refusals_total++;
       if (video_active)
         refusals_active++;
+      refused_count++;
+    end else if (address == STATUS_ADDRESS && data[3]) begin
+      refused_count = 0;
     end
   endtask
 
@@ -705,12 +774,45 @@ module ovl_tb;
     if (!response_seen)
       fail($sformatf("no response to the read of %h", address));
     value = response_data;
+
+    // STATUS bit 3 against the refusals seen since it was last cleared
+    if (response_seen && address == STATUS_ADDRESS && value[3] !== (refused_count != 0))
+      fail($sformatf("STATUS %h: bit 3 reads %b after %0d refused writes since it was last cleared",
+                     value, value[3], refused_count));
+  endtask
+
+  // Reads STATUS after every attempt, so that bit 3 is held against each
+  // refused and each taken attempt, and clears the bit once the write is taken
+  task automatic watched_write(input logic [11:0] address, input logic [31:0] data, input int gap);
+    bit          acknowledged;
+    logic [31:0] value;
+    int          tries;
+    tries = 0;
+    do begin
+      write_once(address, data, gap, acknowledged);
+      ring_read(STATUS_ADDRESS, value);
+      if (!acknowledged)
+        $display("[%0t] write of %h to %h refused, then STATUS %h", $realtime, data, address, value);
+      tries++;
+      if (tries > MAX_RETRIES) begin
+        fail($sformatf("write of %h to %h refused %0d times", data, address, tries));
+        finish_run();
+      end
+    end while (!acknowledged);
+    watched_writes++;
+    watched_refusals += tries - 1;
+    if (refused_count != 0) begin
+      write_once(STATUS_ADDRESS, STATUS_WRITE_REFUSED, 0, acknowledged);
+      if (!acknowledged)
+        fail("clearing write to STATUS refused");
+    end
   endtask
 
   task automatic ring_reset(input int pulse, input bit cut, input logic [11:0] address,
-                            input logic [31:0] data);
+                            input logic [31:0] data, input int first_access);
     longint unsigned asserted;
     logic [31:0] value;
+    bit          acknowledged;
     asserted = ring_cycle;
     drop_from = asserted + 1;
     drop_to = asserted + longint'(pulse) + 1;
@@ -726,9 +828,22 @@ module ovl_tb;
         ring_idle(1);
     end
     ring_checking = 1'b1;
-    ring_read(12'h000, value);
-    if (value !== ID_VALUE)
-      fail($sformatf("ID read in the first cycle after the ring reset returned %h", value));
+    refused_count = 0;
+    case (first_access)
+      RESET_READ_STATUS:
+        ring_read(STATUS_ADDRESS, value);
+      RESET_CLEAR_STATUS: begin
+        write_once(STATUS_ADDRESS, STATUS_WRITE_REFUSED, 0, acknowledged);
+        if (!acknowledged)
+          fail("clearing write to STATUS refused in the first cycle after the ring reset");
+        ring_read(STATUS_ADDRESS, value);
+      end
+      default: begin
+        ring_read(12'h000, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after the ring reset returned %h", value));
+      end
+    endcase
   endtask
 
   task automatic ring_execute(input logic [127:0] entry, output bit finished);
@@ -753,6 +868,8 @@ module ovl_tb;
           write_once(address[11:0], data, flags[6:0], acknowledged);
           if (!acknowledged)
             fail($sformatf("write of %h to %h refused where no rule refuses it", data, address[11:0]));
+        end else if (count[0]) begin
+          watched_write(address[11:0], data, flags[6:0]);
         end else begin
           ring_write(address[11:0], data, flags);
         end
@@ -810,7 +927,7 @@ module ovl_tb;
         ring_step(1'b1, 1'b0, data, WORD_OTHER_DATA);
       end
       RING_RESET:
-        ring_reset(count, flags[0], address[11:0], data);
+        ring_reset(count, flags[0], address[11:0], data, int'(flags[2:1]));
       RING_IDLE:
         ring_idle(count);
       RING_RACE: begin
@@ -848,12 +965,45 @@ module ovl_tb;
                  address[11:0], last);
         ring_write(address[11:0], next, 0);
       end
+      RING_REFUSED: begin
+        write_once(address[11:0], data, flags[6:0], acknowledged);
+        if (acknowledged)
+          fail($sformatf("write of %h to %h acknowledged where the case needs it refused", data, address[11:0]));
+      end
+      RING_UNTIL_REFUSED: begin
+        // The same write until one is refused, each taken one followed by a
+        // clearing write to STATUS if asked; STATUS is read at once after the
+        // refusal and the write is then repeated until it is taken
+        int attempts;
+        bit status_acknowledged;
+        attempts = 0;
+        forever begin
+          write_once(address[11:0], data, 0, acknowledged);
+          attempts++;
+          if (!acknowledged)
+            break;
+          if (flags[0]) begin
+            write_once(STATUS_ADDRESS, STATUS_WRITE_REFUSED, 0, status_acknowledged);
+            if (!status_acknowledged)
+              fail("clearing write to STATUS refused");
+          end
+          if (attempts > count) begin
+            fail($sformatf("no write to %h refused in %0d attempts", address[11:0], attempts));
+            finish_run();
+          end
+        end
+        $display("[%0t] write %0d to %h refused", $realtime, attempts, address[11:0]);
+        ring_read(STATUS_ADDRESS, value);
+        ring_write(address[11:0], data, 0);
+      end
       RING_CLEAR_REFUSALS: begin
         refusals_total = 0;
         refusals_active = 0;
       end
       RING_CHECK_REFUSALS: begin
-        if (refusals_active < data)
+        if (flags[0] && refusals_total < data)
+          fail($sformatf("%0d writes refused, the case needs at least %0d", refusals_total, data));
+        if (!flags[0] && refusals_active < data)
           fail($sformatf("%0d writes refused in active video, the case needs at least %0d",
                          refusals_active, data));
         if (refusals_total > extra)
@@ -876,14 +1026,24 @@ module ovl_tb;
     @(negedge ring_clock);
     ring_cycle++;
     forever begin
-      ring_execute(ring_program[ring_pc], finished);
-      if (finished)
-        break;
-      ring_pc++;
+      forever begin
+        ring_execute(ring_program[ring_pc], finished);
+        if (finished)
+          break;
+        ring_pc++;
+      end
+      ring_done = 1'b1;
+      while (!ring_restart)
+        ring_idle(1);
+
+      // Second case of the run
+      ring_restart = 1'b0;
+      ring_pc = 0;
+      ring_checking = 1'b0;
+      refused_count = 0;
+      for (int slot = 0; slot < 8; slot++)
+        sent_valid[slot] = 1'b0;
     end
-    ring_done = 1'b1;
-    forever
-      ring_idle(1);
   end
 
 endmodule
