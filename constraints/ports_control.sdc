@@ -8,7 +8,7 @@ set asynchronous_inputs [get_ports {clk_sel rst_pix_n rst_ring_n}]
 # reach only synchronizers and the clears of the mux flops. They are bounded
 # by the clk_hi period, the shortest in the block, so no path takes longer
 # than the period of its destination.
-set_max_delay 943 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay $hi_period -ignore_clock_latency -from $asynchronous_inputs
 
 # Each pin is referred to the clock of the synchronizer that takes it, with no
 # delay, so that its paths have an arrival for the bound above to cut.

@@ -1,22 +1,6 @@
 # ============================================================================
-# ovl.common.toml  Modes, macros, scan and crossings of both layouts
+# ovl.common.toml  Macros, scan and crossings of both grades
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "hi"
-sdc  = ["constraints/ovl_hi.sdc"]
-
-[[mode]]
-name = "lo"
-sdc  = ["constraints/ovl_lo.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ovl_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -1,11 +1,31 @@
 # ============================================================================
-# ovl.toml  Sign-off configuration of the ovl block
+# ovl.toml  Sign-off of ovl at the 1.06 GHz grade
 # ============================================================================
 
 include = ["signoff/ovl.limits.toml", "signoff/ovl.common.toml"]
 design  = "design.json"
 
+# One layout serves both grades.
 [files]
 synth = "build/flow/ovl/1_synth.v"
 def   = "build/flow/ovl/6_final.def"
 gds   = "build/flow/ovl/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "hi"
+sdc  = ["constraints/ovl_hi.sdc"]
+vars = { HI_PERIOD_PS = "943" }
+
+[[mode]]
+name = "lo"
+sdc  = ["constraints/ovl_lo.sdc"]
+vars = { HI_PERIOD_PS = "943" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ovl_shift.sdc"]
+vars = { HI_PERIOD_PS = "943" }

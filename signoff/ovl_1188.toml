@@ -1,0 +1,31 @@
+# ============================================================================
+# ovl_1188.toml  Sign-off of ovl at the 1.188 GHz grade
+# ============================================================================
+
+include = ["signoff/ovl_1188.limits.toml", "signoff/ovl.common.toml"]
+design  = "design_1188.json"
+
+# One layout serves both grades.
+[files]
+synth = "build/flow/ovl/1_synth.v"
+def   = "build/flow/ovl/6_final.def"
+gds   = "build/flow/ovl/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "hi"
+sdc  = ["constraints/ovl_hi.sdc"]
+vars = { HI_PERIOD_PS = "841" }
+
+[[mode]]
+name = "lo"
+sdc  = ["constraints/ovl_lo.sdc"]
+vars = { HI_PERIOD_PS = "841" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ovl_shift.sdc"]
+vars = { HI_PERIOD_PS = "841" }
