@@ -27,14 +27,15 @@ module ovl_blend (
   logic [10:0]        top_weight;
   logic [2:0][15:0]   top_source;
   logic signed [16:0] bottom_difference [3];
-  logic signed [16:0] top_difference    [3];
+  logic signed [27:0] bottom_sum        [3];
+  logic signed [27:0] top_sum           [3];
 
   logic signed [20:0] bottom_high_19    [3];
   logic [18:0]        bottom_low_19     [3];
   logic [10:0]        top_weight_19;
   logic [10:0]        top_weight_20;
   logic [2:0][15:0]   top_source_19;
-  logic [2:0][15:0]   top_source_20;
+  logic signed [16:0] top_difference_20 [3];
   logic [2:0][15:0]   bottom_result_20;
   logic [2:0][15:0]   bottom_result_21;
   logic signed [20:0] top_high_21       [3];
@@ -88,28 +89,33 @@ module ovl_blend (
     top_source_19 <= top_source;
   end
 
-  // Stage 20 bottom over background
-  // The background is an active setting and holds while pixels are in flight.
+  // Stage 20 bottom over background, and the top plane's difference
+  // The difference to the bottom result is taken from the same operands
+  // rather than from the result, so that stage 21 holds only the multiply.
+  // With X the bottom sum below, ts - floor(X / 1024) equals
+  // floor((1024 ts + 1023 - X) / 1024), and X lies in 0 to 1024 * 65535 + 512.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      bottom_sum[c] = (28'(bottom_high_19[c]) <<< 8) + $signed({9'd0, bottom_low_19[c]})
+                    + $signed({2'b00, background[c], 10'd512});
+      top_sum[c]    = $signed({2'b00, top_source_19[c], 10'd1023}) - (28'(bottom_high_19[c]) <<< 8)
+                    - $signed({9'd0, bottom_low_19[c]}) - $signed({2'b00, background[c], 10'd512});
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      bottom_result_20[c] <= 16'(((28'(bottom_high_19[c]) <<< 8) + $signed({9'd0, bottom_low_19[c]})
-                               + $signed({2'b00, background[c], 10'd512})) >>> 10);
+      bottom_result_20[c]  <= 16'(bottom_sum[c] >>> 10);
+      top_difference_20[c] <= 17'(top_sum[c] >>> 10);
     end
     top_weight_20 <= top_weight_19;
-    top_source_20 <= top_source_19;
   end
 
   // Stage 21 top partial products
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      top_difference[c] = $signed({1'b0, top_source_20[c]}) - $signed({1'b0, bottom_result_20[c]});
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      top_high_21[c] <= $signed({1'b0, top_weight_20}) * $signed(top_difference[c][16:8]);
-      top_low_21[c]  <= top_weight_20 * top_difference[c][7:0];
+      top_high_21[c] <= $signed({1'b0, top_weight_20}) * $signed(top_difference_20[c][16:8]);
+      top_low_21[c]  <= top_weight_20 * top_difference_20[c][7:0];
     end
     bottom_result_21 <= bottom_result_20;
   end

@@ -76,7 +76,8 @@ module ovl_cursor (
   logic [8:0]          complement;
   logic [2:0][7:0]     colour;
   logic [2:0][17:0]    cursor_product_30;
-  logic [2:0][17:0]    code_product_30;
+  logic [2:0][13:0]    code_high_30;
+  logic [2:0][13:0]    code_low_30;
   logic [2:0][17:0]    sum;
   logic [2:0][9:0]     blend_31;
 
@@ -269,17 +270,20 @@ module ovl_cursor (
   assign colour[2]  = visible ? texel_29[7:0] : 8'd0;
 
   // Stage 30 products
+  // The encoded colour arrives from the output curve across the block, so its
+  // product is split at bit 5 and the halves are added in stage 31.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       cursor_product_30[c] <= weight * {colour[c], colour[c][7:6]};
-      code_product_30[c]   <= complement * code[c];
+      code_high_30[c]      <= complement * code[c][9:5];
+      code_low_30[c]       <= complement * code[c][4:0];
     end
   end
 
   // Stage 31 sum and shift
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      sum[c] = cursor_product_30[c] + code_product_30[c] + 18'd128;
+      sum[c] = cursor_product_30[c] + 18'({code_high_30[c], 5'd0}) + 18'(code_low_30[c]) + 18'd128;
     end
   end
 
