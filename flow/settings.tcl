@@ -253,7 +253,6 @@ set pixel_root_pin    u_clock_mux.u_pix_root/Y
 set setup_margin      20
 set hold_margin       5
 set hold_uncertainty  8
-set sram_hold_margin  5
 set input_hold_margin 25
 set capture_margin    10
 set shift_inputs      {in_* cur_* scan_in*}
@@ -293,26 +292,23 @@ proc input_registers {patterns} {
 }
 
 # Hold is repaired with scan_en free, so the shift paths from each QN to the
-# next SI are repaired with the functional ones. Sign-off derates the SRAMs'
-# typical hold check of 50 ps by 10%, which the flow's derates leave out, so
-# their inputs get 5 ps more. In mode shift the input ports are
+# next SI are repaired with the functional ones. The SRAMs' hold checks get no
+# margin of their own, because the constraints derate only the macros' delays
+# and sign-off reads the same constraints. In mode shift the input ports are
 # timed from the mean clk_scan arrival over both trees, which lies 10 to 20 ps
 # below the pixel tree's mean, so the registers behind the pixel inputs and
 # the scan inputs get a margin of their own.
 proc repair_hold {} {
-    set sram_clocks  [get_pins *u_macro/$::sram_clock_pin]
     set input_clocks {}
     foreach inst [input_registers $::shift_inputs] {
         lappend input_clocks [get_pins [$inst getName]/CLK]
     }
     unset_case_analysis [get_ports scan_en]
-    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}]  $sram_clocks
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::input_hold_margin}] $input_clocks
 
     repair_timing -hold -hold_margin $::hold_margin
 
     set_case_analysis 0 [get_ports scan_en]
-    set_clock_uncertainty -hold $::hold_uncertainty $sram_clocks
     set_clock_uncertainty -hold $::hold_uncertainty $input_clocks
 }
 
