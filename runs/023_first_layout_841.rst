@@ -42,7 +42,8 @@ from the output curve's stage 29 register, by the cursor's complement
 weight. The blender's stage 21 subtracts the bottom result from the top
 source before its multiply, which was release 1.2's worst path at 943 ps.
 
-The tree and its repair brought setup to +34.5 ps, routing to above 40 ps,
+The tree and its repair brought setup to +34.5 ps, and the routed layout
+had +42.1 ps before the Vt stage,
 and the Vt stage then returned 8,490 cells to LVT down to its 15 ps floor,
 leaving 3,339 of 61,783 cells SLVT (5.4%). Sign-off's power, IR, slack,
 clock and electrical checks passed at both grades on this layout

@@ -36,13 +36,14 @@ and reads -50.0 ps (5.9% of the period)::
 
     u_plane0.u_tone_map.gain_12[8] -> u_plane0.u_tone_map.channel_high_13[65]  -50.01
 
-Of its 840 ps, 168 ps lie in two INVx1 that drive the gain register's fanout
-of 26 pins before timing repair, and the remaining logic takes about 575 ps.
+Of its 840 ps, 168 ps lie in two INVx1 after the gain register, which drive
+18.4 fF and then eight pins before timing repair, and the multiplier after
+them takes about 575 ps.
 After the tree and its repair, setup at SS in hi was +34.3 ps, after global
 route +30.8 ps and after detailed routing +29.2 ps, so the placed miss is
 one of sizing, which repair mends, and not of logic depth. The Vt stage left
-3,385 of 62,453 cells SLVT (5.4%). The same layout came out of runs on four
-and on eight threads.
+3,385 of 62,453 cells SLVT (5.4%). Runs on four and on eight threads gave the
+same cell counts and slacks.
 
 Sign-off at 943 ps (``--only power,slack``): power_mw 60.39, logic 27.46 mW,
 setup hi SS +121.8 ps, hold +9.7 ps. The layout has 2,709 hold buffers, 896
