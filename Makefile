@@ -28,7 +28,7 @@ define run_step
 	@$(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place picture routed-picture clean
+.PHONY: synth floorplan place picture spares-picture routed-picture clean
 .PHONY: cts route final gds views signoff hold-breakdown
 
 # ----------------------------------------------------------------------------
@@ -73,6 +73,14 @@ picture: runs/ovl_placed.png
 runs/ovl_placed.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
 	$(call run_step,picture,DEF_FILE=$(BUILD_DIR)/3_2_detail_place.def IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/placed.png $(PICTURE_RUN) flow/picture.tcl)
 	$(PICTURE_SCALE) $(BUILD_DIR)/placed.png $@
+
+# The placed layout with its spare clusters highlighted
+spares-picture: runs/ovl_spares.png
+
+runs/ovl_spares.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
+	$(call run_step,spares_picture,HIGHLIGHT='spare_*' DEF_FILE=$(BUILD_DIR)/3_2_detail_place.def \
+	    IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/spares.png $(PICTURE_RUN) flow/picture.tcl)
+	$(PICTURE_SCALE) $(BUILD_DIR)/spares.png $@
 
 # ----------------------------------------------------------------------------
 # Clock tree
