@@ -168,18 +168,36 @@ runs/ovl_routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Liberty for each mode and corner, SPEF for each corner, constraints for
-# each mode, one session each
+# Liberty for each mode and corner and constraints for each mode, at the hi
+# period of each grade, which ends their names (ovl_hi_SS_943.lib,
+# ovl_hi_841.sdc). Each Liberty view is written in a session of its own with
+# one corner loaded, and the constraints of a mode and grade in its SS
+# session. The abstract has a session of its own. The kit has one set of
+# extraction rules, so the SPEF of every corner is the final layout's.
 VIEWS_DIR     = $(BUILD_DIR)/views
 VIEW_MODES    = hi lo shift
-VIEW_FILES    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/ovl_$(mode)_$(corner).lib)) \
-                $(VIEWS_DIR)/ovl.gds
+VIEW_PERIODS  = 943 841
+VIEW_TIMING   = $(foreach period,$(VIEW_PERIODS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS), \
+                    $(VIEWS_DIR)/ovl_$(mode)_$(corner)_$(period).lib)))
+VIEW_FILES    = $(VIEW_TIMING) $(VIEWS_DIR)/ovl.lef $(VIEWS_DIR)/ovl.v \
+                $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ovl_$(corner).spef) $(VIEWS_DIR)/ovl.gds
 
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/ovl_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
-	$(call run_step,views_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	    $(LAYOUT_RUN) flow/views.tcl)
+	$(call run_step,views_$*,VIEW_KIND=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	    VIEW_CORNER=$(word 2,$(subst _, ,$*)) HI_PERIOD_PS=$(word 3,$(subst _, ,$*)) $(LAYOUT_RUN) flow/views.tcl)
+
+$(VIEWS_DIR)/ovl.lef: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	$(call run_step,views_abstract,VIEW_KIND=abstract $(LAYOUT_RUN) flow/views.tcl)
+
+$(VIEWS_DIR)/ovl.v: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/6_final.v $@
+
+$(VIEWS_DIR)/ovl_%.spef: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/6_final.spef $@
 
 $(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -189,19 +207,21 @@ $(VIEWS_DIR)/ovl.gds: $(BUILD_DIR)/6_final.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of the base, then the project's own checks on its placed
-# layout, on every stage from detailed placement on and on its final layout,
-# and then the same for the layout of ECO 1 (eco/eco.mk). The chains are
-# stitched again after the clock tree, so the netlist of that stage is proved
-# equal to the RTL as well.
+# The whole sign-off of the layout at each grade, each into its own folder,
+# then the project's own checks on its placed layout, on every stage from
+# detailed placement on and on its final layout. The chains are stitched
+# again after the clock tree, so the netlist of that stage is proved equal to
+# the RTL as well.
 FINAL_DEF     = $(BUILD_DIR)/6_final.def
 FINAL_SPEF    = $(BUILD_DIR)/6_final.spef
+SIGNOFF_DIR   = build/signoff
 
 # RELEASE=1 applies sign-off's release bars, under which nothing may be open.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
 signoff: gds views
-	$(SIGNOFF) run signoff/ovl.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ovl.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ovl
+	$(SIGNOFF) run signoff/ovl_1188.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ovl_1188
 	$(MAKE) sim_checks equiv check-floorplan check-cells
 	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv_tree
 	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)

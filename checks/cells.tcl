@@ -27,8 +27,8 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The spares that an ECO connected count as design cells, and the rules
-# below hold for the others.
+# The spares that a metal-only change connected count as design cells, and
+# the rules below hold for the others.
 set spare_table [read_spare_table [environment_value SPARE_TABLE $build_dir/spares.tsv]]
 set used_spares [read_used_spares [dict keys $spare_table]]
 
@@ -203,8 +203,8 @@ record [expr {[dict size $spare_insts] > 0 && ![llength $open_misses]}] spare_ou
     "outputs of unused spares unconnected[misses $open_misses]"
 
 # A tie net holds its tie cell and inputs of its own cluster's spares alone,
-# so no buffer was put on it. Where an ECO used the tie cell, its net is a
-# design net.
+# so no buffer was put on it. Where a metal-only change used the tie cell,
+# its net is a design net.
 set tie_nets 0
 set crowded {}
 dict for {name inst} $spare_insts {

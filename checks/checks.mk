@@ -16,7 +16,9 @@ CAPTURE_SPEF  ?= $(BUILD_DIR)/6_final.spef
 CAPTURE_RUNS   = check-capture-SS check-capture-FF
 VIEW_MODES     = hi lo shift
 VIEW_CORNERS   = SS TT FF
-VIEW_RUNS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(mode)-$(corner)))
+VIEW_PERIODS   = 943 841
+VIEW_RUNS      = $(foreach period,$(VIEW_PERIODS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                     check-views-$(mode)-$(corner)-$(period))))
 SPARE_TABLE   ?= $(BUILD_DIR)/spares.tsv
 SPARE_PLACES  ?= $(BUILD_DIR)/3_2_detail_place.def
 SPARE_CHAINS  ?=
@@ -45,9 +47,9 @@ define run_check
 endef
 
 # $(call spare_settings,STAGE) names the spare table, the placed stage's DEF
-# and the spares that an ECO used. The chains stitched at placement serve the
-# placed stage, and those stitched again by clock leaf every later one, unless
-# SPARE_CHAINS names another table.
+# and the spares that a metal-only change used. The chains stitched at
+# placement serve the placed stage, and those stitched again by clock leaf
+# every later one, unless SPARE_CHAINS names another table.
 spare_settings = SPARE_TABLE=$(SPARE_TABLE) SPARE_PLACE_DEF=$(SPARE_PLACES) USED_SPARES=$(USED_SPARES) \
     SCAN_CHAINS=$(or $(SPARE_CHAINS),$(BUILD_DIR)/$(if $(filter 3_2_detail_place,$(1)),scan_chains_place.tsv,scan_chains.tsv))
 
@@ -94,13 +96,15 @@ $(CAPTURE_RUNS): check-capture-%:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One run for each mode and corner, against the routed DEF. VIEWS_DIR selects
-# another set of views, and the views are never rebuilt from here.
+# One run for each mode, corner and grade, against the routed DEF. The grade
+# is named by its hi period in ps. VIEWS_DIR selects another set of views,
+# and the views are never rebuilt from here.
 check-views: $(VIEW_RUNS)
 
 $(VIEW_RUNS): check-views-%:
 	$(call run_check,views,views_$*,DEF_FILE=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
-	    VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)))
+	    VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
+	    HI_PERIOD_PS=$(word 3,$(subst -, ,$*)))
 
 # ----------------------------------------------------------------------------
 # Power
@@ -117,7 +121,6 @@ POWER_NETLIST      ?= $(POWER_DIR)/6_final.v
 POWER_DEF          ?= $(POWER_DIR)/6_final.def
 POWER_SPEF         ?= $(POWER_DIR)/6_final.spef
 POWER_OUT          ?= build/power/$(notdir $(POWER_DIR))
-POWER_LIMITS        = signoff/ovl.limits.toml
 POWER_SRAMS         = rtl/sim/fakeram_256x128.v rtl/sim/fakeram7_64x256.v
 POWER_BENCH        ?= tb/ovl_tb.sv
 POWER_CASES        ?= tests/cases
@@ -132,25 +135,54 @@ POWER_IDLE_lo       = +clk_sel=1
 POWER_SCOPE_stream  = power_window_tb/bench/dut
 POWER_SCOPE_idle    = power_idle_tb/dut
 
+# Every run is made at the hi period of one grade, named by that period in
+# ps, with clk_ring at 5.0 ns as in both sign-off windows. Each grade's runs
+# are timed by its own constraints and compared with its own limits and
+# design file.
+POWER_GRADES        = 943 841
+POWER_RING_NS       = 5.0
+POWER_PERIOD_943    = 0.943
+POWER_PERIOD_841    = 0.841
+POWER_LIMITS_943    = signoff/ovl.limits.toml
+POWER_LIMITS_841    = signoff/ovl_1188.limits.toml
+POWER_DESIGN_943    = design.json
+POWER_DESIGN_841    = design_1188.json
+POWER_STREAM_LOGS   = $(foreach mode,hi lo,$(foreach grade,$(POWER_GRADES),$(POWER_OUT)/stream_$(mode)_$(grade).log))
+POWER_IDLE_LOGS     = $(foreach mode,hi lo,$(foreach grade,$(POWER_GRADES),$(POWER_OUT)/idle_$(mode)_$(grade).log))
+
+# $(call power_mode,RUN) and $(call power_grade,RUN) split a run's name
+# such as hi_841.
+power_mode  = $(word 1,$(subst _, ,$(1)))
+power_grade = $(word 2,$(subst _, ,$(1)))
+
 .PHONY: power-hi power-lo power-idle power-fault
 
-# $(call power_command,RUN,MODE,SCOPE,DUMP,SPEF,FOLDER)
-power_command = rm -f $(strip $(6))/$(1)_instances.tsv; \
-    POWER_MODE=$(2) POWER_LABEL=$(1) DEF_FILE=$(POWER_DEF) SPEF_FILE=$(strip $(5)) VCD_FILE=$(strip $(4)) \
-    VCD_SCOPE=$(3) SIM_LOG=$(basename $(strip $(4))).log INSTANCE_FILE=$(strip $(6))/$(1)_instances.tsv \
-    $(POWER_RUN) checks/power.tcl > $(strip $(6))/$(1)_power.log 2>&1
+# $(call power_command,RUN,MODE,GRADE,SCOPE,DUMP,SPEF,FOLDER)
+power_command = rm -f $(strip $(7))/$(1)_instances.tsv; \
+    POWER_MODE=$(2) POWER_LABEL=$(1) HI_PERIOD_PS=$(strip $(3)) DEF_FILE=$(POWER_DEF) SPEF_FILE=$(strip $(6)) \
+    VCD_FILE=$(strip $(5)) VCD_SCOPE=$(4) SIM_LOG=$(basename $(strip $(5))).log \
+    INSTANCE_FILE=$(strip $(7))/$(1)_instances.tsv $(POWER_RUN) checks/power.tcl > $(strip $(7))/$(1)_power.log 2>&1
 
-# $(call power_report,KIND,MODE)
+# $(call power_report,KIND,MODE,GRADE)
 define power_report
-	@echo "== power, $(1) in $(2), $(POWER_DEF)"
-	@$(call power_command,$(1)_$(2),$(2),$(POWER_SCOPE_$(1)),$(POWER_OUT)/$(1)_$(2).vcd,$(POWER_SPEF),$(POWER_OUT)); status=$$?; \
-	    grep -E '^(PASS|FAIL|INFO)  |^power: ' $(POWER_OUT)/$(1)_$(2)_power.log; \
+	@echo "== power, $(1) in $(2) at $(3) ps, $(POWER_DEF)"
+	@$(call power_command,$(1)_$(2)_$(3),$(2),$(3),$(POWER_SCOPE_$(1)),$(POWER_OUT)/$(1)_$(2)_$(3).vcd,$(POWER_SPEF),$(POWER_OUT)); status=$$?; \
+	    grep -E '^(PASS|FAIL|INFO)  |^power: ' $(POWER_OUT)/$(1)_$(2)_$(3)_power.log; \
 	    if [ $$status -ne 0 ]; then \
-	        grep -q '^power: ' $(POWER_OUT)/$(1)_$(2)_power.log || tail -n 20 $(POWER_OUT)/$(1)_$(2)_power.log; \
+	        grep -q '^power: ' $(POWER_OUT)/$(1)_$(2)_$(3)_power.log || tail -n 20 $(POWER_OUT)/$(1)_$(2)_$(3)_power.log; \
 	        exit 1; \
 	    fi
-	@python3 checks/power_table.py $(POWER_OUT)/$(1)_$(2)_instances.tsv --limits $(POWER_LIMITS) \
-	    > $(POWER_OUT)/$(1)_$(2)_tables.txt || exit 1; cat $(POWER_OUT)/$(1)_$(2)_tables.txt
+	@python3 checks/power_table.py $(POWER_OUT)/$(1)_$(2)_$(3)_instances.tsv --limits $(POWER_LIMITS_$(3)) \
+	    > $(POWER_OUT)/$(1)_$(2)_$(3)_tables.txt || exit 1; cat $(POWER_OUT)/$(1)_$(2)_$(3)_tables.txt
+endef
+
+# The hi run of each grade must have its markers within POWER_WINDOW_MAX
+# clocks of that grade's sign-off window, so that both measure the same
+# frames.
+# $(call power_window,GRADE)
+define power_window
+	@python3 checks/power_window.py $(POWER_OUT)/stream_hi_$(1).log $(POWER_LIMITS_$(1)) $(POWER_DESIGN_$(1)) \
+	    clk_hi $(POWER_WINDOW_MAX)
 endef
 
 $(POWER_CELLS)/made: $(POWER_NETLIST) tests/netlist_cells.sh tb/kit_cells.sh
@@ -160,37 +192,45 @@ $(POWER_CELLS)/made: $(POWER_NETLIST) tests/netlist_cells.sh tb/kit_cells.sh
 	@touch $@
 
 # Each run leaves its log only when the bench passes, and prints its window.
-$(POWER_OUT)/stream_%.log: $(POWER_CELLS)/made tests/power_window_tb.sv $(POWER_BENCH) $(wildcard $(POWER_CASES)/stream/*)
-	@echo "== $* stream simulation, $(POWER_NETLIST)"
+$(POWER_STREAM_LOGS): $(POWER_OUT)/stream_%.log: $(POWER_CELLS)/made tests/power_window_tb.sv $(POWER_BENCH) \
+                      $(wildcard $(POWER_CASES)/stream/*)
+	@echo "== $(call power_mode,$*) stream simulation at $(call power_grade,$*) ps, $(POWER_NETLIST)"
 	@rm -f $@ $(POWER_OUT)/stream_$*.vcd
 	@$(call simulate_netlist,power_window_tb,tests,tests/power_window_tb.sv $(POWER_BENCH) $(POWER_NETLIST) \
-	    $(POWER_SRAMS) $(POWER_CELLS)/*.v,$(POWER_STREAM_$*) $(POWER_BENCH_ARGS) +power_vcd=$(POWER_OUT)/stream_$*.vcd) \
-	    > $(POWER_OUT)/stream_$*.run 2>&1; sh tests/verdict.sh $(POWER_OUT)/stream_$*.run $$?
+	    $(POWER_SRAMS) $(POWER_CELLS)/*.v,$(POWER_STREAM_$(call power_mode,$*)) \
+	    +period_ns=$(POWER_PERIOD_$(call power_grade,$*)) +ring_ns=$(POWER_RING_NS) $(POWER_BENCH_ARGS) \
+	    +power_vcd=$(POWER_OUT)/stream_$*.vcd) > $(POWER_OUT)/stream_$*.run 2>&1; sh tests/verdict.sh $(POWER_OUT)/stream_$*.run $$?
 	@grep '^WINDOW' $(POWER_OUT)/stream_$*.run
 	@mv $(POWER_OUT)/stream_$*.run $@
 
-$(POWER_OUT)/idle_%.log: $(POWER_CELLS)/made tests/power_idle_tb.sv tests/ovl_dut.svh
-	@echo "== $* idle simulation, $(POWER_NETLIST)"
+$(POWER_IDLE_LOGS): $(POWER_OUT)/idle_%.log: $(POWER_CELLS)/made tests/power_idle_tb.sv tests/ovl_dut.svh
+	@echo "== $(call power_mode,$*) idle simulation at $(call power_grade,$*) ps, $(POWER_NETLIST)"
 	@rm -f $@ $(POWER_OUT)/idle_$*.vcd
 	@$(call simulate_netlist,power_idle_tb,tests,tests/power_idle_tb.sv $(POWER_NETLIST) \
-	    $(POWER_SRAMS) $(POWER_CELLS)/*.v,$(POWER_IDLE_$*) +power_vcd=$(POWER_OUT)/idle_$*.vcd) \
+	    $(POWER_SRAMS) $(POWER_CELLS)/*.v,$(POWER_IDLE_$(call power_mode,$*)) \
+	    +period_ns=$(POWER_PERIOD_$(call power_grade,$*)) +power_vcd=$(POWER_OUT)/idle_$*.vcd) \
 	    > $(POWER_OUT)/idle_$*.run 2>&1; sh tests/verdict.sh $(POWER_OUT)/idle_$*.run $$?
 	@grep '^WINDOW' $(POWER_OUT)/idle_$*.run
 	@mv $(POWER_OUT)/idle_$*.run $@
 
-# The hi run's markers must fall within POWER_WINDOW_MAX clocks of the
-# sign-off window, so that both measure the same frames.
-power-hi: $(POWER_OUT)/stream_hi.log
-	@python3 checks/power_window.py $< $(POWER_LIMITS) design.json clk_hi $(POWER_WINDOW_MAX)
-	$(call power_report,stream,hi)
+power-hi: $(POWER_OUT)/stream_hi_943.log $(POWER_OUT)/stream_hi_841.log
+	$(call power_window,943)
+	$(call power_window,841)
+	$(call power_report,stream,hi,943)
+	$(call power_report,stream,hi,841)
 
-power-lo: $(POWER_OUT)/stream_hi.log $(POWER_OUT)/stream_lo.log
-	@python3 checks/power_window.py $< $(POWER_LIMITS) design.json clk_hi $(POWER_WINDOW_MAX)
-	$(call power_report,stream,lo)
+power-lo: $(POWER_OUT)/stream_hi_943.log $(POWER_OUT)/stream_hi_841.log \
+          $(POWER_OUT)/stream_lo_943.log $(POWER_OUT)/stream_lo_841.log
+	$(call power_window,943)
+	$(call power_window,841)
+	$(call power_report,stream,lo,943)
+	$(call power_report,stream,lo,841)
 
-power-idle: $(POWER_OUT)/idle_hi.log $(POWER_OUT)/idle_lo.log
-	$(call power_report,idle,hi)
-	$(call power_report,idle,lo)
+power-idle: $(POWER_IDLE_LOGS)
+	$(call power_report,idle,hi,943)
+	$(call power_report,idle,hi,841)
+	$(call power_report,idle,lo,943)
+	$(call power_report,idle,lo,841)
 
 # Each case gives a broken input to one step, which must fail with the
 # message named. The target passes only when every case fails. The two
@@ -210,30 +250,39 @@ define power_fault
 	fi
 endef
 
-power-fault: $(POWER_OUT)/stream_hi.log $(POWER_OUT)/idle_hi.log $(POWER_OUT)/idle_lo.log
+power-fault: $(POWER_OUT)/stream_hi_943.log $(POWER_OUT)/stream_hi_841.log $(POWER_OUT)/idle_hi_943.log \
+             $(POWER_OUT)/idle_hi_841.log $(POWER_OUT)/idle_lo_943.log
 	@echo "== power checks on broken inputs"
 	@mkdir -p $(POWER_FAULT_DIR)
 	$(call power_fault,missing_spef, \
-	    $(call power_command,fault_spef,hi,$(POWER_SCOPE_idle),$(POWER_OUT)/idle_hi.vcd, \
+	    $(call power_command,fault_spef,hi,943,$(POWER_SCOPE_idle),$(POWER_OUT)/idle_hi_943.vcd, \
 	        $(POWER_FAULT_DIR)/missing.spef,$(POWER_FAULT_DIR)), \
 	    $(POWER_FAULT_DIR)/fault_spef_power.log,^FAIL  fault_spef_inputs)
 	$(call power_fault,missing_dump, \
-	    $(call power_command,fault_dump,hi,$(POWER_SCOPE_idle),$(POWER_FAULT_DIR)/missing.vcd, \
+	    $(call power_command,fault_dump,hi,943,$(POWER_SCOPE_idle),$(POWER_FAULT_DIR)/missing.vcd, \
 	        $(POWER_SPEF),$(POWER_FAULT_DIR)), \
 	    $(POWER_FAULT_DIR)/fault_dump_power.log,^FAIL  fault_dump_inputs)
 	$(call power_fault,lo_dump_as_hi, \
-	    $(call power_command,fault_mode,hi,$(POWER_SCOPE_idle),$(POWER_OUT)/idle_lo.vcd, \
+	    $(call power_command,fault_mode,hi,943,$(POWER_SCOPE_idle),$(POWER_OUT)/idle_lo_943.vcd, \
 	        $(POWER_SPEF),$(POWER_FAULT_DIR)), \
 	    $(POWER_FAULT_DIR)/fault_mode_power.log,^FAIL  fault_mode_pixel_clock)
+	$(call power_fault,grade_dump, \
+	    $(call power_command,fault_grade,hi,943,$(POWER_SCOPE_idle),$(POWER_OUT)/idle_hi_841.vcd, \
+	        $(POWER_SPEF),$(POWER_FAULT_DIR)), \
+	    $(POWER_FAULT_DIR)/fault_grade_power.log,^FAIL  fault_grade_pixel_clock)
 	$(call power_fault,dump_scope, \
-	    $(call power_command,fault_scope,hi,power_idle_tb,$(POWER_OUT)/idle_hi.vcd, \
+	    $(call power_command,fault_scope,hi,943,power_idle_tb,$(POWER_OUT)/idle_hi_943.vcd, \
 	        $(POWER_SPEF),$(POWER_FAULT_DIR)), \
 	    $(POWER_FAULT_DIR)/fault_scope_power.log,^FAIL  fault_scope_activity)
-	@awk '/^from_ns/ { $$3 = $$3 + 100 } { print }' $(POWER_LIMITS) > $(POWER_FAULT_DIR)/shifted.limits.toml
+	@awk '/^from_ns/ { $$3 = $$3 + 100 } { print }' $(POWER_LIMITS_943) > $(POWER_FAULT_DIR)/shifted.limits.toml
 	$(call power_fault,shifted_window, \
-	    python3 checks/power_window.py $< $(POWER_FAULT_DIR)/shifted.limits.toml design.json clk_hi \
-	        $(POWER_WINDOW_MAX) > $(POWER_FAULT_DIR)/window.log 2>&1, \
+	    python3 checks/power_window.py $(POWER_OUT)/stream_hi_943.log $(POWER_FAULT_DIR)/shifted.limits.toml \
+	        $(POWER_DESIGN_943) clk_hi $(POWER_WINDOW_MAX) > $(POWER_FAULT_DIR)/window.log 2>&1, \
 	    $(POWER_FAULT_DIR)/window.log,^FAIL  power_window)
+	$(call power_fault,grade_window, \
+	    python3 checks/power_window.py $(POWER_OUT)/stream_hi_841.log $(POWER_LIMITS_943) \
+	        $(POWER_DESIGN_943) clk_hi $(POWER_WINDOW_MAX) > $(POWER_FAULT_DIR)/grade_window.log 2>&1, \
+	    $(POWER_FAULT_DIR)/grade_window.log,^FAIL  power_window)
 	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_settings.control\tSDFHx1_ASAP7_75t_L\t1e-06\n' \
 	    > $(POWER_FAULT_DIR)/cut_instances.tsv
 	$(call power_fault,cut_table, \
@@ -488,7 +537,9 @@ fault_spare_cells: $(SPARE_FAULT_DIR)/spare_edit.py
 	    DEF_FILE=$(SPARE_FINAL) $(SPARE_FINAL_CHECK) USED_SPARES=$(SPARE_FAULT_DIR)/bad_used_spares.txt)
 
 # Floorplan check on the placed layout. While the placed layout itself misses
-# the coverage limit, the coverage case cannot tell the broken copy apart.
+# a limit, the case of that limit cannot tell the broken copy apart, and only
+# its log shows the cluster that it broke. Cluster c17 stands nearest to the
+# point of the core farthest from any cluster.
 SPARE_GRID_FAULT     = BEGIN { FS = OFS = "\t" } $$1 == "c28" { $$3 = sprintf("%.3f", $$3 - 12) } { print }
 
 fault_spare_floorplan: $(SPARE_FAULT_DIR)/spare_edit.py
@@ -500,7 +551,7 @@ fault_spare_floorplan: $(SPARE_FAULT_DIR)/spare_edit.py
 	$(call spare_case,far,floorplan,spare_grid_distance,$(SPARE_PLACED),$(SPARE_PLACED_CHAINS), \
 	    shift:spare_c20_nand0:8.0:0,$(SPARE_PLACED_CHECK))
 	$(call spare_case,coverage,floorplan,spare_coverage,$(SPARE_PLACED),$(SPARE_PLACED_CHAINS), \
-	    delete:spare_c33_*,$(SPARE_PLACED_CHECK))
+	    delete:spare_c17_*,$(SPARE_PLACED_CHECK))
 	@awk '$(SPARE_GRID_FAULT)' $(SPARE_TABLE) > $(SPARE_FAULT_DIR)/bad_grid.tsv
 	$(call spare_fault,grid,floorplan,spare_grid_pitch, \
 	    DEF_FILE=$(SPARE_PLACED) $(SPARE_PLACED_CHECK) SPARE_TABLE=$(SPARE_FAULT_DIR)/bad_grid.tsv)
@@ -512,15 +563,15 @@ fault_spare_clocks: $(SPARE_FAULT_DIR)/spare_edit.py
 	$(call spare_case,clock_sink,clocks,hi_ss_spare_sinks,$(SPARE_FINAL),$(SPARE_FINAL_CHAINS), \
 	    move:spare_c12_flop0/CLK:@chain.13.100/CLK,$(SPARE_CLOCK_CHECK))
 
-# A spare flop and a spare gate of cluster c30 connected as an ECO connects
-# them: the flop on a ring leaf and stitched into chain 12 ahead of place
-# 100, the gate between a register input and the flop. With USED_SPARES
-# naming both, each check must miss nothing beyond the unbroken layout's own
-# misses, and without it each must miss more.
-SPARE_USED_EDITS     = move:spare_c30_flop0/SI:@chain.12.100/SI net:eco_stitch move:chain.12.100/SI:eco_stitch \
-                       move:spare_c30_flop0/QN:eco_stitch move:spare_c30_flop0/CLK:@chain.12.100/CLK \
-                       net:eco_data move:spare_c30_nand0/A:@chain.12.100/D move:spare_c30_nand0/Y:eco_data \
-                       move:spare_c30_flop0/D:eco_data
+# A spare flop and a spare gate of cluster c30 connected as a metal-only
+# change connects them: the flop on a ring leaf and stitched into chain 12
+# ahead of place 100, the gate between a register input and the flop. With
+# USED_SPARES naming both, each check must miss nothing beyond the unbroken
+# layout's own misses, and without it each must miss more.
+SPARE_USED_EDITS     = move:spare_c30_flop0/SI:@chain.12.100/SI net:used_stitch move:chain.12.100/SI:used_stitch \
+                       move:spare_c30_flop0/QN:used_stitch move:spare_c30_flop0/CLK:@chain.12.100/CLK \
+                       net:used_data move:spare_c30_nand0/A:@chain.12.100/D move:spare_c30_nand0/Y:used_data \
+                       move:spare_c30_flop0/D:used_data
 SPARE_USED_LIST      = $(SPARE_FAULT_DIR)/used_spares.tsv
 
 # $(call spare_used,NAME,CHECK,SOURCE,SETTINGS,COPY_SETTINGS)
@@ -546,7 +597,7 @@ define spare_used
 endef
 
 fault_spare_used: $(SPARE_FAULT_DIR)/spare_edit.py
-	@echo "== spares used by an ECO, $(SPARE_FINAL) and $(SPARE_PLACED)"
+	@echo "== spares used by a metal-only change, $(SPARE_FINAL) and $(SPARE_PLACED)"
 	@printf 'instance\tmaster\tcluster\tfunction\nspare_c30_flop0\tSDFHx1_ASAP7_75t_L\tc30\tregister\nspare_c30_nand0\tNAND2x1_ASAP7_75t_L\tc30\tgate\n' \
 	    > $(SPARE_USED_LIST)
 	@cp $(SPARE_FINAL_CHAINS) $(SPARE_FAULT_DIR)/used_chains.tsv

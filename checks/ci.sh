@@ -8,44 +8,89 @@ set -uo pipefail
 make_command=${MAKE:-make}
 log_dir=build/ci
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.result
 
-declare -A status
-declare -A seconds
 order=()
 
-# Each step runs unless a step that it needs has failed.
+# Each step leaves its result and time in the log folder, so that steps run
+# side by side are counted as well.
+record_step () {
+    echo "$2 $3" > "$log_dir/$1.result"
+    echo "== $1: $2 in $3 s"
+}
+
+result_of () {
+    local result=SKIP
+    if [[ -f $log_dir/$1.result ]]; then
+        read -r result _ < "$log_dir/$1.result"
+    fi
+    echo "$result"
+}
+
+# Each step runs unless a step that it needs has failed. A step run in the
+# foreground shows its output as it comes.
 run_step () {
     local name=$1
     local needs=$2
     shift 2
     order+=("$name")
-    if [[ -n $needs && ${status[$needs]} != PASS ]]; then
-        status[$name]=SKIP
-        seconds[$name]=0
+    if [[ -n $needs && $(result_of "$needs") != PASS ]]; then
+        record_step "$name" SKIP 0
         echo "== $name: not run, because $needs did not pass"
         return
     fi
     echo "== $name: $*"
     local start=$SECONDS
+    local result=FAIL
     if "$@" 2>&1 < /dev/null | tee "$log_dir/$name.log"; then
-        status[$name]=PASS
-    else
-        status[$name]=FAIL
+        result=PASS
     fi
-    seconds[$name]=$((SECONDS - start))
-    echo "== $name: ${status[$name]} in ${seconds[$name]} s"
+    record_step "$name" "$result" $((SECONDS - start))
+}
+
+# A step started in the background runs beside the steps that follow, and
+# shows its output when it ends.
+start_step () {
+    local name=$1
+    local needs=$2
+    shift 2
+    order+=("$name")
+    if [[ -n $needs && $(result_of "$needs") != PASS ]]; then
+        record_step "$name" SKIP 0
+        echo "== $name: not run, because $needs did not pass"
+        return
+    fi
+    echo "== $name: started, $*"
+    (
+        start=$SECONDS
+        result=FAIL
+        if "$@" > "$log_dir/$name.log" 2>&1 < /dev/null; then
+            result=PASS
+        fi
+        echo "== $name: output"
+        cat "$log_dir/$name.log"
+        record_step "$name" "$result" $((SECONDS - start))
+    ) &
 }
 
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 
-run_step bench     ""    signoff run signoff/ovl.toml --only lock,design,bench,coverage,mutants --out "$log_dir/bench"
-run_step place     ""    "$make_command" --no-print-directory place
-run_step equiv     place "$make_command" --no-print-directory equiv
-run_step early     place signoff run signoff/ovl.toml --early build/flow/ovl/3_2_detail_place.def --out "$log_dir/early"
-run_step floorplan place "$make_command" --no-print-directory check-floorplan
-run_step cells     place "$make_command" --no-print-directory check-cells
+# The checks of each grade's configuration write to a folder of their own,
+# and the two grades run side by side.
+bench_checks=lock,design,bench,coverage,mutants
+placed_def=build/flow/ovl/3_2_detail_place.def
+
+start_step bench       ""    signoff run signoff/ovl.toml --only "$bench_checks" --out "$log_dir/bench"
+start_step bench_1188  ""    signoff run signoff/ovl_1188.toml --only "$bench_checks" --out "$log_dir/bench_1188"
+run_step   place       ""    "$make_command" --no-print-directory place
+run_step   equiv       place "$make_command" --no-print-directory equiv
+start_step early       place signoff run signoff/ovl.toml --early "$placed_def" --out "$log_dir/early"
+start_step early_1188  place signoff run signoff/ovl_1188.toml --early "$placed_def" --out "$log_dir/early_1188"
+run_step   floorplan   place "$make_command" --no-print-directory check-floorplan
+run_step   cells       place "$make_command" --no-print-directory check-cells
+wait
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -55,16 +100,21 @@ passed=0
 failed=0
 skipped=0
 echo
-printf '%-10s  %-6s  %8s\n' step result seconds
+printf '%-11s  %-6s  %8s\n' step result seconds
 for name in "${order[@]}"; do
-    printf '%-10s  %-6s  %8d\n' "$name" "${status[$name]}" "${seconds[$name]}"
-    case ${status[$name]} in
+    result=FAIL
+    seconds=0
+    if [[ -f $log_dir/$name.result ]]; then
+        read -r result seconds < "$log_dir/$name.result"
+    fi
+    printf '%-11s  %-6s  %8d\n' "$name" "$result" "$seconds"
+    case $result in
         PASS) passed=$((passed + 1)) ;;
-        FAIL) failed=$((failed + 1)) ;;
         SKIP) skipped=$((skipped + 1)) ;;
+        *)    failed=$((failed + 1)) ;;
     esac
 done
-printf '%-10s  %-6s  %8d\n' total "" "$SECONDS"
+printf '%-11s  %-6s  %8d\n' total "" "$SECONDS"
 echo "ci: $passed passed, $failed failed, $skipped skipped"
 
 [[ $failed -eq 0 && $skipped -eq 0 ]]

@@ -64,8 +64,9 @@ if {[info exists env(SPEF_FILE)] && $env(SPEF_FILE) ne ""} {
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# No unused spare is a load of any clock tree. A spare that an ECO connected
-# is a design cell, and a used spare flop a sink like any other.
+# No unused spare is a load of any clock tree. A spare that a metal-only
+# change connected is a design cell, and a used spare flop a sink like any
+# other.
 set block       [ord::get_db_block]
 set spare_names {}
 foreach inst [$block getInsts] {

@@ -320,9 +320,9 @@ proc read_spare_table {file_name} {
     return $table
 }
 
-# The spares that an ECO connected, by the file named in USED_SPARES: one
-# instance a line, or a table whose first column is the instance under the
-# header instance. Every name must be a known spare.
+# The spares that a metal-only change connected, by the file named in
+# USED_SPARES: one instance a line, or a table whose first column is the
+# instance under the header instance. Every name must be a known spare.
 proc read_used_spares {known} {
     set file_name [environment_value USED_SPARES ""]
     if {$file_name eq ""} {

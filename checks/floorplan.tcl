@@ -57,7 +57,7 @@ set core_right  [microns [$core xMax]]
 set core_top    [microns [$core yMax]]
 set core_area   [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
-# Spares that an ECO connected count as design cells.
+# Spares that a metal-only change connected count as design cells.
 set spare_table [read_spare_table [environment_value SPARE_TABLE $build_dir/spares.tsv]]
 set used_spares [read_used_spares [dict keys $spare_table]]
 
@@ -443,8 +443,8 @@ record [expr {[dict size $chained] == $scan_count}] chain_coverage \
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Every cell of the layout with a spare name, used ones included, since an
-# ECO keeps the count of each cluster
+# Every cell of the layout with a spare name, used ones included, since a
+# metal-only change keeps the count of each cluster
 set cluster_cells [dict create]
 foreach inst [$block getInsts] {
     set name  [plain_name [$inst getName]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Hand-off views of one mode and corner against the layout
+# views.tcl  Hand-off views of one mode, corner and grade
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -11,33 +11,37 @@ source [file join [file dirname [info script]] common.tcl]
 
 set corner_conditions  {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
 set mode_clocks        {hi {clk_hi clk_vid clk_ring} lo {clk_hi clk_vid clk_ring} shift {clk_scan}}
+set grade_periods      {943 841}
+set shared_grade       841
 set blocked_layers     {M1 M2 M3 M4 M5 M6 M7 M8}
 set supply_layer       M9
 set setup_corners      {SS}
 set hold_corners       {SS FF}
 
 # ----------------------------------------------------------------------------
-# Corner and views
+# Corner, grade and views
 # ----------------------------------------------------------------------------
 
+# The grade is named by its hi period in ps, as in the views' names.
 set mode   $env(VIEW_MODE)
 set corner $env(VIEW_CORNER)
-if {![dict exists $corner_conditions $corner] || ![dict exists $mode_clocks $mode]} {
-    record 0 input "mode $mode and corner $corner are not known"
+set period [environment_value HI_PERIOD_PS none]
+if {![dict exists $corner_conditions $corner] || ![dict exists $mode_clocks $mode] || $period ni $grade_periods} {
+    record 0 input "mode $mode, corner $corner and grade $period are not known"
     finish views
 }
 set clock_pins [dict get $mode_clocks $mode]
-set prefix     "${mode}_[string tolower $corner]"
+set prefix     "${mode}_[string tolower $corner]_$period"
 set views_dir  $env(VIEWS_DIR)
 set lef_file   $views_dir/ovl.lef
-set lib_file   $views_dir/ovl_${mode}_$corner.lib
+set lib_file   $views_dir/ovl_${mode}_${corner}_$period.lib
 set netlist    $views_dir/ovl.v
 set spef_file  $views_dir/ovl_$corner.spef
-set sdc_file   $views_dir/ovl_$mode.sdc
+set sdc_file   $views_dir/ovl_${mode}_$period.sdc
 
-# The abstract and the netlist serve every mode and corner, so the session
-# of mode hi at SS alone holds them to the layout.
-set shared_views [expr {$mode eq "hi" && $corner eq "SS"}]
+# The abstract and the netlist serve every mode, corner and grade, so the
+# session of mode hi at SS of one grade alone holds them to the layout.
+set shared_views [expr {$mode eq "hi" && $corner eq "SS" && $period == $shared_grade}]
 
 set inputs [list $lib_file $netlist $spef_file $sdc_file]
 if {$shared_views} {
@@ -356,6 +360,13 @@ record [expr {!$failed && ![llength $spef_messages] && ![llength $bare]}] ${pref
 lassign [messages_of {read_sdc $sdc_file}] failed sdc_messages
 record [expr {!$failed && ![llength $sdc_messages]}] ${prefix}_constraints \
     "[file tail $sdc_file], [llength [all_clocks]] clocks, [llength $sdc_messages] errors and warnings[misses $sdc_messages]"
+
+# The written constraints hold the grade's hi period, so that no view of one
+# grade is handed off as the other's.
+set hi_clock [get_clocks -quiet clk_hi]
+set written  [expr {[llength $hi_clock] ? [get_property $hi_clock period] : "none"}]
+record [expr {[string is double -strict $written] && abs($written - $period) < 0.01}] ${prefix}_hi_period \
+    "clk_hi $written ps in [file tail $sdc_file] (grade $period ps)"
 
 # A slack beyond a microsecond means that no path was timed.
 foreach {side name corners} [list max setup $setup_corners min hold $hold_corners] {

@@ -9,7 +9,6 @@ module power_idle_tb #(
   parameter int WINDOW_CLOCKS = 3000
 );
 
-  localparam realtime HI_PERIOD     = 0.943;
   localparam realtime VID_PERIOD    = 1.683;
   localparam realtime RING_PERIOD   = 5.0;
   localparam int      RESET_CLOCKS  = 16;
@@ -30,11 +29,14 @@ module power_idle_tb #(
   // Options and clocks
   // ==========================================================================
   int    select_lo = 0;
+  real   hi_period = 0.943;
   string dump_file;
   int    errors = 0;
 
+  // The hi period is the grade's, 0.943 or 0.841 ns.
   initial begin
     void'($value$plusargs("clk_sel=%d", select_lo));
+    void'($value$plusargs("period_ns=%f", hi_period));
     if (!$value$plusargs("power_vcd=%s", dump_file))
       dump_file = "";
     clk_sel = select_lo[0];
@@ -48,8 +50,8 @@ module power_idle_tb #(
   initial begin
     #0.001;
     forever begin
-      #(first_half(HI_PERIOD)) clk_hi = 1'b1;
-      #(HI_PERIOD - first_half(HI_PERIOD)) clk_hi = 1'b0;
+      #(first_half(hi_period)) clk_hi = 1'b1;
+      #(hi_period - first_half(hi_period)) clk_hi = 1'b0;
     end
   end
 

@@ -275,7 +275,7 @@ module reset_x_tb;
 
     // The ring node answers, and the first copy has completed.
     ring_read(ADDRESS_ID, value);
-    if (value !== 32'h4F56_4C01) begin
+    if (value !== 32'h4F56_4C02) begin
       fail($sformatf("ID read %h", value));
     end
     ring_poll(ADDRESS_STATUS, 32'h7, 32'h4, 200);

@@ -7,10 +7,8 @@
 module switching_tb;
 
   localparam int      LATENCY        = 32;
-  localparam realtime HI_HALF        = 0.4715;
   localparam realtime VID_HALF       = 0.8415;
   localparam realtime RING_HALF      = 2.5;
-  localparam realtime SHORTEST_PHASE = 0.4715;
   localparam realtime RESET_DELAY    = 0.060;
   localparam int      CYCLE_LIMIT    = 50000;
 
@@ -36,12 +34,33 @@ module switching_tb;
   `include "ovl_stimulus.svh"
 
   // ==========================================================================
+  // Grade
+  // ==========================================================================
+  // Each run names the hi period of its grade and the shortest phase allowed
+  // at the mux output, so that no run is judged by another grade's bound.
+  realtime hi_half = 0.0;
+  realtime shortest_phase = 0.0;
+
+  initial begin
+    real period_ns;
+    real phase_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns) || !$value$plusargs("shortest_phase_ps=%f", phase_ps)
+        || period_ns <= 0.0 || phase_ps <= 0.0) begin
+      fail("switching: +period_ns and +shortest_phase_ps must both be given");
+      finish_test();
+    end
+    hi_half = period_ns / 2.0;
+    shortest_phase = phase_ps / 1000.0;
+  end
+
+  // ==========================================================================
   // Clocks
   // ==========================================================================
   // Both sources run throughout, each with exact half periods.
   initial begin
+    wait (hi_half > 0.0);
     forever begin
-      #(HI_HALF) clk_hi = ~clk_hi;
+      #(hi_half) clk_hi = ~clk_hi;
     end
   end
 
@@ -88,7 +107,7 @@ module switching_tb;
           if (clk_pix == 1'b1 && phase > longest_low) begin
             longest_low = phase;
           end
-          if (phase < SHORTEST_PHASE - 0.0001) begin
+          if (phase < shortest_phase - 0.0001) begin
             short_phases++;
             fail($sformatf("clk_pix %s phase of %0.1f ps ending at %0.1f ps", clk_pix ? "low" : "high",
                            phase * 1000.0, $realtime * 1000.0));
@@ -225,7 +244,7 @@ module switching_tb;
   initial begin
     $timeformat(-9, 3, " ns", 10);
     $display("switching: clk_hi %0.1f ps, clk_vid %0.1f ps, shortest phase allowed %0.1f ps",
-             2000.0 * HI_HALF, 2000.0 * VID_HALF, 1000.0 * SHORTEST_PHASE);
+             2000.0 * hi_half, 2000.0 * VID_HALF, 1000.0 * shortest_phase);
 
     // Power-up in HI
     #30;

@@ -20,7 +20,7 @@ SCAN_DIR       = $(SIM_DIR)/scan
 LATENCY_LIMIT  = 36
 
 .PHONY: sim_checks sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
-        fault_gated_reset sim_cursor_copy fault_cursor_copy
+        fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy
 
 sim_checks: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latency sim_scan_shift
 
@@ -37,10 +37,45 @@ $(SIM_CELLS)/made: tb/kit_cells.sh $(wildcard rtl/*.sv)
 # Switching between HI and LO
 # ----------------------------------------------------------------------------
 
+# One run at each grade, each at its own hi period and held to half that
+# period, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz.
+SWITCHING_FILES   = tests/switching_tb.sv $(SIM_RTL) $(SIM_CELLS)/*.v
+SWITCHING_943     = +period_ns=0.943 +shortest_phase_ps=471.5
+SWITCHING_841     = +period_ns=0.841 +shortest_phase_ps=420.5
+
 sim_switching: $(SIM_CELLS)/made
-	@echo "== switching simulation"
-	@$(call simulate,switching_tb,tests,tests/switching_tb.sv $(SIM_RTL) $(SIM_CELLS)/*.v) \
-	    > $(SIM_DIR)/switching.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/switching.log $$?
+	@echo "== switching simulation at 1.06 GHz, hi at 0.943 ns"
+	@$(call simulate,switching_tb,tests,$(SWITCHING_FILES),$(SWITCHING_943)) \
+	    > $(SIM_DIR)/switching_943.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/switching_943.log $$?
+	@echo "== switching simulation at 1.188 GHz, hi at 0.841 ns"
+	@$(call simulate,switching_tb,tests,$(SWITCHING_FILES),$(SWITCHING_841)) \
+	    > $(SIM_DIR)/switching_841.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/switching_841.log $$?
+
+# Each case runs the bench with a bound that is not its grade's, and must
+# fail with the message named: the 1.188 GHz run held to the 1.06 GHz bound,
+# whose hi phases of 420.5 ps break it, and a run that names no grade. The
+# target passes only when every case fails.
+SWITCHING_FAULT_DIR = $(SIM_DIR)/bad/switching
+
+# $(call switching_fault,NAME,PLUSARGS,MESSAGE)
+define switching_fault
+	@rm -f $(SWITCHING_FAULT_DIR)/$(1).log
+	@mkdir -p $(SWITCHING_FAULT_DIR)
+	@$(call simulate,switching_tb,tests,$(SWITCHING_FILES),$(2)) > $(SWITCHING_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(SWITCHING_FAULT_DIR)/$(1).log)" = "TEST FAIL" ] \
+	    && grep -q -E '$(3)' $(SWITCHING_FAULT_DIR)/$(1).log; then \
+	    grep -m 2 -E '$(3)' $(SWITCHING_FAULT_DIR)/$(1).log | cut -c 1-160; \
+	    echo "   pass  $(1): the check fails, exit status $$status"; \
+	else \
+	    tail -n 20 $(SWITCHING_FAULT_DIR)/$(1).log; \
+	    echo "   FAIL  $(1): the check did not fail on the wrong bound"; exit 1; \
+	fi
+endef
+
+fault_switching: $(SIM_CELLS)/made
+	@echo "== switching simulation against the wrong grade's bound"
+	$(call switching_fault,bound_943_at_841,+period_ns=0.841 +shortest_phase_ps=471.5,phase of 420.5 ps)
+	$(call switching_fault,no_grade,,must both be given)
 
 # ----------------------------------------------------------------------------
 # Four-state reset
