@@ -219,9 +219,18 @@ SIGNOFF_DIR   = build/signoff
 # RELEASE=1 applies sign-off's release bars, under which nothing may be open.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
+# The two runs go side by side, seven threads each, and each prints its
+# report when it ends. Two runs with a third beside them took at most 42 GB.
+SIGNOFF_CONFIGS = ovl ovl_1188
+SIGNOFF_THREADS = 7
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%: gds views
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
+
 signoff: gds views
-	$(SIGNOFF) run signoff/ovl.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ovl
-	$(SIGNOFF) run signoff/ovl_1188.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ovl_1188
+	$(MAKE) -j 2 --output-sync=target $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 	$(MAKE) sim_checks equiv check-floorplan check-cells
 	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv_tree
 	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
