@@ -228,6 +228,30 @@ for {set index 0} {$index < $ring_delay_limit} {incr index} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# An SRAM tapped above a slow branch of the tree can lead every register by
+# more than the skew target allows, since the target counts the SRAM clock
+# pins. Such a pin gets delay buffers on its own net, one at a time, until it
+# leads the mean register arrival at SS by no more than sram_clock_lead.
+foreach pin [get_pins *u_macro/$sram_clock_pin] {
+    set name     [string map {. _ / _} [get_full_name $pin]]
+    set location [[$block findITerm [get_full_name $pin]] getAvgXY]
+    for {set index 0} {$index < $sram_delay_limit} {incr index} {
+        set lead [expr {[mean_clock_arrival clk_pix] - [get_property $pin arrival_max_rise]}]
+        puts [format "cts: %s leads the registers by %.1f ps at SS" [get_full_name $pin] $lead]
+        if {$lead <= $sram_clock_lead} {
+            break
+        }
+        insert_buffer -buffer_cell $sram_delay_cell -load_pins $pin \
+            -buffer_name clkbuf_sram_delay_${name}_$index -net_name clknet_sram_delay_${name}_$index \
+            -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
+        estimate_parasitics -placement
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 

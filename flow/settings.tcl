@@ -241,6 +241,13 @@ set ring_delay_lag    20.0
 set sram_clock_pin    clk
 set sram_clock_depth  3
 
+# No SRAM may lead the mean register arrival by more than this at SS, so
+# that the skew over every sink, the SRAM clock pins among them, stays
+# inside 80 ps.
+set sram_clock_lead   50
+set sram_delay_cell   BUFx4_ASAP7_75t_SL
+set sram_delay_limit  4
+
 # The cursor buffer's own gate adds its delay to the macro's clock, so its
 # tap stands one level nearer the root. At the same level as the curve
 # SRAMs, its 264 inputs took about 1,000 hold buffers.
