@@ -70,7 +70,7 @@ def main(classes_file, slack_dir, macro_names):
         modes = sorted({mode for mode, corner in scenes})
         corners = sorted({corner for mode, corner in scenes})
         if not scenes:
-            key = "margin alone"
+            key = "none at the tree"
         else:
             key = "+".join(modes) + " at " + "+".join(corners)
         asked[(kind, key)] += 1
@@ -87,7 +87,7 @@ def main(classes_file, slack_dir, macro_names):
         cells = " ".join(f"{scene_count[(kind, (mode, corner))]:>9}" for mode in MODES for corner in CORNERS)
         print(f"{LABELS[kind]:<22} {count[kind]:>8} {len(endpoints[kind]):>10} {cells}")
     print()
-    print("Scenes that missed hold before repair, per buffer")
+    print("Scenes that missed hold at the tree stage, before repair, per buffer")
     for (kind, key), value in sorted(asked.items()):
         print(f"  {LABELS[kind]:<22} {key:<28} {value:>6}")
     if macro_count:

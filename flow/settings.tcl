@@ -256,9 +256,12 @@ set pixel_root_pin    u_clock_mux.u_pix_root/Y
 
 # Repair margins
 # Setup at the end of routing came out up to 20 ps apart between layouts of
-# the same aim, so the repair after the tree aims 20 ps beyond zero.
+# the same aim, so the repair after the tree aims 20 ps beyond zero. Hold
+# repair aims at zero on top of the constraints' 8 ps of hold uncertainty.
+# A margin of 5 ps placed about 670 buffers that no mode or corner needed on
+# the routed layout.
 set setup_margin      20
-set hold_margin       5
+set hold_margin       0
 set hold_uncertainty  8
 set input_hold_margin 25
 set capture_margin    10
