@@ -24,7 +24,14 @@ the same way from the requirements and the changed plan. Streaming in hi and
 lo, ring and curve writes, the frame-start copy, cursor reads and writes, and
 each reset alone with the first access after it showed no fault. Its faults
 are P1 to P5. The spare-cell base and the first metal-only change of release
-1.2 were reviewed in the same way, and their faults are E1 to E5.
+1.2 were reviewed in the same way, and their faults are E1 to E5. The
+1.188 GHz grade of release 2.0 was reviewed in the same way from the
+requirements and the changed plan, with its budgets and limits recomputed.
+The stage budget at 0.841 ns, the curve SRAM stage, the port budgets, the
+macro powers for the IR analysis, the scaled power goals and their window,
+the throughput, the bound on the clock phases, the frame-start copy within
+the blanking and the curve writes in CTA-861's horizontal blanking showed no
+fault. Its faults are G1 to G4.
 
 A fault is serious when a reachable case breaks a requirement, loses data or
 stops the block. It is minor when it gives a wrong result in a corner case or
@@ -441,3 +448,63 @@ The faults, their fixes and their coverage are listed below.
      - run: cell, clock and floorplan checks on the ECO layout
        (``make eco-checks``); run: the same checks on a broken copy with and
        without the list of used spares (``make fault_spares``)
+   * - G1
+     - The plan allowed up to four stages to be added within the limit of 36.
+       The locked testbench checks every output position 32 clocks after its
+       input, the model that made the cases uses 32, and the cursor case
+       rewrites a slot exactly L + 2 clocks after the line's in_eol. At
+       L = 33 every run of the bench fails, and with it the gate-level
+       simulation and the mutant check.
+     - serious
+     - The latency stays exactly 32 clocks in hi and lo at both grades. A
+       long stage is fixed by moving logic across the existing registers,
+       never by adding a stage. A change of latency would be a decision of
+       its own, with its own change to the testbench, the model and the
+       cases.
+     - bench: latency figures in hi and lo; bench: every run of the locked
+       bench in the configurations of both grades
+   * - G2
+     - The 1.06 GHz grade's goal of 28.0 mW of logic power leaves 0.91 mW
+       above release 1.2's 27.1 mW (run 021). A plane flop draws about 2.0 uW and the
+       tree about 0.65 uW for each sink (run 014), so a stage added to both
+       planes costs about 0.58 mW and one in the blender about 0.29 mW, and
+       a higher SLVT share takes back part of the 0.53 mW that the return to
+       LVT saved (run 015). The same layout must meet both grades' goals.
+     - serious
+     - No stage is added (G1). The margin pays for the SLVT cells, the sizing
+       and any setting register, each clock gated where it loads rarely. The
+       logic power at 0.943 ns is measured after each change from the first
+       placed run on. If 28.0 mW cannot be held after three well-founded
+       attempts, the miss stands on the 1.06 GHz configuration with its
+       figure, and release 1.2 stays the hand-off of the 1.06 GHz chip.
+     - run: the whole sign-off runs of both configurations; run: the logic
+       power at 0.943 ns in the record of each run after each change, 27.50,
+       27.46, 27.43, 27.43, 27.42 and 27.42 mW in runs 023 to 028
+   * - G3
+     - The plan allowed a multicycle path from an active setting copy
+       wherever the copy never changes while a valid pixel can be captured
+       behind it. After a pixel reset the west stream takes positions from
+       the first clock and the reset-exit copy runs at once, with valid
+       pixels in stages 1 to 32, so no such condition holds in the locked
+       resets case.
+     - serious
+     - No multicycle path on these paths, which stay single-cycle paths. A
+       setting may instead be registered again beside its unit, recoded for
+       its multiplier, which adds one clock to the copy and none to the
+       pixels. Release 2.0 registers no setting again.
+     - bench: resets and first_frame runs of the locked bench at both
+       grades; run: sign-off's count of timing exceptions in both
+       configurations, against 19 in release 1.2 (run 021)
+   * - G4
+     - The plan said that the lo runs scale clk_ring with the pixel clock,
+       which they do not: 3.7, 2.2, 3.1 and 5.0 ns give 2.2, 1.3, 1.8 and
+       3.0 pixel clocks per ring clock. The first_frame run at 0.841 ns with
+       clk_ring at 4.46 ns keeps the 1.06 GHz grade's 5.3 and never sees the
+       1.188 GHz grade's 5.95.
+     - minor
+     - The specification gives every run's ring period with its reason. The
+       curve_bank, cursor, resets and write_refused runs at 0.841 ns with
+       clk_ring at 5.0 ns cover the grade's ratio, and the first_frame run
+       at 4.46 ns is named as a copy of the 1.06 GHz run scaled in time.
+     - bench: curve_bank, cursor, resets and write_refused in the
+       configuration of the 1.188 GHz grade, at 0.841 and 5.0 ns

@@ -17,39 +17,60 @@ specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The chip receives the layout of ECO 1, revision 2 of the block, which reads
-ID 0x4F564C02 and has STATUS bit 3 (write_refused). It is the base layout of
-release 1.2 with a change in the metal and via layers alone: every cell,
-fill included, every pin and the outline are the base's, and so are V7, M8,
-V8 and M9. M1 to M7 and V1 to V6 change. The base, revision 1, reads ID
-0x4F564C01 and is built from the same commit, but it is not handed off.
-Software tells the two apart by the ID (*OVL interface specification*,
-section 1).
+The chip receives the layout of release 2.0, revision 2 of the block, which
+reads ID 0x4F564C02 and has STATUS bit 3 (write_refused). One layout serves
+both speed grades of the *OVL block specification*, section 13: the 1.06 GHz
+grade, with clk_hi at 0.943 ns, and the 1.188 GHz grade, with clk_hi at
+0.841 ns. The layout is closed at 0.841 ns and signed off at each grade under
+that grade's limits. The grades share the GDS, the abstract, the netlist and
+the parasitics, and each grade has its own timing views and constraints
+(section 2). A chip that takes release 2.0 and runs mode hi at 1.06 GHz
+takes the views of the 1.06 GHz grade, and a chip that runs it at 1.188 GHz
+those of the 1.188 GHz grade. The grade is not visible at the ring.
 
-The figures below come from release 1.2. Run 021 of ``runs/runs.csv`` is the
-whole sign-off run of the ECO layout, and the project's own checks on the
-same layout are cited as the run 021 layout. Run 021 ended with the following
-line::
+Release 1.2 stays the hand-off of the 1.06 GHz chip, at tag v1.2. Its layout
+is the base of release 1.2 with ECO 1 in the metal and via layers (M1 to M7
+and V1 to V6 changed), and it is built, with its views and its integration
+notes, from that tag. Release 2.0 is a new tape-out with new base layers, so
+a chip that takes it takes every mask. Both releases are revision 2 and read
+the same ID.
 
-    SIGNOFF PASS ovl_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+The figures below come from release 2.0. Run 028 of ``runs/runs.csv`` holds
+the two whole sign-off runs of the layout, under the limits of the 1.06 GHz
+and of the 1.188 GHz grade, and the project's own checks on the same layout
+are cited as the run 028 layout. The two runs ended with the following
+lines::
 
-Release 1.2 is therefore signed off in modes hi, lo and shift on one layout,
-and so is its base (run 020). The goals check of run 021 measured 27.086 mW
-of logic power against the goal of at most 28.0 mW, and 60.026 mW in all
-against at most 62.0 mW. These are the two power goals of the *OVL block
-specification*, section 10. The project's own checks also passed on the run
-021 layout:
+    SIGNOFF PASS ovl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ovl_1188: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- clock skew and insertion delay in hi and lo at every corner
+Setup at SS in mode hi kept +121.0 ps at 1.06 GHz and +19.0 ps at
+1.188 GHz, and the worst hold slack was +6.4 ps, at FF in every mode, at both
+grades (run 028). The goals checks of the two runs measured the power given
+below, against the two power goals of each grade in the *OVL block
+specification*, section 10.
+
+========= ==================== =============== ============== ===============
+Grade     Logic power          Goal            Total power    Goal
+========= ==================== =============== ============== ===============
+1.06 GHz  27.42 mW             at most 28.0 mW 60.35 mW       at most 62.0 mW
+1.188 GHz 30.67 mW             at most 31.4 mW 67.81 mW       at most 69.5 mW
+========= ==================== =============== ============== ===============
+
+Every check of the project passed on the run 028 layout:
+
+- the clock check in modes hi and lo at SS, TT and FF (section 5.3)
 - scan capture timing at SS and FF
 - cell count, SLVT share, spare cells, floorplan and scan chains
-- the nine timing views
-- power in lo and with no pixels
-- the scan shift simulation, with the ECO layout's own chain table
-- the switching simulation on the patched RTL
+- the 18 timing views, nine for each grade
+- power in mode lo and with no pixels at both grades (section 4.4)
+- the scan shift simulation, with the layout's own chain table
+- equivalence with the RTL of the routed netlist and of the netlist after the
+  clock tree
 
-The four-state reset, gated reset, cursor copy and latency simulations run on
-the RTL alone, and they passed on the release 1.1 RTL, which the base keeps.
+The switching simulation at both grades and the four-state reset, gated
+reset, cursor copy and latency simulations run on the RTL of revision 2
+alone, and they passed.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates and
 are marked so.
@@ -57,31 +78,48 @@ are marked so.
 2 Views
 =======
 
-The views are built by ``make eco-views`` from the routed database of the ECO
-layout and land in ``build/eco/flow/views/``. They are listed in the next
-table. The views of the run 021 layout were built and passed
-``make check-views`` in all nine modes and corners.
+The views are built by ``make views`` from the routed database and land in
+``build/flow/ovl/views/``. The layout and its parasitics are the same at both
+grades. The timing views and constraints are written once for each grade and
+are named by its hi period in ps, 943 or 841. The views are listed in the
+next table. The views of the run 028 layout were built and passed
+``make check-views`` in all three modes and corners at both grades.
 
-=========== ============================================== ============================================
-View        File                                           Content
-=========== ============================================== ============================================
-GDS         ``ovl.gds``                                    merged layout with the cells and SRAM macros
-Abstract    ``ovl.lef``                                    outline, pins, supply straps and blockages
-Timing      ``ovl_MODE_CORNER.lib``, nine files,           timing model of one mode at one corner
-            from ``ovl_hi_SS.lib`` to ``ovl_shift_FF.lib``
-Parasitics  ``ovl_SS.spef``, ``ovl_TT.spef``,              extraction of the routed block, one for each
-            ``ovl_FF.spef``                                corner
-Netlist     ``ovl.v``                                      routed netlist with clock tree and scan,
-                                                           without fill and tap cells
-Constraints ``ovl_hi.sdc``, ``ovl_lo.sdc``,                the block's constraints of each mode, as
-            ``ovl_shift.sdc``                              written after the clock tree was built
-=========== ============================================== ============================================
+=========== =================================== ============================================
+View        File                                Content
+=========== =================================== ============================================
+GDS         ``ovl.gds``                         merged layout with the cells and SRAM macros
+Abstract    ``ovl.lef``                         outline, pins, supply straps and blockages
+Timing      ``ovl_MODE_CORNER_PERIOD.lib``, 18  timing model of one mode at one corner,
+            files, from ``ovl_hi_SS_943.lib``   for one grade
+            to ``ovl_shift_FF_841.lib``
+Parasitics  ``ovl_SS.spef``, ``ovl_TT.spef``,   extraction of the routed block, one for each
+            ``ovl_FF.spef``                     corner
+Netlist     ``ovl.v``                           routed netlist with clock tree and scan,
+                                                without fill and tap cells
+Constraints ``ovl_MODE_PERIOD.sdc``, six files, the block's constraints of each mode and
+            from ``ovl_hi_943.sdc`` to          grade, as read on the routed layout with
+            ``ovl_shift_841.sdc``               its clock tree
+=========== =================================== ============================================
 
-The routed database is ``build/eco/flow/6_final.odb``, in the format of the
+The views of each grade are given in the next table. Both grades take the
+same GDS, abstract, netlist and parasitics. The lo and shift views of the two
+grades differ only in the period of clk_hi, which the constraints of every
+mode define for the clock mux (section 5.5).
+
+========= ================================================== =======================================
+Grade     Timing views                                       Constraints
+========= ================================================== =======================================
+1.06 GHz  ``ovl_hi_SS_943.lib`` to ``ovl_shift_FF_943.lib``, ``ovl_hi_943.sdc``, ``ovl_lo_943.sdc``,
+          nine files                                         ``ovl_shift_943.sdc``
+1.188 GHz ``ovl_hi_SS_841.lib`` to ``ovl_shift_FF_841.lib``, ``ovl_hi_841.sdc``, ``ovl_lo_841.sdc``,
+          nine files                                         ``ovl_shift_841.sdc``
+========= ================================================== =======================================
+
+The routed database is ``build/flow/ovl/6_final.odb``, in the format of the
 layout tool named in ``tools/README.rst``, and ``6_final.def`` holds the same
-layout for other tools. The scan chain order is ``build/eco/flow/scan_chains.tsv``
-(section 7). The spares that the ECO used and the nets that it rerouted are
-listed in ``spares_used.tsv`` and ``touched_nets.txt`` beside them.
+layout for other tools. The scan chain order is
+``build/flow/ovl/scan_chains.tsv`` (section 7).
 
 The corners are those of the ASAP7 libraries, given below.
 
@@ -96,13 +134,14 @@ FF     0.77 V    0 C          hold
 The kit extracts with one set of rules, so the three SPEF files hold the same
 parasitics. Each mode has its own timing views, because its case analysis
 decides the clock pin that the port arcs refer to: clk_hi in hi, clk_vid in
-lo and clk_scan in shift. Each timing view was written in a session that had
-only its own corner loaded, and without the port driving cells, so that no
-arc carries a driver's delay or another corner's clock-to-output. The views
-carry the block's 5% OCV derate and the 10% derate that stands in for the
-SRAMs' missing corners. The SRAMs have a typical Liberty view only. Every arc
-of the timing views that passes through an SRAM, and the power and IR drop
-figures of section 4, therefore rest on that view and are estimates.
+lo and clk_scan in shift. Each grade has its own, because the period of
+clk_hi sets the port budgets in hi. Each timing view was written in a session
+that had only its own corner loaded, and without the port driving cells, so
+that no arc carries a driver's delay or another corner's clock-to-output. The
+views carry the block's 5% OCV derate and the 10% derate that stands in for
+the SRAMs' missing corners. The SRAMs have a typical Liberty view only. Every
+arc of the timing views that passes through an SRAM, and the power and IR
+drop figures of section 4, therefore rest on that view and are estimates.
 
 3 Placement
 ===========
@@ -123,10 +162,11 @@ and strap directions against the chip's.
 Every signal pin stands exactly where release 1.0 placed it. The flow takes
 the pins from a table written from release 1.0's routed DEF, and the 302
 signal pins and both supply pins of the routed layout of run 018 agree with
-those of release 1.0 in layer, shape and position. Sign-off's frozen check
-of run 021 found the pins of the ECO layout equal to those of the base of
-release 1.2, which takes them from the same table. A chip route made to the
-pins of release 1.0 therefore serves release 1.2 unchanged. Each pin is a
+those of release 1.0 in layer, shape and position. Releases 1.2 and 2.0
+take their pins from the same table, and sign-off's frozen check of run 021
+found the pins of the release 1.2 ECO layout equal to those of its base. A
+chip route made to the pins of release 1.0 therefore serves releases 1.2 and
+2.0 unchanged. Each pin is a
 shape at the block edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7,
 on a routing track of its layer. The pins are placed by edge as follows.
 
@@ -217,54 +257,86 @@ its west edge and 3.3 um inside its east edge.
 
 The static IR drop limit is 3% of the supply on each rail, 21 mV, and it is
 shared between the block and the chip's grid, because their drops add.
-Sign-off measured the block's own drop with every M9 strap fed at its pins.
+Sign-off measured the block's own drop at each grade with every M9 strap fed
+at its pins. The figures are given in the next table, as drop and share of
+0.70 V.
 
-=================================== ======== =======================
-Item                                mV       Share of 0.70 V
-=================================== ======== =======================
-limit on each rail                  21.0     3.00%
-block grid, worst rail (run 021)    8.7      1.25%
-left to the chip's grid and bumps   12.3     1.75%
-=================================== ======== =======================
+================================= ================= =================
+Item                              1.06 GHz grade    1.188 GHz grade
+================================= ================= =================
+limit on each rail                21.0 mV, 3.00%    21.0 mV, 3.00%
+block grid, worst rail            6.9 mV, 0.99%     7.8 mV, 1.11%
+left to the chip's grid and bumps 14.1 mV, 2.01%    13.2 mV, 1.89%
+================================= ================= =================
 
-The block figure takes each curve SRAM at 3.5 mW and the cursor buffer at
-its Liberty power in the window plus 0.87 mW, about 1.4 mW, all at 1.06 GHz
-over the streaming window of the hi workload. The worst point is on VSS at a
-clock buffer at the top edge of the SRAM row below the clock root (x = 163.1
-um, y = 77.8 um). These macro powers are estimates (section 2).
+Each grade's figure takes the macro powers of its own limits over its own
+streaming window of the hi workload, as given in the next table. The curve
+SRAMs count at their IR figure, of which their Liberty views give about
+3.0 mW at 1.06 GHz and 3.33 mW at 1,189 MHz, and the cursor buffer at its
+Liberty power in the window plus the added setting.
+
+======================== ============================= =============================
+Macro                    1.06 GHz grade                1.188 GHz grade
+======================== ============================= =============================
+each curve SRAM, 256x128 3.5 mW, 0.5 mW added          3.92 mW, 0.60 mW added
+cursor buffer, 64x256    its Liberty power and 0.87 mW its Liberty power and 0.99 mW
+======================== ============================= =============================
+
+The chip's grid must leave the block the share of the grade that the chip
+runs. The worst point of the block's grid lies on VSS at both grades, at a
+clock leaf buffer in the logic between ``u_oetf_g`` and ``u_oetf_b`` in the
+SRAM row (x = 270.4 um, y = 38.9 um), at 7.8 mV at the 1.188 GHz grade and
+6.9 mV at the 1.06 GHz grade (run 028). In release 1.2 it lay on VSS at a
+clock buffer at the top edge of the SRAM row below the clock root
+(x = 163.1 um, y = 77.8 um), at 8.7 mV (run 021). These macro powers are
+estimates (section 2).
 
 4.4 Power by mode
 -----------------
 
 Sign-off measures power in mode hi, at the TT corner, over the streaming part
-of the testbench's sustained workload (16,030 to 19,010 ns, frames two and
-three with the frame-start copy between them). The project's own measurement
-(``make power-lo``, ``make power-idle``) simulates the routed netlist over the
-same two frames in lo, found by their frame markers, and with no pixels
-(planes, cursor and output disabled, every input still, clocks running), and
-reports power at TT with the routed parasitics. Its hi figure for release 1.0
-lay 0.7% above sign-off's (run 014). The figures are listed below, in mW,
-with the macro settings of the limits included in the totals.
+of the testbench's sustained workload, frames two and three with the
+frame-start copy between them. Each grade runs the workload at its own hi
+period with clk_ring at 5.0 ns, so the window is 16,030 to 19,010 ns at
+1.06 GHz and 16,014 to 18,672 ns at 1.188 GHz. The project's own measurement
+(``make power-lo``, ``make power-idle``) simulates the routed netlist at each
+grade over the same two frames in lo, found by their frame markers, and with
+no pixels (planes, cursor and output disabled, every input still, clocks
+running), and reports power at TT with the routed parasitics. Its hi figure
+for release 1.0 lay 0.7% above sign-off's (run 014). The figures are listed
+below, with the macro settings of each grade's limits included in the
+totals.
 
-=============================== ========= ========= ===========================
-Item                            Total     Logic     Source
-=============================== ========= ========= ===========================
-mode hi, streaming              60.0      27.1      sign-off, run 021
-mode lo, streaming              37.0      15.6      own, run 021 layout
-mode hi, no pixels              35.8      3.5       own, run 021 layout
-mode lo, no pixels              23.2      2.1       own, run 021 layout
-scan shift                                          not measured
-=============================== ========= ========= ===========================
+================== ========= ========= ========= =================================
+Item               Grade     Total     Logic     Source
+================== ========= ========= ========= =================================
+mode hi, streaming 1.06 GHz  60.35 mW  27.42 mW  sign-off, run 028
+mode hi, streaming 1.188 GHz 67.81 mW  30.67 mW  sign-off, run 028
+mode lo, streaming 1.06 GHz  37.18 mW  15.80 mW  ``make power-lo``, run 028 layout
+mode lo, streaming 1.188 GHz 38.20 mW  15.80 mW  ``make power-lo``, run 028 layout
+mode hi, no pixels 1.06 GHz  35.86 mW  3.53 mW   ``make power-idle``, run 028 layout
+mode hi, no pixels 1.188 GHz 40.38 mW  3.92 mW   ``make power-idle``, run 028 layout
+mode lo, no pixels 1.06 GHz  23.17 mW  2.12 mW   ``make power-idle``, run 028 layout
+mode lo, no pixels 1.188 GHz 24.19 mW  2.13 mW   ``make power-idle``, run 028 layout
+scan shift         both                          not measured
+================== ========= ========= ========= =================================
 
-Logic is the total less the ten SRAMs with their settings. In hi streaming,
-the SRAMs account for 32.9 mW, 27.6 mW from their Liberty views and 5.4 mW
-added by the limits for the IR analysis. The nine curve SRAMs are clocked at
-every edge and draw about 27 mW from their Liberty views even with no pixels,
-which is most of the idle power. Leakage is 1.4 mW, 1.3 mW of it in the SRAMs.
-Release 1.0's 48.3 mW was the average over the whole workload run, most of
-which waits for ring writes with no pixels in the pipeline. Over the
-streaming window release 1.0 drew 67.5 mW. Every figure through the SRAMs
-is an estimate (section 2).
+clk_vid runs at 1.683 ns at both grades, so the lo figures of the two grades
+differ mainly in the macro settings of each grade's limits. The lo streaming
+window of the project's measurement runs from 16,147.5 to 21,477.6 ns, 3,167
+pixel clocks, and each run with no pixels covers 3,000 pixel clocks.
+
+Logic is the total less the ten SRAMs with their settings. The nine curve
+SRAMs are clocked at every edge and draw about 27 mW from their Liberty views
+at 1.06 GHz and about 30 mW at 1,189 MHz even with no pixels, which is most
+of the idle power. In release 1.2 the SRAMs accounted for 32.9 mW in hi
+streaming, 27.6 mW from their Liberty views and 5.4 mW added by the limits,
+and leakage was 1.4 mW, 1.3 mW of it in the SRAMs (run 021). In release 2.0
+the SRAMs account for 32.9 mW at 1.06 GHz and 37.1 mW at 1.188 GHz with
+their settings, and leakage is 1.4 mW at both grades (run 028). Release 1.0's
+48.3 mW was the average over the whole workload run, most of which waits for
+ring writes with no pixels in the pipeline. Over the streaming window release
+1.0 drew 67.5 mW. Every figure through the SRAMs is an estimate (section 2).
 
 5 Clocks and modes
 ==================
@@ -275,14 +347,15 @@ is an estimate (section 2).
 The block takes four clocks, listed below. clk_pix is made inside the block
 and never appears at a pin.
 
-========= ========== ========== ============================================
-Pin       Frequency  Period     Use
-========= ========== ========== ============================================
-clk_hi    1.06 GHz   0.943 ns   clk_pix in mode hi, display PLL
-clk_vid   594 MHz    1.683 ns   clk_pix in mode lo, video PLL
-clk_ring  200 MHz    5.0 ns     ring node, ring-side copies, curve assembly
-clk_scan  100 MHz    10.0 ns    both trees while scan_mode is 1
-========= ========== ========== ============================================
+======== ========= ======== ================================================
+Pin      Frequency Period   Use
+======== ========= ======== ================================================
+clk_hi   1.06 GHz  0.943 ns clk_pix in mode hi, display PLL, 1.06 GHz grade
+clk_hi   1.189 GHz 0.841 ns clk_pix in mode hi, display PLL, 1.188 GHz grade
+clk_vid  594 MHz   1.683 ns clk_pix in mode lo, video PLL, both grades
+clk_ring 200 MHz   5.0 ns   ring node, ring-side copies, curve assembly
+clk_scan 100 MHz   10.0 ns  both trees while scan_mode is 1
+======== ========= ======== ================================================
 
 clk_hi, clk_vid and clk_ring are asynchronous to one another and to clk_scan.
 The chip's drivers at the clock pins must be at least as strong as the
@@ -312,39 +385,56 @@ keep two rules.
 A switch takes two falling edges of the old source to stop it and then two
 falling edges of the new source to start it, plus up to one period of each
 to synchronize clk_sel. clk_pix has no edge in between and no phase shorter
-than 471.5 ps. In the switching simulation (``make sim_switching``) the
-longest pause of clk_pix in a switch was 3.96 ns, and the shortest high and
-low phases were 471.5 ps. The pipeline keeps its state and its latency of 32
-clocks across a switch. The output is exact from the next frame start, as
+than half the hi period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at
+1.188 GHz. The switching simulation (``make sim_switching``) runs on the RTL
+once at each grade. Its shortest high and low phases of clk_pix were 471.5 ps at
+1.06 GHz and 420.5 ps at 1.188 GHz, and its longest low phase was
+2,622.5 ps at 1.06 GHz and 3,548.5 ps at 1.188 GHz. The pipeline keeps its state and its latency of 32 clocks across a
+switch. The output is exact from the next frame start, as
 section 9 of the *OVL interface specification* gives.
 
 5.3 Latency and skew
 --------------------
 
 The chip balances its clock trees against the block's insertion delay at
-the pins. The figures below were measured on the routed block. The mean
-arrival is that at the port registers, against which the port budgets are
-timed. The gated sinks are those behind the nine clk_pix gates.
+the pins. The figures below were measured on the routed block. No clock
+arrival depends on the period of clk_hi, so they hold at both grades. The
+mean arrival is that at the port registers, against which the port budgets
+are timed. The gated sinks are those behind the nine clk_pix gates. The
+first five rows come from the project's clock check in mode hi. The check
+measured mode lo at every corner as well, with the same skews and with
+arrivals from clk_vid 0.9 to 1.3 ps below those from clk_hi. The mean
+arrivals come from sign-off's clock check.
 
-======================================= ======== ======== ======== ================================
-Figure                                  SS       TT       FF       Source
-======================================= ======== ======== ======== ================================
-clk_hi to clk_pix root (mux output)     54.2 ps  41.2 ps  34.1 ps  check-clocks, run 021 layout
-clk_hi to the port registers, mean      230.7 ps 180.6 ps 154.0 ps check-clocks, run 021 layout
-clk_hi to any clk_pix sink, longest     246.8 ps 196.7 ps 170.6 ps check-clocks, run 021 layout
-clk_pix skew over every sink, hi and lo 48.1 ps  43.4 ps  41.6 ps  check-clocks, run 021 layout
-clk_pix skew over the gated sinks       32.0 ps  23.6 ps  21.7 ps  check-clocks, run 021 layout
-clk_pix skew over the ungated sinks     48.1 ps  43.4 ps  41.6 ps  check-clocks, run 021 layout
-clk_vid to the port registers, mean     229.3 ps 179.5 ps 153.0 ps check-clocks, run 021 layout
-clk_ring to its port registers, mean    247.2 ps 191.3 ps 161.8 ps sign-off, run 021
-clk_scan to the port registers, mean    223.9 ps 172.8 ps 145.6 ps sign-off, run 021
-======================================= ======== ======== ======== ================================
+==================================== ======== ======== ======== =================================
+Figure                               SS       TT       FF       Source
+==================================== ======== ======== ======== =================================
+clk_hi to clk_pix root (mux output)  47.2 ps  36.1 ps  30.2 ps  check-clocks, hi, run 028 layout
+clk_hi to any clk_pix sink, longest  261.6 ps 197.5 ps 164.5 ps check-clocks, hi, run 028 layout
+clk_pix skew over every sink         62.9 ps  45.6 ps  38.4 ps  check-clocks, hi, run 028 layout
+clk_pix skew over the gated sinks    62.6 ps  45.6 ps  38.4 ps  check-clocks, hi, run 028 layout
+clk_pix skew over the ungated sinks  60.4 ps  42.5 ps  36.0 ps  check-clocks, hi, run 028 layout
+clk_hi to the port registers, mean   239.7 ps 183.6 ps 153.7 ps sign-off, run 028
+clk_vid to the port registers, mean  238.2 ps 182.4 ps 152.7 ps sign-off, run 028
+clk_ring to its port registers, mean 269.7 ps 209.2 ps 177.4 ps sign-off, run 028
+clk_scan to the port registers, mean 242.9 ps 186.4 ps 156.3 ps sign-off, run 028
+==================================== ======== ======== ======== =================================
+
+The earliest clk_pix sink at SS is the clock pin of ``u_p0_eotf_g``, at
+198.7 ps, and at TT and FF that of the cursor buffer. The latest at every
+corner is an active copy register of ``u_settings``, at 261.6 ps at SS.
+Sign-off's own skew figure for the same layout is 48.5 ps, and it puts the
+clk_pix port registers within 13.1 ps of their mean at every corner. The
+project's check, which counts the SRAM clock pins among the sinks, measured
+its own 186 port registers within 15.1 ps of their mean of 244.0 ps at SS in
+hi.
 
 clk_ring arrives later than clk_pix on purpose, because its tree is delayed
 at its root for scan capture (*OVL block specification*, section 4.5). The
 timing views carry the same insertion delays as clock tree path arcs of each
-clock pin. The limits of the *OVL block specification*, section 11.2,
-are 350 ps of insertion from either source pin and 80 ps of skew.
+clock pin. The limits of the *OVL block specification*, section 11.2, are
+350 ps of insertion from either source pin and 80 ps of skew, and the block
+meets both at every corner.
 
 5.4 Generated clock
 -------------------
@@ -358,6 +448,30 @@ through the ring's root cell, ``u_clock_mux.u_ring_root``. The chip's
 constraints of the block must create clk_pix in the same way. The crossings
 between clk_pix and clk_ring are bounded by ``set_max_delay`` inside the
 block and need nothing at the chip.
+
+5.5 Constraints by grade
+------------------------
+
+The chip times the block with the constraints of its mode and grade, listed
+below. They are the files of section 2, written with the grade's period in
+place. clk_hi is a clock of every mode, because it clocks the hi side of the
+glitch-free mux, and its period also bounds the handover between the two
+sides. The lo and shift files of the two grades therefore differ in that
+period alone.
+
+===== ============ ============================== ==============================
+Mode  clk_pix      1.06 GHz grade                 1.188 GHz grade
+===== ============ ============================== ==============================
+hi    from clk_hi  ``ovl_hi_943.sdc``, 0.943 ns   ``ovl_hi_841.sdc``, 0.841 ns
+lo    from clk_vid ``ovl_lo_943.sdc``, 1.683 ns   ``ovl_lo_841.sdc``, 1.683 ns
+shift clk_scan     ``ovl_shift_943.sdc``, 10.0 ns ``ovl_shift_841.sdc``, 10.0 ns
+===== ============ ============================== ==============================
+
+The constraint files of the repository, from which these are written, take
+the period of clk_hi from ``HI_PERIOD_PS``, 943 for the 1.06 GHz grade and
+841 for the 1.188 GHz grade, and stop with an error when it is unset or has
+any other value. The same holds for ``constraints/ovl_capture.sdc`` of
+section 7.
 
 6 Resets and start-up
 =====================
@@ -412,16 +526,18 @@ loading and section 11 for writes that meet a copy or a reset.
 ======
 
 Every functional flop is a scan flop, except the four falling-edge flops of
-the clock mux. The 91 spare flops that ECO 1 left unused are in no chain,
-and their inputs are tied low. There are 16 chains, each on one clock tree, listed below from
-the chain order of the routed layout of run 021.
+the clock mux. The write_refused bit of revision 2 is an ordinary flop of the
+ring domain and is stitched like the others. The 98 spare flops, two in each
+cluster, are in no chain, and their inputs are tied low. There are 16
+chains, each on one clock tree, listed below from the chain order of the
+routed layout of run 028.
 
-========= ========= =============== ==================== =========================
-Chains    Tree      Flops a chain   scan_in, scan_out    Port timing
-========= ========= =============== ==================== =========================
-0 to 11   clk_pix   679 to 682      bits 0 to 11         against the pixel tree
-12 to 15  clk_ring  635 to 637      bits 12 to 15        against the ring tree
-========= ========= =============== ==================== =========================
+======== ======== ===================== ================= ======================
+Chains   Tree     Flops a chain         scan_in, scan_out Port timing
+======== ======== ===================== ================= ======================
+0 to 11  clk_pix  681 to 684            bits 0 to 11      against the pixel tree
+12 to 15 clk_ring 636 to 637            bits 12 to 15     against the ring tree
+======== ======== ===================== ================= ======================
 
 In shift mode (scan_mode and scan_en at 1) clk_scan drives both trees through
 the two root cells, at up to 100 MHz. scan_mode also passes both reset pins
@@ -431,23 +547,23 @@ register and the cursor buffer are clocked while the chains shift. The scan
 inputs have an input delay of 40% and the scan outputs an output delay of 45%
 of the clk_scan period.
 
-The chain order of the base is written by the flow to
-``build/flow/ovl/scan_chains.tsv``, and that of the ECO layout by the ECO's
-script to ``build/eco/flow/scan_chains.tsv``. The ECO's spare flop stands in
-chain 13, which it lengthens by one flop and one inversion, so the pattern
-generator must take the table of the layout that it tests. Each table has
-one row per flop: chain, clock, position from scan_in, instance and
+The chain order is written by the flow to
+``build/flow/ovl/scan_chains.tsv``. The chains are stitched by location, so
+the order belongs to the layout, and the pattern generator must take the
+table of the layout that it tests. The chains of release 1.2, whose ECO
+layout had its spare flop in chain 13, are not those of release 2.0. The
+table has one row per flop: chain, clock, position from scan_in, instance and
 whether the flop holds its bit inverted. ASAP7's SDFHx1 has only an inverted
 output, so a chain may invert between scan_in and scan_out, and the pattern
 generator must take the polarity of each position from that file. The scan
 shift simulation (``make sim_scan_shift``) shifts a pattern through every
-chain of the routed netlist in that order, and it passed on the run 021
-layout.
+chain of the routed netlist in that order, and it passed on the run 028
+layout, with 10,740 flops in 16 chains.
 
 Capture, with scan_mode at 1 and scan_en at 0, is not one of the three modes
 that sign-off times. Its constraints are ``constraints/ovl_capture.sdc``, the
 flow repairs its hold after the clock tree, and ``make check-capture`` times
-the routed layout in capture at SS and FF. clk_scan then clocks both trees,
+the routed layout in capture at SS and FF, with ``HI_PERIOD_PS`` at 841. clk_scan then clocks both trees,
 so the copies from the ring side to the pixel side are paths of one clock.
 The ring tree is delayed at its root to lag the pixel tree for them
 (*OVL block specification*, section 4.5). In capture every clock gate follows
@@ -469,12 +585,27 @@ registers, so the chip sees the block's clock latency at the pin (section
 port. Sign-off timed the ports with a BUFx4_ASAP7_75t_L driving each input
 and 10 fF on each output.
 
-A west input, for example, must arrive at the pin no later than 377 ps after
-the clk_pix edge at the port registers in mode hi, which is 377 + 240 =
-617 ps after the clk_hi edge at its pin at SS (section 5.3). An east output
-is valid at the pin at most 943 - 424 = 519 ps after the clk_pix edge at the
-port registers, which leaves the output formatter 424 ps before its own
-capture edge.
+The budgets of the west and east ports in mode hi scale with the period of
+the grade, as given in the next table. Mode lo, the ring ports and mode shift
+are the same at both grades.
+
+================================================= ============== ===============
+Budget in mode hi                                 1.06 GHz grade 1.188 GHz grade
+================================================= ============== ===============
+clk_pix period                                    943 ps         841 ps
+west input delay, 40%                             377.2 ps       336.4 ps
+east output delay, 45%                            424.4 ps       378.5 ps
+east output valid after the clk_pix edge, at most 518.6 ps       462.5 ps
+================================================= ============== ===============
+
+A west input, for example, must arrive at the pin no later than 377.2 ps
+after the clk_pix edge at the port registers in mode hi at 1.06 GHz, and no
+later than 336.4 ps at 1.188 GHz. Seen from the clk_hi pin, that edge comes
+later by the mean arrival of the port registers, 239.7 ps at SS
+(section 5.3). An east output is valid at the pin at most 518.6 ps after the
+clk_pix edge at the port registers at 1.06 GHz and 462.5 ps at 1.188 GHz,
+which leaves the output formatter 424.4 or 378.5 ps before its own capture
+edge.
 
 8.2 The ring
 ------------

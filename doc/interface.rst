@@ -21,11 +21,15 @@ block specification*. This document gives everything that is seen at the
 ports and registers, the outcome wherever two requests meet on one address or
 resource, and the rules that the neighbouring units must keep.
 
-Two revisions of the block exist, and software tells them apart by the ID
-register. Revision 1 (ID 0x4F564C01) is the base layout. Revision 2 (ID
-0x4F564C02) is the same layout after a metal-only change that adds the
-write_refused bit of STATUS. Everything else is identical in both, and nothing
-in the pixel domain differs.
+This document describes revision 2 of the block, which reads the ID
+0x4F564C02 and has the write_refused bit of STATUS. Revision 1 (ID
+0x4F564C01) is the block without that bit, and software tells the two apart
+by the ID register. Everything else is identical in both, and nothing in the
+pixel domain differs. One layout of the block serves two speed grades, with
+mode hi at 1.06 GHz or at 1.188 GHz. The grade is not visible at the ring,
+and both grades read the same ID. The grade changes only the clk_pix period
+of mode hi, and with it the port budgets of section 2.2 and the shortest
+clock phase of section 9.
 
 2 Ports
 =======
@@ -58,34 +62,36 @@ north  ring_out_valid, ring_out_sop           1 each  out  clk_ring          out
 north  ring_out_data                          32      out  clk_ring          output delay 2.5 ns
 ====== ====================================== ======= ==== ================= ===================
 
-Every input port is registered at the boundary, and every output port is driven
-from a flop through one port buffer. The percentages are of the period of the
-port's clock in the mode being timed. clk_pix is the clock at the boundary of
-the west and east ports in both functional modes. Every data port is timed in
-every mode. In hi and lo the scan ports are timed against the tree of their
-chain, clk_pix for chains 0 to 11 and clk_ring for chains 12 to 15. In shift
-every data port is timed against clk_scan, which then drives both trees.
+Every input port is registered at the boundary, and every output port is
+driven from a flop through one port buffer. The percentages are of the period
+of the port's clock in the mode and grade being timed. clk_pix is the clock at
+the boundary of the west and east ports in both functional modes. Every data
+port is timed in every mode. In hi and lo the scan ports are timed against the
+tree of their chain, clk_pix for chains 0 to 11 and clk_ring for chains 12 to
+15. In shift every data port is timed against clk_scan, which then drives both
+trees.
 ``clk_sel`` selects clk_hi when it is 0 (mode hi) and clk_vid when it is 1
 (mode lo).
 
 2.2 Port budgets
 ----------------
 
-The budgets in each mode are given below.
+The budgets in each mode are given below. Mode hi has one column for each
+grade, and modes lo and shift are the same at both grades.
 
-====================== ======== ======== =======
-Budget                 hi       lo       shift
-====================== ======== ======== =======
-clock period           0.943 ns 1.683 ns 10.0 ns
-west input delay, 40%  377 ps   673 ps   4.0 ns
-east output delay, 45% 424 ps   757 ps   4.5 ns
-ring input delay       2.5 ns   2.5 ns   2.5 ns
-ring output delay      2.5 ns   2.5 ns   2.5 ns
-scan_in 0 to 11, 40%   377 ps   673 ps   4.0 ns
-scan_out 0 to 11, 45%  424 ps   757 ps   4.5 ns
-scan_in 12 to 15, 40%  2.0 ns   2.0 ns   4.0 ns
-scan_out 12 to 15, 45% 2.25 ns  2.25 ns  4.5 ns
-====================== ======== ======== =======
+====================== ============ ============= ======== =======
+Budget                 hi, 1.06 GHz hi, 1.188 GHz lo       shift
+====================== ============ ============= ======== =======
+clock period           0.943 ns     0.841 ns      1.683 ns 10.0 ns
+west input delay, 40%  377.2 ps     336.4 ps      673.2 ps 4.0 ns
+east output delay, 45% 424.4 ps     378.5 ps      757.4 ps 4.5 ns
+ring input delay       2.5 ns       2.5 ns        2.5 ns   2.5 ns
+ring output delay      2.5 ns       2.5 ns        2.5 ns   2.5 ns
+scan_in 0 to 11, 40%   377.2 ps     336.4 ps      673.2 ps 4.0 ns
+scan_out 0 to 11, 45%  424.4 ps     378.5 ps      757.4 ps 4.5 ns
+scan_in 12 to 15, 40%  2.0 ns       2.0 ns        2.0 ns   4.0 ns
+scan_out 12 to 15, 45% 2.25 ns      2.25 ns       2.25 ns  4.5 ns
+====================== ============ ============= ======== =======
 
 The clock period of the functional modes is that of clk_pix, and the ring
 ports and the ring chains count from the 5.0 ns period of clk_ring. Every
@@ -336,8 +342,8 @@ copy waits for the data word of any write that the node has taken, then
 holds the ring side frozen while curve words queued before it are written and the
 active copies are loaded. STATUS bit 1 shows the freeze. When the freeze ends,
 FRAME_COUNT increments. The copy completes under 60 clocks after frame start
-in hi, about L + 60 clocks after ``in_eof``, well inside the 128 clocks of
-section 3.1.
+in hi at either grade, about L + 60 clocks after ``in_eof``, well inside the
+128 clocks of section 3.1.
 
 The active copies change only at these copies, so a setting written during a
 frame never acts on part of a frame. This follows the latched registers of the
@@ -491,9 +497,10 @@ specification*.
 and is synchronized on each side of the clock mux. When it changes, the old
 source is switched off after two of its falling edges and the new source is
 switched on after two of its own falling edges. clk_pix has no edge in
-between, and none of its phases is shorter than 471.5 ps, half the hi period.
-Both clocks must be running during a switch, and ``clk_sel`` must not change
-while ``rst_pix_n`` is low.
+between, and none of its phases is shorter than half the hi period of the
+grade, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. Both clocks must be
+running during a switch, and ``clk_sel`` must not change while ``rst_pix_n``
+is low.
 
 The streams are timed to clk_pix and pause with it. The pipeline keeps its
 state across a switch and the latency stays L clocks. The output is specified

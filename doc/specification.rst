@@ -17,20 +17,23 @@ curve encodes the result, a 64x64 hardware cursor is blended over it, and the
 pixel leaves as a 30-bit RGB stream with line and frame markers.
 
 The block takes one pixel per clock. The same layout runs in two functional
-modes, selected by ``clk_sel``.
+modes, selected by ``clk_sel``. It serves two speed grades, which differ only
+in the period of clk_hi and so in the pixel rate of mode hi (section 13).
 
-====== ========= =============== =====================================
-Mode   clk_pix   Pixel rate      Display timing
-====== ========= =============== =====================================
-hi     1.06 GHz  1,060 Mpixel/s  4K at 120 Hz with reduced blanking
-lo     594 MHz   594 Mpixel/s    4K at 60 Hz broadcast timing
-====== ========= =============== =====================================
+========================== ========= =============== ==============================================
+Mode                       clk_pix   Pixel rate      Display timing
+========================== ========= =============== ==============================================
+hi, 1.06 GHz grade         1.06 GHz  1,060 Mpixel/s  4K at 120 Hz with reduced blanking
+hi, 1.188 GHz grade        1.189 GHz 1,188 Mpixel/s  4K at 120 Hz with CTA-861 timing (4,400 x 2,250)
+lo, both grades            594 MHz   594 Mpixel/s    4K at 60 Hz broadcast timing
+========================== ========= =============== ==============================================
 
 The block is hardened once as one flat ASAP7 partition and is placed twice in
 the chip, once for each display pipe. Nothing in it depends on the pipe that
 it serves, because the register ring addresses a node by its hop count. It
-contains 58,499 cells after routing (run 018 layout) and ten SRAM macros
-(section 11.4), and it has no hardened sub-blocks.
+contains 61,338 cells after routing, the spare cells apart (run 028
+layout), and ten SRAM macros (section 11.4), and it has no hardened
+sub-blocks.
 
 Settings are written over a 32-bit daisy-chained register ring. Every setting
 has a ring-side copy, which the ring writes, and an active copy, which the
@@ -45,11 +48,14 @@ bank that is not shown before the bank select is flipped (section "Gamma").
 The ports, the ring protocol, the register map and every rule that is visible
 at the ports are given in the *OVL interface specification*. The review of this
 plan is kept in the *OVL design review*, and the cases that it found are cited
-here as R1 to R20, S1 to S4 and C1 to C5.
+here as R1 to R20, S1 to S4, C1 to C5, P1 to P5, E1 to E5 and G1 to G4.
 
-The RTL is frozen. A later change to it needs a reason from a report, a
-review or a failing test. The outline in section 9 was fixed at the freeze
-from the area of the trial netlist.
+The RTL was frozen for release 1.0, and a later change to it needs a reason
+from a report, a review or a failing test. The outline in section 9 was fixed
+at the freeze from the area of the trial netlist, and every release since
+keeps it. Release 2.0 is revision 2 of the block, with the write_refused bit
+of STATUS (section 12.5), and it is closed at the hi period of the 1.188 GHz
+grade.
 
 The design has one sizing parameter.
 
@@ -244,8 +250,8 @@ ovl_timing                input register, marker pipeline, raster position
 
 The stages are counted from the west input register (stage 0) to the east
 output register (stage L). The latency is L = 32 clocks of clk_pix in both
-modes, within the limit of 36, and it was fixed with the RTL. The budget of
-the stages is shown in the next table.
+modes and both grades, within the limit of 36, and it was fixed with the RTL.
+The budget of the stages is shown in the next table.
 
 ======= ========== ==============================================================
 Stages  Unit       Work
@@ -270,6 +276,13 @@ has a tree of two stages. A 16x16 product with its final adder, or a tree of
 three products with 28 Booth rows, does not fit into one 943 ps stage at the
 SS corner (R8).
 
+The latency does not change with the grade. The testbench checks every output
+position 32 clocks after its input, the reference model that made its cases
+uses 32, and the cursor case rewrites a slot exactly L + 2 clocks after a
+line's end (G1). A stage that misses the 1.188 GHz grade's period is
+therefore fixed by moving logic across the existing registers, never by
+adding a stage (section 11.1).
+
 4 Clocks and modes
 ==================
 
@@ -278,16 +291,21 @@ SS corner (R8).
 
 The clocks are listed below. The constraints use exactly these names.
 
-========= ====================== ========= ============================================
-Clock     Source                 Period    Clocks
-========= ====================== ========= ============================================
-clk_hi    pin, display PLL       0.943 ns  the hi side of the clock mux
-clk_vid   pin, video PLL         1.683 ns  the lo side of the clock mux
-clk_pix   output of the mux      hi or lo  pixel pipeline, cursor, active copies,
-                                           all ten SRAMs
-clk_ring  pin, register ring     5.0 ns    ring node, ring-side copies, curve assembly
-clk_scan  pin, tester            10.0 ns   every scan flop in shift mode
-========= ====================== ========= ============================================
+========= ====================== ================ ============================================
+Clock     Source                 Period           Clocks
+========= ====================== ================ ============================================
+clk_hi    pin, display PLL       0.943 ns or      the hi side of the clock mux
+                                 0.841 ns, by
+                                 grade
+clk_vid   pin, video PLL         1.683 ns         the lo side of the clock mux
+clk_pix   output of the mux      hi or lo         pixel pipeline, cursor, active copies,
+                                                  all ten SRAMs
+clk_ring  pin, register ring     5.0 ns           ring node, ring-side copies, curve assembly
+clk_scan  pin, tester            10.0 ns          every scan flop in shift mode
+========= ====================== ================ ============================================
+
+The period of clk_hi is 0.943 ns at the 1.06 GHz grade and 0.841 ns at the
+1.188 GHz grade. The other clocks are the same at both grades.
 
 clk_hi, clk_vid and clk_ring are asynchronous to one another and to clk_scan.
 Every crossing keeps a bound, set with ``set_max_delay -ignore_clock_latency``
@@ -298,7 +316,8 @@ requires a bound on every crossing.
 ---------
 
 Each mode has its own constraints, built from shared files arranged by clock
-and interface. The modes are given in the next table.
+and interface. The constraints of every mode take the period of clk_hi from
+the grade (section 13.1). The modes are given in the next table.
 
 ====== ========================================== ============================= ==============================
 Mode   Case analysis                              Clocks timed                  Setup uncertainty
@@ -332,7 +351,10 @@ the side's enable. The hi request is ``~clk_sel & ~lo_enable``, and the lo
 request is ``clk_sel & ~hi_enable``. One side is therefore switched off before
 the other is switched on, and clk_pix stays low in between. No high or low
 phase of clk_pix is shorter than the shorter half period of the two sources,
-471.5 ps.
+which is half the hi period of the grade: 471.5 ps at 1.06 GHz and 420.5 ps
+at 1.188 GHz. The switching simulation runs once at each grade, with clk_hi at
+that grade's period, and is held to that grade's bound. Neither run shows a
+phase of clk_pix shorter than its bound.
 
 Both enables are ANDed with ``~scan_mode`` on the enable path. The final cell
 is an AND-OR of three terms, ``clk_hi & hi_gate | clk_vid & lo_gate | clk_scan
@@ -867,8 +889,8 @@ and the routed cells cover 9,486 um2 of it, about 34% (run 018).
 9.4 Pins
 --------
 
-The pins are placed by edge as follows. Release 1.1 keeps every signal pin
-where release 1.0 placed it.
+The pins are placed by edge as follows. Every later release keeps every
+signal pin where release 1.0 placed it.
 
 ====== ====== ============ ========================================================
 Edge   Pins   Layers       Placement
@@ -917,29 +939,74 @@ default arrays break the kit's via spacing rules. Each 256x128 macro draws
 notes*, section 4.
 
 The static IR drop must stay within 3% of the supply on each rail, 21 mV of
-the nominal 0.70 V. The analysis takes 3.5 mW for each 256x128 macro and 1 mW for the
-cursor buffer at 1.06 GHz. Sign-off adds its macro power setting to the power
-that the macro's Liberty view already gives, which is 1.345 pJ for each clock
-edge and 129 uW of leakage, about 3.0 mW at 1.06 GHz. The limits therefore add
-0.5 mW to each 256x128 macro, for 3.5 mW (R13). The cursor buffer is clocked
-through its own gate only in cycles with a read or a write, so the limits add
-0.87 mW to it, its 1 mW less its leakage, and it counts at least 1 mW however
-rarely its clock runs (P5). These macro powers rest on the typical-only
-Liberty views and are estimates. The cell power is taken
-from the activity of the sustained workload in the testbench.
+the nominal 0.70 V. The analysis takes 3.5 mW for each 256x128 macro and 1 mW
+for the cursor buffer at 1.06 GHz, and these figures scale with the clock at
+the 1.188 GHz grade. Sign-off adds its macro power setting to the power that
+the macro's Liberty view already gives, which is 1.345 pJ for each clock edge
+and 129 uW of leakage, about 3.0 mW at 1.06 GHz and 3.33 mW at 1,189 MHz. The
+limits of the 1.06 GHz grade therefore add 0.5 mW to each 256x128 macro, for
+3.5 mW (R13). The cursor buffer is clocked through its own gate only in
+cycles with a read or a write, so the limits add 0.87 mW to it, its 1 mW less
+its leakage, and it counts at least 1 mW however rarely its clock runs (P5).
+The limits of the 1.188 GHz grade take the same figures scaled by
+0.943 / 0.841, 3.92 mW and 1.12 mW. The settings of both grades are given in
+the next table.
 
-Power is judged over the streaming part of that workload, 16,030 to 19,010 ns
-(frames two and three of the stream case with the frame-start copy between
-them, the pipeline full), at TT. The logic power, the total less the macro
-power with its settings, must be at most 28.0 mW, and the total at most
-62.0 mW. Release 1.1 draws 26.9 mW of logic power and 59.8 mW in all there
-(run 018), against 32.1 and 67.5 mW for release 1.0 (run 014). The base of
-release 1.2 draws 27.1 and 60.0 mW (run 020), and its ECO layout the same
-within 0.01 mW (run 021). Release 1.0's
-48.3 mW was the average over the whole workload run, most of which waits for
-ring writes with no pixels in the pipeline. The clock gates of section 4.6
-and the return of data-path cells from SLVT to LVT after routing make the
-difference (run 015).
+=================== ========== =============== ======================== ===========
+Macro               Grade      For IR analysis From its Liberty view    Added
+=================== ========== =============== ======================== ===========
+fakeram_256x128     1.06 GHz   3.5 mW          about 3.0 mW             0.5 mW
+fakeram_256x128     1.188 GHz  3.92 mW         3.33 mW                  0.60 mW
+fakeram7_64x256     1.06 GHz   at least 1 mW   129 uW and its clocked   0.87 mW
+                                               edges
+fakeram7_64x256     1.188 GHz  at least        129 uW and its clocked   0.99 mW
+                               1.12 mW         edges
+=================== ========== =============== ======================== ===========
+
+These macro powers rest on the typical-only Liberty views and are estimates.
+The cell power is taken from the activity of the sustained workload in the
+testbench, run at the hi period of the grade with clk_ring at 5.0 ns.
+
+Power is judged over the streaming part of that workload (frames two and
+three of the stream case with the frame-start copy between them, the pipeline
+full), at TT. The logic power is the total less the macro power with its
+settings. Each grade has its own window, because the workload runs at its own
+hi period, and the goals of the 1.188 GHz grade are those of the 1.06 GHz
+grade scaled by 0.943 / 0.841, which keeps release 1.1's energy per pixel. The
+windows and goals are given below.
+
+=========== ====================== ================= ================
+Grade       Window                 Logic power       Total power
+=========== ====================== ================= ================
+1.06 GHz    16,030 to 19,010 ns    at most 28.0 mW   at most 62.0 mW
+1.188 GHz   16,014 to 18,672 ns    at most 31.4 mW   at most 69.5 mW
+=========== ====================== ================= ================
+
+In the run at 0.841 ns the frame markers that bound the window fall at
+16,011.4 and 18,674.8 ns. The goals of the 1.06 GHz grade are the harder bar
+on the one layout, because the ring domain and the leakage do not scale with
+the pixel clock. Release 1.2 left 0.91 mW under 28.0 mW, and that margin pays
+for the added SLVT cells, the sizing and any register that release 2.0 adds
+(G2), so the logic power at 0.943 ns is measured after each change from the
+first placed run on.
+
+The power of each release over its windows is listed in the next table.
+
+================== ========= ==================== ============== ========================
+Layout             Grade     Logic power          Total power    Source
+================== ========= ==================== ============== ========================
+release 1.0        1.06 GHz  32.1 mW              67.5 mW        run 014
+release 1.1        1.06 GHz  26.9 mW              59.8 mW        run 018
+release 1.2, base  1.06 GHz  27.1 mW              60.0 mW        run 020
+release 1.2, ECO 1 1.06 GHz  27.1 mW              60.0 mW        run 021
+release 2.0        1.06 GHz  27.42 mW             60.35 mW       run 028
+release 2.0        1.188 GHz 30.67 mW             67.81 mW       run 028
+================== ========= ==================== ============== ========================
+
+Release 1.0's 48.3 mW was the average over the whole workload run, most of
+which waits for ring writes with no pixels in the pipeline. The clock gates of
+section 4.6 and the return of data-path cells from SLVT to LVT after routing
+make the difference between releases 1.0 and 1.1 (run 015).
 
 11 Budgets
 ==========
@@ -947,28 +1014,75 @@ difference (run 015).
 11.1 Stage timing
 -----------------
 
-The budget of one pixel stage in hi at the SS corner is shown below.
+The budget of one pixel stage in hi at the SS corner is shown below for both
+grades. The layout is closed at the period of the 1.188 GHz grade, so every
+stage meets the smaller budget, and the sign-off of the 1.06 GHz grade times
+the same stages with 102 ps more.
 
-========================================= =========
-Item                                      ps
-========================================= =========
-clk_pix period                            943
-setup uncertainty                         -28
-OCV                                       about -50
-clock-to-output, LVT scan flop            -76 to -91
-setup                                     about -25
-skew between gated and ungated branches   about -40
-logic and wire                            about 720
-========================================= =========
+========================================= ================ ================
+Item                                      1.06 GHz (ps)    1.188 GHz (ps)
+========================================= ================ ================
+clk_pix period                            943              841
+setup uncertainty                         -28              -28
+OCV                                       about -50        about -45
+clock-to-output, LVT scan flop            -76 to -91       -76 to -91
+setup                                     about -25        about -25
+skew between gated and ungated branches   about -40        about -40
+logic and wire                            about 720        612 to 627
+========================================= ================ ================
 
-A curve SRAM stage holds the macro's clock-to-output and the entry select.
-The lo period of 1,683 ps leaves ample room for setup. In lo the concern is
-hold, because the same tree serves both modes.
+Release 1.0, with 14.2% SLVT cells, kept +48.4 ps of setup slack at SS in hi
+at 0.943 ns (run 012), which would be about -54 ps at 0.841 ns. Release 2.0
+closes that gap by synthesis and repair at the grade's period, by sizing and
+by the two rebalanced pairs of stages below, and not by a higher SLVT share.
+Synthesis at 841 ps maps more cells to SLVT, but the Vt stage keeps its rule
+and returns to LVT every data-path cell whose paths keep 15 ps of setup slack
+at SS in hi, so the routed layout has a lower SLVT share than release 1.0
+(section 11.4). A curve SRAM stage holds the macro's clock-to-output, 240 ps
+derated, and the entry select at both grades. The lo period of 1,683 ps leaves ample room for setup.
+In lo the concern is hold, because the same tree serves both modes.
+
+The paths from the active copies of the settings into the multipliers are
+single-cycle paths at both grades. No multicycle path is set on them,
+because a setting copy can change while valid pixels stand behind it. After
+a pixel reset the west stream takes positions from the first clock, and the
+reset-exit copy loads the active copies while valid pixels stand in stages 1
+to 32 (G3). No active copy is registered a second time beside its unit.
+
+Two pairs of stages are also rebalanced for the 1.188 GHz grade by moving
+logic across the existing registers, as listed in the next table. Neither
+move changes a result bit, a stage count or the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 35 45
+
+   * - Stages
+     - Unit
+     - Release 1.2
+     - Release 2.0
+   * - 20, 21
+     - blend
+     - Stage 20 forms the bottom result. Stage 21 subtracts it from the top
+       plane's source and starts the top multiply.
+     - Stage 20 forms the bottom result and, from the same operands, the top
+       plane's difference to it. With ts the top plane's source and X the
+       bottom sum before its shift by 10, ts - floor(X / 1024) is formed as
+       floor((1024 ts + 1023 - X) / 1024), with X from 0 to
+       1024 x 65,535 + 512. Stage 21 holds only the top multiply.
+   * - 30, 31
+     - cursor
+     - Stage 30 forms the product of the encoded colour and the complement
+       of the cursor weight in one multiply. Stage 31 adds it to the cursor
+       colour's product.
+     - Stage 30 splits the encoded colour's product at bit 5 into two
+       narrower products. Stage 31 adds both halves, the upper one shifted by
+       5, to the cursor colour's product.
 
 11.2 Clock tree
 ---------------
 
-The clock targets hold at every corner and are listed below.
+The clock targets apply at every corner and are listed below.
 
 ============================================== ==========
 Target                                         Limit
@@ -1008,6 +1122,50 @@ On the base of release 1.2 (run 020) the earliest sink at SS is
 arrives later than in release 1.1, which brings the skew at SS from 77.3 to
 48.1 ps. Its inputs took 826 hold buffers, against 560.
 
+The layout of run 026 missed the skew target at SS. The project's clock
+check in hi at SS measured a clk_pix skew of 84.2 ps over every sink, against
+the limit of 80 ps, and its earliest sink was the clock pin of
+``u_p1_eotf_b``, at 177.2 ps. The flow therefore bounds the lead of each SRAM
+clock pin over the mean clock arrival of the registers, and this bound is
+part of the clock tree plan. Once the tree is built, an SRAM clock pin that
+leads the mean register arrival by more than 50 ps at SS gets a delay buffer,
+a BUFx4_ASAP7_75t_SL, on its own net beside the pin. The lead is then
+measured again, and a pin takes at most four such buffers. On the release 2.0
+layout the clock pins of ``u_p1_eotf_b``, ``u_p1_eotf_g``, ``u_oetf_g`` and
+``u_oetf_r`` took one buffer each, which brought their leads from 77.8, 74.1,
+54.3 and 54.2 ps to 47.2, 38.9, 19.0 and 18.7 ps, as the clock tree stage
+estimates them from the placement (run 028 layout). The delay brings these
+SRAM clocks closer to the clock of the registers that drive their inputs, so
+it takes from the hold margin at those inputs. Most of the cost falls on the
+write data, whose hold buffers rose from 655 to 878 when the bound was
+introduced (run 027, section 11.4).
+
+The project's clock check measured the run 028 layout in both modes at every
+corner, and every figure met its target. The figures of mode hi are given in
+the next table. Mode lo has the same skews and port register offsets, and its
+insertion delays and mean arrivals, taken from clk_vid, lie 0.9 to 1.3 ps
+below those of hi.
+
+===============================================  ========  ========  ========
+Figure, mode hi                                  SS        TT        FF
+===============================================  ========  ========  ========
+clk_pix skew over every sink, 8,205 sinks        62.9 ps   45.6 ps   38.4 ps
+clk_pix skew over the 6,680 gated sinks          62.6 ps   45.6 ps   38.4 ps
+clk_pix skew over the 1,525 ungated sinks        60.4 ps   42.5 ps   36.0 ps
+insertion delay, clk_hi to the latest sink       261.6 ps  197.5 ps  164.5 ps
+clk_hi to the clock root                         47.2 ps   36.1 ps   30.2 ps
+mean arrival at the 186 port registers           244.0 ps  185.5 ps  154.2 ps
+largest port register offset from that mean      15.1 ps   11.1 ps   8.9 ps
+===============================================  ========  ========  ========
+
+The earliest sink is the clock pin of ``u_p0_eotf_g`` at SS, at 198.7 ps, and
+that of the cursor buffer at TT and FF. Sign-off's clock check passed at both
+grades. Its own skew figure is 48.5 ps, and it puts the clk_pix port
+registers within 13.1 ps of their mean arrival in hi and lo at every corner.
+Sign-off's clock latency is 269.7 ps, the mean arrival of clk_ring at its
+port registers at SS (run 028). No clock arrival depends on the period of
+clk_hi, so these figures hold at both grades.
+
 The skew target counts the SRAM clock pins among the sinks. The port
 registers are the west input and east output registers, the farthest apart of
 all sinks, so their skew has its own target (R10). The project's own scripts
@@ -1036,20 +1194,26 @@ estimate, because synthesis settings alone move the count by half (R12).
 
 The counts are compared in the following table.
 
-=============================  ============  =====================================
-Figure                         Cells         Source
-=============================  ============  =====================================
-Estimate before synthesis      about 50,000  plan
-Corrected plan                 about 61,000  trial synthesis at 8 knees, run 001
-Synthesized, with 10 macros    52,985        ``make synth-units``, release 1.1 RTL
-Placed                         55,649        ``make check-cells``, run 018 layout
-Routed, with tree and repair   58,499        ``make check-cells``, run 018 layout
-Placed, release 1.2 base       55,649        ``make check-cells``, run 020 layout,
-                                             966 spare cells apart
-Routed, release 1.2 base       59,109        ``make check-cells``, run 020 layout
-Routed, ECO 1                  59,155        ``make check-cells``, run 021 layout,
-                                             with the 46 spares that it used
-=============================  ============  =====================================
+===========================  ================  =========================================
+Figure                       Cells             Source
+===========================  ================  =========================================
+Estimate before synthesis    about 50,000      plan
+Corrected plan               about 61,000      trial synthesis at 8 knees, run 001
+Synthesized, release 1.1     52,985            ``make synth-units``, release 1.1 RTL,
+                                               with 10 macros
+Placed, release 1.1          55,649            ``make check-cells``, run 018 layout
+Routed, release 1.1          58,499            ``make check-cells``, run 018 layout
+Placed, release 1.2 base     55,649            ``make check-cells``, run 020 layout,
+                                               966 spare cells apart
+Routed, release 1.2 base     59,109            ``make check-cells``, run 020 layout
+Routed, ECO 1                59,155            ``make check-cells``, run 021 layout,
+                                               with the 46 spares that it used
+Synthesized, release 2.0     54,813            sign-off's synthesis check, run 028
+Placed, release 2.0          57,726            ``make check-cells``, run 028 layout,
+                                               1,029 spare cells apart
+Routed, release 2.0          61,338            ``make check-cells-stages``, run 028
+                                               layout
+===========================  ================  =========================================
 
 Release 1.0 had 57,884 cells after synthesis, 60,943 after placement (run 008)
 and 62,974 after routing (run 012). Most of the difference lies in the ring
@@ -1058,29 +1222,79 @@ load without an enable multiplexer (section 4.6). Placement adds the port
 buffers and the design-rule repair. The clock trees, timing repair and 2,291
 hold buffers come after it, 196 of them for scan capture (run 018 layout).
 
+Release 2.0 is synthesized from the RTL of revision 2, in which the
+write_refused bit is an ordinary register of the ring node, and it places
+its spare clusters as release 1.2 does (section 12).
+
 The hold buffers are counted by the class of their endpoint in the next table,
 from ``make hold-breakdown``. Release 1.0 had 1,454 hold buffers, which were
 not traced by class. In run 017 the cursor buffer's gate was fed from the
-tree's third level (section 11.2).
+tree's third level (section 11.2). Runs 018 and 020 are the layouts of
+release 1.1 and of the base of release 1.2, and run 028 is the layout of
+release 2.0. Run 024 is the design of release 2.0 with the SRAM clock pins'
+own hold margin, run 025 the same without it (the layout that run 026 signed
+off), and run 027 the layout with the bound on the SRAM clock lead of section
+11.2. The layouts of runs 024, 025 and 027 keep the flow's hold margin
+described below.
 
-=============================  ============  ============  ============
-Class                          Run 018       Run 017       Release 1.0
-=============================  ============  ============  ============
-SRAM write data                545           1,052
-SRAM address                   116           127
-SRAM enables                   2             4
-Scan stitch (SI)               601           658
-Behind input ports             656           857
-Register to register           371           330
-All hold buffers               2,291         3,028         1,454
-=============================  ============  ============  ============
+====================  =======  =======  =======  =======  =======  =======  =======  ===========
+Class                 Run 028  Run 027  Run 025  Run 024  Run 020  Run 018  Run 017  Release 1.0
+====================  =======  =======  =======  =======  =======  =======  =======  ===========
+SRAM write data       597      878      655      896      823      545      1,052
+SRAM address          84       117      69       84       299      116      127
+SRAM enables          7        6        2        4        5        2        4
+Scan stitch (SI)      605      670      674      682      582      601      658
+Behind input ports    587      674      664      670      803      656      857
+Output ports          0        0        0        0        3        0        0
+Register to register  204      406      353      373      355      371      330
+All hold buffers      2,084    2,751    2,417    2,709    2,870    2,291    3,028    1,454
+====================  =======  =======  =======  =======  =======  =======  =======  ===========
 
-The base of release 1.2 has 2,870 hold buffers (run 020), 826 of them at
-the cursor buffer's inputs (section 11.2).
+Up to release 1.2 the flow's hold repair gave the SRAM clock pins a hold
+margin of their own, 5 ps of hold uncertainty beyond the 8 ps of every other
+pin (10 ps before run 008). It stood for a 10% derate of the macros' hold
+checks that sign-off was taken to apply. The constraints derate only the
+macros' delays, in the flow and in sign-off alike, so that margin stood for
+nothing that either of them times, and release 2.0 drops it (run 025). On the
+design of run 024 this took the hold buffers from 2,709 to 2,417, and those on
+SRAM write data from 896 to 655.
 
-Of the 2,291, 560 stand at the 264 inputs of the cursor buffer, against 1,076
-in run 017. Every one of its 545 write data buffers was added for the repair
-margin alone, with no mode or corner below zero before the repair.
+The bound on the SRAM clock lead (section 11.2) delays the clocks of four
+curve SRAMs. In run 027 it took the hold buffers from 2,417 to 2,751, most of
+the increase at SRAM write data, from 655 to 878.
+
+Up to run 027 both hold repairs, after the clock tree and on the global
+routes, also aimed 5 ps beyond the 8 ps hold uncertainty of the constraints,
+for the difference between placement estimates and routed parasitics. In run
+027 the breakdown counted 2,082 of the 2,751 buffers, 876 of the 878 on write
+data among them, as serving only endpoints that met hold in every mode and
+corner at the tree stage before the repair. Release 2.0 removes that margin
+at both repairs, which now aim at zero on top of the 8 ps hold uncertainty.
+In run 028 a trial with no margin at the tree stage alone placed 2,297 hold
+buffers, and with none at either stage the layout has 2,084. Its worst hold
+slack is +7.4 ps in the flow's final timing and +6.4 ps in sign-off, both at
+FF in every mode.
+
+The breakdown reads each endpoint's hold slack at the tree stage, after setup
+repair and before hold repair, and not on the global routes. On the release
+2.0 layout 1,485 of the 2,084 buffers serve only endpoints that met hold in
+every mode and corner there, and the breakdown lists them as "none at the
+tree". They include all 597 on SRAM write data, 529 of the 605 on scan
+stitches and 188 of the 204 between registers. With no margin at either
+repair, these buffers were placed by the repair on the global routes, where
+their endpoints fell below zero or where its buffering served several
+endpoints at once. The breakdown does not show which of the two applies to a
+buffer. The repair also holds the registers behind the west inputs and the
+scan inputs to 25 ps of hold uncertainty beyond the 8 ps, which the
+breakdown's slack leaves out, so some of the 82 such buffers behind the input
+ports may come from the tree stage. No output port has a hold buffer.
+
+In run 018, 560 of the 2,291 stand at the 264 inputs of the cursor buffer,
+against 1,076 in run 017. Every one of its 545 write data buffers was added
+for the repair margin alone, with no mode or corner below zero before the
+repair. The base of release 1.2 has 826 there (run 020), the layouts of runs
+025 and 027 have 559 and 651, and the release 2.0 layout has 453 (run 028
+layout).
 
 .. include:: cells_by_unit.rst
 
@@ -1092,7 +1306,16 @@ flops and most of the logic, and SLVT for the cells on the clock path, the
 clock gates and the slowest data paths. After routing, a flow stage returns
 data-path SLVT cells to LVT wherever every swapped cell keeps 15 ps of setup
 slack at SS in hi. It leaves 2,657 of the routed cells SLVT (4.5%, run 018
-layout), against 14.2% in release 1.0 (run 012).
+layout), against 14.2% in release 1.0 (run 012), and 4.1% in the ECO 1 layout
+of release 1.2 (run 021).
+
+In release 2.0 the same stage keeps 15 ps at SS in hi at 841 ps. Synthesis
+at 841 ps mapped 18.8% of its cells to SLVT, against 11.9% for the same RTL
+at 943 ps (run 023). The run 028 layout has 5,425 SLVT cells after
+placement (9.4%) and 12,078 after the clock tree and its repair (20.3%). The
+Vt stage leaves 3,408 of the 61,338 routed cells SLVT (5.6%, and 5.2% of the
+cell area), fewer than in release 1.0. These counts leave the spare cells
+out.
 
 12 Spare cells and metal-only changes
 =====================================
@@ -1100,11 +1323,14 @@ layout), against 14.2% in release 1.0 (run 012).
 12.1 Clusters
 -------------
 
-The base layout holds 46 clusters of spare cells, so that a later functional
-change can be made in the metal and via layers alone. Each cluster holds the
-21 cells of the next table, all LVT, 2.52 um2 in all. The 46 clusters hold
-966 cells and 116.0 um2, 1.2% of the 9,486 um2 of standard cells of release
-1.1.
+The layout holds clusters of spare cells, so that a later functional change
+can be made in the metal and via layers alone. Release 1.2 added them to its
+base. Release 2.0 has new base layers, and its flow places the clusters on
+the same grid and keeps them under the same rules. Each cluster holds the 21
+cells of the next table, all LVT, 2.52 um2 in all. The 46 clusters of the
+release 1.2 base hold 966 cells and 116.0 um2, 1.2% of the 9,486 um2 of
+standard cells of release 1.1 (run 020). The release 2.0 layout holds 49
+clusters with 1,029 cells and 123.6 um2 (run 028 layout).
 
 ====== ================ ===== ==============
 Kind   Cell             Count Inputs tied to
@@ -1149,13 +1375,18 @@ edge, where the port buffers stand. Of two points closer than half their
 pitch, the first is kept. Detailed placement legalizes the clusters next to
 their points, and they are FIXED from then on.
 
-The grid gives 38 clusters at the full pitch, 20 in the logic band and 18 in
-the gaps between the SRAM units and below the cursor buffer, and 8 at half
-pitch over the ring node (x = 141 to 196 um, y = 106 to 133 um). No point of
-the standard-cell area is more than 20.8 um from a cluster. The pin channels
-between facing SRAMs are the macros' pin access areas and hold no cluster, so
-the bottom of the first channel lies 44.6 um from the nearest one. Only the
-macros' repeaters stand there. The clusters of the placed base are shown
+On the base of release 1.2 the grid gave 38 clusters at the full pitch, 20
+in the logic band and 18 in the gaps between the SRAM units and below the
+cursor buffer, and 8 at half pitch over the ring node (x = 141 to 196 um,
+y = 106 to 133 um). No point of the standard-cell area was more than 20.8 um
+from a cluster (run 020). The pin channels between facing SRAMs are the
+macros' pin access areas and hold no cluster, so the bottom of the first
+channel lies 44.6 um from the nearest one. Only the macros' repeaters stand
+there. The half-pitch tiles follow the placed ring node, so the count can
+differ between layouts. On the release 2.0 layout 37 clusters stand at the
+full pitch and 12 at half pitch, and no point of the standard-cell area
+outside the pin channels is more than 20.8 um from a cluster (run 028
+layout). The clusters of the placed base of release 1.2 are shown
 below, in yellow.
 
 .. image:: ../runs/ovl_spares.png
@@ -1178,38 +1409,262 @@ over a macro, a halo or a blockage.
 12.4 Metal-only changes
 -----------------------
 
-A change is a script on the routed database of the base, which make builds
-from the committed files. It takes the nearest unused spares of each kind to
-the nets that they join, cuts each used input from its tie net, and uses only
-spares and wires, for its logic and for any timing repair. A spare flop takes
-its clock from the nearest ungated leaf net of its tree and joins the scan
-chain of that leaf, ahead of the nearest chained flop on it, so that the
-chain gains one stage and one inversion. The script writes the list of the
-used spares, the touched nets and the chain table of the new layout. The
-used spares then count as design cells, and the spare rules hold for the
-unused ones.
+Release 1.2 made its change, ECO 1, by a script on the routed database of
+its base, which make built from the committed files. The script took the
+nearest unused spares of each kind to the nets that they joined, cut each
+used input from its tie net, and used only spares and wires, for its logic
+and for any timing repair. The spare flop took its clock from the nearest
+ungated leaf net of its tree and joined the scan chain of that leaf, ahead of
+the nearest chained flop on it, so that the chain gained one stage and one
+inversion. The script wrote the list of the used spares, the touched nets and
+the chain table of the new layout. The used spares then counted as design
+cells, and the spare rules held for the unused ones.
 
-Only the touched nets are routed again, in a scratch session read from the
-patched DEF in which every other net is made special, with its wires as
-special shapes, so that the router cannot move them. A net that lost a pin is
-routed anew, and a net that only gained pins keeps its wires and gets a
-branch. The routed nets' wiring is then spliced into the patched DEF, from
-which the final database is read. The router moves neighbouring wires and
+Only the touched nets were routed again, in a scratch session read from the
+patched DEF in which every other net was made special, with its wires as
+special shapes, so that the router could not move them. A net that lost a
+pin was routed anew, and a net that only gained pins kept its wires and got a
+branch. The routed nets' wiring was then spliced into the patched DEF, from
+which the final database was read. The router moves neighbouring wires and
 clock trunks, whatever their wire type, when it routes on the full database,
 and a moved clk_pix trunk would change the skew, the port register spread,
 the insertion delay and the SRAM hold.
 
+The scripts and the patches of ECO 1 belong to release 1.2 and stay at its
+tag, v1.2, from which its base and its ECO layout are built. Release 2.0
+holds no metal-only change. Its spare clusters keep the rules of sections
+12.1 to 12.3, so that a later change of the 2.0 layout can be made in metal
+by the same method.
+
 12.5 ECO 1
 ----------
 
-ECO 1 makes revision 2 of the block: STATUS bit 3, write_refused, and the ID
-0x4F564C02 (*OVL interface specification*, section 5.3). The bit is one spare
-flop, which stores the bit and takes the ring reset through its D logic. Its
-set term is the claim of an untaken hop-0 write header that the node does not
-accept, read from the D input of the write_claimed register, and its clear
-term is the data word of an accepted write to STATUS with data bit 3 at 1.
-The read path adds the bit to the D input of the ring output register's bit
-3 during the data word of a claimed STATUS read, and at the ID address moves
-bits 0 and 1 of the same register's D inputs. The logic uses 45 spare gates,
-15 NAND2, 20 NOR2 and 10 inverters, and one spare flop, from 7 clusters of
-the ring node area. It touches 92 nets, 46 of them new.
+ECO 1 made revision 2 of the block in release 1.2: STATUS bit 3,
+write_refused, and the ID 0x4F564C02 (*OVL interface specification*, section
+5.3). The bit was one spare flop, which stored the bit and took the ring reset
+through its D logic. Its set term was the claim of an untaken hop-0 write
+header that the node does not accept, read from the D input of the
+write_claimed register, and its clear term the data word of an accepted
+write to STATUS with data bit 3 at 1. The read path added the bit to the D
+input of the ring output register's bit 3 during the data word of a claimed
+STATUS read, and at the ID address moved bits 0 and 1 of the same register's
+D inputs. The logic used 45 spare gates, 15 NAND2, 20 NOR2 and 10 inverters,
+and one spare flop, from 7 clusters of the ring node area. It touched 92
+nets, 46 of them new.
+
+Release 2.0 folds ECO 1 into the sources. The RTL, the reference model, the
+testbench and its cases are those of revision 2, and revision 2 is the only
+revision that they describe. The write_refused bit is a register of the ring
+node in the RTL, with the same set, clear and priority as ECO 1 gave it. It
+is synthesized, placed and stitched into a ring chain like every other ring
+register, and it uses no spare cell. Both grades read the ID 0x4F564C02.
+
+13 Speed grades
+===============
+
+13.1 One layout, two sign-offs
+------------------------------
+
+Release 2.0 serves two chips. The 1.06 GHz grade is the block as first
+specified, with clk_hi at 0.943 ns. The 1.188 GHz grade serves a chip that
+shows 4K at 120 Hz with CTA-861 timing, 4,400 x 2,250 clocks a frame, which
+needs 1,188 Mpixel/s, so its clk_hi runs at 0.841 ns (1,189 MHz). The grades
+differ only in the period of clk_hi. clk_vid, clk_ring and clk_scan, the
+function, the latency, the outline, the pins and the register map are the
+same, and the grade is not visible at the ring.
+
+One layout serves both grades. It is built once, closed with clk_hi at
+0.841 ns, and signed off twice from the same netlist, DEF and GDS, once under
+the limits of each grade. A grade is therefore a set of limits with its clock
+period, not a layout of its own. The two sign-off configurations are listed
+in the next table. Both take the macros, scan, crossings and the project's
+own port budgets from ``signoff/ovl.common.toml``.
+
+=========================  =========  ================================  ====================  ============
+Configuration              Grade      Limits                            Bench list            HI_PERIOD_PS
+=========================  =========  ================================  ====================  ============
+``signoff/ovl.toml``       1.06 GHz   ``signoff/ovl.limits.toml``       ``design.json``       943
+``signoff/ovl_1188.toml``  1.188 GHz  ``signoff/ovl_1188.limits.toml``  ``design_1188.json``  841
+=========================  =========  ================================  ====================  ============
+
+Every constraint file takes the period of clk_hi from ``HI_PERIOD_PS``, in
+ps, and stops with an error when it is unset or is neither 943 nor 841, so
+that no mode is timed at a period by default. Each sign-off configuration
+sets it in each of its modes, hi, lo and shift, because clk_hi is a clock of
+every mode. It clocks the hi side of the clock mux, and its period bounds the
+handover between the two sides. The flow builds the layout with
+``HI_PERIOD_PS`` at 841.
+
+The limits of the two grades differ in the figures of the next table and
+agree in every other one, among them the uncertainties, the port budgets as
+shares of the period, the latency goals, the die area, the IR drop limit and
+the routing layers.
+
+==========================  =======================  =======================
+Figure                      1.06 GHz grade           1.188 GHz grade
+==========================  =======================  =======================
+clk_hi period, every mode   0.943 ns                 0.841 ns
+clk_pix period, mode hi     0.943 ns                 0.841 ns
+throughput in hi            at least 1,060 Mpixel/s  at least 1,188 Mpixel/s
+power window                16,030 to 19,010 ns      16,014 to 18,672 ns
+macro power added, 256x128  0.5 mW                   0.60 mW
+macro power added, 64x256   0.87 mW                  0.99 mW
+logic power                 at most 28.0 mW          at most 31.4 mW
+total power                 at most 62.0 mW          at most 69.5 mW
+==========================  =======================  =======================
+
+13.2 Bench runs
+---------------
+
+The testbench takes the hi period from ``+period_ns`` (0.943 ns when absent)
+and the ring period from ``+ring_ns`` (5.0 ns when absent), and clk_vid runs
+at 1.683 ns. The number of pixel clocks per ring clock decides how far the
+ring program gets while the pixels stream. A case waits at marks where its
+checks need the other side to have reached a point, and a mark set as strict
+fails the run when the other side is late. Every run of both configurations
+is listed below with its pixel and ring periods, the pixel clocks per ring
+clock and the reason for its ring period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 13 12 15 15 30
+
+   * - Run
+     - Case
+     - Mode
+     - 1.06 GHz grade
+     - 1.188 GHz grade
+     - Reason for the ring period
+   * - hi_workload
+     - stream
+     - hi
+     - 0.943 and 5.0 ns, 5.30
+     - 0.841 and 5.0 ns, 5.95
+     - clk_ring's own period. The run gives the throughput figure, and each
+       grade's power window was measured in it.
+   * - lo_throughput
+     - stream
+     - lo
+     - 1.683 and 5.0 ns, 2.97
+     - as at 1.06 GHz
+     - clk_ring's own period.
+   * - first_frame_pq_tone
+     - first_frame, then pq_tone
+     - hi, clk_vid held still
+     - 0.943 and 5.0 ns, 5.30
+     - 0.841 and 4.46 ns, 5.30
+     - The first_frame case loads the curves of a disabled plane while a
+       frame of eight lines streams, and its strict mark 2 requires the load
+       to be done by the frame's last position. The marks are set for 5.3
+       pixel clocks per ring clock. At 0.841 ns with clk_ring at 5.0 ns the
+       run fails with "ring program not at mark 2 in time", and at 4.46 ns it
+       passes. This run is the 1.06 GHz run scaled in time and does not test
+       the grade's ratio.
+   * - first_frame_lo
+     - first_frame
+     - lo, clk_hi held still
+     - 1.683 and 5.0 ns, 2.97
+     - as at 1.06 GHz
+     - clk_ring's own period. At 2.97 pixel clocks per ring clock the ring
+       program gets further in each pixel clock than the marks assume.
+   * - curve_bank
+     - curve_bank
+     - hi
+     - 0.943 and 5.0 ns, 5.30
+     - 0.841 and 5.0 ns, 5.95
+     - clk_ring's own period, at the grade's own ratio (G4).
+   * - curve_bank_lo
+     - curve_bank
+     - lo
+     - 1.683 and 3.7 ns, 2.20
+     - as at 1.06 GHz
+     - None recorded (see below).
+   * - write_refused
+     - write_refused
+     - hi
+     - 0.943 and 5.0 ns, 5.30
+     - 0.841 and 5.0 ns, 5.95
+     - clk_ring's own period, at the grade's own ratio (G4).
+   * - cursor
+     - cursor
+     - hi
+     - 0.943 and 5.0 ns, 5.30
+     - 0.841 and 5.0 ns, 5.95
+     - clk_ring's own period, at the grade's own ratio (G4).
+   * - cursor_lo
+     - cursor
+     - lo
+     - 1.683 and 2.2 ns, 1.31
+     - as at 1.06 GHz
+     - None recorded (see below).
+   * - resets
+     - resets
+     - hi
+     - 0.943 and 5.0 ns, 5.30
+     - 0.841 and 5.0 ns, 5.95
+     - clk_ring's own period, at the grade's own ratio (G4).
+   * - resets_lo
+     - resets
+     - lo
+     - 1.683 and 3.1 ns, 1.84
+     - as at 1.06 GHz
+     - None recorded (see below).
+   * - scan_clock
+     - curve_bank
+     - scan_mode at 1
+     - 10.0 ns on both trees, 1.00
+     - as at 1.06 GHz
+     - In scan mode clk_scan clocks the pixel and the ring trees alike.
+
+The bench list gives no reason for the ring periods of curve_bank_lo,
+cursor_lo and resets_lo, 3.7, 2.2 and 3.1 ns, and the testbench uses them as
+given. They do not scale clk_ring with the pixel clock. They give 2.2, 1.3
+and 1.8 pixel clocks per ring clock, against 3.0 in the lo runs at 5.0 ns and
+5.3 or 5.95 in hi. Each of the three also passes on the RTL of revision 2 with
+clk_ring at 5.0 ns, so the shorter period is not what lets it pass. What
+these runs add is a ring clock nearer the pixel clock than in any other run
+with two clocks, so the crossings of their cases are also run at those
+ratios. The lo period is the
+same at both grades, so the 1.188 GHz configuration keeps these runs as they
+are.
+
+The ratio of the 1.188 GHz grade, 5.95 pixel clocks per ring clock, is
+therefore tested by its hi_workload, curve_bank, write_refused, cursor and
+resets runs, all at 0.841 ns with clk_ring at 5.0 ns (G4).
+
+13.3 Results
+------------
+
+The two whole sign-off runs of the release 2.0 layout are summarized in the
+next table. The throughput and latency are the bench's figures, which do not
+depend on the layout. Setup and hold are sign-off's worst slacks over every
+path group of the mode, at the corner named. The table of release 1.2's
+sign-off (run 021) gave the slack of the clk_pix group alone in lo, so its
+figure there is not comparable with these.
+
+===========================  ========================  ========================
+Figure                       1.06 GHz grade            1.188 GHz grade
+===========================  ========================  ========================
+whole sign-off run           run 028                   run 028
+result                       SIGNOFF PASS, 28 checks   SIGNOFF PASS, 28 checks
+throughput in hi             1,060.4 Mpixel/s          1,189.1 Mpixel/s
+latency in hi and in lo      32 and 32 clocks          32 and 32 clocks
+setup at SS in hi            +121.0 ps                 +19.0 ps
+setup at SS in lo            +578.3 ps                 +578.3 ps
+hold, worst mode and corner  +6.4 ps, FF, every mode   +6.4 ps, FF, every mode
+logic power                  27.42 mW                  30.67 mW
+total power                  60.35 mW                  67.81 mW
+static IR drop, worst rail   0.99%, 6.9 mV, VSS        1.11%, 7.8 mV, VSS
+timing exceptions            19                        19
+===========================  ========================  ========================
+
+Release 1.2 had 19 timing exceptions (run 021). Release 2.0 adds no
+multicycle path (G3).
+
+The project's own checks on the same layout passed. The clock check met
+every target in hi and lo at SS, TT and FF (section 11.2), and the power in
+lo and with no pixels was measured at both grades (*OVL integration notes*,
+section 4.4). The floorplan, cell, capture, view and equivalence checks and
+the scan shift simulation passed on the run 028 layout. The switching,
+four-state reset, gated reset, cursor copy and latency simulations, which
+run on the RTL, passed as well.
