@@ -29,3 +29,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 026,signoff,19.7,0.0,9.0,0,0,,61903,"whole sign-off of run 025 at both grades with --record: both SIGNOFF PASS, 28 checks each; setup +121.7 ps at 943 ps and +19.7 ps at 841 ps; 60.36/27.43 mW and 67.82/30.68 mW; own clock check failed at SS in hi, 84.2 ps over every sink (two curve SRAMs early)"
 027,signoff,19.4,0.0,7.9,0,0,,62389,"SRAM clock lead bounded at 50 ps at SS by delay buffers on the SRAM's own net (4 SRAMs, one each): own skew at SS 64.0 ps; both SIGNOFF PASS with --record, 60.35/27.42 mW and 67.81/30.67 mW; 2,751 hold buffers (SRAM write data 655 to 878); area not kept"
 028,signoff,19.0,0.0,6.4,0,0,24279,62367,"hold repair margin 0 at both repairs (trial with 0 at the tree only: 2,297 buffers, not signed off): 2,084 hold buffers, 22 fewer cells (setup repair remapped 1,815); both SIGNOFF PASS with --record, 60.35/27.42 mW and 67.81/30.67 mW, own skew 62.9 ps, every own check passed; release 2.0 candidate"
+029,signoff,19.0,0.0,6.4,0,0,24279,62367,"release 2.0: make signoff RELEASE=1 on a clean checkout of v2.0 (58 min), ovl and ovl_1188 both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 028; CI from a fresh clone passed in 6 min 38 s"
