@@ -41,7 +41,7 @@ module ovl_tone_map #(
   logic signed [23:0]    gain_high_11;
   logic signed [23:0]    gain_low_11;
   logic signed [21:0]    gain_level;
-  logic [15:0]           gain_12;
+  logic [2:0][15:0]      gain_12;
 
   logic [2:0][23:0]      channel_high_13;
   logic [2:0][23:0]      channel_low_13;
@@ -134,20 +134,24 @@ module ovl_tone_map #(
     gain_level = 22'(((34'(gain_high_11) <<< 8) + 34'(gain_low_11) + $signed({6'b0, base_gain_11, 12'h800})) >>> 12);
   end
 
+  // Each channel's multiplier takes a gain copy of its own, because one
+  // register bit drove 48 partial products across the three channels.
   always_ff @(posedge clk) begin
-    if (gain_level < 22'sd0)
-      gain_12 <= 16'h0000;
-    else if (gain_level > 22'sd65535)
-      gain_12 <= 16'hFFFF;
-    else
-      gain_12 <= gain_level[15:0];
+    for (int c = 0; c < 3; c++) begin
+      if (gain_level < 22'sd0)
+        gain_12[c] <= 16'h0000;
+      else if (gain_level > 22'sd65535)
+        gain_12[c] <= 16'hFFFF;
+      else
+        gain_12[c] <= gain_level[15:0];
+    end
   end
 
   // Stage 13 channel partial products
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      channel_high_13[c] <= linear[12][c] * gain_12[15:8];
-      channel_low_13[c]  <= linear[12][c] * gain_12[7:0];
+      channel_high_13[c] <= linear[12][c] * gain_12[c][15:8];
+      channel_low_13[c]  <= linear[12][c] * gain_12[c][7:0];
     end
   end
 
