@@ -108,24 +108,45 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_4_capture.odb flow/route.tcl $(SETTINGS
 # ----------------------------------------------------------------------------
 
 # Each hold buffer of the routed database is traced to the endpoints that it
-# delays, and each endpoint's hold slack is read before hold repair, after
-# setup repair at the clock tree, in every mode at both corners.
+# delays, and each endpoint's hold slack is read in every mode at both corners
+# at three points: at the tree stage before its hold repair (placement
+# estimates), on the global routes that the routing stage's repair reads, and
+# on the routed layout's extraction, where the hold buffers' own delay is
+# taken off. Capture has its own repair after the tree stage's, so its tree
+# point is that stage's result. Each buffer's stage of insertion comes from
+# the stage databases.
 HOLD_DIR      = $(BUILD_DIR)/hold
-HOLD_SCENES   = $(foreach mode,hi lo shift,$(foreach corner,SS FF,$(HOLD_DIR)/slack_$(mode)_$(corner).tsv))
+HOLD_MODES    = hi lo shift capture
+HOLD_POINTS   = tree grt routed
+HOLD_SCENES   = $(foreach point,$(HOLD_POINTS),$(foreach mode,$(HOLD_MODES),$(foreach corner,SS FF, \
+                    $(HOLD_DIR)/slack_$(point)_$(mode)_$(corner).tsv)))
+HOLD_STAGES   = 4_3_setup_repaired 4_cts 4_4_capture 5_1_grt
 SRAM_LABELS   = u_cursor_buffer.u_macro=cursor_buffer \
                 $(foreach unit,p0_eotf p1_eotf oetf,$(foreach channel,r g b,u_$(unit)_$(channel).u_macro=$(unit)_$(channel)))
 
+hold_stage_tree       = $(if $(filter capture,$(1)),4_cts,4_3_setup_repaired)
+hold_stage_grt        = 4_4_capture
+hold_stage_routed     = 6_final
+hold_parasitics_tree   = placement
+hold_parasitics_grt    = global_route
+hold_parasitics_routed = extracted
+hold_word             = $(word $(2),$(subst _, ,$(1)))
+
 hold-breakdown: $(BUILD_DIR)/reports/hold_breakdown.txt
 
-$(HOLD_DIR)/classes.tsv: $(BUILD_DIR)/5_route.odb flow/hold_classes.tcl
+$(HOLD_DIR)/classes.tsv: $(BUILD_DIR)/6_final.odb flow/hold_classes.tcl
 	@mkdir -p $(HOLD_DIR)
-	$(call run_step,hold_classes,HOLD_CLASSES=$@ $(LAYOUT_RUN) flow/hold_classes.tcl)
+	$(call run_step,hold_classes,HOLD_STAGE=6_final HOLD_CLASSES=$@ $(LAYOUT_RUN) flow/hold_classes.tcl)
 
 $(HOLD_DIR)/slack_%.tsv: $(HOLD_DIR)/classes.tsv flow/hold_slack.tcl $(SDC_FILES)
-	$(call run_step,hold_slack_$*,HOLD_MODE=$(word 1,$(subst _, ,$*)) HOLD_CORNER=$(word 2,$(subst _, ,$*)) HOLD_STAGE=4_3_setup_repaired HOLD_CLASSES=$< HOLD_SLACK=$@ $(LAYOUT_RUN) flow/hold_slack.tcl)
+	$(call run_step,hold_slack_$*,HOLD_MODE=$(call hold_word,$*,2) HOLD_CORNER=$(call hold_word,$*,3) \
+	    HOLD_STAGE=$(call hold_stage_$(call hold_word,$*,1),$(call hold_word,$*,2)) \
+	    HOLD_PARASITICS=$(hold_parasitics_$(call hold_word,$*,1)) \
+	    HOLD_CLASSES=$< HOLD_SLACK=$@ $(LAYOUT_RUN) flow/hold_slack.tcl)
 
 $(BUILD_DIR)/reports/hold_breakdown.txt: $(HOLD_DIR)/classes.tsv $(HOLD_SCENES) flow/hold_table.py
-	python3 flow/hold_table.py $< $(HOLD_DIR) $(SRAM_LABELS) > $@
+	python3 flow/hold_table.py --classes $< --slack-dir $(HOLD_DIR) \
+	    --stages $(foreach stage,$(HOLD_STAGES),$(BUILD_DIR)/$(stage).def) --macros $(SRAM_LABELS) > $@
 	@cat $@
 
 # ----------------------------------------------------------------------------
