@@ -28,12 +28,12 @@ the parasitics, and each grade has its own timing views and constraints
 takes the views of the 1.06 GHz grade, and a chip that runs it at 1.188 GHz
 those of the 1.188 GHz grade. The grade is not visible at the ring.
 
-Release 1.2 stays the hand-off of the 1.06 GHz chip, at tag v1.2. Its layout
-is the base of release 1.2 with ECO 1 in the metal and via layers (M1 to M7
-and V1 to V6 changed), and it is built, with its views and its integration
-notes, from that tag. Release 2.0 is a new tape-out with new base layers, so
-a chip that takes it takes every mask. Both releases are revision 2 and read
-the same ID.
+Release 1.2 stays the hand-off of the 1.06 GHz chip, at commit 11f4574. Its
+layout is the base of release 1.2 with ECO 1 in the metal and via layers (M1
+to M7 and V1 to V6 changed), and it is built, with its views and its
+integration notes, from that commit. Release 2.0 is a new tape-out with new
+base layers, so a chip that takes it takes every mask. Both releases are
+revision 2 and read the same ID.
 
 The figures below come from release 2.0. Run 028 of ``runs/runs.csv`` holds
 the two whole sign-off runs of the layout, under the limits of the 1.06 GHz

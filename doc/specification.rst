@@ -1431,10 +1431,10 @@ and a moved clk_pix trunk would change the skew, the port register spread,
 the insertion delay and the SRAM hold.
 
 The scripts and the patches of ECO 1 belong to release 1.2 and stay at its
-tag, v1.2, from which its base and its ECO layout are built. Release 2.0
-holds no metal-only change. Its spare clusters keep the rules of sections
-12.1 to 12.3, so that a later change of the 2.0 layout can be made in metal
-by the same method.
+commit, 11f4574, from which its base and its ECO layout are built. Release
+2.0 holds no metal-only change. Its spare clusters keep the rules of
+sections 12.1 to 12.3, so that a later change of the 2.0 layout can be made
+in metal by the same method.
 
 12.5 ECO 1
 ----------

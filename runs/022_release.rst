@@ -9,7 +9,7 @@ Run 022: release 1.2, ``make signoff RELEASE=1`` on a clean checkout
 1 Purpose
 =========
 
-Release 1.2 is cut from a clean checkout of the commit tagged v1.2, with an
+Release 1.2 is cut from a clean checkout of commit 11f4574, with an
 empty build folder. ``make signoff RELEASE=1`` builds the base from the RTL
 to the GDS and the views, signs it off under sign-off's release bars and runs
 every check of the project on it, then applies ECO 1 to the base's routed

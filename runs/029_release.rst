@@ -9,7 +9,7 @@ Run 029: release 2.0, ``make signoff RELEASE=1`` on a clean checkout
 1 Purpose
 =========
 
-Release 2.0 is cut from a clean checkout of commit 34b0cb7, tagged v2.0,
+Release 2.0 is cut from a clean checkout of commit 34b0cb7,
 with an empty build folder. ``make signoff RELEASE=1`` builds the one layout
 from the RTL to the GDS and the views of both grades, signs it off under
 both configurations and sign-off's release bars side by side, and then runs

@@ -22,11 +22,11 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 019,signoff,18.5,0.0,4.7,0,0,23890,58499,"release 1.1: make signoff RELEASE=1 on a clean checkout of 5165a75, SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 018"
 020,signoff,20.1,0.0,8.0,0,0,24072,59109,"base of release 1.2 with 46 spare clusters (966 cells): whole sign-off with --record, SIGNOFF PASS, power_mw 60.02, logic 27.08 mW, skew 48.1 ps at SS, 2,870 hold buffers, every own check passed"
 021,signoff,20.1,0.0,7.2,0,0,24072,59155,"ECO 1 on the run 020 base, 46 spares used and 92 nets rerouted in M1 to M7: whole sign-off of signoff/ovl_eco.toml with --record, SIGNOFF PASS, frozen base layers, pins, outline, V7 to M9, every own check passed"
-022,signoff,20.1,0.0,7.2,0,0,24072,59155,"release 1.2: make signoff RELEASE=1 on a clean checkout of v1.2 (128 min), base and ECO layout both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed on both, DEFs equal to runs 020 and 021"
+022,signoff,20.1,0.0,7.2,0,0,24072,59155,"release 1.2: make signoff RELEASE=1 on a clean checkout of 11f4574 (128 min), base and ECO layout both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed on both, DEFs equal to runs 020 and 021"
 023,gds,15.1,0.0,8.2,0,0,,61783,"revision 2 (ECO 1 folded in) at clk_hi 841 ps: placed -35.3 ps (cursor stage 30), Vt stage to 5.4% SLVT; sign-off power, ir, slack, clocks, electrical passed at both grades: logic 27.50 mW at 943 ps, 30.76 mW at 841 ps, setup +18.0 ps at 841 ps, hold +8.2 ps, 2,490 hold buffers; area not kept"
 024,gds,15.0,0.0,9.7,0,0,,62453,"blender stage 20/21 and cursor stage 30/31 rebalanced across their registers: placed -50.0 ps (tone map gain fanout before repair), routed +29.2 ps before the Vt stage; sign-off at 943 ps power_mw 60.39, logic 27.46 mW, hold +9.7 ps; 2,709 hold buffers; area not kept"
 025,gds,15.0,0.0,9.0,0,0,24263,61903,"no hold margin of its own at the SRAM clock pins: 2,417 hold buffers (SRAM write data 655 from 896); sign-off at 943 ps power_mw 60.36, logic 27.43 mW, hold +9.0 ps; release 2.0 candidate"
 026,signoff,19.7,0.0,9.0,0,0,,61903,"whole sign-off of run 025 at both grades with --record: both SIGNOFF PASS, 28 checks each; setup +121.7 ps at 943 ps and +19.7 ps at 841 ps; 60.36/27.43 mW and 67.82/30.68 mW; own clock check failed at SS in hi, 84.2 ps over every sink (two curve SRAMs early)"
 027,signoff,19.4,0.0,7.9,0,0,,62389,"SRAM clock lead bounded at 50 ps at SS by delay buffers on the SRAM's own net (4 SRAMs, one each): own skew at SS 64.0 ps; both SIGNOFF PASS with --record, 60.35/27.42 mW and 67.81/30.67 mW; 2,751 hold buffers (SRAM write data 655 to 878); area not kept"
 028,signoff,19.0,0.0,6.4,0,0,24279,62367,"hold repair margin 0 at both repairs (trial with 0 at the tree only: 2,297 buffers, not signed off): 2,084 hold buffers, 22 fewer cells (setup repair remapped 1,815); both SIGNOFF PASS with --record, 60.35/27.42 mW and 67.81/30.67 mW, own skew 62.9 ps, every own check passed; release 2.0 candidate"
-029,signoff,19.0,0.0,6.4,0,0,24279,62367,"release 2.0: make signoff RELEASE=1 on a clean checkout of v2.0 (58 min), ovl and ovl_1188 both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 028; CI from a fresh clone passed in 6 min 38 s"
+029,signoff,19.0,0.0,6.4,0,0,24279,62367,"release 2.0: make signoff RELEASE=1 on a clean checkout of 34b0cb7 (58 min), ovl and ovl_1188 both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 028; CI from a fresh clone passed in 6 min 38 s"
