@@ -370,18 +370,39 @@ Each of the three curve sets (plane 0 transfer curves, plane 1 transfer curves
 and output curves) has an address register and a data register. The address
 register holds the channel in bits [8:7] (0 for R, 1 for G, 2 for B) and the
 word address in bits [6:0]. Channel 3 has no SRAM, and the words written to it
-are discarded. Four writes to the data register fill bits [31:0], [63:32],
-[95:64] and [127:96] of one 128-bit word. The fourth write completes the word,
-pushes it into the curve FIFO and increments the word address, which wraps
-from 127 to 0 without changing the channel. A write to the address register
-restarts the word at its first quarter. The three sets are assembled
-independently, and their words share the FIFO.
+pass through the FIFO and are then discarded. Four writes to the data register
+fill bits [31:0], [63:32], [95:64] and [127:96] of one 128-bit word. The fourth
+write completes the word, pushes it into the curve FIFO and increments the word
+address, which wraps from 127 to 0 without changing the channel. A write to the
+address register restarts the word at its first quarter. The three sets are
+assembled independently, and their words share the FIFO.
 
-The FIFO has four entries. CURVE_FIFO_FREE gives the free entries as seen from
-the ring side. It never shows more entries than are free, so software that
-reads n may complete n words without a refusal, unless a freeze or a reset
-comes first. Words leave the FIFO in the order in which they were
-pushed.
+The curve FIFO has four entries of one word each. The pixel side moves the
+oldest entry into the curve write data register, where the word waits for a
+cycle in which its SRAM is not read, and it moves the next entry no earlier
+than the cycle in which that word is written. Up to five accepted words can
+therefore wait for their SRAMs, four in the FIFO and one in that register. The
+words are written in the order in which they were pushed.
+
+CURVE_FIFO_FREE reads the number of empty entries, from 0 to 4. It falls at the
+clk_ring edge that pushes a word. An entry that the pixel side has emptied is
+counted at the second or third clk_ring edge after that, because the FIFO's
+read pointer reaches the ring side through a two-flop synchronizer. The
+register can therefore read fewer entries than are empty but never more, so
+software that reads n may complete n words without a refusal, unless a freeze
+or a reset comes first. It reads 4 when the FIFO is empty and 0 when the FIFO
+holds four words. A ring reset, as at power-up, empties the FIFO. The register
+reads 0 until the FIFO has left that reset, a few ring clocks after the ring
+node (section 10.2), and 4 from then on. A pixel reset alone keeps the words in
+the FIFO and pauses their drain, so the count does not rise until the copy at
+the end of that reset has completed.
+
+While CURVE_FIFO_FREE reads 0, the CURVE_DATA write that would complete a word,
+the fourth of its set, is refused (section 4.2). Nothing is stored, the set
+keeps its three quarters and its word address, and the master's repeat of that
+write completes the word once the register has risen. A full FIFO refuses
+neither the first three data writes of a word nor a CURVE_ADDR write. In
+revision 2 the refusal sets STATUS bit 3.
 
 Every word is written into the hidden bank of its curve set, the bank that
 the active bank select does not choose at the time of the write. The write
