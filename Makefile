@@ -145,7 +145,7 @@ $(BUILD_DIR)/5_2_vt.odb: $(BUILD_DIR)/5_route.odb flow/vt.tcl $(SETTINGS) $(SDC_
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_vt.odb flow/final.tcl $(SETTINGS)
 	$(call run_step,6_final,$(LAYOUT_RUN) flow/final.tcl)
 
-# Timing of one mode at one corner, each in a session of its own
+# Timing of one mode at one corner, each in a run of its own
 $(BUILD_DIR)/reports/final_%_summary.rpt: $(BUILD_DIR)/6_final.odb flow/report.tcl $(SDC_FILES)
 	$(call run_step,final_$*,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT_RUN) flow/report.tcl)
 
@@ -170,17 +170,19 @@ runs/ovl_routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 
 # Liberty for each mode and corner and constraints for each mode, at the hi
 # period of each grade, which ends their names (ovl_hi_SS_943.lib,
-# ovl_hi_841.sdc). Each Liberty view is written in a session of its own with
-# one corner loaded, and the constraints of a mode and grade in its SS
-# session. The abstract has a session of its own. The kit has one set of
-# extraction rules, so the SPEF of every corner is the final layout's.
+# ovl_hi_841.sdc). Each Liberty view is written by a run of its own with one
+# corner loaded, and the constraints of a mode and grade in its SS run. The
+# abstract has a run of its own. The kit has one set of extraction rules
+# (rcx_patterns.rules), so the final layout is extracted once, every corner
+# is timed with that one SPEF, and it is handed off once under the rules'
+# name.
 VIEWS_DIR     = $(BUILD_DIR)/views
 VIEW_MODES    = hi lo shift
 VIEW_PERIODS  = 943 841
 VIEW_TIMING   = $(foreach period,$(VIEW_PERIODS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS), \
                     $(VIEWS_DIR)/ovl_$(mode)_$(corner)_$(period).lib)))
-VIEW_FILES    = $(VIEW_TIMING) $(VIEWS_DIR)/ovl.lef $(VIEWS_DIR)/ovl.v \
-                $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ovl_$(corner).spef) $(VIEWS_DIR)/ovl.gds
+VIEW_SPEF     = $(VIEWS_DIR)/ovl_rcx_patterns.spef
+VIEW_FILES    = $(VIEW_TIMING) $(VIEWS_DIR)/ovl.lef $(VIEWS_DIR)/ovl.v $(VIEW_SPEF) $(VIEWS_DIR)/ovl.gds
 
 views: $(VIEW_FILES)
 
@@ -195,7 +197,7 @@ $(VIEWS_DIR)/ovl.v: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(BUILD_DIR)/6_final.v $@
 
-$(VIEWS_DIR)/ovl_%.spef: $(BUILD_DIR)/6_final.odb
+$(VIEW_SPEF): $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(BUILD_DIR)/6_final.spef $@
 

@@ -86,7 +86,7 @@ $(CLOCK_RUNS): check-clocks-%:
 # Scan capture
 # ----------------------------------------------------------------------------
 
-# Capture is timed on the routed layout at SS and FF, one session each.
+# Capture is timed on the routed layout at SS and FF, one run each.
 check-capture: $(CAPTURE_RUNS)
 
 $(CAPTURE_RUNS): check-capture-%:

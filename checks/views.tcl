@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] common.tcl]
 set corner_conditions  {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
 set mode_clocks        {hi {clk_hi clk_vid clk_ring} lo {clk_hi clk_vid clk_ring} shift {clk_scan}}
 set grade_periods      {943 841}
-set shared_grade       841
+set common_grade       841
 set blocked_layers     {M1 M2 M3 M4 M5 M6 M7 M8}
 set supply_layer       M9
 set setup_corners      {SS}
@@ -36,15 +36,16 @@ set views_dir  $env(VIEWS_DIR)
 set lef_file   $views_dir/ovl.lef
 set lib_file   $views_dir/ovl_${mode}_${corner}_$period.lib
 set netlist    $views_dir/ovl.v
-set spef_file  $views_dir/ovl_$corner.spef
+set spef_file  $views_dir/ovl_rcx_patterns.spef
 set sdc_file   $views_dir/ovl_${mode}_$period.sdc
 
 # The abstract and the netlist serve every mode, corner and grade, so the
-# session of mode hi at SS of one grade alone holds them to the layout.
-set shared_views [expr {$mode eq "hi" && $corner eq "SS" && $period == $shared_grade}]
+# run of mode hi at SS of one grade alone holds them to the layout. The one
+# SPEF serves every corner too, and every run times with it.
+set common_views [expr {$mode eq "hi" && $corner eq "SS" && $period == $common_grade}]
 
 set inputs [list $lib_file $netlist $spef_file $sdc_file]
-if {$shared_views} {
+if {$common_views} {
     lappend inputs $lef_file
 }
 foreach file $inputs {
@@ -140,7 +141,7 @@ foreach net [$block getNets] {
 # Abstract
 # ----------------------------------------------------------------------------
 
-if {$shared_views} {
+if {$common_views} {
     read_lef $lef_file
     set macro     [[ord::get_db] findMaster ovl]
     set tolerance [ord::microns_to_dbu 0.001]
@@ -306,7 +307,7 @@ foreach inst [$block getInsts] {
 record [expr {![llength $unresolved]}] ${prefix}_netlist_link \
     "[llength [$block getInsts]] instances of [dict size $masters] masters, [llength $unresolved] without a Liberty cell[misses $unresolved]"
 
-if {$shared_views} {
+if {$common_views} {
     set netlist_ports [dict create]
     foreach bterm [$block getBTerms] {
         dict set netlist_ports [$bterm getName] [string tolower [$bterm getIoType]]

@@ -93,8 +93,12 @@ Abstract    ``ovl.lef``                         outline, pins, supply straps and
 Timing      ``ovl_MODE_CORNER_PERIOD.lib``, 18  timing model of one mode at one corner,
             files, from ``ovl_hi_SS_943.lib``   for one grade
             to ``ovl_shift_FF_841.lib``
-Parasitics  ``ovl_SS.spef``, ``ovl_TT.spef``,   extraction of the routed block, one for each
-            ``ovl_FF.spef``                     corner
+Parasitics  ``ovl_rcx_patterns.spef``           one extraction of the routed block with the
+                                                kit's only rules, for every corner. The SS,
+                                                TT and FF timing views of every mode and
+                                                grade were written with it, and sign-off
+                                                timed SS, TT and FF on its own extraction
+                                                with the same single set of rules
 Netlist     ``ovl.v``                           routed netlist with clock tree and scan,
                                                 without fill and tap cells
 Constraints ``ovl_MODE_PERIOD.sdc``, six files, the block's constraints of each mode and
@@ -131,13 +135,23 @@ TT     0.70 V    25 C         power, clock slew, typical timing
 FF     0.77 V    0 C          hold
 ====== ========= ============ =====================================
 
-The kit extracts with one set of rules, so the three SPEF files hold the same
-parasitics. Each mode has its own timing views, because its case analysis
-decides the clock pin that the port arcs refer to: clk_hi in hi, clk_vid in
-lo and clk_scan in shift. Each grade has its own, because the period of
-clk_hi sets the port budgets in hi. Each timing view was written in a session
-that had only its own corner loaded, and without the port driving cells, so
-that no arc carries a driver's delay or another corner's clock-to-output. The
+The kit has one set of extraction rules, the ASAP7 platform's
+``rcx_patterns.rules``, which serves every corner. The flow therefore extracts
+the final layout once, after its database has been written, and keeps the
+result as ``6_final.spef``. The timing views of SS, TT and FF and the
+flow's final timing reports of every mode and corner all read that file, and
+``make views`` hands it off unchanged as ``ovl_rcx_patterns.spef``. Sign-off
+extracts the routed DEF again, with the one set of rules that it has for
+ASAP7, so its setup and hold at SS, TT and FF also rest on a single set of
+parasitics. A chip that times the block at any corner reads
+``ovl_rcx_patterns.spef``.
+
+Each mode has its own timing views, because its case analysis decides the
+clock pin that the port arcs refer to: clk_hi in hi, clk_vid in lo and
+clk_scan in shift. Each grade has its own, because the period of clk_hi sets
+the port budgets in hi. Each timing view was written with only its own
+corner's libraries loaded, and without the port driving cells, so that no arc
+carries a driver's delay or another corner's clock-to-output. The
 views carry the block's 5% OCV derate and the 10% derate that stands in for
 the SRAMs' missing corners. The SRAMs have a typical Liberty view only. Every
 arc of the timing views that passes through an SRAM, and the power and IR
@@ -256,7 +270,7 @@ its west edge and 3.3 um inside its east edge.
 -----------
 
 The static IR drop limit is 3% of the supply on each rail, 21 mV, and it is
-shared between the block and the chip's grid, because their drops add.
+divided between the block and the chip's grid, because their drops add.
 Sign-off measured the block's own drop at each grade with every M9 strap fed
 at its pins. The figures are given in the next table, as drop and share of
 0.70 V.
