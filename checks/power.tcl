@@ -10,11 +10,13 @@ source [file join [file dirname [info script]] common.tcl]
 # ----------------------------------------------------------------------------
 
 set corner           TT
-set mode_sources     {hi clk_hi lo clk_vid}
+set mode_sources     {hi clk_hi lo clk_vid shift clk_scan}
+set window_clocks    {hi pixel lo pixel shift shift}
 set root_pin         u_clock_mux.u_pix_root/Y
 set annotated_share  0.99
 set clock_tolerance  0.01
 set macro_count      10
+set toggle_tolerance 0.5
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -43,17 +45,25 @@ record 1 ${label}_inputs "routed DEF, SPEF, activity dump and simulation log pre
 set log [open $env(SIM_LOG)]
 set text [read $log]
 close $log
+set unit   [dict get $window_clocks $mode]
 set window {}
-foreach pattern {{^WINDOW from ([0-9.]+) ns} {^WINDOW to ([0-9.]+) ns} {^WINDOW ([0-9]+) pixel clocks}} {
+foreach pattern [list {^WINDOW from ([0-9.]+) ns} {^WINDOW to ([0-9.]+) ns} "^WINDOW (\[0-9\]+) $unit clocks"] {
     if {[regexp -line $pattern $text line value]} {
         lappend window $value
     }
 }
-if {[llength $window] != 3} {
+
+# The shift bench also counts the toggles of its chain flops.
+if {$mode eq "shift"} {
+    if {[regexp -line {^WINDOW ([0-9]+) flops, ([0-9]+) toggles} $text line bench_flops bench_toggles]} {
+        lappend window $bench_flops $bench_toggles
+    }
+}
+if {[llength $window] != ($mode eq "shift" ? 5 : 3)} {
     record 0 ${label}_window "no complete window in $env(SIM_LOG)"
     finish power
 }
-record 1 ${label}_window [format "%s to %s ns, %s pixel clocks, as the bench printed it" {*}$window]
+record 1 ${label}_window [format "%s to %s ns, %s $unit clocks, as the bench printed it" {*}[lrange $window 0 2]]
 
 read_design_def $env(DEF_FILE)
 foreach library [corner_libraries $corner] {
@@ -111,6 +121,34 @@ record [expr {[lindex $activity 2] eq "vcd" && $deviation <= $clock_tolerance}] 
     [format "clk_pix toggles at %.1f MHz in the dump, %.1f MHz expected in mode %s (within %.0f %%)" \
         [expr {$density / 2e6}] [expr {$expected / 2e6}] $mode [expr {100.0 * $clock_tolerance}]]
 
+# Chain flops
+# Every scan flop outside the spare clusters is on a chain. Its share of
+# toggles in a clock, from the dump, must match the bench's own count, which
+# shows that the dump spans the bench's window.
+if {$mode eq "shift"} {
+    set flops   0
+    set toggles 0.0
+    foreach inst [get_cells *] {
+        if {![string match SDF* [get_property $inst ref_name]] || [string match spare_* [get_full_name $inst]]} {
+            continue
+        }
+        incr flops
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin direction] eq "output"} {
+                set toggles [expr {$toggles + [lindex [get_property $pin activity] 0] * $period * 1e-12}]
+            }
+        }
+    }
+    lassign [lrange $window 3 4] bench_flops bench_toggles
+    set dump_share  [expr {$flops ? 100.0 * $toggles / $flops : 0.0}]
+    set clocks      [lindex $window 2]
+    set bench_share [expr {$bench_flops ? 100.0 * $bench_toggles / ($bench_flops * $clocks) : 0.0}]
+    set agree       [expr {$flops == $bench_flops && abs($dump_share - $bench_share) <= $toggle_tolerance}]
+    record $agree ${label}_flop_toggles \
+        [format "%d chain flops toggle in %.2f %% of clocks in the dump, %d and %.2f %% by the bench (within %.1f)" \
+            $flops $dump_share $bench_flops $bench_share $toggle_tolerance]
+}
+
 # ----------------------------------------------------------------------------
 # Power by instance
 # ----------------------------------------------------------------------------
@@ -143,5 +181,8 @@ report_figure ${label}_basis \
 report_figure ${label}_total_mw  [format "%.2f" [expr {1e3 * $total}]]
 report_figure ${label}_macro_mw  [format "%.2f (Liberty alone, no allowance for IR drop added)" [expr {1e3 * $macros}]]
 report_figure ${label}_logic_mw  [format "%.2f" [expr {1e3 * ($total - $macros)}]]
+if {$mode eq "shift"} {
+    report_figure ${label}_flop_toggle_share [format "%.2f %% of %d chain flops a clock, from the dump" $dump_share $flops]
+}
 
 finish power
