@@ -300,6 +300,131 @@ power-fault: $(POWER_OUT)/stream_hi_943.log $(POWER_OUT)/stream_hi_841.log $(POW
 	    $(POWER_FAULT_DIR)/idle_tb.log,first copy not completed)
 
 # ----------------------------------------------------------------------------
+# Power in scan shift
+# ----------------------------------------------------------------------------
+
+# The shift bench fills every chain of the layout's own chain table with
+# random bits, then dumps one more chain length of random shift at clk_scan,
+# 10 ns, and the layout tool reports power at TT in mode shift. The run is
+# made at the grade that the layout is closed at, whose clk_hi period the
+# shift constraints also define. Shift power has no limit, so the target
+# fails only when a step cannot run or a figure or table is missing.
+POWER_SHIFT_GRADE    = 841
+POWER_SHIFT_PERIOD   = $(POWER_PERIOD_$(POWER_SHIFT_GRADE))
+POWER_SHIFT_LABEL    = shift_$(POWER_SHIFT_GRADE)
+POWER_SHIFT_CHAINS  ?= $(POWER_DIR)/scan_chains.tsv
+POWER_SHIFT_INCLUDE  = $(POWER_OUT)/shift
+POWER_SHIFT_LOG      = $(POWER_OUT)/$(POWER_SHIFT_LABEL).log
+POWER_SHIFT_VCD      = $(POWER_OUT)/$(POWER_SHIFT_LABEL).vcd
+POWER_SHIFT_REPORT   = $(POWER_OUT)/$(POWER_SHIFT_LABEL)_power.log
+POWER_SHIFT_TABLES   = $(POWER_OUT)/$(POWER_SHIFT_LABEL)_tables.txt
+POWER_SHIFT_FILES    = tests/power_shift_tb.sv $(POWER_NETLIST) $(POWER_SRAMS) $(POWER_CELLS)/*.v
+POWER_SCOPE_shift    = power_shift_tb/dut
+
+# Lines that the report and the tables must hold
+POWER_SHIFT_FIGURES  = total_mw macro_mw logic_mw flop_toggle_share
+POWER_SHIFT_GROUPS   = Sequential Combinational Clock Macro Total
+POWER_SHIFT_TITLES   = Totals_in_mW Logic_power_by_unit Logic_power_by_kind
+
+.PHONY: power-shift power-shift-fault
+
+# $(call power_shift_sections,REPORT,TABLES,LABEL) fails on every line or
+# table of the lists above that is missing.
+define power_shift_sections
+missing=""; \
+for figure in $(POWER_SHIFT_FIGURES); do \
+    grep -q "^INFO  $(3)_$$figure " $(1) || missing="$$missing $(3)_$$figure"; \
+done; \
+for group in $(POWER_SHIFT_GROUPS); do \
+    grep -q "^$$group  " $(1) || missing="$$missing $$group"; \
+done; \
+for title in $(POWER_SHIFT_TITLES); do \
+    grep -q "^$$(echo $$title | tr _ ' '):$$" $(2) || missing="$$missing $$title"; \
+done; \
+if [ -n "$$missing" ]; then printf '%-4s  %-36s %s\n' FAIL $(3)_sections "missing:$$missing"; exit 1; fi; \
+printf '%-4s  %-36s %s\n' PASS $(3)_sections "every figure, power group and table present"
+endef
+
+$(POWER_SHIFT_INCLUDE)/scan_chains.svh: $(POWER_SHIFT_CHAINS) tests/scan_chains.py
+	@mkdir -p $(@D)
+	@python3 tests/scan_chains.py $< $@
+
+# The log is left only when the bench passes, and prints its window.
+$(POWER_SHIFT_LOG): $(POWER_CELLS)/made $(POWER_SHIFT_INCLUDE)/scan_chains.svh tests/power_shift_tb.sv \
+                    tests/ovl_dut.svh
+	@echo "== scan shift simulation at $(POWER_SHIFT_GRADE) ps, $(POWER_NETLIST), $(POWER_SHIFT_CHAINS)"
+	@rm -f $@ $(POWER_SHIFT_VCD)
+	@$(call simulate_netlist,power_shift_tb,$(POWER_SHIFT_INCLUDE) tests,$(POWER_SHIFT_FILES), \
+	    +period_ns=$(POWER_SHIFT_PERIOD) +power_vcd=$(POWER_SHIFT_VCD)) > $(POWER_OUT)/$(POWER_SHIFT_LABEL).run 2>&1; \
+	    sh tests/verdict.sh $(POWER_OUT)/$(POWER_SHIFT_LABEL).run $$?
+	@grep '^WINDOW' $(POWER_OUT)/$(POWER_SHIFT_LABEL).run
+	@mv $(POWER_OUT)/$(POWER_SHIFT_LABEL).run $@
+
+power-shift: $(POWER_SHIFT_LOG)
+	@echo "== power, scan shift at $(POWER_SHIFT_GRADE) ps, $(POWER_DEF)"
+	@$(call power_command,$(POWER_SHIFT_LABEL),shift,$(POWER_SHIFT_GRADE),$(POWER_SCOPE_shift),$(POWER_SHIFT_VCD), \
+	    $(POWER_SPEF),$(POWER_OUT)); status=$$?; \
+	    grep -E '^(PASS|FAIL|INFO)  |^power: ' $(POWER_SHIFT_REPORT); \
+	    if [ $$status -ne 0 ]; then \
+	        grep -q '^power: ' $(POWER_SHIFT_REPORT) || tail -n 20 $(POWER_SHIFT_REPORT); \
+	        exit 1; \
+	    fi
+	@grep -E '^(Group|Sequential|Combinational|Clock|Macro|Total) ' $(POWER_SHIFT_REPORT) || true
+	@python3 checks/power_table.py $(POWER_OUT)/$(POWER_SHIFT_LABEL)_instances.tsv > $(POWER_SHIFT_TABLES) || exit 1; \
+	    cat $(POWER_SHIFT_TABLES)
+	@$(call power_shift_sections,$(POWER_SHIFT_REPORT),$(POWER_SHIFT_TABLES),$(POWER_SHIFT_LABEL))
+
+# Each case gives a broken input to one step of power-shift, which must fail
+# with the message named. The target passes only when every case fails. The
+# report reads the bench log named as its dump, with .log in place of .vcd,
+# so each broken dump gets a copy of the log and the broken log a link to
+# the dump.
+POWER_SHIFT_FAULT    = $(POWER_OUT)/fault_shift
+POWER_SHIFT_CUT      = BEGIN { FS = "\t" } NR == FNR { if ($$1 == "0" && $$3 + 0 > last) last = $$3 + 0; next } \
+                       FNR == 1 || $$1 != "0" || $$3 + 0 != last
+POWER_SHIFT_STILL    = { print } /^\$$dumpvars/ { dumping = 1 } dumping && /^\$$end/ { exit }
+
+# $(call power_shift_fault_report,NAME,DUMP,SCOPE)
+power_shift_fault_report = $(call power_command,fault_$(1),shift,$(POWER_SHIFT_GRADE),$(3),$(2),$(POWER_SPEF), \
+    $(POWER_SHIFT_FAULT))
+
+power-shift-fault: $(POWER_SHIFT_LOG)
+	@echo "== power in scan shift on broken inputs"
+	@mkdir -p $(POWER_SHIFT_FAULT)/cut
+	@awk '$(POWER_SHIFT_CUT)' $(POWER_SHIFT_CHAINS) $(POWER_SHIFT_CHAINS) > $(POWER_SHIFT_FAULT)/cut_chains.tsv
+	@python3 tests/scan_chains.py $(POWER_SHIFT_FAULT)/cut_chains.tsv $(POWER_SHIFT_FAULT)/cut/scan_chains.svh
+	$(call power_fault,chain_table, \
+	    $(call simulate_netlist,power_shift_tb,$(POWER_SHIFT_FAULT)/cut tests,$(POWER_SHIFT_FILES), \
+	        +period_ns=$(POWER_SHIFT_PERIOD)) > $(POWER_SHIFT_FAULT)/cut.log 2>&1; \
+	        sh tests/verdict.sh $(POWER_SHIFT_FAULT)/cut.log $$? > /dev/null, \
+	    $(POWER_SHIFT_FAULT)/cut.log,chain 0. shift [0-9]+: scan_out)
+	@: > $(POWER_SHIFT_FAULT)/empty.vcd
+	@cp $(POWER_SHIFT_LOG) $(POWER_SHIFT_FAULT)/empty.log
+	$(call power_fault,empty_dump, \
+	    $(call power_shift_fault_report,empty,$(POWER_SHIFT_FAULT)/empty.vcd,$(POWER_SCOPE_shift)), \
+	    $(POWER_SHIFT_FAULT)/fault_empty_power.log,^FAIL  fault_empty_inputs)
+	@awk '$(POWER_SHIFT_STILL)' $(POWER_SHIFT_VCD) > $(POWER_SHIFT_FAULT)/still.vcd
+	@cp $(POWER_SHIFT_LOG) $(POWER_SHIFT_FAULT)/still.log
+	$(call power_fault,no_changes, \
+	    $(call power_shift_fault_report,still,$(POWER_SHIFT_FAULT)/still.vcd,$(POWER_SCOPE_shift)), \
+	    $(POWER_SHIFT_FAULT)/fault_still_power.log,^FAIL  fault_still_activity)
+	$(call power_fault,dump_scope, \
+	    $(call power_shift_fault_report,scope,$(POWER_SHIFT_VCD),power_shift_tb), \
+	    $(POWER_SHIFT_FAULT)/fault_scope_power.log,^FAIL  fault_scope_activity)
+	@sed 's/^WINDOW \([0-9]*\) flops, [0-9]* toggles/WINDOW \1 flops, 1000 toggles/' $(POWER_SHIFT_LOG) \
+	    > $(POWER_SHIFT_FAULT)/count.log
+	@ln -sf $(abspath $(POWER_SHIFT_VCD)) $(POWER_SHIFT_FAULT)/count.vcd
+	$(call power_fault,toggle_count, \
+	    $(call power_shift_fault_report,count,$(POWER_SHIFT_FAULT)/count.vcd,$(POWER_SCOPE_shift)), \
+	    $(POWER_SHIFT_FAULT)/fault_count_power.log,^FAIL  fault_count_flop_toggles)
+	@sed '/^Clock /d' $(POWER_SHIFT_REPORT) > $(POWER_SHIFT_FAULT)/report.log
+	@sed '/^Logic power by kind:/d' $(POWER_SHIFT_TABLES) > $(POWER_SHIFT_FAULT)/tables.txt
+	$(call power_fault,missing_sections, \
+	    ( $(call power_shift_sections,$(POWER_SHIFT_FAULT)/report.log,$(POWER_SHIFT_FAULT)/tables.txt,$(POWER_SHIFT_LABEL)) ) \
+	        > $(POWER_SHIFT_FAULT)/sections.log 2>&1, \
+	    $(POWER_SHIFT_FAULT)/sections.log,missing: Clock Logic_power_by_kind)
+
+# ----------------------------------------------------------------------------
 # Clock gate savings
 # ----------------------------------------------------------------------------
 
