@@ -237,7 +237,7 @@ signoff: gds views
 	$(MAKE) check-capture
 	$(MAKE) check-cells-stages
 	$(MAKE) check-views
-	$(MAKE) power-lo power-idle
+	$(MAKE) power-lo power-idle power-shift
 
 clean:
 	rm -rf $(BUILD_DIR)
