@@ -318,13 +318,16 @@ mode hi, no pixels 1.06 GHz  35.86 mW  3.53 mW   ``make power-idle``, run 028 la
 mode hi, no pixels 1.188 GHz 40.38 mW  3.92 mW   ``make power-idle``, run 028 layout
 mode lo, no pixels 1.06 GHz  23.17 mW  2.12 mW   ``make power-idle``, run 028 layout
 mode lo, no pixels 1.188 GHz 24.19 mW  2.13 mW   ``make power-idle``, run 028 layout
-scan shift         both                          not measured
+scan shift         both      10.32 mW  6.30 mW   ``make power-shift``, run 028 layout
 ================== ========= ========= ========= =================================
 
 clk_vid runs at 1.683 ns at both grades, so the lo figures of the two grades
 differ mainly in the macro settings of each grade's limits. The lo streaming
 window of the project's measurement runs from 16,147.5 to 21,477.6 ns, 3,167
-pixel clocks, and each run with no pixels covers 3,000 pixel clocks.
+pixel clocks, and each run with no pixels covers 3,000 pixel clocks. The
+scan shift figure holds for both grades and takes the SRAMs at their Liberty
+power alone, because the settings serve the IR analysis at the pixel rate
+(section 4.5).
 
 Logic is the total less the ten SRAMs with their settings. The nine curve
 SRAMs are clocked at every edge and draw about 27 mW from their Liberty views
@@ -337,6 +340,49 @@ their settings, and leakage is 1.4 mW at both grades (run 028). Release 1.0's
 48.3 mW was the average over the whole workload run, most of which waits for
 ring writes with no pixels in the pipeline. Over the streaming window release
 1.0 drew 67.5 mW. Every figure through the SRAMs is an estimate (section 2).
+
+4.5 Scan shift power
+--------------------
+
+For the chip's test power budget the block draws 10.32 mW at TT while its
+chains shift at 100 MHz, the clk_scan of the *OVL block specification*,
+section 4.1. That is the figure of one instance, and the chip places two. It
+was measured on the layout of release 2.0, run 028, by ``make power-shift``
+(run 031), and is split in the next table.
+
+=============================== ======== =========================================
+Part                            Power    Content
+=============================== ======== =========================================
+flops                           2.57 mW  10,740 chain flops, 98 spare flops and
+                                         the four flops of the clock mux
+combinational cells and buffers 2.73 mW  logic, hold, repair and port buffers
+clock tree and clock gates      1.01 mW  889 tree and mux cells, 98 gates
+SRAMs, Liberty                  4.01 mW  ten macros, 1.29 mW of it leakage
+total                           10.32 mW 1.40 mW of it leakage
+=============================== ======== =========================================
+
+The routed netlist was simulated in shift, with scan_mode and scan_en at 1,
+both resets released and the chain order of the layout. Each chain takes a
+random bit at every clock. The chains are first filled with 684 random bits,
+the length of the longest chain, and the power is the average over the next
+684 clocks (6,840 ns), so every chain flop shifts random data throughout and
+toggles in half the clocks (50.14% in the dump). The west, cursor and ring
+inputs take random values with every bit, and the SRAMs hold random words.
+clk_hi, clk_vid and clk_ring run at 0.841, 1.683 and 5.0 ns, which adds
+0.01 mW or less at the clock mux. Power is reported from the TT Liberty views
+(0.70 V, 25 C) with the routed parasitics and the shift constraints. A
+second seed gave 10.29 mW.
+
+Every clock gate passes its clock while scan_en is 1, so every register and
+all ten SRAMs are clocked at the shift clock. At a shift clock other than
+100 MHz the dynamic part of 8.91 mW scales with the frequency, and the
+leakage of 1.40 mW does not.
+
+The figure leaves out the capture clocks and the clocks that change between
+shift and capture, the power of any single clock, glitch power, since the
+activity comes from a simulation without cell delays, and the other corners,
+whose leakage is higher when hot. The SRAM part rests on their typical-only
+views and is an estimate (section 2). No IR analysis was made in shift.
 
 5 Clocks and modes
 ==================
@@ -558,7 +604,8 @@ output, so a chain may invert between scan_in and scan_out, and the pattern
 generator must take the polarity of each position from that file. The scan
 shift simulation (``make sim_scan_shift``) shifts a pattern through every
 chain of the routed netlist in that order, and it passed on the run 028
-layout, with 10,740 flops in 16 chains.
+layout, with 10,740 flops in 16 chains. The power in shift is given in
+section 4.5.
 
 Capture, with scan_mode at 1 and scan_en at 0, is not one of the three modes
 that sign-off times. Its constraints are ``constraints/ovl_capture.sdc``, the
