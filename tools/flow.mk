@@ -8,9 +8,11 @@ THREADS        = 8
 SYNTHESIS      = gatesyn
 SYNTHESIS_RUN  = $(SYNTHESIS) tools/synth.tcl
 
-# Floorplan, placement and routing
+# Floorplan, placement and routing, with the repair options of the layout
+# tool's own that flow/settings.tcl takes from the hook file
 LAYOUT         = laypnr
-LAYOUT_RUN     = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS   = $(CURDIR)/tools/layout_hooks.tcl
+LAYOUT_RUN     = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 
 # GDS merge with KLayout's Python module
 GDS_RUN        = $(PYTHON_EXE)
