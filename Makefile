@@ -13,7 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES     = $(wildcard rtl/*.sv)
 SDC_FILE      = constraints/ovl_hi.sdc
 SDC_FILES     = $(wildcard constraints/*.sdc)
-SETTINGS      = flow/settings.tcl
+SETTINGS      = flow/settings.tcl tools/layout_hooks.tcl
 
 # The layout is closed at the hi period of the 1.188 GHz grade, and signed
 # off at both grades.
@@ -163,7 +163,11 @@ final: $(FINAL_REPORTS)
 $(BUILD_DIR)/5_2_vt.odb: $(BUILD_DIR)/5_route.odb flow/vt.tcl $(SETTINGS) $(SDC_FILES)
 	$(call run_step,5_2_vt,$(LAYOUT_RUN) flow/vt.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_vt.odb flow/final.tcl $(SETTINGS)
+# Hold on the routed layout's extraction
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_vt.odb flow/eco.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_step,5_3_eco,$(LAYOUT_RUN) flow/eco.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(SETTINGS)
 	$(call run_step,6_final,$(LAYOUT_RUN) flow/final.tcl)
 
 # Timing of one mode at one corner, each in a run of its own

@@ -295,7 +295,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 close_stage 4_3_setup_repaired
 
-repair_hold
+repair_hold tree_hold
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -95,6 +95,7 @@ if {[string match *unconstrained* $unconstrained]} {
 buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup -setup_margin $place_setup_margin {*}[step_options place_setup]
 global_connect
 
 close_stage 3_1_global_place

@@ -30,9 +30,9 @@ report_stage grt_before_repair
 # ----------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[step_options route_setup]
 
-repair_hold
+repair_hold route_hold
 
 detailed_placement
 check_placement -verbose

@@ -89,6 +89,20 @@ proc open_stage_corners {previous corners} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# Options of the layout tool's own for a step, beyond OpenROAD's, from the
+# hook file that the make include names
+set step_options {}
+if {[info exists env(LAYOUT_HOOKS)]} {
+    source $env(LAYOUT_HOOKS)
+}
+
+proc step_options {step} {
+    if {[dict exists $::step_options $step]} {
+        return [dict get $::step_options $step]
+    }
+    return {}
+}
+
 # Path reports and the worst slacks of a stage
 proc report_stage {stage} {
     set dir $::report_dir
@@ -182,6 +196,11 @@ set synchronizer_first_stage  {*.capture*}
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.60
+
+# The placement's setup repair takes on only the paths that miss by more than
+# 4% of the hi period, and changes only their cells. A repair to zero before
+# the tree sped up short paths and doubled the hold buffers of the tree stage.
+set place_setup_margin [expr {-0.04 * $env(HI_PERIOD_PS)}]
 set clock_root_cells  {u_clock_mux.*}
 set clock_gate_cells  {*_clock_gate.u_gate}
 set ring_gate_cells   {*_ring_gate.u_gate}
@@ -308,7 +327,7 @@ proc input_registers {patterns} {
 # timed from the mean clk_scan arrival over both trees, which lies 10 to 20 ps
 # below the pixel tree's mean, so the registers behind the pixel inputs and
 # the scan inputs get a margin of their own.
-proc repair_hold {} {
+proc with_hold_scope {script} {
     set input_clocks {}
     foreach inst [input_registers $::shift_inputs] {
         lappend input_clocks [get_pins [$inst getName]/CLK]
@@ -316,11 +335,20 @@ proc repair_hold {} {
     unset_case_analysis [get_ports scan_en]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::input_hold_margin}] $input_clocks
 
-    repair_timing -hold -hold_margin $::hold_margin
+    uplevel #0 $script
 
     set_case_analysis 0 [get_ports scan_en]
     set_clock_uncertainty -hold $::hold_uncertainty $input_clocks
 }
+
+proc repair_hold {step} {
+    with_hold_scope [list repair_timing -hold -hold_margin $::hold_margin {*}[step_options $step]]
+}
+
+# The hold repair on the routed layout aims at 4 ps. On the layout of a trial
+# run, sign-off's own extraction read hold at FF 0.4 ps below the flow's on
+# average over 5,733 endpoints, and up to 3.5 ps below it.
+set routed_hold_target 4
 
 # ----------------------------------------------------------------------------
 # Routing
