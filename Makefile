@@ -120,7 +120,7 @@ HOLD_MODES    = hi lo shift capture
 HOLD_POINTS   = tree grt routed
 HOLD_SCENES   = $(foreach point,$(HOLD_POINTS),$(foreach mode,$(HOLD_MODES),$(foreach corner,SS FF, \
                     $(HOLD_DIR)/slack_$(point)_$(mode)_$(corner).tsv)))
-HOLD_STAGES   = 4_3_setup_repaired 4_cts 4_4_capture 5_1_grt
+HOLD_STAGES   = 4_3_setup_repaired 4_cts 4_4_capture 5_1_grt 5_3_eco 5_4_eco_capture
 SRAM_LABELS   = u_cursor_buffer.u_macro=cursor_buffer \
                 $(foreach unit,p0_eotf p1_eotf oetf,$(foreach channel,r g b,u_$(unit)_$(channel).u_macro=$(unit)_$(channel)))
 
@@ -146,7 +146,8 @@ $(HOLD_DIR)/slack_%.tsv: $(HOLD_DIR)/classes.tsv flow/hold_slack.tcl $(SDC_FILES
 
 $(BUILD_DIR)/reports/hold_breakdown.txt: $(HOLD_DIR)/classes.tsv $(HOLD_SCENES) flow/hold_table.py
 	python3 flow/hold_table.py --classes $< --slack-dir $(HOLD_DIR) \
-	    --stages $(foreach stage,$(HOLD_STAGES),$(BUILD_DIR)/$(stage).def) --macros $(SRAM_LABELS) > $@
+	    --stages $(foreach stage,$(HOLD_STAGES),$(BUILD_DIR)/$(stage).def) --macros $(SRAM_LABELS) > $@.part
+	mv $@.part $@
 	@cat $@
 
 # ----------------------------------------------------------------------------
@@ -167,7 +168,11 @@ $(BUILD_DIR)/5_2_vt.odb: $(BUILD_DIR)/5_route.odb flow/vt.tcl $(SETTINGS) $(SDC_
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_vt.odb flow/eco.tcl $(SETTINGS) $(SDC_FILES)
 	$(call run_step,5_3_eco,$(LAYOUT_RUN) flow/eco.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(SETTINGS)
+# Scan capture hold on the routed layout's extraction
+$(BUILD_DIR)/5_4_eco_capture.odb: $(BUILD_DIR)/5_3_eco.odb flow/eco_capture.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_step,5_4_eco_capture,$(LAYOUT_RUN) flow/eco_capture.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_eco_capture.odb flow/final.tcl $(SETTINGS)
 	$(call run_step,6_final,$(LAYOUT_RUN) flow/final.tcl)
 
 # Timing of one mode at one corner, each in a run of its own

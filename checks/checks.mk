@@ -23,7 +23,7 @@ SPARE_TABLE   ?= $(BUILD_DIR)/spares.tsv
 SPARE_PLACES  ?= $(BUILD_DIR)/3_2_detail_place.def
 SPARE_CHAINS  ?=
 USED_SPARES   ?=
-CELL_STAGES    = 3_2_detail_place 4_cts 4_4_capture 5_route 5_2_vt 6_final
+CELL_STAGES    = 3_2_detail_place 4_cts 4_4_capture 5_route 5_2_vt 5_3_eco 5_4_eco_capture 6_final
 CELL_RUNS      = $(foreach stage,$(CELL_STAGES),check-cells-$(stage))
 
 .PHONY: ci check-floorplan check-cells check-cells-stages check-clocks check-capture check-views \

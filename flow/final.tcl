@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage 5_3_eco
+open_stage 5_4_eco_capture
 
 # ----------------------------------------------------------------------------
 # Checks

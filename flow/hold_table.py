@@ -21,7 +21,8 @@ LABELS = {
     "output": "Output ports",
     "other": "Register to register",
 }
-STAGES = ["tree setup repair", "tree hold repair", "capture repair", "routing repair"]
+STAGES = ["tree setup repair", "tree hold repair", "capture repair", "routing repair", "routed repair",
+          "routed capture repair"]
 
 # A slack that moves by less than this between two points is taken as held
 MOVE_PS = 2.0
@@ -73,12 +74,12 @@ def without(values, stage_index, buffer_stage):
 
 
 def first_point(stage):
-    return "grt" if stage == "routing repair" else "tree"
+    return {"routing repair": "grt", "routed repair": "routed", "routed capture repair": "routed"}.get(stage, "tree")
 
 
 # Modes that the stage's repair reads
 def stage_modes(stage):
-    return ["capture"] if stage == "capture repair" else ["hi", "lo", "shift"]
+    return ["capture"] if "capture" in stage else ["hi", "lo", "shift"]
 
 
 def cause(endpoint, stage, slack, buffer_stage):
@@ -87,6 +88,8 @@ def cause(endpoint, stage, slack, buffer_stage):
     scenes = [(mode, corner) for mode in stage_modes(stage) for corner in CORNERS]
     before = [slack[endpoint][(point,) + scene] for scene in scenes]
     before = [values for values in before if values["slack_ps"] is not None]
+    if point == "routed":
+        before = [dict(values, slack_ps=without(values, index, buffer_stage)[0]) for values in before]
     everywhere = [(mode, corner) for mode in MODES for corner in CORNERS]
     routed = [(scene, slack[endpoint][("routed",) + scene]) for scene in everywhere]
     routed = [(scene, values) for scene, values in routed if values["slack_ps"] is not None]
@@ -96,6 +99,8 @@ def cause(endpoint, stage, slack, buffer_stage):
     worst_scene, worst = min(routed, key=lambda item: without(item[1], index, buffer_stage)[0])
     worst_slack, worst_arrival = without(worst, index, buffer_stage)
     first = "missed at the stage" if missed_before else "met at the stage"
+    if point == "routed":
+        return first, "needed when routed" if worst_slack < 0 else "met without it when routed"
     if worst_slack >= 0:
         return first, "met without it when routed"
     start = slack[endpoint][(point,) + worst_scene]
@@ -116,7 +121,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--classes", required=True)
     parser.add_argument("--slack-dir", required=True)
-    parser.add_argument("--stages", nargs=4, required=True)
+    parser.add_argument("--stages", nargs=len(STAGES), required=True)
     parser.add_argument("--macros", nargs="*", default=[])
     arguments = parser.parse_args()
 
@@ -126,7 +131,7 @@ def main():
     slack = read_slack(arguments.slack_dir)
 
     buffer_stage = {}
-    for index in reversed(range(4)):
+    for index in reversed(range(len(STAGES))):
         for name in present[index]:
             buffer_stage[name] = index
 

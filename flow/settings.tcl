@@ -281,68 +281,89 @@ set pixel_root_pin    u_clock_mux.u_pix_root/Y
 # the routed layout.
 set setup_margin      20
 set hold_margin       0
-set hold_uncertainty  8
 set input_hold_margin 25
-set capture_margin    10
-set shift_inputs      {in_* cur_* scan_in*}
 
-# Registers right behind the input ports that match a pattern, through the
-# port buffers, hold buffers and inverter pairs that repair leaves there
-proc input_registers {patterns} {
-    set registers {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set matched 0
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                set matched 1
-            }
-        }
-        if {!$matched || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        set nets [list [$bterm getNet]]
-        while {[llength $nets] > 0} {
-            set net  [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {[[$inst getMaster] isSequential]} {
-                    lappend registers $inst
-                } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-                    lappend nets [[$inst getFirstOutput] getNet]
-                }
-            }
-        }
-    }
-    return $registers
-}
+# Input ports of mode shift by the clock that times them in mode hi
+set shift_input_ports [dict create \
+    clk_pix  {in_* cur_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+              scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]} \
+    clk_ring {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 
 # Hold is repaired with scan_en free, so the shift paths from each QN to the
 # next SI are repaired with the functional ones. The SRAMs' hold checks get no
 # margin of their own, because the constraints derate only the macros' delays
 # and sign-off reads the same constraints. In mode shift the input ports are
 # timed from the mean clk_scan arrival over both trees, which lies 10 to 20 ps
-# below the pixel tree's mean, so the registers behind the pixel inputs and
-# the scan inputs get a margin of their own.
+# below the tree's own mean, so the ports' earliest arrival moves that much
+# earlier for the repair. Set on the registers' clock pins, the margin also
+# padded their scan and other inputs, about 100 buffers on trial layouts.
 proc with_hold_scope {script} {
-    set input_clocks {}
-    foreach inst [input_registers $::shift_inputs] {
-        lappend input_clocks [get_pins [$inst getName]/CLK]
+    set references {}
+    dict for {clock patterns} $::shift_input_ports {
+        set reference [at_mean_arrival $clock]
+        lappend references $reference $patterns
+        set_input_delay {*}$reference -min [expr {-$::input_hold_margin}] [get_ports $patterns]
     }
     unset_case_analysis [get_ports scan_en]
-    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::input_hold_margin}] $input_clocks
 
     uplevel #0 $script
 
     set_case_analysis 0 [get_ports scan_en]
-    set_clock_uncertainty -hold $::hold_uncertainty $input_clocks
+    foreach {reference patterns} $references {
+        set_input_delay {*}$reference -min 0 [get_ports $patterns]
+    }
 }
 
 proc repair_hold {step} {
     with_hold_scope [list repair_timing -hold -hold_margin $::hold_margin {*}[step_options $step]]
+}
+
+# Registers and macros that a root cell clocks, through the tree's buffers,
+# inverters and clock gates
+proc tree_sinks {root_name} {
+    set sinks   {}
+    set pending {}
+    foreach iterm [[[ord::get_db_block] findInst $root_name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                lappend sinks [$inst getName]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Paths inside one tree are repaired and signed off in the modes hi, lo and
+# shift, where the same tree clocks both ends. Only the copies between the
+# trees become paths of one clock in capture, so the repair here leaves the
+# rest alone.
+proc capture_repair_scope {} {
+    set ring_sinks  [tree_sinks u_clock_mux.u_ring_root]
+    set pixel_sinks [tree_sinks u_clock_mux.u_pix_root]
+    puts "capture: [llength $ring_sinks] ring tree sinks, [llength $pixel_sinks] pixel tree sinks"
+    if {[llength $ring_sinks] < 100 || [llength $pixel_sinks] < 1000} {
+        error "capture: tree sinks not found"
+    }
+    set_false_path -hold -from [get_cells $ring_sinks]  -to [get_cells $ring_sinks]
+    set_false_path -hold -from [get_cells $pixel_sinks] -to [get_cells $pixel_sinks]
 }
 
 # The hold repair on the routed layout aims at 4 ps. On the layout of a trial
