@@ -20,9 +20,19 @@ SCAN_DIR       = $(SIM_DIR)/scan
 LATENCY_LIMIT  = 36
 
 .PHONY: sim_checks sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
-        fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy
+        fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy check-settings
 
 sim_checks: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latency sim_scan_shift
+
+# ----------------------------------------------------------------------------
+# Setting bits checked by the cases
+# ----------------------------------------------------------------------------
+
+# Every bit of every setting of the register map must be loaded at 0 and at 1
+# by a frame-start copy of some case, with a frame compared at the east port.
+check-settings:
+	@echo "== setting bits checked at both values"
+	@python3 tests/setting_coverage.py
 
 # ----------------------------------------------------------------------------
 # Kit cell models
