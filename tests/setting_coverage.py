@@ -578,7 +578,7 @@ def main():
             # A bit counts at a value when a copy certainly loads that value
             # and a position compared under that copy has the bit's unit in
             # its path
-            before = len(checked)
+            own = set()
             for copy_number, group in enumerate(groups):
                 if not group:
                     continue
@@ -593,8 +593,9 @@ def main():
                     known, ones = certain_bits(register, values[address])
                     for bit in range(32):
                         if known >> bit & 1 and shows_bit(register, bit, shown):
-                            checked.add((address, bit, ones >> bit & 1))
-            totals.append((name, len(case.copies), len(positions), len(checked) - before))
+                            own.add((address, bit, ones >> bit & 1))
+            checked |= own
+            totals.append((name, len(case.copies), len(positions), len(own)))
     except (InputError, OSError) as error:
         print("setting_coverage: %s" % error)
         print("setting_coverage: FAIL, the cases could not be read")
@@ -605,9 +606,9 @@ def main():
             for bit in range(32) if register.mask >> bit & 1]
     print("setting_coverage: %d setting bits in %d registers of the OVL interface specification, "
           "sections 5.1, 5.2 and 5.4" % (len(bits), len(registers)))
-    print("%-14s %7s %10s %12s" % ("case", "copies", "compared", "new values"))
-    for name, copies, positions, added in totals:
-        print("%-14s %7d %10d %12d" % (name, copies, positions, added))
+    print("%-14s %7s %10s %12s" % ("case", "copies", "compared", "bit values"))
+    for name, copies, positions, values in totals:
+        print("%-14s %7d %10d %12d" % (name, copies, positions, values))
     missing = []
     for address, bit in bits:
         absent = [value for value in (0, 1) if (address, bit, value) not in checked]
