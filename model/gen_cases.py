@@ -876,14 +876,126 @@ def case_write_refused(scenario):
     scenario.end()
 
 
+def case_settings_sweep(scenario):
+    # Every bit of every setting at 0 and at 1 in frames that show it. Each
+    # frame draws the plane settings, the background and the cursor position
+    # afresh, and the frame after it streams them through linear curves.
+    generator = scenario.random
+    width, lines, frames = 32, 4, 16
+    scenario.power_on()
+    scenario.set_cursor_image(random_cursor(generator))
+    linear = [curves.transfer_words(curves.transfer_table("linear"))] * 3
+    load_set(scenario, SET_PLANE0, linear)
+    load_set(scenario, SET_PLANE1, linear)
+    load_set(scenario, SET_OUTPUT, output_set("linear"))
+
+    def signed_value(limit):
+        return generator.randint(-limit, limit)
+
+    # Knee positions are sorted, and the frame spreads them over the whole
+    # range, towards black, or over a band of 2,048 whose top five bits are
+    # drawn and then inverted in the next band frame, so that every knee's
+    # position takes both values of those bits. In two frames of three a
+    # knee's gain is bounded by the top of its segment, so that its pixels do
+    # not all saturate. In the third the top three bits of its gain invert
+    # those of its previous such gain. The slope moves the gain by at most 0.5
+    # over the segment.
+    band = [0, 0]
+    full_gain = [[0] * (KNEES_MAX // 2) for plane in range(2)]
+
+    def knee_draw(plane, frame):
+        spread = frame % 4
+        if spread == 2:
+            band[plane] = generator.getrandbits(5) << 11
+        elif spread == 3:
+            band[plane] ^= 0xF800
+        positions = {0}
+        while len(positions) < KNEES_MAX // 2:
+            if spread == 0:
+                positions.add(generator.randint(1, 0xFFFF))
+            elif spread == 1:
+                positions.add(min(0xFFFF, int(2.0 ** generator.uniform(8.0, 16.0))))
+            else:
+                positions.add(generator.randint(max(band[plane], 1), band[plane] + 0x7FF))
+        positions = sorted(positions)
+        knees = []
+        for index, position in enumerate(positions):
+            top = positions[index + 1] if index + 1 < len(positions) else 0x10000
+            if (index + frame) % 3 == 0:
+                gain = (~full_gain[plane][index] & 0xE000) | generator.getrandbits(13)
+                full_gain[plane][index] = gain
+            else:
+                gain = generator.randint(0, min(0xFFFF, 0x18000 * 0x1000 // top))
+            limit = min(0x7FFF, 0x0800 * 0x1000 // (top - position))
+            knees.append((position, gain, signed_value(limit)))
+        return knees
+
+    def plane_draw(plane, frame):
+        coef = [[signed_value(0x1C00) for column in range(3)] for row in range(3)]
+        pre = [signed_value(1023) for column in range(3)]
+        post = [signed_value(1023) for row in range(3)]
+        gamut = [[signed_value(0x5000) for column in range(3)] for row in range(3)]
+        return (coef, pre, post), gamut, knee_draw(plane, frame)
+
+    # Most pixels are found by inverting the plane's matrix, so that their
+    # converted codes spread over the whole range instead of clamping
+    def inverse(coef):
+        matrix = [[value / 4096.0 for value in row] for row in coef]
+        cofactor = [[matrix[(row + 1) % 3][(column + 1) % 3] * matrix[(row + 2) % 3][(column + 2) % 3]
+                     - matrix[(row + 1) % 3][(column + 2) % 3] * matrix[(row + 2) % 3][(column + 1) % 3]
+                     for column in range(3)] for row in range(3)]
+        determinant = sum(matrix[0][column] * cofactor[0][column] for column in range(3))
+        if abs(determinant) < 0.05:
+            return None
+        return [[cofactor[column][row] / determinant for column in range(3)] for row in range(3)]
+
+    def plane_pixel(csc):
+        alpha = generator.choice((1023, 0, generator.getrandbits(10), generator.getrandbits(10)))
+        coef, pre, post = csc
+        solved = inverse(coef)
+        if solved is not None and generator.random() < 0.875:
+            target = [generator.randint(0, 1023) - post[row] for row in range(3)]
+            components = [int(round(sum(solved[column][row] * target[row] for row in range(3)))) + pre[column]
+                          for column in range(3)]
+            if all(0 <= value <= 1023 for value in components):
+                return plane_word(alpha, *components)
+        return plane_word(alpha, *[generator.getrandbits(10) for column in range(3)])
+
+    showing = [RGB_IDENTITY, RGB_IDENTITY]
+
+    def pixels(x, y):
+        return (int(generator.random() < 0.9), plane_pixel(showing[0]),
+                int(generator.random() < 0.9), plane_pixel(showing[1]))
+
+    # Settings written before a frame stream in the frame after it. Each
+    # plane is disabled in one frame while its pixels stream, and the cursor
+    # stands at negative and positive positions in turn.
+    for frame in range(frames):
+        drawn = [plane_draw(plane, frame + plane) for plane in (SET_PLANE0, SET_PLANE1)]
+        for plane in (SET_PLANE0, SET_PLANE1):
+            scenario.write_all(plane_writes(plane, *drawn[plane]))
+        if frame % 2:
+            cursor = cursor_position(generator.randint(-63, -1), generator.randint(-63, -1))
+        else:
+            cursor = cursor_position(generator.randint(0, width - 1), generator.randint(0, lines - 1))
+        scenario.write_all(background(*[generator.getrandbits(16) for channel in range(3)]) + cursor)
+        scenario.write(REG_CTRL, ctrl(plane0=frame != 1, plane1=frame != 4, cursor=bool(generator.getrandbits(1)),
+                                      order=generator.getrandbits(1), banks=(1, 1, 1)))
+        scenario.frame(Frame(width, lines, pixels))
+        showing = [drawn[plane][0] for plane in (SET_PLANE0, SET_PLANE1)]
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.end()
+
+
 CASES = {
-    "stream":        (case_stream,        11, "sustained workload, both planes, cursor and output curve busy"),
-    "first_frame":   (case_first_frame,   12, "reset state, disabled-plane load, out_enable"),
-    "curve_bank":    (case_curve_bank,    13, "bank flips, refused loads, frame-start freeze, frame count"),
-    "pq_tone":       (case_pq_tone,       14, "PQ near black and white, tone-map knees, saturation"),
-    "cursor":        (case_cursor,        15, "cursor edges, slot rewrites, beat staging"),
-    "resets":        (case_resets,        16, "each reset alone, one-clock pulses, first-cycle accesses"),
-    "write_refused": (case_write_refused, 17, "revision 2 STATUS write_refused, each cause, clearing, resets, ID"),
+    "stream":         (case_stream,          11, "sustained workload, both planes, cursor and output curve busy"),
+    "first_frame":    (case_first_frame,     12, "reset state, disabled-plane load, out_enable"),
+    "curve_bank":     (case_curve_bank,      13, "bank flips, refused loads, frame-start freeze, frame count"),
+    "pq_tone":        (case_pq_tone,         14, "PQ near black and white, tone-map knees, saturation"),
+    "cursor":         (case_cursor,          15, "cursor edges, slot rewrites, beat staging"),
+    "resets":         (case_resets,          16, "each reset alone, one-clock pulses, first-cycle accesses"),
+    "write_refused":  (case_write_refused,   17, "revision 2 STATUS write_refused, each cause, clearing, resets, ID"),
+    "settings_sweep": (case_settings_sweep,  18, "every setting bit at 0 and at 1 in a compared frame"),
 }
 
 
@@ -910,7 +1022,7 @@ def main():
         final = build(name, keep=first.used)
         final.write_files(os.path.join(arguments.out, name), GENERATOR, CASES[name][2])
         writes = sum(1 for op in final.ring if op[0] == 1)
-        print("%-12s %6d pixel cycles %5d ring writes %5d outputs" % (
+        print("%-14s %6d pixel cycles %5d ring writes %5d outputs" % (
             name, len(final.cycles), writes, sum(1 for entry in final.expected if entry[0] == "pixel")))
     return 0
 
