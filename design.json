@@ -73,7 +73,7 @@
       "+test=first_frame_lo +case=first_frame +clk_sel=1 +hi_still",
       "+test=curve_bank +case=curve_bank",
       "+test=curve_bank_lo +case=curve_bank +clk_sel=1 +ring_ns=3.7",
-      "+test=write_refused +case=write_refused",
+      "+test=write_refused_settings_sweep +case=write_refused +second_case=settings_sweep",
       "+test=cursor +case=cursor",
       "+test=cursor_lo +case=cursor +clk_sel=1 +ring_ns=2.2",
       "+test=resets +case=resets",

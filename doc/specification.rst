@@ -1579,8 +1579,8 @@ clock and the reason for its ring period.
      - 1.683 and 3.7 ns, 2.20
      - as at 1.06 GHz
      - None recorded (see below).
-   * - write_refused
-     - write_refused
+   * - write_refused_settings_sweep
+     - write_refused, then settings_sweep
      - hi
      - 0.943 and 5.0 ns, 5.30
      - 0.841 and 5.0 ns, 5.95
@@ -1629,8 +1629,13 @@ same at both grades, so the 1.188 GHz configuration keeps these runs as they
 are.
 
 The ratio of the 1.188 GHz grade, 5.95 pixel clocks per ring clock, is
-therefore tested by its hi_workload, curve_bank, write_refused, cursor and
-resets runs, all at 0.841 ns with clk_ring at 5.0 ns (G4).
+therefore tested by its hi_workload, curve_bank, write_refused_settings_sweep,
+cursor and resets runs, all at 0.841 ns with clk_ring at 5.0 ns (G4).
+
+Sign-off allows twelve runs of the bench, so the settings_sweep case runs as
+the second case of the write_refused run. It loads every bit of every setting
+at 0 and at 1 in frames that are compared at the east port, which the other
+cases leave incomplete (run 030).
 
 13.3 Results
 ------------
