@@ -84,6 +84,7 @@ placed_def=build/flow/ovl/3_2_detail_place.def
 
 start_step bench       ""    signoff run signoff/ovl.toml --only "$bench_checks" --out "$log_dir/bench"
 start_step bench_1188  ""    signoff run signoff/ovl_1188.toml --only "$bench_checks" --out "$log_dir/bench_1188"
+run_step   settings    ""    "$make_command" --no-print-directory check-settings fault_settings
 run_step   place       ""    "$make_command" --no-print-directory place
 run_step   equiv       place "$make_command" --no-print-directory equiv
 start_step early       place signoff run signoff/ovl.toml --early "$placed_def" --out "$log_dir/early"

@@ -20,7 +20,7 @@ SCAN_DIR       = $(SIM_DIR)/scan
 LATENCY_LIMIT  = 36
 
 .PHONY: sim_checks sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
-        fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy check-settings
+        fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy check-settings fault_settings
 
 sim_checks: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latency sim_scan_shift
 
@@ -33,6 +33,33 @@ sim_checks: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latenc
 check-settings:
 	@echo "== setting bits checked at both values"
 	@python3 tests/setting_coverage.py
+
+# A copy of the cases in which settings_sweep has lost its writes to
+# CSC_POST_OFF[0] of plane 1 (0x20C), the register of the mutant that the
+# case was made for. The target passes only when the check fails on the copy
+# and lists that register.
+SETTINGS_FAULT_DIR = $(SIM_DIR)/bad/settings
+SETTINGS_FAULT     = ^01.{22}0000020c$$
+
+fault_settings:
+	@echo "== setting bits on a copy of the cases without the sweep's writes to P1 CSC_POST_OFF[0]"
+	@rm -rf $(SETTINGS_FAULT_DIR) $(SETTINGS_FAULT_DIR).log
+	@mkdir -p $(SETTINGS_FAULT_DIR)
+	@cp -r tests/cases/. $(SETTINGS_FAULT_DIR)/
+	@grep -v -E '$(SETTINGS_FAULT)' tests/cases/settings_sweep/ring.hex > $(SETTINGS_FAULT_DIR)/settings_sweep/ring.hex
+	@removed=$$(grep -c -E '$(SETTINGS_FAULT)' tests/cases/settings_sweep/ring.hex); \
+	if [ "$$removed" -eq 0 ]; then \
+	    echo "   FAIL  the fault matched no line of ring.hex"; exit 1; \
+	fi; \
+	echo "   $$removed writes to 0x20c removed from settings_sweep/ring.hex"
+	@python3 tests/setting_coverage.py $(SETTINGS_FAULT_DIR)/* > $(SETTINGS_FAULT_DIR).log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'P1 CSC_POST_OFF\[0\]' $(SETTINGS_FAULT_DIR).log; then \
+	    grep -E 'CSC_POST_OFF|checked at both' $(SETTINGS_FAULT_DIR).log; \
+	    echo "   pass  post_offset_writes: the check fails, exit status $$status"; \
+	else \
+	    tail -n 20 $(SETTINGS_FAULT_DIR).log; \
+	    echo "   FAIL  post_offset_writes: the check did not fail on the broken copy"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Kit cell models
