@@ -383,7 +383,7 @@ class CaseCopies:
             values = {data & mask} if op == RING_WRITE else {data & mask, extra & mask}
             self.writes[address].append((index, values))
             for value in values:
-                self.written.setdefault((address, value), self.name)
+                self.written.setdefault(address, set()).add(value)
 
     def settings(self, copy_number):
         # Possible values of every setting as this copy loads them: the last
@@ -564,8 +564,9 @@ def main():
             cycles, signal_at, wait_at = pixel_program(os.path.join(folder, "pixel.hex"))
             expected = expect_list(os.path.join(folder, "expect.hex"))
             case = CaseCopies(name, registers, ring, cycles, signal_at, wait_at)
-            for key, first in case.written.items():
-                written.setdefault(key, first)
+            for address, values in case.written.items():
+                for value in values:
+                    written.setdefault((address, value), set()).add(name)
             positions = compared_positions(name, cycles, expected)
             groups = [[] for copy in case.copies]
             copy_number = -1
@@ -618,8 +619,8 @@ def main():
         register = registers[address]
         notes = []
         for value in absent:
-            writers = sorted({case for (where, data), case in written.items()
-                              if where == address and (data >> bit & 1) == value})
+            writers = sorted({case for (where, data), cases in written.items()
+                              if where == address and (data >> bit & 1) == value for case in cases})
             if writers:
                 notes.append("at %d written in %s, never active where it shows" % (value, ", ".join(writers)))
             else:
