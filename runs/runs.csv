@@ -30,4 +30,5 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 027,signoff,19.4,0.0,7.9,0,0,,62389,"SRAM clock lead bounded at 50 ps at SS by delay buffers on the SRAM's own net (4 SRAMs, one each): own skew at SS 64.0 ps; both SIGNOFF PASS with --record, 60.35/27.42 mW and 67.81/30.67 mW; 2,751 hold buffers (SRAM write data 655 to 878); area not kept"
 028,signoff,19.0,0.0,6.4,0,0,24279,62367,"hold repair margin 0 at both repairs (trial with 0 at the tree only: 2,297 buffers, not signed off): 2,084 hold buffers, 22 fewer cells (setup repair remapped 1,815); both SIGNOFF PASS with --record, 60.35/27.42 mW and 67.81/30.67 mW, own skew 62.9 ps, every own check passed; release 2.0 candidate"
 029,signoff,19.0,0.0,6.4,0,0,24279,62367,"release 2.0: make signoff RELEASE=1 on a clean checkout of 34b0cb7 (58 min), ovl and ovl_1188 both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 028; CI from a fresh clone passed in 6 min 38 s"
+030,bench,not run,not run,not run,not run,not run,not run,not run,"setting coverage of the cases (make check-settings): 144 of 1,526 setting bits not checked at both values on the seven cases, none with the new settings_sweep case; --only lock,design,bench,coverage,mutants at both grades on ff525c3: mutants 30 of 30 and 19 of 20 (survivor 90 alone, run 028's survivor 4 caught as number 5), lines 756 of 762, branches 263 of 268"
 031,power,not run,not run,not run,not run,not run,24279,62367,"scan shift power of the run 028 layout, make power-shift: 10.32 mW at TT and clk_scan 100 MHz over 684 clocks of random shift after a random fill, 4.01 mW SRAMs (Liberty), 6.30 mW logic, chain flops toggling 50.14% of clocks; second seed 10.29 mW; power-shift-fault failed all six broken inputs"
