@@ -4,38 +4,38 @@ ovl,bench_hi_mpixels_per_s,1060.4
 ovl,bench_lo_latency_clocks,32
 ovl,bench_lo_mpixels_per_s,594.2
 ovl,bench_scan_latency_clocks,32
-ovl,cell_area_um2,9874.44
+ovl,cell_area_um2,9729.26
 ovl,core_area_um2,43540
 ovl,die_area_um2,45562.5
 ovl,excepted_endpoints,19730
 ovl,exceptions,19
-ovl,hold_slack_ns,0.006374
+ovl,hold_slack_ns,0.001903
 ovl,latency_mode_difference,0
-ovl,logic_power_mw,27.4229
+ovl,logic_power_mw,27.4585
 ovl,max_delays_ns,12.626
 ovl,period_ns,0.943
-ovl,power_mw,60.3521
-ovl,setup_slack_ns,0.12104
-ovl,synth_cells,54813
-ovl,timed_endpoints,69519
-ovl,wire_length_um,471671
+ovl,power_mw,60.3848
+ovl,setup_slack_ns,0.119486
+ovl,synth_cells,55309
+ovl,timed_endpoints,69903
+ovl,wire_length_um,462237
 ovl_1188,bench_hi_latency_clocks,32
 ovl_1188,bench_hi_mpixels_per_s,1189.1
 ovl_1188,bench_lo_latency_clocks,32
 ovl_1188,bench_lo_mpixels_per_s,594.2
 ovl_1188,bench_scan_latency_clocks,32
-ovl_1188,cell_area_um2,9874.44
+ovl_1188,cell_area_um2,9729.26
 ovl_1188,core_area_um2,43540
 ovl_1188,die_area_um2,45562.5
 ovl_1188,excepted_endpoints,19730
 ovl_1188,exceptions,19
-ovl_1188,hold_slack_ns,0.006374
+ovl_1188,hold_slack_ns,0.001903
 ovl_1188,latency_mode_difference,0
-ovl_1188,logic_power_mw,30.6744
+ovl_1188,logic_power_mw,30.7154
 ovl_1188,max_delays_ns,12.524
 ovl_1188,period_ns,0.841
-ovl_1188,power_mw,67.8062
-ovl_1188,setup_slack_ns,0.01904
-ovl_1188,synth_cells,54813
-ovl_1188,timed_endpoints,69519
-ovl_1188,wire_length_um,471671
+ovl_1188,power_mw,67.8438
+ovl_1188,setup_slack_ns,0.017486
+ovl_1188,synth_cells,55309
+ovl_1188,timed_endpoints,69903
+ovl_1188,wire_length_um,462237
