@@ -337,9 +337,10 @@ Scan capture, with scan_mode at 1 and scan_en at 0, is not one of the three
 signed-off modes, but its timing is held too, because clk_scan then clocks
 both trees and the copies from the ring side to the pixel side become paths
 of one clock. Its constraints are those of shift with scan_en at 0 and
-without the crossing exceptions of shift (C5). The flow repairs its hold
-after the clock tree, and the project's capture check times it on the routed
-layout at SS and FF.
+without the crossing exceptions of shift (C5). The flow repairs the hold of
+the paths between the two trees after the clock tree and again on the routed
+layout's extraction, and the project's capture check times every capture
+path on the routed layout at SS and FF.
 
 4.3 Glitch-free clock mux
 -------------------------
@@ -1079,6 +1080,15 @@ move changes a result bit, a stage count or the latency.
        narrower products. Stage 31 adds both halves, the upper one shifted by
        5, to the cursor colour's product.
 
+Release 2.1 gives each channel's stage 13 multiplier its own copy of the
+stage 12 gain register. One register bit drove 48 partial products of the
+three channels through a small inverter, and the placed layout of release
+2.0 missed by 50.0 ps at 841 ps from ``gain_12[8]``. The copies load the same
+value in the same clock, so no result bit, stage count or latency changes.
+The placement then repairs the paths that miss by more than 4% of the
+period, and the release 2.1 layout places at -20.4 ps, on the stage 14
+channel sum of plane 1 (run 032).
+
 11.2 Clock tree
 ---------------
 
@@ -1213,6 +1223,10 @@ Placed, release 2.0          57,726            ``make check-cells``, run 028 lay
                                                1,029 spare cells apart
 Routed, release 2.0          61,338            ``make check-cells-stages``, run 028
                                                layout
+Placed, release 2.1          57,966            ``make check-cells``, run 033 layout,
+                                               1,029 spare cells apart
+Routed, release 2.1          59,630            ``make check-cells-stages``, run 033
+                                               layout
 ===========================  ================  =========================================
 
 Release 1.0 had 57,884 cells after synthesis, 60,943 after placement (run 008)
@@ -1224,31 +1238,33 @@ hold buffers come after it, 196 of them for scan capture (run 018 layout).
 
 Release 2.0 is synthesized from the RTL of revision 2, in which the
 write_refused bit is an ordinary register of the ring node, and it places
-its spare clusters as release 1.2 does (section 12).
+its spare clusters as release 1.2 does (section 12). Release 2.1 adds a copy
+of the tone map's gain register for each channel (64 registers), and its
+hold repairs place 1,287 fewer buffers than release 2.0's.
 
 The hold buffers are counted by the class of their endpoint in the next table,
 from ``make hold-breakdown``. Release 1.0 had 1,454 hold buffers, which were
 not traced by class. In run 017 the cursor buffer's gate was fed from the
 tree's third level (section 11.2). Runs 018 and 020 are the layouts of
-release 1.1 and of the base of release 1.2, and run 028 is the layout of
-release 2.0. Run 024 is the design of release 2.0 with the SRAM clock pins'
+release 1.1 and of the base of release 1.2, run 028 is the layout of
+release 2.0 and run 033 that of release 2.1. Run 024 is the design of release 2.0 with the SRAM clock pins'
 own hold margin, run 025 the same without it (the layout that run 026 signed
 off), and run 027 the layout with the bound on the SRAM clock lead of section
 11.2. The layouts of runs 024, 025 and 027 keep the flow's hold margin
 described below.
 
-====================  =======  =======  =======  =======  =======  =======  =======  ===========
-Class                 Run 028  Run 027  Run 025  Run 024  Run 020  Run 018  Run 017  Release 1.0
-====================  =======  =======  =======  =======  =======  =======  =======  ===========
-SRAM write data       597      878      655      896      823      545      1,052
-SRAM address          84       117      69       84       299      116      127
-SRAM enables          7        6        2        4        5        2        4
-Scan stitch (SI)      605      670      674      682      582      601      658
-Behind input ports    587      674      664      670      803      656      857
-Output ports          0        0        0        0        3        0        0
-Register to register  204      406      353      373      355      371      330
-All hold buffers      2,084    2,751    2,417    2,709    2,870    2,291    3,028    1,454
-====================  =======  =======  =======  =======  =======  =======  =======  ===========
+====================  =======  =======  =======  =======  =======  =======  =======  =======  ===========
+Class                 Run 033  Run 028  Run 027  Run 025  Run 024  Run 020  Run 018  Run 017  Release 1.0
+====================  =======  =======  =======  =======  =======  =======  =======  =======  ===========
+SRAM write data       0        597      878      655      896      823      545      1,052
+SRAM address          88       84       117      69       84       299      116      127
+SRAM enables          0        7        6        2        4        5        2        4
+Scan stitch (SI)      137      605      670      674      682      582      601      658
+Behind input ports    537      587      674      664      670      803      656      857
+Output ports          0        0        0        0        0        3        0        0
+Register to register  35       204      406      353      373      355      371      330
+All hold buffers      797      2,084    2,751    2,417    2,709    2,870    2,291    3,028    1,454
+====================  =======  =======  =======  =======  =======  =======  =======  =======  ===========
 
 Up to release 1.2 the flow's hold repair gave the SRAM clock pins a hold
 margin of their own, 5 ps of hold uncertainty beyond the 8 ps of every other
@@ -1275,26 +1291,47 @@ buffers, and with none at either stage the layout has 2,084. Its worst hold
 slack is +7.4 ps in the flow's final timing and +6.4 ps in sign-off, both at
 FF in every mode.
 
-The breakdown reads each endpoint's hold slack at the tree stage, after setup
-repair and before hold repair, and not on the global routes. On the release
-2.0 layout 1,485 of the 2,084 buffers serve only endpoints that met hold in
-every mode and corner there, and the breakdown lists them as "none at the
-tree". They include all 597 on SRAM write data, 529 of the 605 on scan
-stitches and 188 of the 204 between registers. With no margin at either
-repair, these buffers were placed by the repair on the global routes, where
-their endpoints fell below zero or where its buffering served several
-endpoints at once. The breakdown does not show which of the two applies to a
-buffer. The repair also holds the registers behind the west inputs and the
-scan inputs to 25 ps of hold uncertainty beyond the 8 ps, which the
-breakdown's slack leaves out, so some of the 82 such buffers behind the input
-ports may come from the tree stage. No output port has a hold buffer.
+In release 2.1 the breakdown reads each buffered endpoint's hold slack in
+hi, lo, shift and capture at SS and FF at three points: at the tree stage
+before its hold repair, on the global routes that the routing repair reads,
+and on the routed layout's extraction, less the delay of the buffers that a
+stage and the later ones put in. It takes each buffer's stage of insertion
+from the stage databases. On the release 2.0 layout it counts 1,402 of the
+2,084 buffers as not needed on the routed layout (run 032). Three causes
+account for them. Every hold repair padded endpoints that already met hold,
+to keep slack in hand for the wires to come, which placed 547 of the 597
+write data buffers and 577 of the 583 of the repair on global routes. The
+margin for the shift inputs, 25 ps beyond the 8 ps, was set as hold
+uncertainty on the clock pins of the registers behind the input ports, so it
+padded their scan and other inputs as well. The capture repair aimed 10 ps
+above zero for the wires and took on the paths inside each tree, which the
+repairs of hi and shift already cover.
+
+Release 2.1 removes each cause. Every hold repair pads only the endpoints
+that miss. The shift input margin moves the earliest arrival of the input
+ports instead, so it reaches only their paths. The capture repair takes on
+only the copies between the ring and pixel trees and aims at zero. Two
+stages after the Vt stage then repair hold on the routed layout's
+extraction, the first in hi with scan_en free and the second in capture,
+with new buffers routed in place. They aim at 4 ps, because sign-off's own
+extraction read hold at FF up to 3.5 ps below the flow's on a trial layout
+(0.4 ps on average over 5,733 endpoints, run 032). The release 2.1 layout
+takes 797 hold buffers, 45 of them from the routed repairs, and its worst
+hold slack is +4.0 ps in the flow's final timing, at FF in every mode. Of the
+797, 101 serve endpoints that would meet hold without them on the routed
+layout: 28 of the routed repairs' 4 ps aim, 58 of the repair on global
+routes, whose estimate read 18 of their endpoints below zero where routing
+does not, and 15 of the tree and capture repairs. Most of the rest sit behind
+the input ports, where the shift input margin needs about 25 ps of delay
+from each port, and at the SRAM address inputs, where the macros ask for
+50 ps of hold. No output port has a hold buffer.
 
 In run 018, 560 of the 2,291 stand at the 264 inputs of the cursor buffer,
 against 1,076 in run 017. Every one of its 545 write data buffers was added
 for the repair margin alone, with no mode or corner below zero before the
 repair. The base of release 1.2 has 826 there (run 020), the layouts of runs
-025 and 027 have 559 and 651, and the release 2.0 layout has 453 (run 028
-layout).
+025 and 027 have 559 and 651, the release 2.0 layout has 453 (run 028
+layout) and the release 2.1 layout none (run 033 layout).
 
 .. include:: cells_by_unit.rst
 
@@ -1314,7 +1351,10 @@ at 841 ps mapped 18.8% of its cells to SLVT, against 11.9% for the same RTL
 at 943 ps (run 023). The run 028 layout has 5,425 SLVT cells after
 placement (9.4%) and 12,078 after the clock tree and its repair (20.3%). The
 Vt stage leaves 3,408 of the 61,338 routed cells SLVT (5.6%, and 5.2% of the
-cell area), fewer than in release 1.0. These counts leave the spare cells
+cell area), fewer than in release 1.0. The run 033 layout of release 2.1 has
+5,376 SLVT cells after placement (9.3%) and 11,714 after the clock tree and
+its repair (19.7%), and the Vt stage leaves 3,653 of its 59,630 routed cells
+SLVT (6.1%, and 5.8% of the cell area). These counts leave the spare cells
 out.
 
 12 Spare cells and metal-only changes
