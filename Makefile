@@ -270,6 +270,8 @@ signoff: gds views
 	$(MAKE) check-cells-stages
 	$(MAKE) check-views
 	$(MAKE) power-lo power-idle power-shift
+	$(MAKE) check-settings
+	$(MAKE) -j 4 THREADS=2 hold-breakdown
 
 clean:
 	rm -rf $(BUILD_DIR)
