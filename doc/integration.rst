@@ -17,56 +17,72 @@ specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The chip receives the layout of release 2.0, revision 2 of the block, which
+The chip receives the layout of release 2.1, revision 2 of the block, which
 reads ID 0x4F564C02 and has STATUS bit 3 (write_refused). One layout serves
 both speed grades of the *OVL block specification*, section 13: the 1.06 GHz
 grade, with clk_hi at 0.943 ns, and the 1.188 GHz grade, with clk_hi at
 0.841 ns. The layout is closed at 0.841 ns and signed off at each grade under
 that grade's limits. The grades share the GDS, the abstract, the netlist and
 the parasitics, and each grade has its own timing views and constraints
-(section 2). A chip that takes release 2.0 and runs mode hi at 1.06 GHz
+(section 2). A chip that takes release 2.1 and runs mode hi at 1.06 GHz
 takes the views of the 1.06 GHz grade, and a chip that runs it at 1.188 GHz
 those of the 1.188 GHz grade. The grade is not visible at the ring.
 
-Release 1.2 stays the hand-off of the 1.06 GHz chip, at commit 11f4574. Its
-layout is the base of release 1.2 with ECO 1 in the metal and via layers (M1
-to M7 and V1 to V6 changed), and it is built, with its views and its
-integration notes, from that commit. Release 2.0 is a new tape-out with new
-base layers, so a chip that takes it takes every mask. Both releases are
-revision 2 and read the same ID.
+Release 2.1 has the function, latency, outline, pins and sign-off
+configurations of release 2.0. Each channel of the tone map has its own copy
+of the gain register, the placement repairs the paths that miss by more than
+4% of the period, and the flow's hold repairs pad only the endpoints that
+miss, two of them on the routed layout's extraction (*OVL block
+specification*, sections 11.1 and 11.4). The cells therefore differ from
+those of release 2.0, so the layout has new base layers and a chip that takes
+it takes every mask. The commit that builds release 2.1 is named by the
+record of its release run.
 
-The figures below come from release 2.0. Run 028 of ``runs/runs.csv`` holds
+Release 2.0 stays the hand-off of the first 1.188 GHz tape-out, at commit
+34b0cb7, and release 1.2 that of the 1.06 GHz chip, at commit 11f4574. Each
+is built, with its views and its integration notes, from its commit. The
+layout of release 1.2 is its base with ECO 1 in the metal and via layers (M1
+to M7 and V1 to V6 changed). Release 2.0 was a new tape-out with new base
+layers. All three releases are revision 2 and read the same ID.
+
+The figures below come from release 2.1. Run 033 of ``runs/runs.csv`` holds
 the two whole sign-off runs of the layout, under the limits of the 1.06 GHz
 and of the 1.188 GHz grade, and the project's own checks on the same layout
-are cited as the run 028 layout. The two runs ended with the following
+are cited as the run 033 layout. The two runs ended with the following
 lines::
 
     SIGNOFF PASS ovl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ovl_1188: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup at SS in mode hi kept +121.0 ps at 1.06 GHz and +19.0 ps at
-1.188 GHz, and the worst hold slack was +6.4 ps, at FF in every mode, at both
-grades (run 028). The goals checks of the two runs measured the power given
-below, against the two power goals of each grade in the *OVL block
-specification*, section 10.
+Setup at SS in mode hi kept +119.5 ps at 1.06 GHz and +17.5 ps at 1.188 GHz,
+and the worst hold slack was +1.9 ps, at FF in every mode, at both grades
+(run 033). That hold slack is counted after the 8 ps of hold uncertainty of
+the constraints, which is its only margin. The goals checks of the two runs
+measured the power given below, against the two power goals of each grade in
+the *OVL block specification*, section 10.
 
 ========= ==================== =============== ============== ===============
 Grade     Logic power          Goal            Total power    Goal
 ========= ==================== =============== ============== ===============
-1.06 GHz  27.42 mW             at most 28.0 mW 60.35 mW       at most 62.0 mW
-1.188 GHz 30.67 mW             at most 31.4 mW 67.81 mW       at most 69.5 mW
+1.06 GHz  27.46 mW             at most 28.0 mW 60.38 mW       at most 62.0 mW
+1.188 GHz 30.72 mW             at most 31.4 mW 67.84 mW       at most 69.5 mW
 ========= ==================== =============== ============== ===============
 
-Every check of the project passed on the run 028 layout:
+Every check of the project passed on the run 033 layout:
 
 - the clock check in modes hi and lo at SS, TT and FF (section 5.3)
 - scan capture timing at SS and FF
 - cell count, SLVT share, spare cells, floorplan and scan chains
 - the 18 timing views, nine for each grade
-- power in mode lo and with no pixels at both grades (section 4.4)
+- power in mode lo and with no pixels at both grades (section 4.4), and in
+  scan shift (section 4.5)
 - the scan shift simulation, with the layout's own chain table
-- equivalence with the RTL of the routed netlist and of the netlist after the
+- equivalence with the RTL of the placed netlist and of the netlist after the
   clock tree
+
+The project's own equivalence proof was not run on the routed netlist.
+Sign-off's equivalence check proved the routed netlist equal to the
+synthesized one, with scan_en and scan_mode at 0, in both runs.
 
 The switching simulation at both grades and the four-state reset, gated
 reset, cursor copy and latency simulations run on the RTL of revision 2
@@ -82,7 +98,7 @@ The views are built by ``make views`` from the routed database and land in
 ``build/flow/ovl/views/``. The layout and its parasitics are the same at both
 grades. The timing views and constraints are written once for each grade and
 are named by its hi period in ps, 943 or 841. The views are listed in the
-next table. The views of the run 028 layout were built and passed
+next table. The views of the run 033 layout were built and passed
 ``make check-views`` in all three modes and corners at both grades.
 
 =========== =================================== ============================================
@@ -176,11 +192,11 @@ and strap directions against the chip's.
 Every signal pin stands exactly where release 1.0 placed it. The flow takes
 the pins from a table written from release 1.0's routed DEF, and the 302
 signal pins and both supply pins of the routed layout of run 018 agree with
-those of release 1.0 in layer, shape and position. Releases 1.2 and 2.0
-take their pins from the same table, and sign-off's frozen check of run 021
-found the pins of the release 1.2 ECO layout equal to those of its base. A
-chip route made to the pins of release 1.0 therefore serves releases 1.2 and
-2.0 unchanged. Each pin is a
+those of release 1.0 in layer, shape and position. Releases 1.2, 2.0 and
+2.1 take their pins from the same table, and sign-off's frozen check of run
+021 found the pins of the release 1.2 ECO layout equal to those of its base.
+A chip route made to the pins of release 1.0 therefore serves releases 1.2,
+2.0 and 2.1 unchanged. Each pin is a
 shape at the block edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7,
 on a routing track of its layer. The pins are placed by edge as follows.
 
@@ -279,8 +295,8 @@ at its pins. The figures are given in the next table, as drop and share of
 Item                              1.06 GHz grade    1.188 GHz grade
 ================================= ================= =================
 limit on each rail                21.0 mV, 3.00%    21.0 mV, 3.00%
-block grid, worst rail            6.9 mV, 0.99%     7.8 mV, 1.11%
-left to the chip's grid and bumps 14.1 mV, 2.01%    13.2 mV, 1.89%
+block grid, worst rail            6.7 mV, 0.96%     7.6 mV, 1.08%
+left to the chip's grid and bumps 14.3 mV, 2.04%    13.4 mV, 1.92%
 ================================= ================= =================
 
 Each grade's figure takes the macro powers of its own limits over its own
@@ -297,12 +313,15 @@ cursor buffer, 64x256    its Liberty power and 0.87 mW its Liberty power and 0.9
 ======================== ============================= =============================
 
 The chip's grid must leave the block the share of the grade that the chip
-runs. The worst point of the block's grid lies on VSS at both grades, at a
-clock leaf buffer in the logic between ``u_oetf_g`` and ``u_oetf_b`` in the
-SRAM row (x = 270.4 um, y = 38.9 um), at 7.8 mV at the 1.188 GHz grade and
-6.9 mV at the 1.06 GHz grade (run 028). In release 1.2 it lay on VSS at a
-clock buffer at the top edge of the SRAM row below the clock root
-(x = 163.1 um, y = 77.8 um), at 8.7 mV (run 021). These macro powers are
+runs. The worst point of the block's grid lies on VSS at both grades, at the
+first clock buffer behind the plane 1 clock gate, in the SRAM row between
+``u_p1_eotf_g`` and ``u_p1_eotf_b`` near its top edge, below the clock root
+(x = 162.7 um, y = 84.8 um), at 7.6 mV at the 1.188 GHz grade and 6.7 mV at
+the 1.06 GHz grade (run 033). In release 2.0 it lay on VSS at a clock leaf
+buffer in the logic between ``u_oetf_g`` and ``u_oetf_b`` in the SRAM row
+(x = 270.4 um, y = 38.9 um), at 7.8 and 6.9 mV (run 028). In release 1.2 it
+lay on VSS at a clock buffer at the top edge of the SRAM row below the clock
+root (x = 163.1 um, y = 77.8 um), at 8.7 mV (run 021). These macro powers are
 estimates (section 2).
 
 4.4 Power by mode
@@ -324,15 +343,15 @@ totals.
 ================== ========= ========= ========= =================================
 Item               Grade     Total     Logic     Source
 ================== ========= ========= ========= =================================
-mode hi, streaming 1.06 GHz  60.35 mW  27.42 mW  sign-off, run 028
-mode hi, streaming 1.188 GHz 67.81 mW  30.67 mW  sign-off, run 028
-mode lo, streaming 1.06 GHz  37.18 mW  15.80 mW  ``make power-lo``, run 028 layout
-mode lo, streaming 1.188 GHz 38.20 mW  15.80 mW  ``make power-lo``, run 028 layout
-mode hi, no pixels 1.06 GHz  35.86 mW  3.53 mW   ``make power-idle``, run 028 layout
-mode hi, no pixels 1.188 GHz 40.38 mW  3.92 mW   ``make power-idle``, run 028 layout
-mode lo, no pixels 1.06 GHz  23.17 mW  2.12 mW   ``make power-idle``, run 028 layout
-mode lo, no pixels 1.188 GHz 24.19 mW  2.13 mW   ``make power-idle``, run 028 layout
-scan shift         both      10.32 mW  6.30 mW   ``make power-shift``, run 028 layout
+mode hi, streaming 1.06 GHz  60.38 mW  27.46 mW  sign-off, run 033
+mode hi, streaming 1.188 GHz 67.84 mW  30.72 mW  sign-off, run 033
+mode lo, streaming 1.06 GHz  37.19 mW  15.81 mW  ``make power-lo``, run 033 layout
+mode lo, streaming 1.188 GHz 38.22 mW  15.82 mW  ``make power-lo``, run 033 layout
+mode hi, no pixels 1.06 GHz  35.97 mW  3.64 mW   ``make power-idle``, run 033 layout
+mode hi, no pixels 1.188 GHz 40.51 mW  4.04 mW   ``make power-idle``, run 033 layout
+mode lo, no pixels 1.06 GHz  23.23 mW  2.19 mW   ``make power-idle``, run 033 layout
+mode lo, no pixels 1.188 GHz 24.26 mW  2.19 mW   ``make power-idle``, run 033 layout
+scan shift         both      10.23 mW  6.22 mW   ``make power-shift``, run 033 layout
 ================== ========= ========= ========= =================================
 
 clk_vid runs at 1.683 ns at both grades, so the lo figures of the two grades
@@ -348,48 +367,51 @@ SRAMs are clocked at every edge and draw about 27 mW from their Liberty views
 at 1.06 GHz and about 30 mW at 1,189 MHz even with no pixels, which is most
 of the idle power. In release 1.2 the SRAMs accounted for 32.9 mW in hi
 streaming, 27.6 mW from their Liberty views and 5.4 mW added by the limits,
-and leakage was 1.4 mW, 1.3 mW of it in the SRAMs (run 021). In release 2.0
-the SRAMs account for 32.9 mW at 1.06 GHz and 37.1 mW at 1.188 GHz with
-their settings, and leakage is 1.4 mW at both grades (run 028). Release 1.0's
-48.3 mW was the average over the whole workload run, most of which waits for
-ring writes with no pixels in the pipeline. Over the streaming window release
-1.0 drew 67.5 mW. Every figure through the SRAMs is an estimate (section 2).
+and leakage was 1.4 mW, 1.3 mW of it in the SRAMs (run 021). In release 2.1
+the SRAMs account for 32.9 mW at 1.06 GHz and 37.1 mW at 1.188 GHz with their
+settings, and leakage is 1.4 mW at both grades (run 033), as in release 2.0.
+Release 1.0's 48.3 mW was the average over the whole workload run, most of
+which waits for ring writes with no pixels in the pipeline. Over the
+streaming window release 1.0 drew 67.5 mW. Every figure through the SRAMs is
+an estimate (section 2).
 
 4.5 Scan shift power
 --------------------
 
-For the chip's test power budget the block draws 10.32 mW at TT while its
+For the chip's test power budget the block draws 10.23 mW at TT while its
 chains shift at 100 MHz, the clk_scan of the *OVL block specification*,
 section 4.1. That is the figure of one instance, and the chip places two. It
-was measured on the layout of release 2.0, run 028, by ``make power-shift``
-(run 031), and is split in the next table.
+was measured on the layout of release 2.1 by ``make power-shift`` (run 033
+layout), and is split in the next table. The same target measured 10.32 mW
+on the layout of release 2.0 (run 031).
 
 =============================== ======== =========================================
 Part                            Power    Content
 =============================== ======== =========================================
-flops                           2.57 mW  10,740 chain flops, 98 spare flops and
+flops                           2.58 mW  10,804 chain flops, 98 spare flops and
                                          the four flops of the clock mux
-combinational cells and buffers 2.73 mW  logic, hold, repair and port buffers
-clock tree and clock gates      1.01 mW  889 tree and mux cells, 98 gates
+combinational cells and buffers 2.67 mW  logic, hold, repair and port buffers
+clock tree and clock gates      0.96 mW  901 tree and mux cells, 98 gates
 SRAMs, Liberty                  4.01 mW  ten macros, 1.29 mW of it leakage
-total                           10.32 mW 1.40 mW of it leakage
+total                           10.23 mW 1.40 mW of it leakage
 =============================== ======== =========================================
 
 The routed netlist was simulated in shift, with scan_mode and scan_en at 1,
 both resets released and the chain order of the layout. Each chain takes a
-random bit at every clock. The chains are first filled with 684 random bits,
+random bit at every clock. The chains are first filled with 690 random bits,
 the length of the longest chain, and the power is the average over the next
-684 clocks (6,840 ns), so every chain flop shifts random data throughout and
-toggles in half the clocks (50.14% in the dump). The west, cursor and ring
+690 clocks (6,900 ns), so every chain flop shifts random data throughout and
+toggles in half the clocks (50.15% in the dump). The west, cursor and ring
 inputs take random values with every bit, and the SRAMs hold random words.
 clk_hi, clk_vid and clk_ring run at 0.841, 1.683 and 5.0 ns, which adds
 0.01 mW or less at the clock mux. Power is reported from the TT Liberty views
-(0.70 V, 25 C) with the routed parasitics and the shift constraints. A
-second seed gave 10.29 mW.
+(0.70 V, 25 C) with the routed parasitics and the shift constraints. On the
+release 2.0 layout a second seed gave 10.29 mW against 10.32 mW (run 031).
+No second seed was run on the release 2.1 layout.
 
 Every clock gate passes its clock while scan_en is 1, so every register and
 all ten SRAMs are clocked at the shift clock. At a shift clock other than
-100 MHz the dynamic part of 8.91 mW scales with the frequency, and the
+100 MHz the dynamic part of 8.83 mW scales with the frequency, and the
 leakage of 1.40 mW does not.
 
 The figure leaves out the capture clocks and the clocks that change between
@@ -463,31 +485,30 @@ mean arrival is that at the port registers, against which the port budgets
 are timed. The gated sinks are those behind the nine clk_pix gates. The
 first five rows come from the project's clock check in mode hi. The check
 measured mode lo at every corner as well, with the same skews and with
-arrivals from clk_vid 0.9 to 1.3 ps below those from clk_hi. The mean
+arrivals from clk_vid 0.9 to 1.2 ps below those from clk_hi. The mean
 arrivals come from sign-off's clock check.
 
 ==================================== ======== ======== ======== =================================
 Figure                               SS       TT       FF       Source
 ==================================== ======== ======== ======== =================================
-clk_hi to clk_pix root (mux output)  47.2 ps  36.1 ps  30.2 ps  check-clocks, hi, run 028 layout
-clk_hi to any clk_pix sink, longest  261.6 ps 197.5 ps 164.5 ps check-clocks, hi, run 028 layout
-clk_pix skew over every sink         62.9 ps  45.6 ps  38.4 ps  check-clocks, hi, run 028 layout
-clk_pix skew over the gated sinks    62.6 ps  45.6 ps  38.4 ps  check-clocks, hi, run 028 layout
-clk_pix skew over the ungated sinks  60.4 ps  42.5 ps  36.0 ps  check-clocks, hi, run 028 layout
-clk_hi to the port registers, mean   239.7 ps 183.6 ps 153.7 ps sign-off, run 028
-clk_vid to the port registers, mean  238.2 ps 182.4 ps 152.7 ps sign-off, run 028
-clk_ring to its port registers, mean 269.7 ps 209.2 ps 177.4 ps sign-off, run 028
-clk_scan to the port registers, mean 242.9 ps 186.4 ps 156.3 ps sign-off, run 028
+clk_hi to clk_pix root (mux output)  51.2 ps  39.1 ps  32.6 ps  check-clocks, hi, run 033 layout
+clk_hi to any clk_pix sink, longest  268.1 ps 206.5 ps 174.2 ps check-clocks, hi, run 033 layout
+clk_pix skew over every sink         72.0 ps  57.1 ps  50.6 ps  check-clocks, hi, run 033 layout
+clk_pix skew over the gated sinks    72.0 ps  57.1 ps  50.6 ps  check-clocks, hi, run 033 layout
+clk_pix skew over the ungated sinks  65.8 ps  44.6 ps  38.2 ps  check-clocks, hi, run 033 layout
+clk_hi to the port registers, mean   240.9 ps 185.0 ps 155.3 ps sign-off, run 033
+clk_vid to the port registers, mean  239.8 ps 184.1 ps 154.4 ps sign-off, run 033
+clk_ring to its port registers, mean 264.7 ps 204.6 ps 172.9 ps sign-off, run 033
+clk_scan to the port registers, mean 242.2 ps 186.2 ps 156.3 ps sign-off, run 033
 ==================================== ======== ======== ======== =================================
 
-The earliest clk_pix sink at SS is the clock pin of ``u_p0_eotf_g``, at
-198.7 ps, and at TT and FF that of the cursor buffer. The latest at every
-corner is an active copy register of ``u_settings``, at 261.6 ps at SS.
-Sign-off's own skew figure for the same layout is 48.5 ps, and it puts the
-clk_pix port registers within 13.1 ps of their mean at every corner. The
-project's check, which counts the SRAM clock pins among the sinks, measured
-its own 186 port registers within 15.1 ps of their mean of 244.0 ps at SS in
-hi.
+The earliest clk_pix sink at every corner is the clock pin of the cursor
+buffer, at 196.1 ps at SS. The latest at every corner is an active copy
+register of ``u_settings``, at 268.1 ps at SS. Sign-off's own skew figure
+for the same layout is 43.2 ps, and it puts the clk_pix port registers
+within 19.8 ps of their mean at every corner. The project's check, which
+counts the SRAM clock pins among the sinks, measured its own 186 port
+registers within 14.4 ps of their mean of 252.6 ps at SS in hi.
 
 clk_ring arrives later than clk_pix on purpose, because its tree is delayed
 at its root for scan capture (*OVL block specification*, section 4.5). The
@@ -590,12 +611,12 @@ the clock mux. The write_refused bit of revision 2 is an ordinary flop of the
 ring domain and is stitched like the others. The 98 spare flops, two in each
 cluster, are in no chain, and their inputs are tied low. There are 16
 chains, each on one clock tree, listed below from the chain order of the
-routed layout of run 028.
+routed layout of run 033.
 
 ======== ======== ===================== ================= ======================
 Chains   Tree     Flops a chain         scan_in, scan_out Port timing
 ======== ======== ===================== ================= ======================
-0 to 11  clk_pix  681 to 684            bits 0 to 11      against the pixel tree
+0 to 11  clk_pix  686 to 690            bits 0 to 11      against the pixel tree
 12 to 15 clk_ring 636 to 637            bits 12 to 15     against the ring tree
 ======== ======== ===================== ================= ======================
 
@@ -607,29 +628,30 @@ register and the cursor buffer are clocked while the chains shift. The scan
 inputs have an input delay of 40% and the scan outputs an output delay of 45%
 of the clk_scan period.
 
-The chain order is written by the flow to
-``build/flow/ovl/scan_chains.tsv``. The chains are stitched by location, so
-the order belongs to the layout, and the pattern generator must take the
-table of the layout that it tests. The chains of release 1.2, whose ECO
-layout had its spare flop in chain 13, are not those of release 2.0. The
-table has one row per flop: chain, clock, position from scan_in, instance and
-whether the flop holds its bit inverted. ASAP7's SDFHx1 has only an inverted
-output, so a chain may invert between scan_in and scan_out, and the pattern
-generator must take the polarity of each position from that file. The scan
-shift simulation (``make sim_scan_shift``) shifts a pattern through every
-chain of the routed netlist in that order, and it passed on the run 028
-layout, with 10,740 flops in 16 chains. The power in shift is given in
-section 4.5.
+The chain order is written by the flow to ``build/flow/ovl/scan_chains.tsv``.
+The chains are stitched by location, so the order belongs to the layout, and
+the pattern generator must take the table of the layout that it tests. The
+chains of release 1.2, whose ECO layout had its spare flop in chain 13, and
+those of release 2.0 are not those of release 2.1. The table has one row per
+flop: chain, clock, position from scan_in, instance and whether the flop
+holds its bit inverted. ASAP7's SDFHx1 has only an inverted output, so a
+chain may invert between scan_in and scan_out, and the pattern generator must
+take the polarity of each position from that file. The scan shift simulation
+(``make sim_scan_shift``) shifts a pattern through every chain of the routed
+netlist in that order, and it passed on the run 033 layout, with 10,804 flops
+in 16 chains. The power in shift is given in section 4.5.
 
 Capture, with scan_mode at 1 and scan_en at 0, is not one of the three modes
-that sign-off times. Its constraints are ``constraints/ovl_capture.sdc``, the
-flow repairs its hold after the clock tree, and ``make check-capture`` times
-the routed layout in capture at SS and FF, with ``HI_PERIOD_PS`` at 841. clk_scan then clocks both trees,
-so the copies from the ring side to the pixel side are paths of one clock.
-The ring tree is delayed at its root to lag the pixel tree for them
-(*OVL block specification*, section 4.5). In capture every clock gate follows
-its enable, so the pattern generator must model the gates (listed in the *OVL
-block specification*, section 4.6) to know which registers capture.
+that sign-off times. Its constraints are ``constraints/ovl_capture.sdc``. The
+flow repairs the hold of the paths between the two trees after the clock tree
+and again on the routed layout's extraction, and ``make check-capture`` times
+every capture path of the routed layout at SS and FF, with ``HI_PERIOD_PS``
+at 841. clk_scan then clocks both trees, so the copies from the ring side to
+the pixel side are paths of one clock. The ring tree is delayed at its root
+to lag the pixel tree for them (*OVL block specification*, section 4.5). In
+capture every clock gate follows its enable, so the pattern generator must
+model the gates (listed in the *OVL block specification*, section 4.6) to
+know which registers capture.
 
 8 Port budgets and the ring
 ===========================
@@ -662,7 +684,7 @@ east output valid after the clk_pix edge, at most 518.6 ps       462.5 ps
 A west input, for example, must arrive at the pin no later than 377.2 ps
 after the clk_pix edge at the port registers in mode hi at 1.06 GHz, and no
 later than 336.4 ps at 1.188 GHz. Seen from the clk_hi pin, that edge comes
-later by the mean arrival of the port registers, 239.7 ps at SS
+later by the mean arrival of the port registers, 240.9 ps at SS
 (section 5.3). An east output is valid at the pin at most 518.6 ps after the
 clk_pix edge at the port registers at 1.06 GHz and 462.5 ps at 1.188 GHz,
 which leaves the output formatter 424.4 or 378.5 ps before its own capture
