@@ -83,8 +83,7 @@ between the two extractions here, which run 032 measured at up to 3.5 ps.
 The release 2.1 layout is set against the release 2.0 layout below. Setup
 and hold are sign-off's worst over every path group of each mode and corner.
 The clock figures are the project's own check in hi, which counts the SRAM
-clock pins among the sinks, and sign-off's port skew and clock slew follow
-them. Power is sign-off's over each grade's window. Own power is the total
+clock pins among the sinks, and sign-off's clock figures follow them. Power is sign-off's over each grade's window. Own power is the total
 with the macro settings of the limits.
 
 ========================================  ===========================  ===========================
@@ -99,7 +98,7 @@ hold hi, lo, shift SS / TT / FF, both     +25.1 / +14.9 / +6.4         +18.5 / +
 own clk_pix skew SS / TT / FF             62.9 / 45.6 / 38.4           72.0 / 57.1 / 50.6
 own insertion, hi SS                      261.6                        268.1
 own port registers from mean, hi SS       15.1                         14.4
-sign-off port skew, clk_pix, hi SS        13.1                         19.8
+sign-off skew / port skew / latency       48.5 / 26.8 / 269.7          43.2 / 19.8 / 264.7
 sign-off clock pin slew, TT               35.1                         35.1
 power_mw / logic, 943 ps, mW              60.35 / 27.42                60.38 / 27.46
 power_mw / logic, 841 ps, mW              67.81 / 30.67                67.84 / 30.72
@@ -128,7 +127,8 @@ at 943 ps, the hold buffers draw 0.12 mW less and the other logic cells
 new gain register copies. Both grades stay within their power goals.
 
 The own skew over every sink rose from 62.9 to 72.0 ps at SS, within the
-80 ps limit. Its earliest sink is the cursor buffer's clock pin at 196.1 ps
+80 ps limit, while sign-off's skew, which leaves the SRAM clock pins out,
+fell from 48.5 to 43.2 ps. Its earliest sink is the cursor buffer's clock pin at 196.1 ps
 and its latest a settings register at 268.1 ps. The cursor buffer's inputs
 need no hold buffer on this layout. This was not traced further.
 
