@@ -138,6 +138,11 @@ at 4 ps for that offset (``flow/eco.tcl``); it placed 45 buffers in trial G.
 In trial H a second routed stage repairs capture (``flow/eco_capture.tcl``)
 in place of the capture margin.
 
+Power was measured on trials G and H, whose changes were kept. Summed from
+sign-off's power tables, trial G draws 27.50 mW of logic at 943 ps and
+30.76 mW at 841 ps, against 27.42 and 30.67 mW in run 028. Trial H's figures
+are those of run 033.
+
 6 Breakdown of trial H
 ======================
 
