@@ -34,3 +34,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 031,power,not run,not run,not run,not run,not run,24279,62367,"scan shift power of the run 028 layout, make power-shift: 10.32 mW at TT and clk_scan 100 MHz over 684 clocks of random shift after a random fill, 4.01 mW SRAMs (Liberty), 6.30 mW logic, chain flops toggling 50.14% of clocks; second seed 10.29 mW; power-shift-fault failed all six broken inputs"
 032,gds,15.0,0.0,4.0,0,0,24134,60659,"hold buffers and remapped cells of run 028 traced (1,402 of 2,084 buffers not needed once routed, 7,515 cells changed by the global-route repair on paths that met); trials A to H: gain register copy per channel (placed -46.2 ps), hold repairs pad only misses, repairs change failing paths only, capture only between trees, placement repair below -4% (placed -20.4 ps), routed hold repairs at 4 ps; trial H 797 hold buffers, hold at FF +4.0 ps by the flow; trials D to F missed hold, C to G not kept"
 033,signoff,17.5,0.0,1.9,0,0,24134,60659,"release 2.1 candidate, trial H of run 032 built from commit 012357b: both SIGNOFF PASS with --record, 60.38/27.46 mW and 67.84/30.72 mW, setup +119.5 and +17.5 ps, hold +1.9 ps, 797 hold buffers, 59,630 routed cells, placed -20.4 ps, own skew 72.0 ps, every own check passed"
+034,signoff,17.5,0.0,1.9,0,0,24134,60659,"release 2.1: make signoff RELEASE=1 on a clean checkout of a78c39f (46 min), ovl and ovl_1188 both SIGNOFF PASS under the release bars with record 22 of 22, every own check passed, DEF equal to run 033; CI from a fresh clone passed in 5 min 56 s"
