@@ -3,7 +3,7 @@
 # ============================================================================
 
 EQUIVALENCE     = eqcheck
-EQUIV_DIR       = build/equiv
+EQUIV_DIR       = build/equiv/$(LAYOUT_NAME)
 EQUIV_DATABASE  = $(BUILD_DIR)/3_2_detail_place.odb
 EQUIV_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
 
@@ -46,7 +46,7 @@ equiv: $$(EQUIV_DATABASE)
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
-	@cp -r $(BUILD_DIR)/1_stages $(EQUIV_DIR)/in/stages
+	@cp -r $(SYNTH_DIR)/1_stages $(EQUIV_DIR)/in/stages
 	@sed "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" tools/equiv/ovl.yaml > $(EQUIV_DIR)/ovl.yaml
 	@cd "$$(cd $(EQUIV_DIR) && pwd -P)" && $(EQUIVALENCE) --config ovl.yaml > run.log 2>&1; \
 	    status=$$?; \

@@ -52,7 +52,7 @@ synth-units: $(UNITS_TABLE)
 
 # A constraint that matches nothing (SDC-002) fails the run, because the
 # kept modules would then time another design than the flow's.
-$(UNITS_TABLE): $$(RTL_FILES) $$(SDC_FILES) $$(BUILD_DIR)/1_synth.v \
+$(UNITS_TABLE): $$(RTL_FILES) $$(SDC_FILES) $$(SYNTH_DIR)/1_synth.v \
                 tools/synth_units.tcl tools/cells_by_unit.py
 	@mkdir -p $(UNITS_REPORT_DIR)
 	@echo "== synth_units"
@@ -61,6 +61,6 @@ $(UNITS_TABLE): $$(RTL_FILES) $$(SDC_FILES) $$(BUILD_DIR)/1_synth.v \
 	@if grep 'SDC-002' $(UNITS_DIR)/synth_units.log; then exit 1; fi
 	@python3 tools/cells_by_unit.py $(UNITS_REPORT_DIR)/synth_cells.tsv \
 	    $(UNITS_REPORT_DIR)/synth_cells.txt $(UNITS_REPORT_DIR)/synth_results.txt \
-	    $(BUILD_DIR)/reports/synth_cells.txt $@
+	    $(SYNTH_DIR)/reports/synth_cells.txt $@
 
 .DEFAULT_GOAL := $(flow_default_goal)
