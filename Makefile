@@ -7,8 +7,22 @@ include tools/equiv.mk
 -include tests/tests.mk checks/checks.mk
 
 DESIGN        = ovl
-BUILD_DIR     = build/flow/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Two outlines of the one synthesized netlist: base, 337.5 x 135.0 um, and
+# compact, 305.1 x 122.04 um. Synthesis runs once, into the base's folder, and
+# every stage from the floorplan on builds the outline that OUTLINE names in
+# a folder of its own, named after its layout. The module is ovl in both.
+OUTLINES            = base compact
+OUTLINE            ?= base
+LAYOUT_NAME_base    = ovl
+LAYOUT_NAME_compact = ovl_compact
+LAYOUT_NAME         = $(LAYOUT_NAME_$(OUTLINE))
+ifeq ($(LAYOUT_NAME),)
+$(error OUTLINE is one of $(OUTLINES), not '$(OUTLINE)')
+endif
+SYNTH_DIR     = build/flow/$(DESIGN)
+BUILD_DIR     = build/flow/$(LAYOUT_NAME)
 
 RTL_FILES     = $(wildcard rtl/*.sv)
 SDC_FILE      = constraints/ovl_hi.sdc
@@ -19,26 +33,27 @@ SETTINGS      = flow/settings.tcl tools/layout_hooks.tcl
 # off at both grades.
 HI_PERIOD_PS ?= 841
 
-export PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FILE THREADS HI_PERIOD_PS
+export PLATFORM_DIR BUILD_DIR SYNTH_DIR OUTLINE RTL_FILES SDC_FILE THREADS HI_PERIOD_PS
 
 # Each step keeps its log beside its results and fails with its last lines.
+# A third argument names another folder than the outline's.
 define run_step
-	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
-	@echo "== $(1)"
-	@$(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	@mkdir -p $(or $(3),$(BUILD_DIR))/reports $(or $(3),$(BUILD_DIR))/logs
+	@echo "== $(1)$(if $(3),, ($(OUTLINE)))"
+	@$(2) > $(or $(3),$(BUILD_DIR))/logs/$(1).log 2>&1 || { tail -n 30 $(or $(3),$(BUILD_DIR))/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place picture spares-picture routed-picture clean
+.PHONY: synth floorplan place review picture spares-picture routed-picture clean
 .PHONY: cts route final gds views signoff hold-breakdown
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synth: $(BUILD_DIR)/1_synth.v
+synth: $(SYNTH_DIR)/1_synth.v
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
-	$(call run_step,1_synth,$(SYNTHESIS_RUN))
+$(SYNTH_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	$(call run_step,1_synth,BUILD_DIR=$(SYNTH_DIR) $(SYNTHESIS_RUN),$(SYNTH_DIR))
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -46,7 +61,7 @@ $(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 
 floorplan: $(BUILD_DIR)/2_3_pdn.odb
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(SETTINGS)
+$(BUILD_DIR)/2_1_floorplan.odb: $(SYNTH_DIR)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(SETTINGS)
 	$(call run_step,2_1_floorplan,$(LAYOUT_RUN) flow/floorplan.tcl)
 
 $(BUILD_DIR)/2_2_pins.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/pins.tcl $(SETTINGS)
@@ -68,19 +83,26 @@ $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_3_pdn.odb flow/place.tcl flow/
 $(BUILD_DIR)/3_2_detail_place.odb: $(BUILD_DIR)/3_1_global_place.odb flow/spares.tcl $(SETTINGS)
 	$(call run_step,3_2_spares,$(LAYOUT_RUN) flow/spares.tcl)
 
-picture: runs/ovl_placed.png
+picture: runs/$(LAYOUT_NAME)_placed.png
 
-runs/ovl_placed.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
+runs/$(LAYOUT_NAME)_placed.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
 	$(call run_step,picture,DEF_FILE=$(BUILD_DIR)/3_2_detail_place.def IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/placed.png $(PICTURE_RUN) flow/picture.tcl)
 	$(PICTURE_SCALE) $(BUILD_DIR)/placed.png $@
 
 # The placed layout with its spare clusters highlighted
-spares-picture: runs/ovl_spares.png
+spares-picture: runs/$(LAYOUT_NAME)_spares.png
 
-runs/ovl_spares.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
+runs/$(LAYOUT_NAME)_spares.png: $(BUILD_DIR)/3_2_detail_place.odb flow/picture.tcl
 	$(call run_step,spares_picture,HIGHLIGHT='spare_*' DEF_FILE=$(BUILD_DIR)/3_2_detail_place.def \
 	    IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/spares.png $(PICTURE_RUN) flow/picture.tcl)
 	$(PICTURE_SCALE) $(BUILD_DIR)/spares.png $@
+
+# The placed layout on global routes, before the clock tree: placed timing,
+# overflow and congestion map, and timing on the global routes
+review: $(BUILD_DIR)/reports/review_setup.rpt
+
+$(BUILD_DIR)/reports/review_setup.rpt: $(BUILD_DIR)/3_2_detail_place.odb flow/review.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_step,3_3_review,$(LAYOUT_RUN) flow/review.tcl)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -188,9 +210,9 @@ gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 	$(call run_step,6_gds,$(GDS_RUN) flow/gds.py)
 
-routed-picture: runs/ovl_routed.png
+routed-picture: runs/$(LAYOUT_NAME)_routed.png
 
-runs/ovl_routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+runs/$(LAYOUT_NAME)_routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	$(call run_step,routed_picture,DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/routed.png $(PICTURE_RUN) flow/picture.tcl)
 	$(PICTURE_SCALE) $(BUILD_DIR)/routed.png $@
 
@@ -264,7 +286,7 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%: gds views
 signoff: gds views
 	$(MAKE) -j 2 --output-sync=target $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 	$(MAKE) sim_checks equiv check-floorplan check-cells
-	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv_tree
+	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv/$(LAYOUT_NAME)_tree
 	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 	$(MAKE) check-capture
 	$(MAKE) check-cells-stages

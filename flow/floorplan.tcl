@@ -13,7 +13,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_slow_libraries
-read_verilog $build_dir/1_synth.v
+read_verilog $synth_dir/1_synth.v
 link_design $design
 read_constraints
 source $platform_dir/setRC.tcl

@@ -21,8 +21,9 @@ keep_clock_cells
 # gates stand in a row just below them.
 proc place_in_row {pattern x_middle y} {
     set block [ord::get_db_block]
+    set block_insts [$block getInsts]
     set cells {}
-    foreach inst [$block getInsts] {
+    foreach inst $block_insts {
         if {[string match $pattern [$inst getName]]} {
             lappend cells $inst
         }
@@ -40,10 +41,25 @@ proc place_in_row {pattern x_middle y} {
     }
     set left  [[$row getBBox] xMin]
     set x     [expr {$left + ($x_middle - $width / 2 - $left) / $site * $site}]
+    # A cell that would overlap a tap cell of the row moves east of it.
+    set row_y [[$row getBBox] yMin]
+    set taps  {}
+    foreach inst $block_insts {
+        if {[[$inst getMaster] getName] eq $::tap_cell && [lindex [$inst getLocation] 1] == $row_y} {
+            lappend taps [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
     foreach inst $cells {
+        set cell_width [[$inst getMaster] getWidth]
+        foreach tap [lsort -integer -index 0 $taps] {
+            lassign $tap tap_left tap_right
+            if {$x < $tap_right && $x + $cell_width > $tap_left} {
+                set x [expr {$tap_right + $site}]
+            }
+        }
         place_inst -name [$inst getName] -status FIRM -orientation [$row getOrient] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [[$row getBBox] yMin]]]
-        incr x [expr {[[$inst getMaster] getWidth] + $site}]
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $row_y]]
+        incr x [expr {$cell_width + $site}]
     }
 }
 

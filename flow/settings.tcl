@@ -5,6 +5,8 @@
 set design        ovl
 set platform_dir  $env(PLATFORM_DIR)
 set build_dir     $env(BUILD_DIR)
+set synth_dir     [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : $env(BUILD_DIR)}]
+set outline       [expr {[info exists env(OUTLINE)] ? $env(OUTLINE) : "base"}]
 set sdc_file      $env(SDC_FILE)
 set flow_dir      [file dirname [file normalize [info script]]]
 
@@ -397,3 +399,28 @@ foreach vt {L SL} {
 # worst slack where that is lower. Fill and decap cells all go to LVT.
 set vt_thresholds       {150 100 70 50 35 25}
 set vt_floor            15
+
+# ----------------------------------------------------------------------------
+# Outlines
+# ----------------------------------------------------------------------------
+
+# Both outlines take the one synthesized netlist, and each builds its stages
+# from the floorplan on in a folder of its own. The settings above are the
+# base outline's, 337.5 x 135.0 um. The compact outline, 305.1 x 122.04 um, is
+# the smallest 2.5:1 rectangle on the row and site grid whose area for global
+# placement (core less macros, halos and the pin channels' blockage) takes the
+# routed cells of the base layout at 65% or less. Its macro row and channels
+# follow from the same rules, its pins are placed afresh within their edges'
+# regions, and its placement density follows from its cover.
+switch -- $outline {
+    base {
+    }
+    compact {
+        set frozen_die_height 122.04
+        set pin_table         ""
+        set place_density     0.70
+    }
+    default {
+        error "settings: unknown outline $outline"
+    }
+}
