@@ -273,28 +273,59 @@ SIGNOFF_DIR   = build/signoff
 # RELEASE=1 applies sign-off's release bars, under which nothing may be open.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
-# The two runs go side by side, seven threads each, and each prints its
-# report when it ends. Two runs with a third beside them took at most 42 GB.
-SIGNOFF_CONFIGS = ovl ovl_1188
-SIGNOFF_THREADS = 7
+# Sign-off configurations by outline, named after the layout and the grade
+SIGNOFF_CONFIGS_base    = ovl ovl_1188
+SIGNOFF_CONFIGS_compact = ovl_compact ovl_compact_1188
+SIGNOFF_CONFIGS         = $(SIGNOFF_CONFIGS_$(OUTLINE))
+SIGNOFF_THREADS         = 7
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+# Each run records its peak memory, summed over its processes, and its time
+# beside its folder (build/signoff/NAME.usage). The two runs of an outline go
+# side by side only where their peaks in the table of measured runs leave at
+# least the margin below on this machine, and one at a time otherwise, or
+# where a peak has not been measured.
+SIGNOFF_PEAKS           = runs/signoff_memory.tsv
+SIGNOFF_MARGIN_GB       = 6
 
-$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%: gds views
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
+.PHONY: signoff-runs layouts all
 
-signoff: gds views
-	$(MAKE) -j 2 --output-sync=target $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-	$(MAKE) sim_checks equiv check-floorplan check-cells
-	$(MAKE) equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv/$(LAYOUT_NAME)_tree
-	$(MAKE) check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
-	$(MAKE) check-capture
-	$(MAKE) check-cells-stages
-	$(MAKE) check-views
-	$(MAKE) power-lo power-idle power-shift
-	$(MAKE) check-settings
-	$(MAKE) -j 4 THREADS=2 hold-breakdown
+signoff-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	python3 flow/measure.py --label $* --out $(SIGNOFF_DIR)/$*.usage -- \
+	    $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
+
+signoff-runs:
+	@memory=$$(awk '/^MemTotal:/ {printf "%.1f", $$2 / 1048576}' /proc/meminfo); \
+	for outline in $(OUTLINES); do \
+	    case $$outline in base) set -- $(SIGNOFF_CONFIGS_base);; compact) set -- $(SIGNOFF_CONFIGS_compact);; esac; \
+	    first=$$(awk -v run=$$1 '$$1 == run {print $$2}' $(SIGNOFF_PEAKS)); \
+	    second=$$(awk -v run=$$2 '$$1 == run {print $$2}' $(SIGNOFF_PEAKS)); \
+	    if [ -n "$$first" ] && [ -n "$$second" ] && \
+	       awk -v a=$$first -v b=$$second -v m=$$memory -v k=$(SIGNOFF_MARGIN_GB) 'BEGIN {exit !(a + b + k <= m)}'; then \
+	        echo "== sign-off of $$1 and $$2 side by side: peaks $$first + $$second GB, machine $$memory GB"; \
+	        $(MAKE) -j 2 --output-sync=target signoff-$$1 signoff-$$2 || exit 1; \
+	    else \
+	        echo "== sign-off of $$1, then $$2: peaks '$$first' + '$$second' GB, machine $$memory GB"; \
+	        $(MAKE) signoff-$$1 || exit 1; \
+	        $(MAKE) signoff-$$2 || exit 1; \
+	    fi; \
+	done
+	@cat $(foreach config,$(SIGNOFF_CONFIGS_base) $(SIGNOFF_CONFIGS_compact),$(SIGNOFF_DIR)/$(config).usage) | sort -u -r
+
+# Both layouts with their views, then the four sign-offs, then the project's
+# own checks of the design and of each layout.
+layouts:
+	$(foreach outline,$(OUTLINES),$(MAKE) OUTLINE=$(outline) final gds views &&) true
+
+all: layouts
+
+signoff: layouts
+	$(MAKE) signoff-runs
+	$(MAKE) check-design
+	$(foreach outline,$(OUTLINES),$(MAKE) OUTLINE=$(outline) check-layout &&) true
+	$(foreach outline,$(OUTLINES),$(MAKE) OUTLINE=$(outline) -j 4 THREADS=2 hold-breakdown &&) true
 
 clean:
 	rm -rf $(BUILD_DIR)
 
+.DEFAULT_GOAL := all

@@ -418,7 +418,7 @@ switch -- $outline {
     compact {
         set frozen_die_height 122.04
         set pin_table         ""
-        set place_density     0.70
+        set place_density     0.78
     }
     default {
         error "settings: unknown outline $outline"
