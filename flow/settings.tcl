@@ -178,6 +178,7 @@ set horizontal_pin_layers  {M4 M6}
 set vertical_pin_layers    {M5 M7}
 set pin_pitch              0.5
 set pin_table              $flow_dir/pins_release_1_0.tsv
+set pin_table_mapped       0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -410,15 +411,20 @@ set vt_floor            15
 # the smallest 2.5:1 rectangle on the row and site grid whose area for global
 # placement (core less macros, halos and the pin channels' blockage) takes the
 # routed cells of the base layout at 65% or less. Its macro row and channels
-# follow from the same rules, its pins are placed afresh within their edges'
-# regions, and its placement density follows from its cover.
+# follow from the same rules, and its pins keep the base's edge, layer and
+# order, spread over the compact edges. At a density of 0.70,
+# global placement left cells over the last curve SRAM, which legalization
+# then moved up to 11 um, so the compact places at 0.78. The gaps between
+# back-to-back SRAMs leave a strip of 4.3 um clear of halos and clearance,
+# 15% of a tile, where the logic in those gaps needs spares too.
 switch -- $outline {
     base {
     }
     compact {
         set frozen_die_height 122.04
-        set pin_table         ""
+        set pin_table_mapped  1
         set place_density     0.78
+        set spare_min_free    0.10
     }
     default {
         error "settings: unknown outline $outline"
