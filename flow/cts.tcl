@@ -249,6 +249,11 @@ foreach pin [get_pins *u_macro/$sram_clock_pin] {
             -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
         estimate_parasitics -placement
     }
+    set lead [expr {[mean_clock_arrival clk_pix] - [get_property $pin arrival_max_rise]}]
+    if {$lead > $sram_clock_lead} {
+        error [format "cts: %s still leads the registers by %.1f ps at SS after %d delay buffers" \
+            [get_full_name $pin] $lead $sram_delay_limit]
+    }
 }
 
 # ----------------------------------------------------------------------------
