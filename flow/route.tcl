@@ -19,7 +19,8 @@ file mkdir $report_dir
 # Global route
 # ----------------------------------------------------------------------------
 
-# An overflow stops the stage here.
+# Overflow left after the router's iterations is reported, and detailed
+# routing resolves it.
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
