@@ -48,14 +48,17 @@ bank that is not shown before the bank select is flipped (section "Gamma").
 The ports, the ring protocol, the register map and every rule that is visible
 at the ports are given in the *OVL interface specification*. The review of this
 plan is kept in the *OVL design review*, and the cases that it found are cited
-here as R1 to R20, S1 to S4, C1 to C5, P1 to P5, E1 to E5 and G1 to G4.
+here as R1 to R20, S1 to S4, C1 to C5, P1 to P5, E1 to E5, G1 to G5 and D1
+to D4.
 
 The RTL was frozen for release 1.0, and a later change to it needs a reason
 from a report, a review or a failing test. The outline in section 9 was fixed
 at the freeze from the area of the trial netlist, and every release since
 keeps it. Release 2.0 is revision 2 of the block, with the write_refused bit
 of STATUS (section 12.5), and it is closed at the hi period of the 1.188 GHz
-grade.
+grade. Release 3.0 lays out the netlist of release 2.1 a second time, in a
+compact outline 18% smaller for a cost-down chip (section 14), and the base
+outline keeps its layout of release 2.1.
 
 The design has one sizing parameter.
 
@@ -787,6 +790,9 @@ typical (240 ps derated) and the macro power in section 10.
 
 9 Floorplan
 ===========
+
+This section gives the base outline, which every release keeps. The compact
+outline of release 3.0 is derived from it in section 14.
 
 9.1 Outline
 -----------
@@ -1713,3 +1719,246 @@ section 4.4). The floorplan, cell, capture, view and equivalence checks and
 the scan shift simulation passed on the run 028 layout. The switching,
 four-state reset, gated reset, cursor copy and latency simulations, which
 run on the RTL, passed as well.
+
+14 Compact outline
+==================
+
+14.1 Derivation
+---------------
+
+Release 3.0 adds a second layout of the block for a cost-down chip, which
+places two of them, one for each display pipe, and asks for the smallest
+outline in which the block closes. The compact layout takes the synthesized
+netlist of release 2.1 and its function unchanged (revision 2, ID
+0x4F564C02, latency 32), and it is signed off at both grades (section 14.8).
+The base outline of section 9 keeps its layout of release 2.1. Both layouts
+are built from one checkout, and ``OUTLINE`` (base or compact) selects the
+outline that the stages from the floorplan on build. The module is ``ovl``
+in both.
+
+The compact floorplan comes from the same scripts and rules as the base's.
+The outline settings of the flow set only three values apart for it: the
+die height of 122.04 um, no pin table, so that the pins are placed afresh
+within their edge regions, and a placement density of 0.78. Every other
+position in sections 14.2 to 14.7 follows from the core and the macros by
+the queries of the floorplan, pin, power grid, placement and spare stages.
+
+The outline is sized by the area that global placement can use, the core
+less the macros, their 2 um halos and the soft placement blockage of the
+four pin channels. The routed cells of release 2.1, 9,729 um2 with the
+spares as sign-off measured them in run 033, may cover at most 65% of that
+area. In the base that area is
+23,271 um2, and those cells cover 41.8% of it at a density setting of 0.60.
+The macros, halos and channel blockages take 20,268.6 um2 of the core in
+both outlines, because the macros, the channels and the halos keep their
+sizes and the parts of the halos outside the core are left out. That area
+is made up as follows.
+
+=============================== ============ ====================================
+Item                            Area (um2)   Basis
+=============================== ============ ====================================
+curve SRAMs                     12,640.3     9 of 16.72 x 84.00 um
+cursor SRAM                     1,556.1      33.25 x 46.80 um
+halos inside the core           3,390.6      2 um around every macro
+pin channels beyond the halos   2,681.6      4 channels of 7.95 or 8.01 x 84.00 um
+total                           20,268.6
+=============================== ============ ====================================
+
+The die keeps the 2.5:1 aspect, the 2.16 um margin between core and die on
+every side and the row and site grid of the base. The die width is 2.5
+times the die height, so the core width is a whole number of 0.054 um sites
+only for an even number of 0.270 um rows. The smallest even row count whose
+placement area takes the routed cells at 65% or less is 436, as the next
+table shows.
+
+========== ================== ================== =============== =========
+Rows       Die (um)           Core (um)          Placement area  Cover
+========== ================== ================== =============== =========
+434        303.75 x 121.50    299.43 x 117.18    14,818.6 um2    65.7%
+436        305.10 x 122.04    300.78 x 117.72    15,139.2 um2    64.3%
+484, base  337.50 x 135.00    333.18 x 130.68    23,271.3 um2    41.8%
+========== ================== ================== =============== =========
+
+The outline of the compact layout is given below.
+
+==================== ==================== =============================================
+Item                 Size                 Derivation
+==================== ==================== =============================================
+die                  305.100 x 122.040 um core plus 2 x 2.16 um, 2.5:1
+die area             37,234.4 um2         81.7% of the base's 45,562.5 um2
+core                 300.780 x 117.720 um 436 rows of 0.270 um, 5,570 sites
+core area            35,407.8 um2
+placement area       15,139.2 um2         core less 20,268.6 um2
+starting utilization 63.5%                22,480.5 um2 of synthesized cells and macros
+                                          (51.6% in the base)
+==================== ==================== =============================================
+
+The routed cells and macros of release 2.1, 23,925 um2, fill 67.6% of the
+compact core, against 55.0% of the base's. The die area of 37,234.4 um2 is
+the die area goal of both compact sign-off configurations.
+
+14.2 Macro row
+--------------
+
+The macros keep the arrangement and the rules of section 9.2. The cursor
+buffer takes the north-east corner of the core in R0. Its origin is set on
+the site grid in x and on the M4 track pitch in y, so it stands 0.014 um
+inside the east and 0.024 um inside the north core edge. The row of curve
+SRAMs starts at the west edge of the core and ends 12 um short of the cursor
+buffer. The row's five units (four pairs and the ninth macro) take
+198.48 um, and the 57.04 um left over is shared out between the four gaps.
+The macro origins are then set on the site grid, which gives the positions
+below. The base's positions are listed beside them.
+
+=============== =========== ================= ================= ===============================
+Instance        Orientation x (um), compact   x (um), base      Pin edge
+=============== =========== ================= ================= ===============================
+u_p0_eotf_r     MY          2.16 to 18.88     2.16 to 18.88     east, channel to u_p0_eotf_g
+u_p0_eotf_g     R0          30.83 to 47.55    30.83 to 47.55    west
+u_p0_eotf_b     MY          61.83 to 78.55    69.93 to 86.65    east, channel to u_p1_eotf_r
+u_p1_eotf_r     R0          90.56 to 107.28   98.66 to 115.38   west
+u_p1_eotf_g     MY          121.55 to 138.27  137.75 to 154.47  east, channel to u_p1_eotf_b
+u_p1_eotf_b     R0          150.23 to 166.95  166.43 to 183.15  west
+u_oetf_r        MY          181.22 to 197.94  205.52 to 222.24  east, channel to u_oetf_g
+u_oetf_g        R0          209.95 to 226.67  234.25 to 250.97  west
+u_oetf_b        MY          240.95 to 257.67  273.35 to 290.07  east, open to the output logic
+u_cursor_buffer R0          269.68 to 302.93  302.08 to 335.33  west
+=============== =========== ================= ================= ===============================
+
+Every curve SRAM spans y = 2.16 to 86.16 um, as in the base. The cursor
+buffer spans y = 73.06 to 119.86 um, against 86.02 to 132.82 um in the base.
+The gaps between back-to-back macro edges are 14.28 um wide, against
+22.38 um in the base. The pin channels are 11.95 and 12.01 um wide in both
+outlines. The row ends at x = 257.67 um, 12.01 um short of the cursor buffer,
+so the area east of the ninth macro and below the cursor buffer, which
+holds the output logic and the east output register, keeps the base's width
+of 45.27 um.
+
+14.3 Logic band and clock root
+------------------------------
+
+The logic band runs above the row, from y = 88.16 um to the top of the core
+at 119.88 um, 31.72 um high against 44.68 um in the base. The placement stage
+puts the glitch-free mux and the ring root cell in the row at the band's
+middle height, centred on the core's middle at x = 152.55 um, and the clock
+gates of clk_pix two rows below. A cell that would overlap a tap cell of its
+row is placed east of it. In the placed layout the mux cells stand in the
+row at y = 103.95 um, from x = 148.23 to 157.03 um, and the pixel root cell
+``u_clock_mux.u_pix_root`` at x = 155.30 um. The root row lies 18.1 um below
+the north clock pins, against 24.6 um in the base. The clock gates stand in
+the row at y = 103.41 um, and the cursor buffer's own gate at x = 266.06 um,
+y = 119.61 um, beside the macro's clock pin.
+
+14.4 Pins
+---------
+
+Every signal pin keeps its edge, and each edge keeps the base's pair of
+layers and pin shapes. The base takes its pins from release 1.0's
+table. The compact layout has no table, and the pin placer places the pins
+within the regions that the pin stage derives from the macros, as listed
+below.
+
+====== ====== ================ ================================= =================================
+Edge   Pins   Layers           Region                            Span of the pins
+====== ====== ================ ================================= =================================
+west   159    M4 (99), M6 (60) y = 88.16 to 119.88 um, the band  y = 90.68 to 119.70 um
+east   34     M4 (21), M6 (13) y = 2.16 to 71.06 um, below the   y = 11.54 to 71.00 um
+                               cursor buffer's halo
+north  109    M5 (66), M7 (43) ring x = 115.55 to 150.55 um,     x = 115.60 to 171.04 um
+                               clock x = 151.05 to 154.05 um,
+                               scan x = 154.55 to 171.05 um
+south  0
+====== ====== ================ ================================= =================================
+
+The base's pins span y = 88.57 to 132.35 um on the west edge, y = 56.85 to
+83.98 um on the east edge and x = 131.77 to 187.16 um on the north edge. The
+six pins that feed the glitch-free mux (clk_hi, clk_sel, clk_vid,
+scan_mode, clk_scan and rst_pix_n) are placed as one ordered group and stand
+in that order on M5 at x = 153.56 to 154.04 um, 1.0 to 1.5 um east of the
+die's centre line. clk_ring and rst_ring_n stand on M7 at x = 150.54 and
+147.09 um. The placer keeps no other order. Along each edge the order of the
+other pins differs from the base, and 137 of the 302 pins lie on the other
+layer of their edge's pair.
+
+14.5 Power grid
+---------------
+
+The power grid keeps the layers, widths, pitches and offsets of section 10,
+and its straps are counted again over the compact core. The straps of each
+net are counted below from the compact layout's power grid.
+
+============================ ================ ================
+Straps of each net           Base             Compact
+============================ ================ ================
+M5, core, 5.40 um pitch      62               56
+M5, over each curve SRAM     6                6
+M5, over the cursor buffer   12               12
+M6, 5.40 um pitch            25               22
+M7, 10.80 um pitch           31               28
+M8, 16.20 um pitch           8                7 of VDD, 8 of VSS
+M9, 16.20 um pitch           21               19
+============================ ================ ================
+
+The block's supply pins are its 38 M9 straps. The VSS straps start at
+x = 5.36 um and the VDD straps at x = 8.56 um, each 1.6 um wide and repeated
+every 16.2 um, as in the base. The VDD straps run from y = 2.15 to
+119.89 um. The top M8 strap is a VSS strap at y = 119.56 um, which reaches
+0.48 um past the core's north edge, so the VSS straps run up to y =
+120.36 um. Every curve SRAM stands at the base's height and lies under one
+M9 strap and five M8 straps of each net, as in the base. The static IR drop
+limit of section 10 and its macro powers apply unchanged.
+
+14.6 Spare cells
+----------------
+
+The clusters keep the cells, the pitch and the rules of section 12. The
+compact core is cut into 11 columns of 27.34 um and 4 rows of 29.43 um, and
+the tiles over the ring node into four. The compact layout holds 23
+clusters with 483 cells, against 49 with 1,029 cells in the base (run 033
+layout). Eleven stand at the full pitch, seven of them in the logic band and
+four east of the ninth curve SRAM below the cursor buffer, and twelve at
+half pitch over the ring node, at x = 118.0 to 186.4 um in two rows at
+y = 97.95 and 112.67 um (run 035). No cluster stands in the row west of
+``u_oetf_b``. A gap of 14.28 um between back-to-back macro edges leaves a
+strip of 4.28 um outside the halos and the 3 um clearance, 15.6% of a tile's
+width, and a tile takes a cluster only with at least 20% of it free. The
+base's gaps of 22.38 um leave 12.38 um and hold 12 clusters, and 6 more
+stand below its cursor buffer.
+
+14.7 Placement density
+----------------------
+
+Global placement runs at a density of 0.78 in the compact layout and 0.60
+in the base. The routed cells of release 2.1 cover 64.3% of the compact
+placement area, so the base's setting would ask for less than the average
+cover. Global placement put the lowest feasible density of the compact
+layout at 0.62, 9,316.8 um2 of placed cells over 14,949.7 um2 of free area,
+against 0.40 in the base. At 0.70 global placement ended with cells over
+the ninth curve SRAM, which legalization moved by up to 11 um, and the placed
+layout missed setup at SS in hi at 841 ps by 41.2 ps, and by 64.0 ps on the
+global routes. At 0.78 the placed layout misses by 10.6 ps, 1.3% of the
+period (run 035). The placed layout of the base misses by 20.4 ps (run 033).
+
+14.8 Sign-off
+-------------
+
+The compact layout has two sign-off configurations, listed in the next
+table. Their limits equal those of the base's configurations of the same
+grade (section 13.1) but for the die area goal, 37,234 to 37,235 um2
+against 45,562 to 45,563 um2. The base's two configurations are unchanged.
+
+=================================  =========  ========================================  ============
+Configuration                      Grade      Limits                                    HI_PERIOD_PS
+=================================  =========  ========================================  ============
+``signoff/ovl_compact.toml``       1.06 GHz   ``signoff/ovl_compact.limits.toml``       943
+``signoff/ovl_compact_1188.toml``  1.188 GHz  ``signoff/ovl_compact_1188.limits.toml``  841
+=================================  =========  ========================================  ============
+
+The compact layout is judged first at placement and on the global routes,
+by ``make review`` (placed timing at SS in hi at 841 ps, the global
+router's overflow and congestion map, and the timing on the global routes),
+before any later stage runs. Where it does not close, the placement density
+and the floorplan change first (the channels' blockage, the gap widths, the
+pin spread and the cursor buffer's place), never the outline, the RTL or
+the function. The RTL of release 2.1 is locked for release 3.0, and an RTL
+change would be a new release of both outlines, each signed off again.
