@@ -31,7 +31,15 @@ The stage budget at 0.841 ns, the curve SRAM stage, the port budgets, the
 macro powers for the IR analysis, the scaled power goals and their window,
 the throughput, the bound on the clock phases, the frame-start copy within
 the blanking and the curve writes in CTA-861's horizontal blanking showed no
-fault. Its faults are G1 to G4.
+fault. Its faults are G1 to G4. G5 was found afterwards by the project's
+clock check on the layout of run 026, and its fix is part of the clock tree
+plan of release 2.0. The compact outline of release 3.0 was reviewed in the
+same way from the requirements and the changed plan, with its outline,
+macro row, pins and budgets recomputed. The west, east and north pins at
+the base's spacing, the cursor buffer's place and the pin nets leaving it,
+the IR drop scaled from the base, the clock distances, CI's time with two
+more early runs and the power goals showed no fault. Its faults are D1 to
+D4.
 
 A fault is serious when a reachable case breaks a requirement, loses data or
 stops the block. It is minor when it gives a wrong result in a corner case or
@@ -508,3 +516,76 @@ The faults, their fixes and their coverage are listed below.
        at 4.46 ns is named as a copy of the 1.06 GHz run scaled in time.
      - bench: curve_bank, cursor, resets and write_refused in the
        configuration of the 1.188 GHz grade, at 0.841 and 5.0 ns
+   * - G5
+     - The skew target of 80 ps counts the SRAM clock pins among the sinks,
+       but those pins are taken off the tree and fed from early taps, so the
+       tree builder balanced the registers alone. On the layout of run 026
+       the earliest sinks were the clock pins of u_p1_eotf_b (177.2 ps) and
+       u_p1_eotf_g, tapped above a branch whose registers arrive early, and
+       the project's clock check measured 84.2 ps of clk_pix skew over every
+       sink in hi at SS. Sign-off's own skew figure, 49.7 ps, leaves the
+       SRAM clock pins out and passed.
+     - serious
+     - After the tree is built, an SRAM clock pin that leads the mean
+       register arrival by more than 50 ps at SS gets a delay buffer on its
+       own net beside the pin, one at a time and at most four, until its
+       lead is 50 ps or less. Four curve SRAMs took one buffer each, which
+       brought their leads from 77.8, 74.1, 54.3 and 54.2 ps to 47.2, 38.9,
+       19.0 and 18.7 ps and added 223 hold buffers on SRAM write data
+       (run 027).
+     - run: the clock tree stage's lead of each SRAM clock pin at SS in its
+       log and its SRAM clock report; run: clock check in hi and lo at every
+       corner (``make check-clocks``), whose skew over every sink counts the
+       ten SRAM clock pins and names the earliest, 64.0 ps at SS in hi on
+       the layout of run 027
+   * - D1
+     - The first draft sized the compact outline at 299.7 x 119.88 um and
+       counted about 16,400 um2 for the cells, the four pin channels
+       included, which the base keeps clear of logic with a soft placement
+       blockage (2,688 um2). Global placement would have had about
+       13,860 um2, which release 2.1's 9,729 um2 of routed cells fill at
+       70%, against 42% in the base, and no step of the plan freed area.
+     - serious
+     - The outline is sized by the area that global placement can use, the
+       core less the macros, their halos and the channels' blockage, which
+       release 2.1's routed cells may cover at 65% at most. That gives
+       305.1 x 122.04 um, 15,139 um2 for placement covered at 64.3%, and a
+       die 18% smaller than the base's. The compact layout is judged at
+       placement and on the global routes (placed timing, overflow and
+       congestion map) before any later stage, and the channels' blockage
+       and the density setting are the first changes where it does not
+       close.
+     - run: record of the first placement and global route of the compact
+       outline (run 035); run: both compact sign-offs, ``ovl_compact`` and
+       ``ovl_compact_1188``
+   * - D2
+     - The plan allowed an RTL change for a path that the compact floorplan
+       makes long. Both outlines take one synthesis, so such a change would
+       move the base, whose figures, release run and logic power margin of
+       0.54 mW at 0.943 ns belong to release 2.1.
+     - serious
+     - The RTL of release 2.1 is locked for release 3.0, and the compact
+       layout closes by physical means alone. An RTL change would be a new
+       release of both outlines, each signed off again.
+     - run: sign-off's lock check; run: the base's DEF compared with run
+       033's in the record of the release run of release 3.0
+   * - D3
+     - The plan ran the four whole sign-offs of make signoff two at a time.
+       At up to 36 GB each that can need about 72 GB on a machine of 47 GB,
+       and a sign-off stopped for lack of memory fails make signoff.
+     - serious
+     - Two sign-offs run side by side only where their measured peaks
+       together leave a margin of 6 GB on the machine, and one at a time
+       otherwise or where a peak has not been measured. Each run records
+       its peak memory and its time.
+     - run: the release run of release 3.0 (``make signoff``) and its
+       record, with the peak memory of each sign-off
+   * - D4
+     - The first draft gave the die area as 35,927.8 um2, but
+       299.7 x 119.88 um is 35,928.04 um2, so a window of 1 um2 around the
+       stated figure would have failed both compact configurations.
+     - minor
+     - The die area is that of the outline of D1, 305.1 x 122.04 um =
+       37,234.40 um2, inside the window of 37,234 to 37,235 um2 of the
+       locked limits.
+     - run: die area goal of both compact sign-offs
