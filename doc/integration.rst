@@ -45,6 +45,12 @@ layout of release 1.2 is its base with ECO 1 in the metal and via layers (M1
 to M7 and V1 to V6 changed). Release 2.0 was a new tape-out with new base
 layers. All three releases are revision 2 and read the same ID.
 
+Release 3.0 adds a compact layout of the netlist of release 2.1, 305.1 x
+122.04 um, for a cost-down chip that places two blocks. It has the function,
+ports, clocks, modes and register map of the layout described in sections
+2 to 8, but its own outline, pins, supply straps, clock figures and views.
+Section 9 gives it and every difference from the base layout.
+
 The figures below come from release 2.1. Run 033 of ``runs/runs.csv`` holds
 the two whole sign-off runs of the layout, under the limits of the 1.06 GHz
 and of the 1.188 GHz grade, and the project's own checks on the same layout
@@ -704,3 +710,159 @@ other add up to the 5.0 ns period, with the wire and the skew of clk_ring
 between the instances taken from both. The packets, the node's behaviour and
 the master's rules are given in the *OVL interface specification*,
 section 4, and the register map in section 5.
+
+9 Compact block
+===============
+
+9.1 Outline and placement
+-------------------------
+
+The compact block is the layout of release 3.0 for a chip that asks for the
+smallest outline in which the block closes. It takes the synthesized
+netlist of release 2.1 unchanged, so its function, ports, port budgets,
+clocks, modes, resets, scan structure and register map are those of
+sections 5 to 8, and it reads the same ID, 0x4F564C02. Its floorplan is given in the
+*OVL block specification*, section 14. The module keeps the name ``ovl``, so
+a chip takes the views of one outline and never mixes them.
+
+The block is a rectangle of 305.1 x 122.04 um (37,234.4 um2), long side west
+to east, 81.7% of the base's area. It is placed in orientation R0 only. The
+rules of sections 3.3 to 3.5 hold unchanged. The abstract blocks M1 to M8
+over the whole outline, M9 holds only the supply pins, the chip keeps its
+cells and rows out of a 2 um band along the west, east and north edges, and
+the block's own rows end 2.16 um inside every edge. North of an instance a
+channel of at least 10 um must be left for the 109 north pin nets, and the
+south edge has no pins.
+
+9.2 Pins
+--------
+
+Every signal pin keeps its edge, and each edge keeps the layers and pin
+shapes of section 3.2. The positions are not those of release 1.0. The pin
+placer places the compact block's pins within regions that follow its own
+macro row and logic band, so a chip route made to the pins of the base
+layout does not serve the compact block. The pins are placed by edge as
+follows.
+
+====== ====== ================ ==============================================================
+Edge   Pins   Layers           Span
+====== ====== ================ ==============================================================
+west   159    M4 (99), M6 (60) y = 90.7 to 119.7 um, level with the logic band above the
+                               SRAM row
+east   34     M4 (21), M6 (13) y = 11.5 to 71.0 um, below the cursor buffer
+north  109    M5 (66), M7 (43) x = 115.6 to 171.0 um, ring pins west of the clock pins,
+                               scan pins east of them
+south  0
+====== ====== ================ ==============================================================
+
+The six pins that feed the glitch-free mux (clk_hi, clk_sel, clk_vid,
+scan_mode, clk_scan and rst_pix_n) stand in that order within 0.5 um at
+x = 153.6 to 154.0 um on M5, above the mux. clk_ring and rst_ring_n stand at
+x = 150.5 and 147.1 um on M7. The placer keeps no other order, and 137 of
+the 302 pins lie on the other layer of their edge's pair than in the base. The layer and shape of every pin are in the compact block's
+abstract, and ``flow/pin_table.py`` writes them as a table from its routed
+DEF::
+
+    python3 flow/pin_table.py build/flow/ovl_compact/6_final.def pins_compact.tsv "the compact layout"
+
+9.3 Supply pins
+---------------
+
+The block's grid keeps the layers, widths, pitches and offsets of section
+4.1, with fewer straps over the smaller core. The supply pins are the
+block's 38 M9 straps, 19 of each net, each 1.6 um wide. The VSS straps start
+at x = 5.36 um and the VDD straps at x = 8.56 um, each repeated every
+16.2 um, as in the base, so the gap between a VDD strap and the next VSS
+strap is 11.4 um. The VDD straps run from y = 2.15 to 119.89 um and the VSS
+straps from y = 2.15 to 120.36 um, because the top M8 strap, a VSS strap at
+y = 119.56 um, reaches 0.48 um past the core's north edge. The last VDD strap
+ends 3.34 um inside the east edge. The block's M8 straps, 7 of VDD and 8 of
+VSS, run from x = 4.62 to 301.76 um (VDD) and from x = 3.89 to 298.56 um
+(VSS).
+
+The chip joins the block on M9 only, as section 4.2 gives. Its M9 straps
+must run onto all 38 of the block's M9 straps, at a pitch of 16.2 um or a
+divisor of it, and its M8 straps stop at the block edge. A chip M9 grid that
+serves the base block serves the compact block at the same x origin.
+
+9.4 IR drop
+-----------
+
+The static IR drop limit is 3% of the supply on each rail, 21 mV, shared
+between the block and the chip's grid as section 4.3 gives, with the same
+macro powers at each grade. The block's own drop is measured by the two
+whole sign-offs of the compact layout, which have not been run yet. Their
+figures come in the next table, as drop and share of 0.70 V.
+
+================================= ================= =================
+Item                              1.06 GHz grade    1.188 GHz grade
+================================= ================= =================
+limit on each rail                21.0 mV, 3.00%    21.0 mV, 3.00%
+block grid, worst rail            not yet measured  not yet measured
+left to the chip's grid and bumps not yet measured  not yet measured
+================================= ================= =================
+
+9.5 Views
+---------
+
+The compact block has the same set of views as the base (section 2), built
+by ``make OUTLINE=compact views`` from its routed database into
+``build/flow/ovl_compact/views/``, with the same file names: ``ovl.gds``,
+``ovl.lef``, ``ovl.v``, ``ovl_rcx_patterns.spef``, 18 timing views from
+``ovl_hi_SS_943.lib`` to ``ovl_shift_FF_841.lib`` and six constraint files
+from ``ovl_hi_943.sdc`` to ``ovl_shift_841.sdc``. The routed database is
+``build/flow/ovl_compact/6_final.odb``, with ``6_final.def`` beside it, and
+the scan chain order is ``build/flow/ovl_compact/scan_chains.tsv``. The
+chains are stitched by location, so the pattern generator must take the
+compact block's own table. The block's insertion delays and the arrival of
+the clocks at its port registers belong to its own tree and are carried by
+its own timing views, not by the figures of section 5.3.
+
+The compact layout is signed off by two configurations, ``ovl_compact`` with
+clk_hi at 0.943 ns and ``ovl_compact_1188`` at 0.841 ns, whose limits equal
+those of the base's configurations of the same grade but for the die area
+goal, 37,234 to 37,235 um2.
+
+9.6 Differences from the base
+-----------------------------
+
+The compact block differs from the base block in the items below. Everything
+else is the same: the RTL, the synthesized netlist and its function, the
+ports and their budgets, the constraints of every mode, the 16 scan chains,
+the 98 clock gates, the macro orientations, the 12 um pin channels, the
+layers, widths, pitches and offsets of the power grid, and the IR drop limit
+with its macro powers.
+
+=============================== ===================================== =====================================
+Item                            Base                                  Compact
+=============================== ===================================== =====================================
+outline                         337.5 x 135.0 um, 45,562.5 um2        305.1 x 122.04 um, 37,234.4 um2
+core                            484 rows of 6,170 sites               436 rows of 5,570 sites
+area for global placement       23,271 um2                            15,139 um2
+placement density               0.60                                  0.78
+gaps between back-to-back SRAMs 22.38 um                              14.28 um
+cursor buffer                   x = 302.08 to 335.33 um,              x = 269.68 to 302.93 um,
+                                y = 86.02 to 132.82 um                y = 73.06 to 119.86 um
+logic band above the SRAM row   44.68 um, y = 88.16 to 132.84 um      31.72 um, y = 88.16 to 119.88 um
+clock root row                  y = 110.43 um, 24.6 um below the      y = 103.95 um, 18.1 um below the
+                                clock pins                            clock pins
+signal pins                     release 1.0's places                  placed afresh within each edge
+west pin span                   y = 88.6 to 132.3 um                  y = 90.7 to 119.7 um
+east pin span                   y = 56.8 to 84.0 um                   y = 11.5 to 71.0 um
+north pin span                  x = 131.8 to 187.2 um                 x = 115.6 to 171.0 um
+glitch-free mux pins            x = 169.7 to 170.2 um                 x = 153.6 to 154.0 um
+M9 supply straps                42, 21 of each net,                   38, 19 of each net, VDD to
+                                y = 2.15 to 132.85 um                 y = 119.89 um, VSS to 120.36 um
+M8 straps                       8 of each net                         7 of VDD, 8 of VSS
+tap and end cap cells           1,071 and 6,072                       723 and 5,976
+spare clusters                  49, 1,029 cells, 98 spare flops       23, 483 cells, 46 spare flops
+sign-off configurations         ``ovl``, ``ovl_1188``                 ``ovl_compact``, ``ovl_compact_1188``
+die area goal                   45,562 to 45,563 um2                  37,234 to 37,235 um2
+views and routed database       ``build/flow/ovl/``                   ``build/flow/ovl_compact/``
+=============================== ===================================== =====================================
+
+The spare clusters of the compact block stand in its logic band, over its
+ring node and east of the ninth curve SRAM. Its gaps between SRAM units are
+too narrow to hold one, so a metal-only change in the SRAM row west of
+``u_oetf_b`` has no spare cell near it (*OVL block specification*, section
+14.6).
