@@ -287,7 +287,7 @@ SIGNOFF_THREADS         = 7
 SIGNOFF_PEAKS           = runs/signoff_memory.tsv
 SIGNOFF_MARGIN_GB       = 6
 
-.PHONY: signoff-runs layouts all
+.PHONY: signoff-runs layouts all $(addprefix layout-,$(OUTLINES))
 
 signoff-%:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -312,10 +312,16 @@ signoff-runs:
 	done
 	@cat $(foreach config,$(SIGNOFF_CONFIGS_base) $(SIGNOFF_CONFIGS_compact),$(SIGNOFF_DIR)/$(config).usage) | sort -u -r
 
-# Both layouts with their views, then the four sign-offs, then the project's
-# own checks of the design and of each layout.
-layouts:
-	$(foreach outline,$(OUTLINES),$(MAKE) OUTLINE=$(outline) final gds views &&) true
+# Both layouts with their views, side by side after the one synthesis, then
+# the four sign-offs, then the project's own checks of the design and of
+# each layout.
+LAYOUT_THREADS          = 7
+
+layouts: synth
+	$(MAKE) -j 2 --output-sync=target $(addprefix layout-,$(OUTLINES))
+
+$(addprefix layout-,$(OUTLINES)): layout-%:
+	$(MAKE) OUTLINE=$* THREADS=$(LAYOUT_THREADS) final gds views
 
 all: layouts
 

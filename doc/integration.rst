@@ -737,31 +737,30 @@ south edge has no pins.
 9.2 Pins
 --------
 
-Every signal pin keeps its edge, and each edge keeps the layers and pin
-shapes of section 3.2. The positions are not those of release 1.0. The pin
-placer places the compact block's pins within regions that follow its own
-macro row and logic band, so a chip route made to the pins of the base
-layout does not serve the compact block. The pins are placed by edge as
+Every signal pin keeps its edge, layer, shape and order from release 1.0
+(section 3.2), and only its position along the edge moves with the compact
+macro row and logic band. A chip route made to the pins of the base layout
+must therefore be moved, but not reordered. The pins are placed by edge as
 follows.
 
 ====== ====== ================ ==============================================================
 Edge   Pins   Layers           Span
 ====== ====== ================ ==============================================================
-west   159    M4 (99), M6 (60) y = 90.7 to 119.7 um, level with the logic band above the
-                               SRAM row
-east   34     M4 (21), M6 (13) y = 11.5 to 71.0 um, below the cursor buffer
-north  109    M5 (66), M7 (43) x = 115.6 to 171.0 um, ring pins west of the clock pins,
-                               scan pins east of them
+west   159    M4 (94), M6 (65) y = 88.5 to 119.5 um, level with the logic band above the
+                               SRAM row, scaled from the base's band
+east   34     M4 (21), M6 (13) y = 2.2 to 71.1 um, spread over the edge below the cursor
+                               buffer
+north  109    M5 (66), M7 (43) x = 115.6 to 171.0 um, the base's offsets from the middle
+                               of the edge
 south  0
 ====== ====== ================ ==============================================================
 
-The six pins that feed the glitch-free mux (clk_hi, clk_sel, clk_vid,
-scan_mode, clk_scan and rst_pix_n) stand in that order within 0.5 um at
-x = 153.6 to 154.0 um on M5, above the mux. clk_ring and rst_ring_n stand at
-x = 150.5 and 147.1 um on M7. The placer keeps no other order, and 137 of
-the 302 pins lie on the other layer of their edge's pair than in the base. The layer and shape of every pin are in the compact block's
-abstract, and ``flow/pin_table.py`` writes them as a table from its routed
-DEF::
+The north pins stand 16.18 um west of their base positions, as the middle
+of the edge is, so the six pins that feed the glitch-free mux (clk_hi,
+clk_sel, clk_vid, scan_mode, clk_scan and rst_pix_n) stand in that order at
+x = 153.5 to 154.0 um on M5, above the mux. The layer and shape of every pin
+are in the compact block's abstract, and ``flow/pin_table.py`` writes them
+as a table from its routed DEF::
 
     python3 flow/pin_table.py build/flow/ovl_compact/6_final.def pins_compact.tsv "the compact layout"
 
@@ -846,16 +845,16 @@ cursor buffer                   x = 302.08 to 335.33 um,              x = 269.68
 logic band above the SRAM row   44.68 um, y = 88.16 to 132.84 um      31.72 um, y = 88.16 to 119.88 um
 clock root row                  y = 110.43 um, 24.6 um below the      y = 103.95 um, 18.1 um below the
                                 clock pins                            clock pins
-signal pins                     release 1.0's places                  placed afresh within each edge
-west pin span                   y = 88.6 to 132.3 um                  y = 90.7 to 119.7 um
-east pin span                   y = 56.8 to 84.0 um                   y = 11.5 to 71.0 um
+signal pins                     release 1.0's places                  release 1.0's edges, layers and order
+west pin span                   y = 88.6 to 132.3 um                  y = 88.5 to 119.5 um
+east pin span                   y = 56.8 to 84.0 um                   y = 2.2 to 71.1 um
 north pin span                  x = 131.8 to 187.2 um                 x = 115.6 to 171.0 um
-glitch-free mux pins            x = 169.7 to 170.2 um                 x = 153.6 to 154.0 um
+glitch-free mux pins            x = 169.7 to 170.2 um                 x = 153.5 to 154.0 um
 M9 supply straps                42, 21 of each net,                   38, 19 of each net, VDD to
                                 y = 2.15 to 132.85 um                 y = 119.89 um, VSS to 120.36 um
 M8 straps                       8 of each net                         7 of VDD, 8 of VSS
 tap and end cap cells           1,071 and 6,072                       723 and 5,976
-spare clusters                  49, 1,029 cells, 98 spare flops       23, 483 cells, 46 spare flops
+spare clusters                  49, 1,029 cells, 98 spare flops       37, 777 cells, 74 spare flops
 sign-off configurations         ``ovl``, ``ovl_1188``                 ``ovl_compact``, ``ovl_compact_1188``
 die area goal                   45,562 to 45,563 um2                  37,234 to 37,235 um2
 views and routed database       ``build/flow/ovl/``                   ``build/flow/ovl_compact/``

@@ -1737,9 +1737,10 @@ outline that the stages from the floorplan on build. The module is ``ovl``
 in both.
 
 The compact floorplan comes from the same scripts and rules as the base's.
-The outline settings of the flow set only three values apart for it: the
-die height of 122.04 um, no pin table, so that the pins are placed afresh
-within their edge regions, and a placement density of 0.78. Every other
+The outline settings of the flow set only four values apart for it: the
+die height of 122.04 um, release 1.0's pin table mapped onto the outline
+(section 14.4), a placement density of 0.78 (section 14.7) and a spare tile
+share of 10% (section 14.6). Every other
 position in sections 14.2 to 14.7 follows from the core and the macros by
 the queries of the floorplan, pin, power grid, placement and spare stages.
 
@@ -1852,33 +1853,36 @@ y = 119.61 um, beside the macro's clock pin.
 14.4 Pins
 ---------
 
-Every signal pin keeps its edge, and each edge keeps the base's pair of
-layers and pin shapes. The base takes its pins from release 1.0's
-table. The compact layout has no table, and the pin placer places the pins
-within the regions that the pin stage derives from the macros, as listed
-below.
+Every signal pin keeps its edge, layer and order from release 1.0's table,
+which the base places unchanged. The pin stage maps the table onto the
+compact outline. The west inputs are scaled from the base's band into the
+compact band, the north pins keep their offsets from the middle of the
+edge, and the east outputs, which the table packs into the top 27 um of the
+base's east edge, are spread over the whole edge below the cursor buffer's
+halo. Each pin is then set on a track of its layer, at least two tracks from
+the last pin of its layer and past its neighbour on the edge. The table
+below lists the result.
 
-====== ====== ================ ================================= =================================
+====== ====== ================ ================================= ==========================
 Edge   Pins   Layers           Region                            Span of the pins
-====== ====== ================ ================================= =================================
-west   159    M4 (99), M6 (60) y = 88.16 to 119.88 um, the band  y = 90.68 to 119.70 um
-east   34     M4 (21), M6 (13) y = 2.16 to 71.06 um, below the   y = 11.54 to 71.00 um
+====== ====== ================ ================================= ==========================
+west   159    M4 (94), M6 (65) y = 88.16 to 119.88 um, the band  y = 88.48 to 119.53 um
+east   34     M4 (21), M6 (13) y = 2.16 to 71.06 um, below the   y = 2.19 to 71.06 um
                                cursor buffer's halo
-north  109    M5 (66), M7 (43) ring x = 115.55 to 150.55 um,     x = 115.60 to 171.04 um
-                               clock x = 151.05 to 154.05 um,
-                               scan x = 154.55 to 171.05 um
+north  109    M5 (66), M7 (43) middle of the edge                x = 115.60 to 170.99 um
 south  0
-====== ====== ================ ================================= =================================
+====== ====== ================ ================================= ==========================
 
 The base's pins span y = 88.57 to 132.35 um on the west edge, y = 56.85 to
 83.98 um on the east edge and x = 131.77 to 187.16 um on the north edge. The
 six pins that feed the glitch-free mux (clk_hi, clk_sel, clk_vid,
-scan_mode, clk_scan and rst_pix_n) are placed as one ordered group and stand
-in that order on M5 at x = 153.56 to 154.04 um, 1.0 to 1.5 um east of the
-die's centre line. clk_ring and rst_ring_n stand on M7 at x = 150.54 and
-147.09 um. The placer keeps no other order. Along each edge the order of the
-other pins differs from the base, and 137 of the 302 pins lie on the other
-layer of their edge's pair.
+scan_mode, clk_scan and rst_pix_n) stand in that order on M5 at x = 153.52
+to 154.00 um, 16.18 um west of their base positions, as the whole north
+group is. Packed as in the table, the outputs share the corner below the
+cursor buffer with the wires of the last curve SRAM's east pins and of the
+cursor buffer's lower west pins, and the placed layout's global routes
+overflowed by 54 tracks there and elsewhere, against 20 with the outputs
+spread (run 035).
 
 14.5 Power grid
 ---------------
@@ -1911,19 +1915,19 @@ limit of section 10 and its macro powers apply unchanged.
 14.6 Spare cells
 ----------------
 
-The clusters keep the cells, the pitch and the rules of section 12. The
-compact core is cut into 11 columns of 27.34 um and 4 rows of 29.43 um, and
-the tiles over the ring node into four. The compact layout holds 23
-clusters with 483 cells, against 49 with 1,029 cells in the base (run 033
-layout). Eleven stand at the full pitch, seven of them in the logic band and
-four east of the ninth curve SRAM below the cursor buffer, and twelve at
-half pitch over the ring node, at x = 118.0 to 186.4 um in two rows at
-y = 97.95 and 112.67 um (run 035). No cluster stands in the row west of
-``u_oetf_b``. A gap of 14.28 um between back-to-back macro edges leaves a
-strip of 4.28 um outside the halos and the 3 um clearance, 15.6% of a tile's
-width, and a tile takes a cluster only with at least 20% of it free. The
-base's gaps of 22.38 um leave 12.38 um and hold 12 clusters, and 6 more
-stand below its cursor buffer.
+The clusters keep the cells, the pitch and the rules of section 12, with
+one setting apart. The compact core is cut into 11 columns of 27.34 um and
+4 rows of 29.43 um, and the tiles over the ring node into four. A gap of
+14.28 um between back-to-back macro edges leaves a strip of 4.28 um outside
+the halos and the 3 um clearance, about 15% of a tile, and the base's rule
+gives a tile a cluster only with at least 20% of it free. The gaps hold
+logic, so the compact layout takes a share of 10%, which gives each gap
+three clusters. The compact layout holds 37 clusters with 777 cells,
+against 49 with 1,029 cells in the base (run 033 layout): 12 in the four
+gaps, 5 east of the ninth curve SRAM below the cursor buffer, 8 at the full
+pitch in the logic band and 12 at half pitch over the ring node. At the
+base's share no cluster stood in a gap, and the farthest point of the
+standard-cell area lay 103 um from a cluster (run 035).
 
 14.7 Placement density
 ----------------------
@@ -1932,12 +1936,14 @@ Global placement runs at a density of 0.78 in the compact layout and 0.60
 in the base. The routed cells of release 2.1 cover 64.3% of the compact
 placement area, so the base's setting would ask for less than the average
 cover. Global placement put the lowest feasible density of the compact
-layout at 0.62, 9,316.8 um2 of placed cells over 14,949.7 um2 of free area,
+layout at 0.62, 9,309.7 um2 of placed cells over 14,949.7 um2 of free area,
 against 0.40 in the base. At 0.70 global placement ended with cells over
 the ninth curve SRAM, which legalization moved by up to 11 um, and the placed
 layout missed setup at SS in hi at 841 ps by 41.2 ps, and by 64.0 ps on the
-global routes. At 0.78 the placed layout misses by 10.6 ps, 1.3% of the
-period (run 035). The placed layout of the base misses by 20.4 ps (run 033).
+global routes. At 0.78, with the pins and spares of sections 14.4 and 14.6,
+the placed layout misses by 20.3 ps, 2.4% of the period, and by 14.7 ps on
+the global routes (run 035). The placed layout of the base misses by
+20.4 ps, and by 16.3 ps on its global routes (run 033 layout).
 
 14.8 Sign-off
 -------------
