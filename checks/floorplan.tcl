@@ -31,13 +31,38 @@ set spare_spacing_window   0.20
 set spare_point_distance   5.0
 set spare_coverage_limit   21.0
 set coverage_step          1.0
+set macro_tolerance        0.1
+set west_pin_pattern       {^(in_|cur_)}
+set east_pin_pattern       {^out_}
+set clock_pins             {clk_hi clk_sel clk_vid scan_mode clk_scan rst_pix_n}
+set ring_pin_pattern       {^(clk_ring|rst_ring_n|ring_in_|ring_out_)}
+set scan_pin_pattern       {^(scan_en|scan_in|scan_out)}
+set reference_pin_table    [file join $flow_dir pins_release_1_0.tsv]
+
+# Each outline has its own die, core and utilization rule. The base is held
+# to its starting utilization. The compact outline is sized by the area that
+# global placement can use (the core less the macros with their halos and
+# the pin channels' blockage), which the placed cells may cover at most to
+# the share given.
+set outline_targets [dict create \
+    base    {die {337.5 135.0}  core {333.18 130.68} rows 484 sites 6170 start_utilization 52.0 placement_cover {}} \
+    compact {die {305.1 122.04} core {300.78 117.72} rows 436 sites 5570 start_utilization {}   placement_cover 65.0}]
+if {![dict exists $outline_targets $outline]} {
+    record 0 outline "no targets for outline $outline"
+    finish floorplan
+}
+set outline_target [dict get $outline_targets $outline]
+
 set settings_expected      [dict create \
-    core_utilization [expr {$target_utilization / 100.0}] \
-    core_aspect      $target_aspect \
-    pixel_chains     $pixel_chain_count \
-    ring_chains      $ring_chain_count \
-    curve_order      $curve_row \
-    cursor_instance  $cursor_buffer]
+    core_aspect       $target_aspect \
+    frozen_die_height [lindex [dict get $outline_target die] 1] \
+    pixel_chains      $pixel_chain_count \
+    ring_chains       $ring_chain_count \
+    curve_order       $curve_row \
+    cursor_instance   $cursor_buffer]
+if {$outline eq "base"} {
+    dict set settings_expected core_utilization [expr {$target_utilization / 100.0}]
+}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -105,6 +130,41 @@ record [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_tolerance}] outline
     [format "die %.3f x %.3f um, %.3f:1 west to east (target %.1f:1)" \
         $die_width $die_height $aspect $target_aspect]
 
+# Die and core of the outline, on the row and site grid
+proc same_size {actual wanted} {
+    foreach value $actual target $wanted {
+        if {abs($value - $target) > 0.0005} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set die_size   [list $die_width $die_height]
+set die_origin [list [microns [$die xMin]] [microns [$die yMin]]]
+set core_size  [list [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+record [expr {[same_size $die_size [dict get $outline_target die]] && [same_size $die_origin {0 0}]}] outline_die \
+    [format "die %.3f x %.3f um at %.3f %.3f (target %s x %s um, outline %s)" {*}$die_size {*}$die_origin \
+        {*}[dict get $outline_target die] $outline]
+record [same_size $core_size [dict get $outline_target core]] outline_core \
+    [format "core %.3f x %.3f um, %.3f um from the die's south-west corner (target %s x %s um)" \
+        {*}$core_size $core_left {*}[dict get $outline_target core]]
+
+set site_master [[[ord::get_db] findMaster $tap_cell] getSite]
+set row_height  [microns [$site_master getHeight]]
+set site_width  [microns [$site_master getWidth]]
+set row_count   [expr {[lindex $core_size 1] / $row_height}]
+set site_count  [expr {[lindex $core_size 0] / $site_width}]
+set row_ys      [dict create]
+foreach row [$block getRows] {
+    dict set row_ys [[$row getBBox] yMin] 1
+}
+set on_grid [expr {abs($row_count - round($row_count)) < 1e-6 && abs($site_count - round($site_count)) < 1e-6}]
+record [expr {$on_grid && round($row_count) == [dict get $outline_target rows] && [dict size $row_ys] == round($row_count)
+              && round($site_count) == [dict get $outline_target sites]}] outline_rows \
+    [format "%.2f rows of %.2f sites, %d row heights placed (target %d rows of %d sites)" $row_count $site_count \
+        [dict size $row_ys] [dict get $outline_target rows] [dict get $outline_target sites]]
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
@@ -135,9 +195,14 @@ foreach inst [$block getInsts] {
 }
 set start_utilization  [expr {100.0 * $start_area / $core_area}]
 set placed_utilization [expr {100.0 * $placed_area / $core_area}]
-record [expr {abs($start_utilization - $target_utilization) <= $utilization_window}] utilization_start \
-    [format "%.1f%% of %.0f um2 core (target %.0f +- %.0f%%)" \
-        $start_utilization $core_area $target_utilization $utilization_window]
+set start_target       [dict get $outline_target start_utilization]
+if {$start_target ne ""} {
+    record [expr {abs($start_utilization - $start_target) <= $utilization_window}] utilization_start \
+        [format "%.1f%% of %.0f um2 core (target %.0f +- %.0f%%)" \
+            $start_utilization $core_area $start_target $utilization_window]
+} else {
+    report_figure utilization_start [format "%.1f%% of %.0f um2 core" $start_utilization $core_area]
+}
 record 1 utilization_placed [format "%.1f%% with taps and added buffers (reported)" $placed_utilization]
 
 # ----------------------------------------------------------------------------
@@ -238,6 +303,17 @@ if {[llength $cursor_insts] == 1} {
             $east_gap $north_gap $corner_tolerance]
 }
 
+# The row ends one pin channel short of the cursor buffer, and its last SRAM
+# faces east, to the output logic below the buffer.
+if {$curve_found && [llength $cursor_insts] == 1} {
+    set last     [lindex $curve_macros end]
+    set row_end  [microns [[$last getBBox] xMax]]
+    set row_gap  [expr {[microns [[[lindex $cursor_insts 0] getBBox] xMin]] - $row_end}]
+    record [expr {abs($row_gap - $pin_channel) <= $macro_tolerance && [pin_edge $last] eq "east"}] curve_row_end \
+        [format "row ends at %.3f um, %.3f um short of the cursor buffer (target %.1f um), %s faces %s" \
+            $row_end $row_gap $pin_channel [plain_macro $last] [pin_edge $last]]
+}
+
 # ----------------------------------------------------------------------------
 # Keep-outs and channels
 # ----------------------------------------------------------------------------
@@ -282,9 +358,84 @@ foreach {west east} [lrange $curve_macros 0 end-1] {
             set covered 1
         }
     }
-    record [expr {$facing && $covered}] channel_[plain_macro $west]_[plain_macro $east] \
-        [format "%.2f um channel, pins %s and %s, %s" [microns [expr {$right - $left}]] \
+    set width   [microns [expr {$right - $left}]]
+    record [expr {$facing && $covered && abs($width - $pin_channel) <= $macro_tolerance}] \
+        channel_[plain_macro $west]_[plain_macro $east] \
+        [format "%.2f um channel (target %.1f um), pins %s and %s, %s" $width $pin_channel \
             [pin_edge $west] [pin_edge $east] [expr {$covered ? "blocked" : "no blockage"}]]
+}
+
+# ----------------------------------------------------------------------------
+# Area for placement
+# ----------------------------------------------------------------------------
+
+# The core less the macros with their halos and the placement blockages,
+# measured as a union of rectangles, and the share of it that the placed
+# cells cover. Taps, fill and macros are left out of the cells.
+set excluded [list]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend excluded [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+                               [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend excluded [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc union_area {boxes left bottom right top} {
+    set xs [list $left $right]
+    set ys [list $bottom $top]
+    set clipped {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, $left)}]
+        set y0 [expr {max($y0, $bottom)}]
+        set x1 [expr {min($x1, $right)}]
+        set y1 [expr {min($y1, $top)}]
+        if {$x1 > $x0 && $y1 > $y0} {
+            lappend clipped [list $x0 $y0 $x1 $y1]
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set area 0.0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+            set x [expr {($x0 + $x1) / 2.0}]
+            set y [expr {($y0 + $y1) / 2.0}]
+            foreach box $clipped {
+                lassign $box bx0 by0 bx1 by1
+                if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+set placement_area [expr {$core_area - [union_area $excluded $core_left $core_bottom $core_right $core_top]}]
+set cover_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_fill $master] || [is_tap $master]} {
+        continue
+    }
+    set cover_area [expr {$cover_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set cover       [expr {$placement_area > 0 ? 100.0 * $cover_area / $placement_area : 100.0}]
+set cover_limit [dict get $outline_target placement_cover]
+set cover_text  [format "%.0f um2 of cells over %.0f um2 for placement, %.1f%%" $cover_area $placement_area $cover]
+if {$cover_limit ne ""} {
+    record [expr {$cover <= $cover_limit}] placement_cover "$cover_text (limit [format %.0f $cover_limit]%)"
+} else {
+    report_figure placement_cover $cover_text
 }
 
 # ----------------------------------------------------------------------------
@@ -292,10 +443,10 @@ foreach {west east} [lrange $curve_macros 0 end-1] {
 # ----------------------------------------------------------------------------
 
 proc pin_side {name} {
-    if {[regexp {^(in_|cur_)} $name]} {
+    if {[regexp $::west_pin_pattern $name]} {
         return west
     }
-    if {[regexp {^out_} $name]} {
+    if {[regexp $::east_pin_pattern $name]} {
         return east
     }
     return north
@@ -304,6 +455,7 @@ proc pin_side {name} {
 set misplaced {}
 set layer_misses {}
 set pin_counts [dict create west 0 east 0 north 0 south 0]
+set pin_places [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -323,6 +475,8 @@ foreach bterm [$block getBTerms] {
                 set side inside
             }
             dict incr pin_counts $side
+            dict set pin_places $name [list $side [$box getTechLayer] \
+                [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
             if {$side ne [pin_side $name]} {
                 lappend misplaced "$name on $side"
             }
@@ -339,6 +493,147 @@ record [expr {[llength $misplaced] == 0}] pin_sides \
     "west [dict get $pin_counts west], east [dict get $pin_counts east], north [dict get $pin_counts north], south [dict get $pin_counts south][misses $misplaced]"
 record [expr {[llength $layer_misses] == 0}] pin_layers \
     "horizontal layers at west and east, vertical at north, at or below M$top_signal_layer[misses $layer_misses]"
+
+# Pins of an edge by their place along it, west to east or south to north
+proc edge_order {places side} {
+    set pins {}
+    dict for {name place} $places {
+        lassign $place pin_side layer x y
+        if {$pin_side eq $side} {
+            lappend pins [list $name [expr {$side eq "north" ? $x : $y}]]
+        }
+    }
+    set order {}
+    foreach pin [lsort -real -index 1 $pins] {
+        lappend order [lindex $pin 0]
+    }
+    return $order
+}
+
+# The west inputs stand level with the logic band above the curve SRAM row,
+# and the east outputs below the cursor buffer's halo.
+if {$curve_found && [llength $cursor_insts] == 1} {
+    set band_bottom [expr {[microns [[[lindex $curve_macros 0] getBBox] yMax]] + $macro_halo}]
+    set east_top    [expr {[microns [[[lindex $cursor_insts 0] getBBox] yMin]] - $macro_halo}]
+    foreach {side low high} [list west $band_bottom $core_top east $core_bottom $east_top] {
+        set outside {}
+        set places  {}
+        foreach name [edge_order $pin_places $side] {
+            set y [lindex [dict get $pin_places $name] 3]
+            lappend places $y
+            if {$y < $low || $y > $high} {
+                lappend outside [format "%s at %.3f" $name $y]
+            }
+        }
+        record [expr {[llength $places] && ![llength $outside]}] pin_band_$side \
+            [format "%d pins from %.3f to %.3f um (target %.3f to %.3f um)%s" [llength $places] \
+                [tcl::mathfunc::min {*}[concat $places 1e9]] [tcl::mathfunc::max {*}[concat $places -1e9]] \
+                $low $high [misses $outside]]
+    }
+}
+
+# The clock, mode and pixel reset pins stand in order at the middle of the
+# north edge, one pin pitch to spare on each side, the ring pins west of
+# them and the scan pins east.
+set north_order [edge_order $pin_places north]
+set clock_order {}
+set clock_xs    {}
+foreach name $north_order {
+    if {$name in $clock_pins} {
+        lappend clock_order $name
+        lappend clock_xs [lindex [dict get $pin_places $name] 2]
+    }
+}
+set centre      [expr {$die_width / 2.0}]
+set clock_reach [expr {([llength $clock_pins] / 2.0 + 1) * $pin_pitch}]
+set far_clocks  {}
+foreach name $clock_order x $clock_xs {
+    if {abs($x - $centre) > $clock_reach} {
+        lappend far_clocks [format "%s %.3f um from the centre" $name [expr {$x - $centre}]]
+    }
+}
+record [expr {$clock_order eq $clock_pins && ![llength $far_clocks]}] pin_clock_centre \
+    [format "%s west to east, at most %.3f um from the centre at %.3f um (limit %.1f um)%s" [join $clock_order {, }] \
+        [tcl::mathfunc::max {*}[concat 0 [lmap x $clock_xs {expr {abs($x - $centre)}}]]] $centre \
+        $clock_reach [misses $far_clocks]]
+set clock_west [tcl::mathfunc::min {*}[concat $clock_xs 1e9]]
+set clock_east [tcl::mathfunc::max {*}[concat $clock_xs -1e9]]
+set astray {}
+set ring_count 0
+set scan_count 0
+foreach name $north_order {
+    set x [lindex [dict get $pin_places $name] 2]
+    if {[regexp $ring_pin_pattern $name]} {
+        incr ring_count
+        if {$x >= $clock_west} {
+            lappend astray "$name east of the clock pins"
+        }
+    } elseif {[regexp $scan_pin_pattern $name]} {
+        incr scan_count
+        if {$x <= $clock_east} {
+            lappend astray "$name west of the clock pins"
+        }
+    }
+}
+record [expr {$ring_count && $scan_count && ![llength $astray]}] pin_ring_scan \
+    "$ring_count ring pins west and $scan_count scan pins east of the clock pins[misses $astray]"
+
+# Every signal pin keeps the edge, layer and order along its edge that it
+# has in release 1.0's pin table, whatever its place.
+set reference [dict create]
+lassign [dict get $outline_targets base die] reference_width reference_height
+if {[file readable $reference_pin_table]} {
+    set channel [open $reference_pin_table r]
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string match port\t* $line]} {
+            continue
+        }
+        lassign [split $line \t] name layer x_min y_min x_max y_max
+        set x [expr {($x_min + $x_max) / 2.0}]
+        set y [expr {($y_min + $y_max) / 2.0}]
+        if {$x_min <= 0} {
+            set side west
+        } elseif {$x_max >= $reference_width} {
+            set side east
+        } elseif {$y_max >= $reference_height} {
+            set side north
+        } else {
+            set side south
+        }
+        dict set reference $name [list $side $layer $x $y]
+    }
+    close $channel
+}
+set layer_changes {}
+set missing_pins  {}
+dict for {name place} $pin_places {
+    if {![dict exists $reference $name]} {
+        lappend missing_pins $name
+    } elseif {[lindex [dict get $reference $name] 1] ne [[lindex $place 1] getName]} {
+        lappend layer_changes "$name on [[lindex $place 1] getName]"
+    }
+}
+foreach name [dict keys $reference] {
+    if {![dict exists $pin_places $name]} {
+        lappend missing_pins $name
+    }
+}
+record [expr {[dict size $reference] && ![llength $missing_pins] && ![llength $layer_changes]}] pin_layers_kept \
+    "[llength $layer_changes] of [dict size $pin_places] pins on another layer than in [file tail $reference_pin_table][misses [concat $missing_pins $layer_changes]]"
+set order_counts {}
+set order_moved  0
+foreach side {west east north} {
+    set wanted [edge_order $reference $side]
+    set actual [edge_order $pin_places $side]
+    set moved  0
+    foreach want $wanted have $actual {
+        incr moved [expr {$want ne $have}]
+    }
+    incr order_moved $moved
+    lappend order_counts "$side $moved of [llength $actual]"
+}
+record [expr {[dict size $reference] && $order_moved == 0}] pin_order_kept \
+    "pins out of the order of [file tail $reference_pin_table] along their edge: [join $order_counts {, }]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
