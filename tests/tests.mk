@@ -7,22 +7,40 @@ ifndef LAYOUT_RUN
 include tools/flow.mk
 endif
 
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The Makefile reads this file before it names the layout of the outline, and
+# rule names need the layout's folders when they are read, so the name is
+# worked out here from OUTLINE the same way, unless LAYOUT_NAME is set.
+LAYOUT_NAME_base    ?= ovl
+LAYOUT_NAME_compact ?= ovl_compact
+CHECK_LAYOUT        := $(or $(LAYOUT_NAME),$(LAYOUT_NAME_$(or $(OUTLINE),base)))
+CHECK_BUILD_DIR     := build/flow/$(CHECK_LAYOUT)
+
+# The RTL runs serve both outlines and write to SIM_DIR, the netlist runs of
+# a layout to a folder of its own below it.
 SIM_DIR       ?= build/sim
+SIM_LAYOUT_DIR = $(SIM_DIR)/$(CHECK_LAYOUT)
 SIM_RTL_DIR   ?= rtl
-SCAN_DB       ?= build/flow/ovl/6_final.odb
-SCAN_TABLE    ?= build/flow/ovl/scan_chains.tsv
-SCAN_NETLIST  ?= $(SIM_DIR)/scan/ovl_final.v
+SCAN_DB       ?= $(CHECK_BUILD_DIR)/6_final.odb
+SCAN_TABLE    ?= $(CHECK_BUILD_DIR)/scan_chains.tsv
+SCAN_NETLIST  ?= $(SCAN_DIR)/ovl_final.v
 
 SIM_CELLS      = $(SIM_DIR)/cells
 SIM_RTL        = $(wildcard $(SIM_RTL_DIR)/*.sv) $(SIM_RTL_DIR)/sim/fakeram_256x128.v \
                  $(SIM_RTL_DIR)/sim/fakeram7_64x256.v
-SCAN_DIR       = $(SIM_DIR)/scan
+SCAN_DIR       = $(SIM_LAYOUT_DIR)/scan
 LATENCY_LIMIT  = 36
 
-.PHONY: sim_checks sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
+.PHONY: sim_checks sim_rtl sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
         fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy check-settings fault_settings
 
-sim_checks: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latency sim_scan_shift
+# The RTL runs, and the scan shift on the layout that OUTLINE names
+sim_checks: sim_rtl sim_scan_shift
+
+sim_rtl: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latency
 
 # ----------------------------------------------------------------------------
 # Setting bits checked by the cases
@@ -251,14 +269,16 @@ sim_latency: $(SIM_CELLS)/made
 
 # The chains are stitched again after the clock tree, so the routed database
 # and the chain table of that stage are simulated. The netlist is written
-# afresh on every run from the database as it stands, and a stale database is
-# not built again from here.
-$(SCAN_DIR)/ovl_final.v: tests/write_netlist.tcl sim_always | $(SCAN_DB)
+# afresh on every run from the database as it stands. A stale database is
+# not built again from here, and a missing one fails the run.
+$(SCAN_DIR)/ovl_final.v: tests/write_netlist.tcl sim_always
+	@test -f $(SCAN_DB) || { echo "   FAIL  $(SCAN_DB) is missing"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	@NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$@ $(LAYOUT_RUN) tests/write_netlist.tcl \
 	    > $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -n 20 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
-$(SCAN_DIR)/scan_chains.svh: tests/scan_chains.py sim_always | $(SCAN_TABLE)
+$(SCAN_DIR)/scan_chains.svh: tests/scan_chains.py sim_always
+	@test -f $(SCAN_TABLE) || { echo "   FAIL  $(SCAN_TABLE) is missing"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	@python3 tests/scan_chains.py $(SCAN_TABLE) $@
 
@@ -268,9 +288,9 @@ $(SCAN_DIR)/cells/made: $(SCAN_NETLIST) tests/netlist_cells.sh tb/kit_cells.sh
 	@touch $@
 
 sim_scan_shift: $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/cells/made
-	@echo "== scan shift simulation"
+	@echo "== scan shift simulation, $(SCAN_DB)"
 	@$(call simulate,scan_shift_tb,$(SCAN_DIR) tests,tests/scan_shift_tb.sv $(SCAN_NETLIST) \
 	    $(SIM_RTL_DIR)/sim/fakeram_256x128.v $(SIM_RTL_DIR)/sim/fakeram7_64x256.v $(SCAN_DIR)/cells/*.v) \
-	    > $(SIM_DIR)/scan_shift.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/scan_shift.log $$?
+	    > $(SIM_LAYOUT_DIR)/scan_shift.log 2>&1; sh tests/verdict.sh $(SIM_LAYOUT_DIR)/scan_shift.log $$?
 
 sim_always:
