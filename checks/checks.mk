@@ -2,7 +2,10 @@
 # checks.mk  Design checks and the integration run
 # ============================================================================
 
-CHECK_DIR      = build/checks
+# Logs and results go to a folder for each layout. The layout's folder
+# CHECK_BUILD_DIR and its name CHECK_LAYOUT come from tests/tests.mk, which is
+# read first, wherever a rule's name needs them.
+CHECK_DIR      = build/checks/$(CHECK_LAYOUT)
 CHECK_RUN      = $(LAYOUT_RUN)
 PLACED_DB      = $(BUILD_DIR)/3_2_detail_place.odb
 PLACED_DEF     = $(BUILD_DIR)/3_2_detail_place.def
@@ -26,8 +29,8 @@ USED_SPARES   ?=
 CELL_STAGES    = 3_2_detail_place 4_cts 4_4_capture 5_route 5_2_vt 5_3_eco 5_4_eco_capture 6_final
 CELL_RUNS      = $(foreach stage,$(CELL_STAGES),check-cells-$(stage))
 
-.PHONY: ci check-floorplan check-cells check-cells-stages check-clocks check-capture check-views \
-        $(CLOCK_RUNS) $(CAPTURE_RUNS) $(VIEW_RUNS) $(CELL_RUNS)
+.PHONY: ci check-layout check-design check-floorplan check-cells check-cells-stages check-clocks check-capture \
+        check-views $(CLOCK_RUNS) $(CAPTURE_RUNS) $(VIEW_RUNS) $(CELL_RUNS)
 
 # This file may be read before the flow's variables and targets, so the
 # placed database is named in a second expansion and the default goal is
@@ -115,8 +118,8 @@ $(VIEW_RUNS): check-views-%:
 # The stream window of each mode runs from the first output of frame two to
 # the last input of frame three, found by the frame markers. The idle runs
 # hold every input still after the reset-exit copy. POWER_DIR selects another
-# layout.
-POWER_DIR          ?= build/flow/ovl
+# layout folder than the outline's.
+POWER_DIR          ?= $(CHECK_BUILD_DIR)
 POWER_NETLIST      ?= $(POWER_DIR)/6_final.v
 POWER_DEF          ?= $(POWER_DIR)/6_final.def
 POWER_SPEF         ?= $(POWER_DIR)/6_final.spef
@@ -138,13 +141,13 @@ POWER_SCOPE_idle    = power_idle_tb/dut
 # Every run is made at the hi period of one grade, named by that period in
 # ps, with clk_ring at 5.0 ns as in both sign-off windows. Each grade's runs
 # are timed by its own constraints and compared with its own limits and
-# design file.
+# design file. The limits are the outline's, which differ in the die alone.
 POWER_GRADES        = 943 841
 POWER_RING_NS       = 5.0
 POWER_PERIOD_943    = 0.943
 POWER_PERIOD_841    = 0.841
-POWER_LIMITS_943    = signoff/ovl.limits.toml
-POWER_LIMITS_841    = signoff/ovl_1188.limits.toml
+POWER_LIMITS_943    = signoff/$(CHECK_LAYOUT).limits.toml
+POWER_LIMITS_841    = signoff/$(CHECK_LAYOUT)_1188.limits.toml
 POWER_DESIGN_943    = design.json
 POWER_DESIGN_841    = design_1188.json
 POWER_STREAM_LOGS   = $(foreach mode,hi lo,$(foreach grade,$(POWER_GRADES),$(POWER_OUT)/stream_$(mode)_$(grade).log))
@@ -435,7 +438,7 @@ power-shift-fault: $(POWER_SHIFT_LOG)
 # GATES_AFTER. The three unit gates are in both layouts.
 GATES_DEF          ?= $(FINAL_DEF)
 GATES_BEFORE       ?=
-GATES_AFTER        ?= build/signoff/ovl/power/instances.tsv
+GATES_AFTER        ?= build/signoff/$(CHECK_LAYOUT)/power/instances.tsv
 GATES_KEPT          = u_plane0_clock_gate u_plane1_clock_gate u_cursor_clock_gate
 
 # The curve FIFO's entries became one packed array when they got their gates.
@@ -456,7 +459,7 @@ gate-savings:
 # Each case copies a layout to SPARE_FAULT_DIR, breaks one spare rule in the
 # copy and runs the check on it, which must fail on that rule. A target
 # passes only when the check fails on every copy.
-SPARE_FAULT_DIR      = build/checks_spares
+SPARE_FAULT_DIR      = build/checks_spares/$(CHECK_LAYOUT)
 SPARE_FINAL          = $(BUILD_DIR)/6_final.def
 SPARE_PLACED         = $(BUILD_DIR)/3_2_detail_place.def
 SPARE_FINAL_CHAINS   = $(BUILD_DIR)/scan_chains.tsv
@@ -470,10 +473,11 @@ SPARE_EDIT_RUN       = python3 $(SPARE_FAULT_DIR)/spare_edit.py
 
 # The copies are edited as text by the script below. An edit moves a pin to
 # a net (by name, or @INSTANCE/PIN for the net that holds that pin), shifts
-# a cell or places it against another, swaps a master, deletes cells, adds a
-# repair buffer or an empty net. chain.N.P names the flop at place P of
-# chain N in the table given with --chains. An edit that finds nothing stops
-# the script.
+# a cell or places it against another, turns it, swaps a master, deletes
+# cells, adds a repair buffer or an empty net, moves a block pin (= keeps a
+# coordinate) or grows the die. chain.N.P names the flop at place P of chain
+# N in the table given with --chains. An edit that finds nothing stops the
+# script.
 define SPARE_EDIT
 import fnmatch
 import re
@@ -582,6 +586,23 @@ for edit in edits:
         insert(text.index("\n", section("COMPONENTS")[0] + 1) + 1, line)
     elif operation == "net":
         insert(text.index("\n", section("NETS")[0] + 1) + 1, f"    - {fields[0]} + USE SIGNAL ;\n")
+    elif operation == "orient":
+        match = component(fields[0])
+        replace_line(match, re.sub(r"\) \S+ ;", f") {fields[1]} ;", match.group(0), count=1))
+    elif operation == "pin":
+        start, end = section("PINS")
+        pattern = r"^    - " + re.escape(fields[0]) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)"
+        match = re.compile(pattern, re.M | re.S).search(text, start, end)
+        if not match:
+            sys.exit(f"spare edit: no pin {fields[0]}")
+        x, y = [match.group(index + 1) if value == "=" else str(round(float(value) * scale))
+                for index, value in enumerate(fields[1:3])]
+        text = text[:match.start(1)] + f"{x} {y}" + text[match.end(2):]
+    elif operation == "die":
+        match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        right = int(match.group(3)) + round(float(fields[0]) * scale)
+        top = int(match.group(4)) + round(float(fields[1]) * scale)
+        replace_line(match, f"DIEAREA ( {match.group(1)} {match.group(2)} ) ( {right} {top} )")
     else:
         sys.exit(f"spare edit: unknown edit {edit}")
 
@@ -734,6 +755,106 @@ fault_spare_used: $(SPARE_FAULT_DIR)/spare_edit.py
 	    $(SPARE_FINAL_CHECK) SCAN_CHAINS=$(SPARE_FAULT_DIR)/used_chains.tsv)
 	$(call spare_used,clocks,clocks,$(SPARE_FINAL),$(SPARE_CLOCK_CHECK),$(SPARE_CLOCK_CHECK))
 	$(call spare_used,floorplan,floorplan,$(SPARE_PLACED),$(SPARE_PLACED_CHECK),$(SPARE_PLACED_CHECK))
+
+# ----------------------------------------------------------------------------
+# Every check of a layout, and of the design
+# ----------------------------------------------------------------------------
+
+# check-layout runs every project check of the layout that OUTLINE names, on
+# its placed, tree and routed stages: floorplan, cells on every stage,
+# equivalence of the placed and the tree netlist, clocks on the routed DEF
+# and SPEF, capture, views, scan shift on the routed netlist, power at both
+# grades, and the hold buffers by endpoint class. check-design runs the
+# checks of the RTL and the cases, which serve both outlines. Each step runs
+# whatever the others gave, and the target fails at the end when any step
+# failed. Both are meant for a layout built to its hand-off views, as make
+# signoff leaves it, since a step whose inputs are stale builds them.
+CHECK_HOLD_JOBS     ?= 4
+CHECK_STEPS_FAILED   = $(CHECK_DIR)/failed_steps
+
+# $(call check_step,NAME,TARGETS)
+define check_step
+	@echo "== $(1), $(LAYOUT_NAME)"; $(MAKE) --no-print-directory $(2) || echo $(1) >> $(CHECK_STEPS_FAILED)
+endef
+
+# $(call check_steps_end,TARGET)
+define check_steps_end
+	@if [ -s $(CHECK_STEPS_FAILED) ]; then \
+	    echo "$(1): failed $$(tr '\n' ' ' < $(CHECK_STEPS_FAILED))"; exit 1; \
+	fi; \
+	echo "$(1): every step passed"
+endef
+
+check-layout:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_STEPS_FAILED)
+	$(call check_step,floorplan,check-floorplan)
+	$(call check_step,cells,check-cells)
+	$(call check_step,cells_stages,check-cells-stages)
+	$(call check_step,equiv_placed,equiv)
+	$(call check_step,equiv_tree,equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv/$(LAYOUT_NAME)_tree)
+	$(call check_step,clocks,check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF))
+	$(call check_step,capture,check-capture)
+	$(call check_step,views,check-views)
+	$(call check_step,scan_shift,sim_scan_shift)
+	$(call check_step,power_stream,power-hi power-lo)
+	$(call check_step,power_idle,power-idle)
+	$(call check_step,power_shift,power-shift)
+	$(call check_step,hold_breakdown,-j $(CHECK_HOLD_JOBS) THREADS=2 hold-breakdown)
+	$(call check_steps_end,check-layout)
+
+check-design:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_STEPS_FAILED)
+	$(call check_step,simulations,sim_rtl)
+	$(call check_step,settings,check-settings)
+	$(call check_steps_end,check-design)
+
+# ----------------------------------------------------------------------------
+# Floorplan targets on broken copies
+# ----------------------------------------------------------------------------
+
+# Each case breaks one floorplan target in a copy of the placed DEF of the
+# layout that OUTLINE names, and the floorplan check must miss that target on
+# the copy while it meets it on the layout itself. The target passes only
+# when every case does. The edits name instances and ports alone, and every
+# place that they give lies off its target on both outlines.
+FLOORPLAN_FAULT_DIR  = $(CHECK_DIR)/fault_floorplan
+FLOORPLAN_CHECK      = $(call spare_settings,3_2_detail_place)
+
+.PHONY: fault_floorplan
+
+# $(call floorplan_fault,NAME,RECORD,EDITS)
+define floorplan_fault
+	@$(SPARE_EDIT_RUN) $(PLACED_DEF) $(FLOORPLAN_FAULT_DIR)/bad_$(1).def $(3)
+	@DEF_FILE=$(FLOORPLAN_FAULT_DIR)/bad_$(1).def $(FLOORPLAN_CHECK) $(CHECK_RUN) checks/floorplan.tcl \
+	    > $(FLOORPLAN_FAULT_DIR)/bad_$(1).log 2>&1; status=$$?; \
+	if ! grep -q -E '^PASS  $(2) ' $(FLOORPLAN_FAULT_DIR)/layout.log; then \
+	    grep -E '^(PASS|FAIL)  $(2) ' $(FLOORPLAN_FAULT_DIR)/layout.log | cut -c 1-180; \
+	    echo "   FAIL  $(1): the layout itself does not meet $(2), so the case cannot tell"; exit 1; \
+	elif [ $$status -ne 0 ] && grep -q -E '^FAIL  $(2) ' $(FLOORPLAN_FAULT_DIR)/bad_$(1).log; then \
+	    grep -m 1 -E '^FAIL  $(2) ' $(FLOORPLAN_FAULT_DIR)/bad_$(1).log | cut -c 1-180; \
+	    echo "   pass  $(1): the check fails, exit status $$status"; \
+	else \
+	    grep -E '^FAIL  |^floorplan: ' $(FLOORPLAN_FAULT_DIR)/bad_$(1).log | tail -n 20; \
+	    echo "   FAIL  $(1): the check did not miss $(2) on the broken copy"; exit 1; \
+	fi
+endef
+
+fault_floorplan: $(SPARE_FAULT_DIR)/spare_edit.py $$(PLACED_DB)
+	@echo "== floorplan targets on broken copies of $(PLACED_DEF)"
+	@rm -rf $(FLOORPLAN_FAULT_DIR)
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	@DEF_FILE=$(PLACED_DEF) $(FLOORPLAN_CHECK) $(CHECK_RUN) checks/floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/layout.log 2>&1; \
+	    grep '^floorplan: ' $(FLOORPLAN_FAULT_DIR)/layout.log || { tail -n 20 $(FLOORPLAN_FAULT_DIR)/layout.log; exit 1; }
+	$(call floorplan_fault,die_one_row_taller,outline_die,die:0:0.27)
+	$(call floorplan_fault,macro_turned,orientation_u_oetf_g,orient:u_oetf_g.u_macro:S)
+	$(call floorplan_fault,cursor_buffer_west,cursor_north_east,shift:u_cursor_buffer.u_macro:-6.0:0)
+	$(call floorplan_fault,row_end,curve_row_end,shift:u_oetf_b.u_macro:-2.0:0)
+	$(call floorplan_fault,output_south,pin_sides,pin:out_valid:150.0:0.012)
+	$(call floorplan_fault,input_beside_row,pin_band_west,pin:in_p0_data[0]:=:40.0)
+	$(call floorplan_fault,output_beside_cursor,pin_band_east,pin:out_rgb[0]:=:100.0)
+	$(call floorplan_fault,clock_off_centre,pin_clock_centre,pin:clk_hi:20.0:=)
 
 # ----------------------------------------------------------------------------
 # Integration run
