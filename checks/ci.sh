@@ -77,20 +77,48 @@ start_step () {
 # Steps
 # ----------------------------------------------------------------------------
 
-# The checks of each grade's configuration write to a folder of their own,
-# and the two grades run side by side.
+# The run takes the machine's cores, or CI_CORES of them. Each stage below
+# shares them out, a third to each step that runs beside two others and a
+# quarter to each early run.
+cores=${CI_CORES:-$(nproc)}
+third=$(( cores / 3 > 0 ? cores / 3 : 1 ))
+quarter=$(( cores / 4 > 0 ? cores / 4 : 1 ))
+
+# The bench checks serve both outlines and run once for each grade, each
+# into a folder of its own, beside the placement of both outlines. The
+# early sign-off runs on each outline's placed DEF at both grades once the
+# bench checks have ended.
 bench_checks=lock,design,bench,coverage,mutants
 placed_def=build/flow/ovl/3_2_detail_place.def
+compact_def=build/flow/ovl_compact/3_2_detail_place.def
+flow=("$make_command" --no-print-directory THREADS="$third")
+compact=("${flow[@]}" OUTLINE=compact)
 
-start_step bench       ""    signoff run signoff/ovl.toml --only "$bench_checks" --out "$log_dir/bench"
-start_step bench_1188  ""    signoff run signoff/ovl_1188.toml --only "$bench_checks" --out "$log_dir/bench_1188"
-run_step   settings    ""    "$make_command" --no-print-directory check-settings fault_settings
-run_step   place       ""    "$make_command" --no-print-directory place
-run_step   equiv       place "$make_command" --no-print-directory equiv
-start_step early       place signoff run signoff/ovl.toml --early "$placed_def" --out "$log_dir/early"
-start_step early_1188  place signoff run signoff/ovl_1188.toml --early "$placed_def" --out "$log_dir/early_1188"
-run_step   floorplan   place "$make_command" --no-print-directory check-floorplan
-run_step   cells       place "$make_command" --no-print-directory check-cells
+start_step bench          ""            signoff run signoff/ovl.toml -j "$third" --only "$bench_checks" \
+                                            --out "$log_dir/bench"
+bench_jobs=$!
+start_step bench_1188     ""            signoff run signoff/ovl_1188.toml -j "$third" --only "$bench_checks" \
+                                            --out "$log_dir/bench_1188"
+bench_jobs="$bench_jobs $!"
+run_step   settings       ""            "${flow[@]}" check-settings fault_settings
+run_step   place          ""            "${flow[@]}" place
+run_step   place_compact  place         "${compact[@]}" place
+run_step   equiv          place         "${flow[@]}" equiv
+run_step   equiv_compact  place_compact "${compact[@]}" equiv
+run_step   floorplan      place         "${flow[@]}" check-floorplan
+run_step   floorplan_compact place_compact "${compact[@]}" check-floorplan
+run_step   cells          place         "${flow[@]}" check-cells
+run_step   cells_compact  place_compact "${compact[@]}" check-cells
+wait $bench_jobs
+
+start_step early                 place         signoff run signoff/ovl.toml -j "$quarter" \
+                                                   --early "$placed_def" --out "$log_dir/early"
+start_step early_1188            place         signoff run signoff/ovl_1188.toml -j "$quarter" \
+                                                   --early "$placed_def" --out "$log_dir/early_1188"
+start_step early_compact         place_compact signoff run signoff/ovl_compact.toml -j "$quarter" \
+                                                   --early "$compact_def" --out "$log_dir/early_compact"
+start_step early_compact_1188    place_compact signoff run signoff/ovl_compact_1188.toml -j "$quarter" \
+                                                   --early "$compact_def" --out "$log_dir/early_compact_1188"
 wait
 
 # ----------------------------------------------------------------------------
@@ -101,21 +129,21 @@ passed=0
 failed=0
 skipped=0
 echo
-printf '%-11s  %-6s  %8s\n' step result seconds
+printf '%-18s  %-6s  %8s\n' step result seconds
 for name in "${order[@]}"; do
     result=FAIL
     seconds=0
     if [[ -f $log_dir/$name.result ]]; then
         read -r result seconds < "$log_dir/$name.result"
     fi
-    printf '%-11s  %-6s  %8d\n' "$name" "$result" "$seconds"
+    printf '%-18s  %-6s  %8d\n' "$name" "$result" "$seconds"
     case $result in
         PASS) passed=$((passed + 1)) ;;
         SKIP) skipped=$((skipped + 1)) ;;
         *)    failed=$((failed + 1)) ;;
     esac
 done
-printf '%-11s  %-6s  %8d\n' total "" "$SECONDS"
+printf '%-18s  %-6s  %8d\n' total "" "$SECONDS"
 echo "ci: $passed passed, $failed failed, $skipped skipped"
 
 [[ $failed -eq 0 && $skipped -eq 0 ]]
