@@ -77,48 +77,44 @@ start_step () {
 # Steps
 # ----------------------------------------------------------------------------
 
-# The run takes the machine's cores, or CI_CORES of them. Each stage below
-# shares them out, a third to each step that runs beside two others and a
-# quarter to each early run.
+# The run takes the machine's cores, or CI_CORES of them. Each step that
+# runs beside others takes a share: a third for the bench steps and the flow,
+# a quarter for each early run. The early runs start as soon as their
+# placement has passed, so steps may ask for more cores than there are while
+# they overlap, and the system shares the cores out between them.
 cores=${CI_CORES:-$(nproc)}
 third=$(( cores / 3 > 0 ? cores / 3 : 1 ))
 quarter=$(( cores / 4 > 0 ? cores / 4 : 1 ))
 
-# The bench checks serve both outlines and run once for each grade, each
-# into a folder of its own, beside the placement of both outlines. The
-# early sign-off runs on each outline's placed DEF at both grades once the
-# bench checks have ended.
+# The bench checks serve both outlines and run once for each grade, each into
+# a folder of its own, beside the placement and checks of both outlines.
 bench_checks=lock,design,bench,coverage,mutants
 placed_def=build/flow/ovl/3_2_detail_place.def
 compact_def=build/flow/ovl_compact/3_2_detail_place.def
 flow=("$make_command" --no-print-directory THREADS="$third")
 compact=("${flow[@]}" OUTLINE=compact)
 
-start_step bench          ""            signoff run signoff/ovl.toml -j "$third" --only "$bench_checks" \
-                                            --out "$log_dir/bench"
-bench_jobs=$!
-start_step bench_1188     ""            signoff run signoff/ovl_1188.toml -j "$third" --only "$bench_checks" \
-                                            --out "$log_dir/bench_1188"
-bench_jobs="$bench_jobs $!"
-run_step   settings       ""            "${flow[@]}" check-settings fault_settings
-run_step   place          ""            "${flow[@]}" place
-run_step   place_compact  place         "${compact[@]}" place
-run_step   equiv          place         "${flow[@]}" equiv
-run_step   equiv_compact  place_compact "${compact[@]}" equiv
-run_step   floorplan      place         "${flow[@]}" check-floorplan
-run_step   floorplan_compact place_compact "${compact[@]}" check-floorplan
-run_step   cells          place         "${flow[@]}" check-cells
-run_step   cells_compact  place_compact "${compact[@]}" check-cells
-wait $bench_jobs
-
-start_step early                 place         signoff run signoff/ovl.toml -j "$quarter" \
-                                                   --early "$placed_def" --out "$log_dir/early"
-start_step early_1188            place         signoff run signoff/ovl_1188.toml -j "$quarter" \
-                                                   --early "$placed_def" --out "$log_dir/early_1188"
-start_step early_compact         place_compact signoff run signoff/ovl_compact.toml -j "$quarter" \
-                                                   --early "$compact_def" --out "$log_dir/early_compact"
-start_step early_compact_1188    place_compact signoff run signoff/ovl_compact_1188.toml -j "$quarter" \
-                                                   --early "$compact_def" --out "$log_dir/early_compact_1188"
+start_step bench              ""            signoff run signoff/ovl.toml -j "$third" \
+                                                --only "$bench_checks" --out "$log_dir/bench"
+start_step bench_1188         ""            signoff run signoff/ovl_1188.toml -j "$third" \
+                                                --only "$bench_checks" --out "$log_dir/bench_1188"
+run_step   settings           ""            "${flow[@]}" check-settings fault_settings
+run_step   place              ""            "${flow[@]}" place
+start_step early              place         signoff run signoff/ovl.toml -j "$quarter" \
+                                                --early "$placed_def" --out "$log_dir/early"
+start_step early_1188         place         signoff run signoff/ovl_1188.toml -j "$quarter" \
+                                                --early "$placed_def" --out "$log_dir/early_1188"
+run_step   place_compact      place         "${compact[@]}" place
+start_step early_compact      place_compact signoff run signoff/ovl_compact.toml -j "$quarter" \
+                                                --early "$compact_def" --out "$log_dir/early_compact"
+start_step early_compact_1188 place_compact signoff run signoff/ovl_compact_1188.toml -j "$quarter" \
+                                                --early "$compact_def" --out "$log_dir/early_compact_1188"
+run_step   equiv              place         "${flow[@]}" equiv
+run_step   equiv_compact      place_compact "${compact[@]}" equiv
+run_step   floorplan          place         "${flow[@]}" check-floorplan
+run_step   floorplan_compact  place_compact "${compact[@]}" check-floorplan
+run_step   cells              place         "${flow[@]}" check-cells
+run_step   cells_compact      place_compact "${compact[@]}" check-cells
 wait
 
 # ----------------------------------------------------------------------------
