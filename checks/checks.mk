@@ -774,7 +774,7 @@ CHECK_STEPS_FAILED   = $(CHECK_DIR)/failed_steps
 
 # $(call check_step,NAME,TARGETS)
 define check_step
-	@echo "== $(1), $(LAYOUT_NAME)"; $(MAKE) --no-print-directory $(2) || echo $(1) >> $(CHECK_STEPS_FAILED)
+	@echo "== $(1)"; $(MAKE) --no-print-directory $(2) || echo $(1) >> $(CHECK_STEPS_FAILED)
 endef
 
 # $(call check_steps_end,TARGET)
@@ -786,6 +786,7 @@ define check_steps_end
 endef
 
 check-layout:
+	@echo "== every check of $(LAYOUT_NAME), outline $(OUTLINE)"
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_STEPS_FAILED)
 	$(call check_step,floorplan,check-floorplan)
@@ -801,7 +802,7 @@ check-layout:
 	$(call check_step,power_idle,power-idle)
 	$(call check_step,power_shift,power-shift)
 	$(call check_step,hold_breakdown,-j $(CHECK_HOLD_JOBS) THREADS=2 hold-breakdown)
-	$(call check_steps_end,check-layout)
+	$(call check_steps_end,check-layout of $(LAYOUT_NAME))
 
 check-design:
 	@mkdir -p $(CHECK_DIR)
