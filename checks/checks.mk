@@ -770,17 +770,19 @@ fault_spare_used: $(SPARE_FAULT_DIR)/spare_edit.py
 # failed. Both are meant for a layout built to its hand-off views, as make
 # signoff leaves it, since a step whose inputs are stale builds them.
 CHECK_HOLD_JOBS     ?= 4
-CHECK_STEPS_FAILED   = $(CHECK_DIR)/failed_steps
+CHECK_LAYOUT_FAILED  = $(CHECK_DIR)/failed_steps
+CHECK_DESIGN_FAILED  = build/checks/failed_design_steps
 
-# $(call check_step,NAME,TARGETS)
+# $(call check_step,NAME,TARGETS,LIST) runs TARGETS and adds NAME to the
+# file LIST when they fail.
 define check_step
-	@echo "== $(1)"; $(MAKE) --no-print-directory $(2) || echo $(1) >> $(CHECK_STEPS_FAILED)
+	@echo "== $(1)"; $(MAKE) --no-print-directory $(2) || echo $(1) >> $(3)
 endef
 
-# $(call check_steps_end,TARGET)
+# $(call check_steps_end,TITLE,LIST)
 define check_steps_end
-	@if [ -s $(CHECK_STEPS_FAILED) ]; then \
-	    echo "$(1): failed $$(tr '\n' ' ' < $(CHECK_STEPS_FAILED))"; exit 1; \
+	@if [ -s $(2) ]; then \
+	    echo "$(1): failed $$(tr '\n' ' ' < $(2))"; exit 1; \
 	fi; \
 	echo "$(1): every step passed"
 endef
@@ -788,28 +790,29 @@ endef
 check-layout:
 	@echo "== every check of $(LAYOUT_NAME), outline $(OUTLINE)"
 	@mkdir -p $(CHECK_DIR)
-	@rm -f $(CHECK_STEPS_FAILED)
-	$(call check_step,floorplan,check-floorplan)
-	$(call check_step,cells,check-cells)
-	$(call check_step,cells_stages,check-cells-stages)
-	$(call check_step,equiv_placed,equiv)
-	$(call check_step,equiv_tree,equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb EQUIV_DIR=build/equiv/$(LAYOUT_NAME)_tree)
-	$(call check_step,clocks,check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF))
-	$(call check_step,capture,check-capture)
-	$(call check_step,views,check-views)
-	$(call check_step,scan_shift,sim_scan_shift)
-	$(call check_step,power_stream,power-hi power-lo)
-	$(call check_step,power_idle,power-idle)
-	$(call check_step,power_shift,power-shift)
-	$(call check_step,hold_breakdown,-j $(CHECK_HOLD_JOBS) THREADS=2 hold-breakdown)
-	$(call check_steps_end,check-layout of $(LAYOUT_NAME))
+	@rm -f $(CHECK_LAYOUT_FAILED)
+	$(call check_step,floorplan,check-floorplan,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,cells,check-cells,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,cells_stages,check-cells-stages,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,equiv_placed,equiv,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,equiv_tree,equiv EQUIV_DATABASE=$(BUILD_DIR)/4_2_tree_timed.odb \
+	    EQUIV_DIR=build/equiv/$(LAYOUT_NAME)_tree,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,clocks,check-clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF),$(CHECK_LAYOUT_FAILED))
+	$(call check_step,capture,check-capture,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,views,check-views,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,scan_shift,sim_scan_shift,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,power_stream,power-hi power-lo,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,power_idle,power-idle,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,power_shift,power-shift,$(CHECK_LAYOUT_FAILED))
+	$(call check_step,hold_breakdown,-j $(CHECK_HOLD_JOBS) THREADS=2 hold-breakdown,$(CHECK_LAYOUT_FAILED))
+	$(call check_steps_end,check-layout of $(LAYOUT_NAME),$(CHECK_LAYOUT_FAILED))
 
 check-design:
-	@mkdir -p $(CHECK_DIR)
-	@rm -f $(CHECK_STEPS_FAILED)
-	$(call check_step,simulations,sim_rtl)
-	$(call check_step,settings,check-settings)
-	$(call check_steps_end,check-design)
+	@mkdir -p $(dir $(CHECK_DESIGN_FAILED))
+	@rm -f $(CHECK_DESIGN_FAILED)
+	$(call check_step,simulations,sim_rtl,$(CHECK_DESIGN_FAILED))
+	$(call check_step,settings,check-settings,$(CHECK_DESIGN_FAILED))
+	$(call check_steps_end,check-design,$(CHECK_DESIGN_FAILED))
 
 # ----------------------------------------------------------------------------
 # Floorplan targets on broken copies
