@@ -77,14 +77,13 @@ start_step () {
 # Steps
 # ----------------------------------------------------------------------------
 
-# The run takes the machine's cores, or CI_CORES of them. Each step that
-# runs beside others takes a share: a third for the bench steps and the flow,
-# a quarter for each early run. The early runs start as soon as their
-# placement has passed, so steps may ask for more cores than there are while
-# they overlap, and the system shares the cores out between them.
+# The run takes the machine's cores, or CI_CORES of them, and each step a
+# third of them. The early runs start as soon as their placement has passed,
+# so the steps ask for more cores than there are while they overlap, and the
+# system shares the cores out between them. Each early run ends in audits of
+# one core each, so a smaller share leaves cores idle at the end of the run.
 cores=${CI_CORES:-$(nproc)}
 third=$(( cores / 3 > 0 ? cores / 3 : 1 ))
-quarter=$(( cores / 4 > 0 ? cores / 4 : 1 ))
 
 # The bench checks serve both outlines and run once for each grade, each into
 # a folder of its own, beside the placement and checks of both outlines.
@@ -100,14 +99,14 @@ start_step bench_1188         ""            signoff run signoff/ovl_1188.toml -j
                                                 --only "$bench_checks" --out "$log_dir/bench_1188"
 run_step   settings           ""            "${flow[@]}" check-settings fault_settings
 run_step   place              ""            "${flow[@]}" place
-start_step early              place         signoff run signoff/ovl.toml -j "$quarter" \
+start_step early              place         signoff run signoff/ovl.toml -j "$third" \
                                                 --early "$placed_def" --out "$log_dir/early"
-start_step early_1188         place         signoff run signoff/ovl_1188.toml -j "$quarter" \
+start_step early_1188         place         signoff run signoff/ovl_1188.toml -j "$third" \
                                                 --early "$placed_def" --out "$log_dir/early_1188"
 run_step   place_compact      place         "${compact[@]}" place
-start_step early_compact      place_compact signoff run signoff/ovl_compact.toml -j "$quarter" \
+start_step early_compact      place_compact signoff run signoff/ovl_compact.toml -j "$third" \
                                                 --early "$compact_def" --out "$log_dir/early_compact"
-start_step early_compact_1188 place_compact signoff run signoff/ovl_compact_1188.toml -j "$quarter" \
+start_step early_compact_1188 place_compact signoff run signoff/ovl_compact_1188.toml -j "$third" \
                                                 --early "$compact_def" --out "$log_dir/early_compact_1188"
 run_step   equiv              place         "${flow[@]}" equiv
 run_step   equiv_compact      place_compact "${compact[@]}" equiv
