@@ -239,6 +239,8 @@ set spare_clearance     3.0
 set spare_edge_margin   5.0
 set spare_sample_step   1.0
 set spare_min_free      0.2
+set spare_columns       ""
+set spare_band_rows     0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -425,6 +427,8 @@ switch -- $outline {
         set pin_table_mapped  1
         set place_density     0.78
         set spare_min_free    0.10
+        set spare_columns     12
+        set spare_band_rows   1
     }
     default {
         error "settings: unknown outline $outline"

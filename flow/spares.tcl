@@ -107,12 +107,39 @@ set rows        [expr {int(ceil([ord::dbu_to_microns [$core dy]] / $spare_pitch)
 set tile_width  [expr {double([$core dx]) / $columns}]
 set tile_height [expr {double([$core dy]) / $rows}]
 set step        [um $spare_sample_step]
+set row_bottoms {}
+for {set row 0} {$row < $rows} {incr row} {
+    lappend row_bottoms [list [expr {[$core yMin] + $row * $tile_height}] $tile_height]
+}
+
+# On an outline whose logic band is narrower than two tiles, the rows are cut
+# at the band's bottom edge instead: the band takes one row of tiles, and the
+# SRAM row below takes rows of the pitch down from that edge, the lowest one
+# the rest. Even rows would put a tile's centre in the SRAMs' top and in the
+# cursor buffer, and the clusters then stand too close above the ones below.
+if {$spare_columns ne ""} {
+    set columns    $spare_columns
+    set tile_width [expr {double([$core dx]) / $columns}]
+}
+if {$spare_band_rows} {
+    set band_bottom [um [expr {[macro_top $curve_macro] + $macro_halo}]]
+    set row_bottoms [list [list $band_bottom [expr {double([$core yMax] - $band_bottom)}]]]
+    set top         $band_bottom
+    while {$top > [$core yMin]} {
+        set bottom      [expr {max([$core yMin], $top - [um $spare_pitch])}]
+        if {$bottom - [$core yMin] < [um [expr {$spare_pitch / 2.0}]]} {
+            set bottom  [$core yMin]
+        }
+        set row_bottoms [linsert $row_bottoms 0 [list $bottom [expr {double($top - $bottom)}]]]
+        set top         $bottom
+    }
+}
 
 set tiles {}
-for {set row 0} {$row < $rows} {incr row} {
+foreach row_bottom $row_bottoms {
+    lassign $row_bottom y0 tile_height
     for {set column 0} {$column < $columns} {incr column} {
         set x0 [expr {[$core xMin] + $column * $tile_width}]
-        set y0 [expr {[$core yMin] + $row * $tile_height}]
         set centre_x [expr {$x0 + $tile_width / 2}]
         set centre_y [expr {$y0 + $tile_height / 2}]
         if {$centre_x >= $dense_x0 && $centre_x <= $dense_x1 && $centre_y >= $dense_y0 && $centre_y <= $dense_y1} {
