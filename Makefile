@@ -287,7 +287,7 @@ SIGNOFF_THREADS         = 7
 SIGNOFF_PEAKS           = runs/signoff_memory.tsv
 SIGNOFF_MARGIN_GB       = 6
 
-.PHONY: signoff-runs layouts all $(addprefix layout-,$(OUTLINES))
+.PHONY: signoff-runs layouts all $(addprefix layout-,$(OUTLINES)) $(addprefix check-layout-,$(OUTLINES))
 
 signoff-%:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -325,11 +325,18 @@ $(addprefix layout-,$(OUTLINES)): layout-%:
 
 all: layouts
 
+# The checks of the design build the kit's cell models that both layouts'
+# checks share, so they run first, and the two layouts' checks then go side
+# by side.
+CHECK_THREADS           = 4
+
+$(addprefix check-layout-,$(OUTLINES)): check-layout-%:
+	$(MAKE) OUTLINE=$* THREADS=$(CHECK_THREADS) check-layout
+
 signoff: layouts
 	$(MAKE) signoff-runs
 	$(MAKE) check-design
-	$(foreach outline,$(OUTLINES),$(MAKE) OUTLINE=$(outline) check-layout &&) true
-	$(foreach outline,$(OUTLINES),$(MAKE) OUTLINE=$(outline) -j 4 THREADS=2 hold-breakdown &&) true
+	$(MAKE) -j 2 --output-sync=target $(addprefix check-layout-,$(OUTLINES))
 
 clean:
 	rm -rf $(BUILD_DIR)

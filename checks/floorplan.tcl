@@ -909,6 +909,9 @@ foreach keep_out $keep_out_boxes {
     lassign $keep_out owner left bottom right top
     set box [list [microns $left] [microns $bottom] [microns $right] [microns $top]]
     if {$owner eq "blockage"} {
+        # A channel's mouth runs up to the halo line of the macros beside it,
+        # where the logic band starts.
+        lset box 3 [expr {[microns $top] + $macro_halo}]
         lappend channel_boxes $box
     } else {
         lappend macro_boxes $box
