@@ -39,3 +39,43 @@ ovl_1188,setup_slack_ns,0.017486
 ovl_1188,synth_cells,55309
 ovl_1188,timed_endpoints,69903
 ovl_1188,wire_length_um,462237
+ovl_compact,bench_hi_latency_clocks,32
+ovl_compact,bench_hi_mpixels_per_s,1060.4
+ovl_compact,bench_lo_latency_clocks,32
+ovl_compact,bench_lo_mpixels_per_s,594.2
+ovl_compact,bench_scan_latency_clocks,32
+ovl_compact,cell_area_um2,9740.43
+ovl_compact,core_area_um2,35407.8
+ovl_compact,die_area_um2,37234.4
+ovl_compact,excepted_endpoints,19730
+ovl_compact,exceptions,19
+ovl_compact,hold_slack_ns,0.002696
+ovl_compact,latency_mode_difference,0
+ovl_compact,logic_power_mw,27.4502
+ovl_compact,max_delays_ns,12.626
+ovl_compact,period_ns,0.943
+ovl_compact,power_mw,60.3915
+ovl_compact,setup_slack_ns,0.120251
+ovl_compact,synth_cells,55309
+ovl_compact,timed_endpoints,69903
+ovl_compact,wire_length_um,456070
+ovl_compact_1188,bench_hi_latency_clocks,32
+ovl_compact_1188,bench_hi_mpixels_per_s,1189.1
+ovl_compact_1188,bench_lo_latency_clocks,32
+ovl_compact_1188,bench_lo_mpixels_per_s,594.2
+ovl_compact_1188,bench_scan_latency_clocks,32
+ovl_compact_1188,cell_area_um2,9740.43
+ovl_compact_1188,core_area_um2,35407.8
+ovl_compact_1188,die_area_um2,37234.4
+ovl_compact_1188,excepted_endpoints,19730
+ovl_compact_1188,exceptions,19
+ovl_compact_1188,hold_slack_ns,0.002696
+ovl_compact_1188,latency_mode_difference,0
+ovl_compact_1188,logic_power_mw,30.6898
+ovl_compact_1188,max_delays_ns,12.524
+ovl_compact_1188,period_ns,0.841
+ovl_compact_1188,power_mw,67.835
+ovl_compact_1188,setup_slack_ns,0.018251
+ovl_compact_1188,synth_cells,55309
+ovl_compact_1188,timed_endpoints,69903
+ovl_compact_1188,wire_length_um,456070
