@@ -789,17 +789,24 @@ serves the base block serves the compact block at the same x origin.
 
 The static IR drop limit is 3% of the supply on each rail, 21 mV, shared
 between the block and the chip's grid as section 4.3 gives, with the same
-macro powers at each grade. The block's own drop is measured by the two
-whole sign-offs of the compact layout, which have not been run yet. Their
-figures come in the next table, as drop and share of 0.70 V.
+macro powers at each grade. The block's own drop, fed at its M9 pins, was
+measured by the two whole sign-offs of the compact layout (run 037) and is
+given in the next table as drop and share of 0.70 V.
 
 ================================= ================= =================
 Item                              1.06 GHz grade    1.188 GHz grade
 ================================= ================= =================
 limit on each rail                21.0 mV, 3.00%    21.0 mV, 3.00%
-block grid, worst rail            not yet measured  not yet measured
-left to the chip's grid and bumps not yet measured  not yet measured
+block grid, VDD                   6.11 mV, 0.87%    6.85 mV, 0.98%
+block grid, VSS                   5.34 mV, 0.76%    5.99 mV, 0.86%
+left to the chip's grid and bumps 14.89 mV, 2.13%   14.15 mV, 2.02%
 ================================= ================= =================
+
+The worst point on VDD is a leaf clock buffer at the foot of the pin channel
+between ``u_p1_eotf_g`` and ``u_p1_eotf_b``, at (147.5, 5.7) um, and on VSS
+a clock buffer at (59.0, 48.1) um in the gap west of ``u_p0_eotf_b``. The
+base block's own drop is 1.08% at the 1.188 GHz grade, so the compact block
+leaves the chip slightly more.
 
 9.5 Views
 ---------
@@ -854,7 +861,7 @@ M9 supply straps                42, 21 of each net,                   38, 19 of 
                                 y = 2.15 to 132.85 um                 y = 119.89 um, VSS to 120.36 um
 M8 straps                       8 of each net                         7 of VDD, 8 of VSS
 tap and end cap cells           1,071 and 6,072                       723 and 5,976
-spare clusters                  49, 1,029 cells, 98 spare flops       37, 777 cells, 74 spare flops
+spare clusters                  49, 1,029 cells, 98 spare flops       38, 798 cells, 76 spare flops
 sign-off configurations         ``ovl``, ``ovl_1188``                 ``ovl_compact``, ``ovl_compact_1188``
 die area goal                   45,562 to 45,563 um2                  37,234 to 37,235 um2
 views and routed database       ``build/flow/ovl/``                   ``build/flow/ovl_compact/``

@@ -1739,8 +1739,8 @@ in both.
 The compact floorplan comes from the same scripts and rules as the base's.
 The outline settings of the flow set only four values apart for it: the
 die height of 122.04 um, release 1.0's pin table mapped onto the outline
-(section 14.4), a placement density of 0.78 (section 14.7) and a spare tile
-share of 10% (section 14.6). Every other
+(section 14.4), a placement density of 0.78 (section 14.7) and a spare grid
+cut at the band's edge with a tile share of 10% (section 14.6). Every other
 position in sections 14.2 to 14.7 follows from the core and the macros by
 the queries of the floorplan, pin, power grid, placement and spare stages.
 
@@ -1915,19 +1915,30 @@ limit of section 10 and its macro powers apply unchanged.
 14.6 Spare cells
 ----------------
 
-The clusters keep the cells, the pitch and the rules of section 12, with
-one setting apart. The compact core is cut into 11 columns of 27.34 um and
-4 rows of 29.43 um, and the tiles over the ring node into four. A gap of
-14.28 um between back-to-back macro edges leaves a strip of 4.28 um outside
-the halos and the 3 um clearance, about 15% of a tile, and the base's rule
-gives a tile a cluster only with at least 20% of it free. The gaps hold
-logic, so the compact layout takes a share of 10%, which gives each gap
-three clusters. The compact layout holds 37 clusters with 777 cells,
-against 49 with 1,029 cells in the base (run 033 layout): 12 in the four
-gaps, 5 east of the ninth curve SRAM below the cursor buffer, 8 at the full
-pitch in the logic band and 12 at half pitch over the ring node. At the
-base's share no cluster stood in a gap, and the farthest point of the
-standard-cell area lay 103 um from a cluster (run 035).
+The clusters keep the cells, the pitch of about 30 um, the keep-outs and
+the rules of section 12. The base cuts its core into even tiles, 12 columns
+of 27.77 um and 5 rows of 26.14 um. On the compact core even rows, 4 of
+29.43 um, put a tile's centre into the SRAMs' top and into the cursor
+buffer, so the cluster below the cursor buffer stood 21.4 um above the one
+below it, outside the 24 to 36 um that the floorplan check allows between
+neighbours, and the single row of tiles in the band left 22.5 um to the
+nearest cluster at the mouth of a pin channel, over the 21 um limit. The
+compact grid therefore cuts its rows at the band's bottom edge
+(y = 88.16 um): the band takes one row of tiles, and the SRAM row below
+takes rows of 30 um down from that edge, the lowest one 26 um. It has 12
+columns of 25.07 um, and the tiles over the ring node are cut into four.
+
+A gap of 14.28 um between back-to-back macro edges leaves a strip of
+4.28 um outside the halos and the 3 um clearance, about 15% of a tile, and
+the base's rule gives a tile a cluster only with at least 20% of it free.
+The gaps hold logic, so the compact layout takes a share of 10%. It holds 38
+clusters with 798 cells, against 49 with 1,029 cells in the base (run 033
+layout): 12 in the four gaps, clusters east of the ninth curve SRAM below
+the cursor buffer and along the band, and 12 at half pitch over the ring
+node. Every point of the standard-cell area outside the pin channels lies
+within 20.5 um of a cluster (20.8 um in the base). At the base's share no
+cluster stood in a gap, and the farthest point lay 103 um from a cluster
+(run 035).
 
 14.7 Placement density
 ----------------------
@@ -1941,8 +1952,8 @@ against 0.40 in the base. At 0.70 global placement ended with cells over
 the ninth curve SRAM, which legalization moved by up to 11 um, and the placed
 layout missed setup at SS in hi at 841 ps by 41.2 ps, and by 64.0 ps on the
 global routes. At 0.78, with the pins and spares of sections 14.4 and 14.6,
-the placed layout misses by 20.3 ps, 2.4% of the period, and by 14.7 ps on
-the global routes (run 035). The placed layout of the base misses by
+the placed layout misses by 20.3 ps, 2.4% of the period, and by 14.5 ps on
+the global routes, with 16 tracks of overflow (run 035). The placed layout of the base misses by
 20.4 ps, and by 16.3 ps on its global routes (run 033 layout).
 
 14.8 Sign-off

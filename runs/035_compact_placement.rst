@@ -97,6 +97,22 @@ repairs and the fill in, left 60 tracks of overflow on H3 (5 on the base),
 and detailed routing ended with no violation on every compact layout built
 to the end (C and H3).
 
+The floorplan check of H3's placed layout then missed two spare targets:
+the cluster below the cursor buffer stood 21.4 um above its neighbour,
+outside the 24 to 36 um that the check allows, and the mouth of a pin
+channel lay 22.5 um from the nearest cluster, over 21 um. The compact spare
+grid now cuts its rows at the band's bottom edge and takes 12 columns
+(specification, section 14.6). Global placement is unchanged, since the
+spares come after it, and the released layout through its review stage
+gives::
+
+    spares: 38 clusters, 798 cells
+    review: placed: setup WNS -20.3 ps TNS -147.9 ps at SS in hi
+    Total          3994569        767374           19.21%             3 /  1 / 16
+    review: global routes: setup WNS -14.5 ps TNS -69.1 ps at SS in hi
+    PASS  placement_cover                      9438 um2 of cells over 15139 um2 for placement, 62.3% (limit 65%)
+    PASS  spare_coverage                       20.5 um at 202.7 119.7 um to the nearest of 38 clusters, pin channels left out, over 17893 lattice points (limit 21.0 um)
+
 4 Pictures
 ==========
 
@@ -108,6 +124,6 @@ The placed layouts of trials A, B, C, D, F and H1 are
 5 Not checked
 =============
 
-The trials were judged at SS in hi at 841 ps alone. Trial C was carried to
-a whole sign-off at the 1.188 GHz grade (run 037), and H3 to the compact
-layout of the release.
+The trials were judged at SS in hi at 841 ps alone. Trial C and H3 were
+carried to whole sign-offs, and H3 with the spare grid above is the compact
+layout of the release (run 037).
