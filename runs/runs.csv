@@ -38,3 +38,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 035,review,-14.5,-69.1,not run,16,not run,9438,not read,"compact outline at placement and on global routes, trials A to H3: density 0.70 placed -41.2 ps (cells over the last SRAM), 0.78 -10.6 ps, lower stopping overflow and routing capacity seen by placement worse, pins from release 1.0's table packed below the cursor buffer 54 tracks of overflow, spread over the east edge (H3) -20.3 ps placed and -14.5 ps on global routes with the spare grid cut at the band's edge; setup and overflow on global routes, area of placed cells"
 036,analysis,not run,not run,not run,not run,not run,not read,not read,"own skew rise of release 2.1 (62.9 to 72.0 ps at SS) traced on run 028 and 033 databases and four trees: the tree builder's answer to a placement moved up to 1 um by the placement repair; no script fault, base unchanged"
 037,signoff,18.3,0.0,2.7,0,0,24132,60548,"release 3.0 candidate: four whole sign-offs with --record, all SIGNOFF PASS; base DEF equal to run 033 (figures unchanged); compact: setup +120.2 and +18.3 ps, hold +2.7 ps, 60.39/27.45 and 67.84/30.69 mW, IR 0.87% and 0.98%, 649 hold buffers, 59,740 routed cells, own skew 74.3 ps; peaks 18.1, 19.3, 16.7 and 16.7 GB side by side by outline; every own check of the compact layout passed"
+038,signoff,17.5,0.0,1.9,0,0,24134,60659,"release 3.0: make signoff RELEASE=1 on a clean checkout of 5138b0c (67 min), ovl, ovl_1188, ovl_compact and ovl_compact_1188 all SIGNOFF PASS under the release bars with record, base DEF equal to run 033, compact DEF equal to run 037, peaks 17.2/17.5/16.4/16.8 GB, every own check of both layouts passed; CI from a fresh clone passed in 9 min 19 s"
