@@ -701,9 +701,10 @@ edge.
 
 The block is one node of the 32-bit register ring. ring_in comes from the
 previous node or the master, and ring_out goes to the next. Each word leaves
-ring_out two ring clocks after it entered ring_in, whether the node changes
-it or passes it. A node is addressed by its hop count, so the two instances
-are the same and only their order on the ring tells them apart. Two
+ring_out one register stage after ring_in, whether the node changes it or
+passes it, as section 4.2 of the *OVL interface specification* gives. A node
+is addressed by its hop count, so the two instances are the same and only
+their order on the ring tells them apart. Two
 instances can be chained directly, ring_out of one to ring_in of the other,
 since the 2.5 ns output budget of one and the 2.5 ns input budget of the
 other add up to the 5.0 ns period, with the wire and the skew of clk_ring

@@ -122,7 +122,9 @@ the frame-start copy of section 6 completes in between. Every display timing
 exceeds this by far. A line must hold at least 64 positions, because the
 cursor buffer is read once for each word of texels that a line covers, and the
 two-entry write queue of section 8 is sized for reads at least eight positions
-apart over most of a line.
+apart over most of a line. A line holds at most 8,192 positions and a frame at
+most 8,192 lines. Every clock from an ``in_eof`` position to the next ``in_sof``
+position must be a gap, unless a pixel reset comes in between.
 
 3.2 Output stream
 -----------------
@@ -186,9 +188,9 @@ taken 0, hop 0, write accepted      taken and ack set, the data word is stored
 taken 0, hop 0, write refused       taken set, ack left at 0, nothing is stored
 =================================== ==================================================
 
-Every word, with its valid, start mark and data, appears on ``ring_out`` two
-ring clocks after it was presented on ``ring_in``. The latency is the same for
-words that the node changes and for words that it passes.
+A word sampled on ``ring_in`` at a clk_ring edge, with its valid, start mark
+and data, is driven on ``ring_out`` from the next edge. The latency is the same
+for words that the node changes and for words that it passes.
 
 Reads are never refused. A write to a read-only or unmapped address is
 accepted and has no effect, and a read of an unmapped address returns 0. A
@@ -352,7 +354,9 @@ section "Address space". Software may write the settings at any time. A
 setting becomes active at the first copy whose freeze begins after its write
 was accepted. Every write acknowledged before a read of FRAME_COUNT that
 returns n is active once a read returns n + 1 or more, unless a pixel reset
-comes in between.
+comes in between. A copy that loads outside the blanking changes every setting
+in one clock, and the colour of the positions then in the pipeline is not
+specified.
 
 A copy also runs once as a pixel reset ends, and it increments FRAME_COUNT
 like the others. Until it has completed, ``out_rgb`` is 0 and STATUS bit 2 is
@@ -533,9 +537,11 @@ to be exact from the first frame start after a switch.
 10.1 Pixel reset
 ----------------
 
-The pixel domain is in reset from the second clk_pix edge after ``rst_pix_n``
-falls to the second edge after it rises, give or take one clock for the
-synchronizer. ``rst_pix_n`` must be low for at least one clk_pix period.
+The pixel domain takes the reset at the third clk_pix edge after ``rst_pix_n``
+falls, and takes its first position and cursor beat at the third edge after
+``rst_pix_n`` rises, each give or take one clock for the synchronizer. The east
+outputs are 0 from the first of these edges. ``rst_pix_n`` must be low for at
+least one clk_pix period.
 clk_pix keeps running throughout.
 
 While the pixel domain is in reset, the west stream and the cursor port are
@@ -557,13 +563,16 @@ that copy, into the banks hidden by the bank selects that it loaded (R5).
 Between the end of the reset and the next ``in_sof``, the markers leave L
 clocks after they entered. The colour of those positions is 0 until the copy
 has completed and is not specified after it, because the raster position is
-counted only from ``in_sof``. Everything is exact from the next ``in_sof``.
+counted only from ``in_sof``. Everything is exact from the first ``in_sof``
+that enters at least 128 clocks after the reset ends.
 
 10.2 Ring reset
 ---------------
 
-The ring node is in reset from the second clk_ring edge after ``rst_ring_n``
-falls to the second edge after it rises, give or take one clock.
+The ring node takes the reset at the third clk_ring edge after ``rst_ring_n``
+falls, and takes its first ring word at the third edge after ``rst_ring_n``
+rises, each give or take one clock for the synchronizer. ``ring_out_valid`` is
+0 from the first of these edges.
 ``rst_ring_n`` must be low for at least one clk_ring period.
 
 While the ring node is in reset, ``ring_out_valid`` is 0 and words presented
@@ -644,9 +653,15 @@ resource is given below. Where the order is free, the table says so.
    * - A frame start comes while the curve FIFO and handshake are in reset.
      - The copy is made once they have left reset, and the active copies keep
        their values until then.
+   * - A ring reset comes during a copy.
+     - The settings of the frame that follows are not specified. The first
+       copy after the crossing has left reset loads the ring-side copies as
+       usual.
    * - A pixel reset begins during a copy.
      - The ring side stays frozen until the pixel reset has ended and the copy
-       has completed, so settings writes are refused for that time.
+       has completed, so settings writes are refused for that time. The
+       interrupted copy completes after the reset, and another copy follows
+       it, so FRAME_COUNT advances by two.
    * - A pixel reset comes while curve words wait in the FIFO.
      - The words are kept and are written after the reset-exit copy, into the
        banks hidden by the selects that it loads. If software wrote a bank
