@@ -24,8 +24,22 @@ set corner_tolerance       1.0
 set pixel_chain_count      12
 set ring_chain_count       4
 set chain_spread           0.10
-set non_scan_flops         {u_clock_mux.u_hi_sync u_clock_mux.u_hi_enable
-                            u_clock_mux.u_lo_sync u_clock_mux.u_lo_enable}
+set non_scan_flops         {u_clock_mux.u_select_capture
+                            u_clock_mux.u_select_synced u_clock_mux.u_request
+                            u_clock_mux.u_grant_capture
+                            u_clock_mux.u_grant_synced
+                            u_clock_mux.u_hi_enable_capture
+                            u_clock_mux.u_hi_enable_synced
+                            u_clock_mux.u_lo_enable u_clock_mux.u_lo_delay_0
+                            u_clock_mux.u_lo_delay_1 u_clock_mux.u_lo_delay_2
+                            u_clock_mux.u_lo_delay_3 u_clock_mux.u_grant
+                            u_clock_mux.u_request_capture
+                            u_clock_mux.u_request_synced
+                            u_clock_mux.u_lo_enable_capture
+                            u_clock_mux.u_lo_enable_synced
+                            u_clock_mux.u_hi_enable u_clock_mux.u_hi_delay_0
+                            u_clock_mux.u_hi_delay_1 u_clock_mux.u_hi_delay_2
+                            u_clock_mux.u_hi_delay_3}
 set top_signal_layer       7
 set spare_spacing_window   0.20
 set spare_point_distance   5.0
@@ -665,7 +679,7 @@ foreach inst [$block getInsts] {
 record [expr {[llength $unknown] == 0}] register_domains \
     "[dict size $domains] registers, [llength $unknown] on no known tree[misses $unknown]"
 record [expr {[lsort $non_scan] eq [lsort $non_scan_flops]}] non_scan_registers \
-    "[join $non_scan {, }] (target the four glitch-free mux flops)"
+    "[join $non_scan {, }] (target the glitch-free mux flops)"
 
 # Each chain is followed from its scan input to its scan output.
 set chained  [dict create]

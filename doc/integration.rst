@@ -462,18 +462,17 @@ lo     1         0           0         clk_vid
 shift  any       1           1         clk_scan, on the ring tree as well
 ====== ========= =========== ========= ======================================
 
-clk_sel may change during operation. It is synchronized on each side of the
-glitch-free mux, so the chip needs no synchronizer of its own. The chip must
-keep two rules.
+clk_sel may change at any time during operation, also before a switch has
+ended. It is synchronized inside the glitch-free mux, so the chip needs no
+synchronizer of its own. The chip must keep the three rules of the *OVL block
+specification*, section 4.3: both clocks run during a switch, clk_sel holds
+still while rst_pix_n is low, and rst_pix_n stays low after power-up for at
+least 12 periods of the source that clk_sel names.
 
-- Both clk_hi and clk_vid must run while clk_sel changes and until the switch
-  has completed.
-- clk_sel must not change while rst_pix_n is low.
-
-A switch takes two falling edges of the old source to stop it and then two
-falling edges of the new source to start it, plus up to one period of each
-to synchronize clk_sel. clk_pix has no edge in between and no phase shorter
-than half the hi period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at
+A switch ends with the first rising edge of the new source on clk_pix, 8 to
+15 ns after clk_sel changes, as the four-phase handshake of that section
+passes the clock. clk_pix has no edge in between and no phase shorter than
+half the hi period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at
 1.188 GHz. The switching simulation (``make sim_switching``) runs on the RTL
 once at each grade. Its shortest high and low phases of clk_pix were 471.5 ps at
 1.06 GHz and 420.5 ps at 1.188 GHz, and its longest low phase was

@@ -515,13 +515,14 @@ specification*.
 =================
 
 ``clk_sel`` selects the source of clk_pix. It is static in each timing mode
-and is synchronized on each side of the clock mux. When it changes, the old
-source is switched off after two of its falling edges and the new source is
-switched on after two of its own falling edges. clk_pix has no edge in
-between, and none of its phases is shorter than half the hi period of the
-grade, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. Both clocks must be
-running during a switch, and ``clk_sel`` must not change while ``rst_pix_n``
-is low.
+and is synchronized inside the clock mux, and it may change again before a
+switch has ended. When it changes, the old source is switched off on one of
+its falling edges, and the new source is switched on on one of its own, so
+that its first rising edge reaches clk_pix 8 to 15 ns after the change. clk_pix
+has no edge in between, and none of its phases is shorter than half the hi
+period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. Both
+clocks must be running during a switch, and ``clk_sel`` must not change while
+``rst_pix_n`` is low (*OVL block specification*, section 4.3).
 
 The streams are timed to clk_pix and pause with it. The pipeline keeps its
 state across a switch and the latency stays L clocks. The output is specified
@@ -535,8 +536,9 @@ to be exact from the first frame start after a switch.
 
 The pixel domain is in reset from the second clk_pix edge after ``rst_pix_n``
 falls to the second edge after it rises, give or take one clock for the
-synchronizer. ``rst_pix_n`` must be low for at least one clk_pix period.
-clk_pix keeps running throughout.
+synchronizer. ``rst_pix_n`` must be low for at least one clk_pix period, and after power-up as long as section 4.3 of the
+*OVL block specification* gives. clk_pix keeps running throughout, apart from
+the pause of a switch that was under way when the reset began.
 
 While the pixel domain is in reset, the west stream and the cursor port are
 ignored, and beats of an incomplete cursor word are discarded. ``out_valid``,

@@ -348,17 +348,34 @@ path on the routed layout at SS and FF.
 4.3 Glitch-free clock mux
 -------------------------
 
-clk_pix is selected from clk_hi and clk_vid by a cross-coupled glitch-free mux
-in ``ovl_clock_mux``. Each side has two falling-edge flops clocked by its own
-source. The first flop synchronizes the side's request, and the second gives
-the side's enable. The hi request is ``~clk_sel & ~lo_enable``, and the lo
-request is ``clk_sel & ~hi_enable``. One side is therefore switched off before
-the other is switched on, and clk_pix stays low in between. No high or low
-phase of clk_pix is shorter than the shorter half period of the two sources,
-which is half the hi period of the grade: 471.5 ps at 1.06 GHz and 420.5 ps
-at 1.188 GHz. The switching simulation runs once at each grade, with clk_hi at
-that grade's period, and is held to that grade's bound. Neither run shows a
-phase of clk_pix shorter than its bound.
+clk_pix is selected from clk_hi and clk_vid by a glitch-free mux in
+``ovl_clock_mux``. Each side has its own falling-edge flops, clocked by its
+own source, and an enable flop that gates that source at the final cell. Only
+the lo side reads clk_sel, through a two-flop synchronizer. The two sides pass
+the clock by a four-phase handshake, each step taken through two flops of the
+other side:
+
+1. When clk_sel names clk_vid, the lo side raises its request.
+2. The hi side sees the request, switches its enable off and, one falling edge
+   later, raises the grant.
+3. The lo side sees the grant and switches its enable on.
+4. When clk_sel names clk_hi again, the lo side switches its enable off and
+   drops the request. The hi side sees that, withdraws the grant and switches
+   its enable on.
+
+Each step waits until the other side's last step has been seen. The lo side
+holds a request until it has seen the grant, even if clk_sel has changed
+back, and raises a new request only after it has seen the grant withdrawn. At
+most one side therefore owns the clock at any time, however often clk_sel
+changes. An enable switches on only while its side owns the clock and its
+copy of the other enable reads off, and it changes only on its own falling
+edge. One side is therefore switched off before the other is switched on, and
+clk_pix stays low in between. No high or low phase of clk_pix is shorter than
+the shorter half period of the two sources, which is half the hi period of
+the grade: 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. A switch ends with
+the first rising edge of the new source on clk_pix, 8 to 15 ns after clk_sel
+changes. The switching simulation runs once at each grade, with clk_hi at
+that grade's period, and is held to that grade's bound.
 
 Both enables are ANDed with ``~scan_mode`` on the enable path. The final cell
 is an AND-OR of three terms, ``clk_hi & hi_gate | clk_vid & lo_gate | clk_scan
@@ -367,15 +384,27 @@ enables and the tree, and clk_pix is created on its output pin. A second named
 AND-OR cell gives the ring root, ``clk_ring & ~scan_mode | clk_scan &
 scan_mode``.
 
-The raw ``rst_pix_n`` clears only the flops of the deselected side (S2). The
-hi flops are cleared while ``rst_pix_n`` is low and clk_sel is 1, and the lo
-flops while ``rst_pix_n`` is low and clk_sel is 0. The selected side keeps
-running through a pixel reset, so a reset never cuts a clk_pix pulse short, and
-the synchronous resets see clock edges. At power-up a stopped deselected clock
-cannot hold its enable high and block the selected one (R7). Two rules follow:
+The raw ``rst_pix_n`` never clears a running enable, so a reset never cuts a
+clk_pix pulse short (S2). While it is low, it holds the lo side's select
+synchronizer and request at the values that they take when the side that
+clk_sel names drives clk_pix, and when that side is lo, also the hi side's
+copy of the request. The other side sees that it no longer owns the clock
+and switches itself off on its next falling edge. The named side's copy of the
+other enable reads on until two of its own falling edges have passed, so that
+it switches on only from a sample taken after the reset began. Each side has a
+four-flop reset delay, cleared while ``rst_pix_n`` is high. Four falling edges
+of the named source after the reset began, the other side's enable is cleared,
+and when the named side is lo, the grant is set. A running source has switched
+its side off long before, so this acts only on a side whose clock is stopped,
+and a stopped deselected clock cannot hold its enable high and block the
+selected one (R7). The selected side runs through the reset, so the
+synchronous resets see clock edges. Three rules follow:
 
 - clk_sel must not change while ``rst_pix_n`` is low.
-- A switch between the sources needs both clocks running.
+- A switch between the sources needs both clocks running until it has ended.
+- After power-up, ``rst_pix_n`` must stay low for at least 12 periods of the
+  source that clk_sel names. The mux needs up to eight of its falling edges
+  when the other clock is stopped, and the pixel domain three clk_pix edges.
 
 4.4 Clock gates
 ---------------
@@ -708,8 +737,9 @@ write.
 FRAME_COUNT is kept in the ring domain and advances with each completed
 handshake, so it never crosses bit by bit (R15). The status bits pixel reset,
 copy in progress and first copy done reach the ring node through two-flop
-synchronizers. clk_sel reaches each side of the clock mux through that side's
-first enable flop.
+synchronizers. clk_sel reaches the clock mux through the lo side's two-flop
+select synchronizer, and the mux's request, grant and enables cross through
+two flops of the other side (section 4.3).
 
 7 Scan
 ======

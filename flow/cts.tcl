@@ -107,7 +107,12 @@ proc ungated_pixel_leaves {root_name} {
                 break
             }
         }
-        if {$clocks_registers && [[tree_top $net] getName] eq $root_name} {
+        if {!$clocks_registers} {
+            continue
+        }
+        # The mux flops' own nets lead back to a source port.
+        set top [tree_top $net]
+        if {$top ne "NULL" && [$top getName] eq $root_name} {
             lappend leaves $net
         }
     }

@@ -34,33 +34,45 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["clk_sel"]
-gated_by = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
-reason   = "outside pin, taken by the first falling-edge flop of each side of the glitch-free mux together with the other side's enable"
+gated_by = ["clk_sel"]
+reason   = "outside pin, taken only by the lo side's two-flop select synchronizer; while rst_pix_n is low the pin also holds that synchronizer at its own value"
 
 [[crossing]]
-scheme = "reset"
-from   = ["clk_sel"]
-to     = ["u_clock_mux.u_hi_sync", "u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_sync", "u_clock_mux.u_lo_enable"]
-reason = "clk_sel picks the side of the glitch-free mux that the pixel reset clears, holds still while rst_pix_n is low, and each side restarts through its own two flops"
+scheme   = "synchroniser"
+from     = ["u_clock_mux.u_request", "u_clock_mux.u_grant", "u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
+gated_by = ["clk_sel", "u_clock_mux.u_hi_delay_1", "u_clock_mux.u_lo_delay_1"]
+reason   = "the four-phase request and grant and each side's enable, each taken by two falling-edge flops of the other side; while rst_pix_n is low clk_sel holds the request copy, and the named side's copy of the other enable reads on until two of its own edges have passed"
+
+[[crossing]]
+scheme = "other"
+from   = ["clk_sel", "rst_pix_n"]
+to     = ["u_clock_mux.u_select_capture", "u_clock_mux.u_select_synced", "u_clock_mux.u_request", "u_clock_mux.u_request_capture", "u_clock_mux.u_request_synced", "u_clock_mux.u_hi_enable_capture", "u_clock_mux.u_hi_enable_synced", "u_clock_mux.u_lo_enable_capture", "u_clock_mux.u_lo_enable_synced"]
+reason = "while rst_pix_n is low, clk_sel, which must not change then, holds the select and request flops at the values they take once the named side drives clk_pix, so the other side switches itself off on its next falling edge; no enable is held by this"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_mux.u_hi_delay_3", "u_clock_mux.u_lo_delay_3"]
+to     = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_grant", "u_clock_mux.u_lo_enable"]
+reason = "four falling edges of the named source after rst_pix_n fell, the other side's enable is cleared and, towards clk_vid, the grant set; a running source switched its side off one falling edge after the reset began, so this acts only on a side whose clock is stopped"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
 to     = ["u_clock_mux.u_pix_root"]
-reason = "each enable gates its own source clock at the mux's final cell and changes only on that clock's falling edge, while the other side's enable is low"
+reason = "each enable gates its own source clock at the mux's final cell and changes on that clock's falling edge, switching on only with the other enable seen off by its synchronizer; the reset delay's clear acts only on an enable whose clock is stopped"
 
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
-gated_by = ["clk_sel"]
-reason   = "each side's enable is taken by the other side's two falling-edge flops, which clk_sel gates as the mux's select"
+scheme = "reset"
+from   = ["rst_pix_n"]
+to     = ["u_clock_mux.u_hi_delay_0", "u_clock_mux.u_hi_delay_1", "u_clock_mux.u_hi_delay_2", "u_clock_mux.u_hi_delay_3", "u_clock_mux.u_lo_delay_0", "u_clock_mux.u_lo_delay_1", "u_clock_mux.u_lo_delay_2", "u_clock_mux.u_lo_delay_3"]
+reason = "each side's reset delay is cleared while rst_pix_n is high and counts four of its falling edges after the pin falls"
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from   = ["rst_pix_n", "rst_ring_n"]
 modes  = ["hi", "lo"]
-reason = "each reset pin is taken by a two-flop reset synchronizer in its own domain, and rst_pix_n also clears the deselected side of the glitch-free mux"
+reason = "each reset pin is taken by a two-flop reset synchronizer in its own domain, and rst_pix_n also holds the glitch-free mux towards the side that clk_sel names"
 
 [[crossing]]
 scheme = "synchroniser"
