@@ -343,6 +343,7 @@ module ovl #(
   ) u_plane0 (
     .clk               (clk_plane[0]),
     .rst               (pixel_reset),
+    .enable            (plane_enable[0]),
     .in_valid          (plane_valid[0]),
     .in_data           (plane_data[0]),
     .csc_coef          (csc_coef[0]),
@@ -366,6 +367,7 @@ module ovl #(
   ) u_plane1 (
     .clk               (clk_plane[1]),
     .rst               (pixel_reset),
+    .enable            (plane_enable[1]),
     .in_valid          (plane_valid[1]),
     .in_data           (plane_data[1]),
     .csc_coef          (csc_coef[1]),

@@ -7,6 +7,7 @@ module ovl_plane #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   enable,
   input  logic                   in_valid,
   input  logic [39:0]            in_data,
   input  logic [8:0][15:0]       csc_coef,
@@ -34,6 +35,7 @@ module ovl_plane #(
   logic             tone_valid;
   logic [9:0]       tone_alpha;
   logic [2:0][15:0] tone_rgb;
+  logic             gamut_valid;
 
   // Stages 1 to 4
   ovl_csc u_csc (
@@ -90,9 +92,15 @@ module ovl_plane #(
     .in_alpha  (tone_alpha),
     .in_rgb    (tone_rgb),
     .coef      (gamut_coef),
-    .out_valid (out_valid),
+    .out_valid (gamut_valid),
     .out_alpha (out_alpha),
     .out_rgb   (out_rgb)
   );
+
+  // Outputs to ungated units
+  // This datapath runs on a clock gated by the plane's active enable. A copy
+  // that clears the enable in mid-line stops it with valid positions inside,
+  // so the held valid bit is masked by the enable before the blender sees it.
+  assign out_valid = gamut_valid & enable;
 
 endmodule
