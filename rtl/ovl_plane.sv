@@ -36,6 +36,7 @@ module ovl_plane #(
   logic [9:0]       tone_alpha;
   logic [2:0][15:0] tone_rgb;
   logic             gamut_valid;
+  logic             eotf_request;
 
   // Stages 1 to 4
   ovl_csc u_csc (
@@ -59,7 +60,7 @@ module ovl_plane #(
     .in_alpha     (csc_alpha),
     .in_code      (csc_code),
     .bank         (eotf_bank),
-    .read_enable  (eotf_read_enable),
+    .read_enable  (eotf_request),
     .read_address (eotf_read_address),
     .read_data    (eotf_read_data),
     .out_valid    (eotf_valid),
@@ -100,7 +101,9 @@ module ovl_plane #(
   // Outputs to ungated units
   // This datapath runs on a clock gated by the plane's active enable. A copy
   // that clears the enable in mid-line stops it with valid positions inside,
-  // so the held valid bit is masked by the enable before the blender sees it.
-  assign out_valid = gamut_valid & enable;
+  // so the held valid bit and SRAM read are masked by the enable before the
+  // blender and the curve SRAMs see them.
+  assign out_valid        = gamut_valid & enable;
+  assign eotf_read_enable = eotf_request & enable;
 
 endmodule
