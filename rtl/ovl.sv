@@ -73,6 +73,8 @@ module ovl #(
   logic                        oetf_bank;
   logic [1:0]                  plane_clock_enable;
   logic                        cursor_clock_enable;
+  logic [1:0]                  plane_reset;
+  logic                        cursor_reset;
   logic [2:0][15:0]            background;
   logic [12:0]                 cursor_x;
   logic [12:0]                 cursor_y;
@@ -296,6 +298,8 @@ module ovl #(
     .oetf_bank                 (oetf_bank),
     .plane_clock_enable        (plane_clock_enable),
     .cursor_clock_enable       (cursor_clock_enable),
+    .plane_reset               (plane_reset),
+    .cursor_reset              (cursor_reset),
     .background                (background),
     .cursor_x                  (cursor_x),
     .cursor_y                  (cursor_y),
@@ -342,7 +346,7 @@ module ovl #(
     .KNEES (KNEES)
   ) u_plane0 (
     .clk               (clk_plane[0]),
-    .rst               (pixel_reset),
+    .rst               (plane_reset[0]),
     .enable            (plane_enable[0]),
     .in_valid          (plane_valid[0]),
     .in_data           (plane_data[0]),
@@ -366,7 +370,7 @@ module ovl #(
     .KNEES (KNEES)
   ) u_plane1 (
     .clk               (clk_plane[1]),
-    .rst               (pixel_reset),
+    .rst               (plane_reset[1]),
     .enable            (plane_enable[1]),
     .in_valid          (plane_valid[1]),
     .in_data           (plane_data[1]),
@@ -415,6 +419,7 @@ module ovl #(
     .clk                  (clk_pix),
     .read_clk             (clk_cursor),
     .rst                  (pixel_reset),
+    .read_reset           (cursor_reset),
     .scan_en              (scan_en),
     .cur_wr_valid         (cur_wr_valid),
     .cur_wr_addr          (cur_wr_addr),

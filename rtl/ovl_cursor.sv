@@ -6,6 +6,7 @@ module ovl_cursor (
   input  logic             clk,
   input  logic             read_clk,
   input  logic             rst,
+  input  logic             read_reset,
   input  logic             scan_en,
   input  logic             cur_wr_valid,
   input  logic [7:0]       cur_wr_addr,
@@ -186,7 +187,7 @@ module ovl_cursor (
   assign line_offset = {2'b00, position_line} - {{2{cursor_y[12]}}, cursor_y};
 
   always_ff @(posedge read_clk) begin
-    if (rst) begin
+    if (read_reset) begin
       valid_25 <= 1'b0;
     end else begin
       valid_25 <= position_valid & cursor_enable;
@@ -203,7 +204,7 @@ module ovl_cursor (
   assign covered = valid_25 && line_covered_25 && column_offset_25[14:6] == '0;
 
   always_ff @(posedge read_clk) begin
-    if (rst) begin
+    if (read_reset) begin
       read_request_26 <= 1'b0;
       cover_26        <= 1'b0;
     end else begin
@@ -221,7 +222,7 @@ module ovl_cursor (
 
   // Stage 27 macro read
   always_ff @(posedge read_clk) begin
-    if (rst) begin
+    if (read_reset) begin
       read_27  <= 1'b0;
       cover_27 <= 1'b0;
     end else begin
@@ -233,7 +234,7 @@ module ovl_cursor (
 
   // Stage 28 word register
   always_ff @(posedge read_clk) begin
-    if (rst) begin
+    if (read_reset) begin
       cover_28 <= 1'b0;
     end else begin
       cover_28 <= cover_27;
@@ -246,7 +247,7 @@ module ovl_cursor (
 
   // Stage 29 texel select
   always_ff @(posedge read_clk) begin
-    if (rst) begin
+    if (read_reset) begin
       cover_29 <= 1'b0;
     end else begin
       cover_29 <= cover_28;

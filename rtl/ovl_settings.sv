@@ -36,6 +36,8 @@ module ovl_settings #(
   output logic                        oetf_bank,
   output logic [1:0]                  plane_clock_enable,
   output logic                        cursor_clock_enable,
+  output logic [1:0]                  plane_reset,
+  output logic                        cursor_reset,
   output logic [2:0][15:0]            background,
   output logic [12:0]                 cursor_x,
   output logic [12:0]                 cursor_y,
@@ -67,6 +69,8 @@ module ovl_settings #(
   logic [1:0]                  clk_plane_copy;
   logic [7:0]                  control;
   logic [1:0][KNEES-1:1][15:0] knee_position_store;
+  logic [1:0]                  plane_clear;
+  logic                        cursor_clear;
 
   // ==========================================================================
   // Frame-start copy handshake
@@ -241,8 +245,18 @@ module ovl_settings #(
   assign oetf_bank     = control[7];
   assign output_enable = control[0] & first_copy_done;
 
+  // Units that a copy finds disabled
+  // A copy that clears a unit's enable in mid-line stops the unit's clock
+  // with valid bits inside. Every later copy opens the gate of a disabled
+  // unit for its load clock and clears them, so that a unit enabled again
+  // never shows positions from before.
+  assign plane_clear  = {2{load}} & ~plane_enable;
+  assign cursor_clear = load & ~cursor_enable;
+  assign plane_reset  = plane_clear | {2{rst}};
+  assign cursor_reset = cursor_clear | rst;
+
   // Gated units see clock edges during reset.
-  assign plane_clock_enable  = plane_enable | {2{rst}};
-  assign cursor_clock_enable = cursor_enable | rst;
+  assign plane_clock_enable  = plane_clear | plane_enable | {2{rst}};
+  assign cursor_clock_enable = cursor_clear | cursor_enable | rst;
 
 endmodule
