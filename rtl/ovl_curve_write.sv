@@ -41,6 +41,7 @@ module ovl_curve_write (
   // Link reset
   logic                    link_idle;
   logic                    link_acknowledge;
+  logic [1:0]              pointer_cleared;
 
   // Word assembly
   logic [2:0][1:0]         quarter;
@@ -85,14 +86,27 @@ module ovl_curve_write (
   // Link reset
   // ==========================================================================
 
-  // The ring reset clears both FIFO halves together. The ring half raises a
-  // request, the pixel half enters reset through its reset synchronizer, and
-  // the ring half leaves reset only after the pixel half has left it, so a
-  // reset pulse of any length clears both halves.
+  // The ring reset clears both FIFO halves in turn. The ring half puts the
+  // pixel half into reset through its reset synchronizer, keeps its write
+  // pointer until the pixel half has acknowledged, then clears it and
+  // releases the pixel half two ring clocks later. It leaves reset only after
+  // the pixel half has left it. A reset pulse of any length therefore clears
+  // both halves, and the pointer changes only while the pixel half is in reset.
+  always_ff @(posedge ring_clk) begin
+    if (!link_acknowledge) begin
+      pointer_cleared <= '0;
+    end else begin
+      pointer_cleared <= {pointer_cleared[0], 1'b1};
+    end
+  end
+
+  // Two ring clocks, 10 ns, exceed the cleared pointer's path of one pixel
+  // period and its synchronizer's three, 6.7 ns in lo, so the pointer settles
+  // at 0 on the pixel side before that half leaves reset.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       link_idle <= 1'b0;
-    end else if (link_acknowledge) begin
+    end else if (pointer_cleared[1]) begin
       link_idle <= 1'b1;
     end
   end
@@ -202,11 +216,13 @@ module ovl_curve_write (
   assign write_next = write_pointer + 3'd1;
   assign write_gray = {write_pointer[2], write_gray_low};
 
+  // The pointer stands still in the link reset until the pixel half has
+  // acknowledged it, and a push in the first clock of a ring reset is lost.
   always_ff @(posedge ring_clk) begin
-    if (ring_link_reset) begin
+    if (link_acknowledge) begin
       write_pointer  <= '0;
       write_gray_low <= '0;
-    end else if (push) begin
+    end else if (push && !ring_link_reset) begin
       write_pointer  <= write_next;
       write_gray_low <= write_next[2:1] ^ write_next[1:0];
     end
