@@ -97,7 +97,9 @@ module ovl_ring_node #(
   // Ring-side knee positions above the first
   logic [1:0][KNEES-1:1][15:0] knee_position_store;
 
-  // Write decodes and gated clocks of the ring-side copies
+  // Write decodes, reset and gated clocks of the ring-side copies
+  logic [1:0]                  settings_reset_delay;
+  logic                        settings_reset;
   logic                        control_write;
   logic                        background_rg_write;
   logic                        background_b_write;
@@ -323,6 +325,17 @@ module ovl_ring_node #(
   // Ring-side copies
   // ==========================================================================
 
+  // The copies take the ring reset two ring clocks late. A frame-start copy
+  // that the reset cuts short can still load them until the pixel side has
+  // seen the acknowledge fall, which takes at most one pixel period of path
+  // and three of its synchronizer, 6.7 ns in lo. A packet that follows the
+  // reset reads or writes a copy only after its delayed reset has ended.
+  always_ff @(posedge clk) begin
+    settings_reset_delay <= {settings_reset_delay[0], rst};
+  end
+
+  assign settings_reset = settings_reset_delay[1];
+
   // Every register has its own gate, enabled by its write decode and the
   // reset, and loads on each gated edge. Registers narrower than 16 bits share
   // a gate with their neighbours and keep their own load conditions.
@@ -335,13 +348,13 @@ module ovl_ring_node #(
   // Global settings
   ovl_clock_gate u_control_ring_gate (
     .clk         (clk),
-    .enable      (control_write | background_rg_write | rst),
+    .enable      (control_write | background_rg_write | settings_reset),
     .test_enable (scan_en),
     .gated_clk   (clk_control)
   );
 
   always_ff @(posedge clk_control) begin
-    if (rst) begin
+    if (settings_reset) begin
       ring_side_control       <= '0;
       ring_side_background[0] <= '0;
       ring_side_background[1] <= '0;
@@ -358,13 +371,13 @@ module ovl_ring_node #(
 
   ovl_clock_gate u_background_ring_gate (
     .clk         (clk),
-    .enable      (background_b_write | rst),
+    .enable      (background_b_write | settings_reset),
     .test_enable (scan_en),
     .gated_clk   (clk_background_b)
   );
 
   always_ff @(posedge clk_background_b) begin
-    if (rst) begin
+    if (settings_reset) begin
       ring_side_background[2] <= '0;
     end else begin
       ring_side_background[2] <= word_data[15:0];
@@ -373,13 +386,13 @@ module ovl_ring_node #(
 
   ovl_clock_gate u_cursor_position_ring_gate (
     .clk         (clk),
-    .enable      (cursor_position_write | rst),
+    .enable      (cursor_position_write | settings_reset),
     .test_enable (scan_en),
     .gated_clk   (clk_cursor_position)
   );
 
   always_ff @(posedge clk_cursor_position) begin
-    if (rst) begin
+    if (settings_reset) begin
       ring_side_cursor_x <= '0;
       ring_side_cursor_y <= '0;
     end else begin
@@ -410,13 +423,13 @@ module ovl_ring_node #(
 
       ovl_clock_gate u_csc_coef_ring_gate (
         .clk         (clk),
-        .enable      (csc_coef_write | rst),
+        .enable      (csc_coef_write | settings_reset),
         .test_enable (scan_en),
         .gated_clk   (clk_csc_coef)
       );
 
       always_ff @(posedge clk_csc_coef) begin
-        if (rst) begin
+        if (settings_reset) begin
           ring_side_csc_coef[p][i] <= (i / 3 == i % 3) ? 16'h1000 : 16'h0000;
         end else begin
           ring_side_csc_coef[p][i] <= word_data[15:0];
@@ -425,13 +438,13 @@ module ovl_ring_node #(
 
       ovl_clock_gate u_gamut_coef_ring_gate (
         .clk         (clk),
-        .enable      (gamut_coef_write | rst),
+        .enable      (gamut_coef_write | settings_reset),
         .test_enable (scan_en),
         .gated_clk   (clk_gamut_coef)
       );
 
       always_ff @(posedge clk_gamut_coef) begin
-        if (rst) begin
+        if (settings_reset) begin
           ring_side_gamut_coef[p][i] <= (i / 3 == i % 3) ? 16'h4000 : 16'h0000;
         end else begin
           ring_side_gamut_coef[p][i] <= word_data[15:0];
@@ -447,14 +460,14 @@ module ovl_ring_node #(
 
     ovl_clock_gate u_pre_offset_ring_gate (
       .clk         (clk),
-      .enable      ((|pre_offset_write) | rst),
+      .enable      ((|pre_offset_write) | settings_reset),
       .test_enable (scan_en),
       .gated_clk   (clk_pre_offset)
     );
 
     always_ff @(posedge clk_pre_offset) begin
       for (int j = 0; j < 3; j++) begin
-        if (rst) begin
+        if (settings_reset) begin
           ring_side_csc_pre_offset[p][j] <= '0;
         end else if (pre_offset_write[j]) begin
           ring_side_csc_pre_offset[p][j] <= word_data[10:0];
@@ -464,14 +477,14 @@ module ovl_ring_node #(
 
     ovl_clock_gate u_post_offset_ring_gate (
       .clk         (clk),
-      .enable      ((|post_offset_write) | rst),
+      .enable      ((|post_offset_write) | settings_reset),
       .test_enable (scan_en),
       .gated_clk   (clk_post_offset)
     );
 
     always_ff @(posedge clk_post_offset) begin
       for (int j = 0; j < 3; j++) begin
-        if (rst) begin
+        if (settings_reset) begin
           ring_side_csc_post_offset[p][j] <= '0;
         end else if (post_offset_write[j]) begin
           ring_side_csc_post_offset[p][j] <= word_data[10:0];
@@ -491,13 +504,13 @@ module ovl_ring_node #(
 
       ovl_clock_gate u_knee_ring_gate (
         .clk         (clk),
-        .enable      (knee_write | rst),
+        .enable      (knee_write | settings_reset),
         .test_enable (scan_en),
         .gated_clk   (clk_knee)
       );
 
       always_ff @(posedge clk_knee) begin
-        if (rst) begin
+        if (settings_reset) begin
           ring_side_knee_gain[p][k] <= 16'h1000;
         end else begin
           ring_side_knee_gain[p][k] <= word_data[31:16];
@@ -506,7 +519,7 @@ module ovl_ring_node #(
 
       if (k > 0) begin : g_position
         always_ff @(posedge clk_knee) begin
-          if (rst) begin
+          if (settings_reset) begin
             knee_position_store[p][k] <= 16'hFFFF;
           end else begin
             knee_position_store[p][k] <= word_data[15:0];
@@ -516,13 +529,13 @@ module ovl_ring_node #(
 
       ovl_clock_gate u_slope_ring_gate (
         .clk         (clk),
-        .enable      (slope_write | rst),
+        .enable      (slope_write | settings_reset),
         .test_enable (scan_en),
         .gated_clk   (clk_slope)
       );
 
       always_ff @(posedge clk_slope) begin
-        if (rst) begin
+        if (settings_reset) begin
           ring_side_knee_slope[p][k] <= '0;
         end else begin
           ring_side_knee_slope[p][k] <= word_data[15:0];

@@ -144,7 +144,9 @@ module ovl_settings #(
     end
   end
 
-  assign load         = state == LOAD && !rst;
+  // A ring reset drops the acknowledge before the ring-side copies change, so
+  // a copy whose acknowledge has fallen no longer loads.
+  assign load         = state == LOAD && acknowledge_synced && !rst;
   assign drain_enable = first_copy_done && !rst && state != LOAD;
 
   always_ff @(posedge clk) begin
