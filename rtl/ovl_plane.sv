@@ -7,6 +7,7 @@ module ovl_plane #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   enable,
   input  logic                   in_valid,
   input  logic [39:0]            in_data,
   input  logic [8:0][15:0]       csc_coef,
@@ -34,6 +35,8 @@ module ovl_plane #(
   logic             tone_valid;
   logic [9:0]       tone_alpha;
   logic [2:0][15:0] tone_rgb;
+  logic             gamut_valid;
+  logic             eotf_request;
 
   // Stages 1 to 4
   ovl_csc u_csc (
@@ -57,7 +60,7 @@ module ovl_plane #(
     .in_alpha     (csc_alpha),
     .in_code      (csc_code),
     .bank         (eotf_bank),
-    .read_enable  (eotf_read_enable),
+    .read_enable  (eotf_request),
     .read_address (eotf_read_address),
     .read_data    (eotf_read_data),
     .out_valid    (eotf_valid),
@@ -90,9 +93,17 @@ module ovl_plane #(
     .in_alpha  (tone_alpha),
     .in_rgb    (tone_rgb),
     .coef      (gamut_coef),
-    .out_valid (out_valid),
+    .out_valid (gamut_valid),
     .out_alpha (out_alpha),
     .out_rgb   (out_rgb)
   );
+
+  // Outputs to ungated units
+  // This datapath runs on a clock gated by the plane's active enable. A copy
+  // that clears the enable in mid-line stops it with valid positions inside,
+  // so the held valid bit and SRAM read are masked by the enable before the
+  // blender and the curve SRAMs see them.
+  assign out_valid        = gamut_valid & enable;
+  assign eotf_read_enable = eotf_request & enable;
 
 endmodule
