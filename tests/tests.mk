@@ -165,7 +165,7 @@ GATED_FAULT_DIR  = $(SIM_DIR)/bad/gated_reset
 CURSOR_FAULT     = s/cursor_enable | rst;/cursor_enable | ~rst;/
 PLANE_FAULT      = s/plane_enable | {2{rst}};/plane_enable | {2{~rst}};/
 COPY_FAULT       = s/copy_clock_enable = load | rst;/copy_clock_enable = load;/
-RING_FAULT       = s/ | rst),/),/
+RING_FAULT       = s/ | settings_reset),/),/
 ADDRESS_FAULT    = s/address_write | data_write | ring_rst/address_write | data_write/
 WRITE_FAULT      = s/write_valid | (|queue_valid) | rst;/write_valid | (|queue_valid);/
 STAGING_FAULT    = s/) || ring_rst),/)),/
