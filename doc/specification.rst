@@ -418,7 +418,12 @@ the curve FIFO entries are the one exception (section 4.6).
 In clk_pix eight gates sit in the row directly below the clock root, and no
 gate stands below another. The three unit gates clock the plane 0 datapath,
 the plane 1 datapath and the cursor read path, each enabled by the unit's
-active enable. Three copy gates clock the active copies in the cycle of the
+active enable. A copy that clears an enable in mid-line stops the unit with
+valid positions inside, so every output that ungated logic reads from a unit,
+the plane valid at the blender and the curve SRAM read enable among them, is
+ANDed with the unit's active enable. A copy that finds a unit disabled also
+opens its gate for the load clock and clears the unit's valid bits, so a unit
+enabled again in mid-line holds no old positions. Three copy gates clock the active copies in the cycle of the
 frame-start copy. The cursor write gate clocks the cursor write staging and
 queue while a beat arrives or a word waits, and the curve write data gate
 clocks the write data register of the curve SRAMs at each drain of the curve
@@ -458,7 +463,9 @@ The block has 98 clock gates, nine in clk_pix and 89 in clk_ring. The write
 data register of the curve SRAMs belongs to the pixel half of the curve FIFO,
 so its gate takes that half's reset, which only the ring reset asserts
 (section 5.2). The curve staging registers have no reset, but their gates
-take the ring reset as every other ring gate does. The FIFO entries have no
+take the ring reset as the curve address gate does. The gates of the
+ring-side copies take it two ring clocks late, as their registers do (section
+6.1). The FIFO entries have no
 reset, and their gates have no reset term. Such a term would load FIFO
 entries during a ring reset, which the pixel half could still drain before
 the reset reaches it.
@@ -497,19 +504,20 @@ lower bound. The cursor buffer gate's saving is macro power.
      - Saving (mW)
    * - ``u_plane0_clock_gate``
      - clk_pix
-     - active plane 0 enable
+     - active plane 0 enable, or the load of a copy while plane 0 is disabled
      - plane 0 datapath
      - 1,975
      - release 1.0 gate
    * - ``u_plane1_clock_gate``
      - clk_pix
-     - active plane 1 enable
+     - active plane 1 enable, or the load of a copy while plane 1 is disabled
      - plane 1 datapath
      - 1,975
      - release 1.0 gate
    * - ``u_cursor_clock_gate``
      - clk_pix
-     - active cursor enable
+     - active cursor enable, or the load of a copy while the cursor is
+       disabled
      - cursor read path, stages 25 to 29
      - 330
      - release 1.0 gate
@@ -643,10 +651,11 @@ the raw pins.
 
 The curve FIFO and the frame-start handshake have a half in each domain. Both
 halves are reset by the ring reset alone, and always together (R11). The ring
-half holds the pixel half in reset through a reset synchronizer on clk_pix,
-waits for the pixel half to acknowledge through a synchronizer on clk_ring,
-releases it, and leaves reset itself only after it has seen the pixel half
-leave. A ring reset of any length, a single clock included, therefore clears
+half holds the pixel half in reset through a reset synchronizer on clk_pix and
+waits for the pixel half to acknowledge through a synchronizer on clk_ring.
+Only then does it clear its FIFO write pointer, and it releases the pixel half
+two ring clocks later, after the cleared pointer has crossed. It leaves reset
+itself only after it has seen the pixel half leave. A ring reset of any length, a single clock included, therefore clears
 both halves before either restarts, and no pointer synchronizer samples a
 half-cleared FIFO. The crossing leaves reset a few ring clocks after the ring
 node does.
@@ -714,7 +723,10 @@ The steps are as follows.
 5. The ring side leaves its frozen state and increments FRAME_COUNT.
 
 The ring-side copies do not change while they are sampled, so the copy is a
-qualified crossing. The handshake takes under 60 clocks in hi. The copy that
+qualified crossing. The pixel side loads only while it sees the acknowledge. A
+ring reset drops the acknowledge at once and changes the ring-side copies two
+ring clocks later, after the acknowledge has crossed, so a copy that the reset
+cuts short loads the old values whole or not at all. The handshake takes under 60 clocks in hi. The copy that
 runs as a pixel reset ends skips step 3, and the queued words are drained
 after it.
 

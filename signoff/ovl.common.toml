@@ -35,31 +35,31 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme   = "synchroniser"
 from     = ["clk_sel"]
 gated_by = ["clk_sel"]
-reason   = "outside pin, taken only by the lo side's two-flop select synchronizer; while rst_pix_n is low the pin also holds that synchronizer at its own value"
+reason   = "outside pin, taken only by the lo side's two-flop select synchronizer, which the pin also holds at its own value while rst_pix_n is low"
 
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_clock_mux.u_request", "u_clock_mux.u_grant", "u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
 gated_by = ["clk_sel", "u_clock_mux.u_hi_delay_1", "u_clock_mux.u_lo_delay_1"]
-reason   = "the four-phase request and grant and each side's enable, each taken by two falling-edge flops of the other side; while rst_pix_n is low clk_sel holds the request copy, and the named side's copy of the other enable reads on until two of its own edges have passed"
+reason   = "the four-phase request and grant and each side's enable, each taken by two falling-edge flops of the other side. While rst_pix_n is low, clk_sel holds the hi side's copy of the request, and the named side's copy of the other enable reads on until two of its own edges have passed"
 
 [[crossing]]
 scheme = "other"
 from   = ["clk_sel", "rst_pix_n"]
 to     = ["u_clock_mux.u_select_capture", "u_clock_mux.u_select_synced", "u_clock_mux.u_request", "u_clock_mux.u_request_capture", "u_clock_mux.u_request_synced", "u_clock_mux.u_hi_enable_capture", "u_clock_mux.u_hi_enable_synced", "u_clock_mux.u_lo_enable_capture", "u_clock_mux.u_lo_enable_synced"]
-reason = "while rst_pix_n is low, clk_sel, which must not change then, holds the select and request flops at the values they take once the named side drives clk_pix, so the other side switches itself off on its next falling edge; no enable is held by this"
+reason = "while rst_pix_n is low, clk_sel, which must not change then, holds the select and request flops at the values that they take once the named side drives clk_pix, so the other side switches itself off on its next falling edge. No enable is held by this"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_clock_mux.u_hi_delay_3", "u_clock_mux.u_lo_delay_3"]
 to     = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_grant", "u_clock_mux.u_lo_enable"]
-reason = "four falling edges of the named source after rst_pix_n fell, the other side's enable is cleared and, towards clk_vid, the grant set; a running source switched its side off one falling edge after the reset began, so this acts only on a side whose clock is stopped"
+reason = "four falling edges of the named source after rst_pix_n fell, the other side's enable is cleared and, towards clk_vid, the grant is set. A running source switched its side off one falling edge after the reset began, so this acts only on a side whose clock is stopped"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
 to     = ["u_clock_mux.u_pix_root"]
-reason = "each enable gates its own source clock at the mux's final cell and changes on that clock's falling edge, switching on only with the other enable seen off by its synchronizer; the reset delay's clear acts only on an enable whose clock is stopped"
+reason = "each enable gates its own source clock at the mux's final cell, changes on that clock's falling edge and switches on only with the other enable seen off by its synchronizer. The reset delay's clear acts only on an enable whose clock is stopped"
 
 [[crossing]]
 scheme = "reset"
@@ -83,7 +83,7 @@ reason = "the ring reset enters the pixel half of the curve FIFO through a reset
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_curve_write.write_gray_low", "u_curve_write.write_pointer", "u_curve_write.read_gray_low", "u_curve_write.read_pointer"]
-reason = "Gray-coded FIFO pointers, one bit changing at a time; the top Gray bit is the binary pointer's top bit"
+reason = "Gray-coded FIFO pointers, one bit changing at a time outside the link reset, and the top Gray bit is the binary pointer's top bit. Each pointer is cleared only while the half that reads it is held in link reset, and it has crossed before that half leaves reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,7 +99,7 @@ reason = "four-phase handshake, request and acknowledge each through a two-flop 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.ring_side_*", "u_ring_node.knee_position_store", "u_ring_node.copy_pointer"]
-reason = "ring-side copies and the recorded write pointer stand still while the ring side acknowledges, and are loaded only after the synchronized acknowledge"
+reason = "ring-side copies and the recorded write pointer stand still while the ring side acknowledges, and are loaded only while the synchronized acknowledge is set. A ring reset changes the copies two ring clocks after it drops the acknowledge"
 
 # Status
 [[crossing]]
