@@ -35,12 +35,13 @@ SCAN_DIR       = $(SIM_LAYOUT_DIR)/scan
 LATENCY_LIMIT  = 36
 
 .PHONY: sim_checks sim_rtl sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
-        fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy check-settings fault_settings
+        fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy check-settings fault_settings \
+        sim_curve_reset
 
 # The RTL runs, and the scan shift on the layout that OUTLINE names
 sim_checks: sim_rtl sim_scan_shift
 
-sim_rtl: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_latency
+sim_rtl: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_curve_reset sim_latency
 
 # ----------------------------------------------------------------------------
 # Setting bits checked by the cases
@@ -248,6 +249,19 @@ fault_cursor_copy: $(SIM_CELLS)/made
 	@echo "== cursor copy simulation on broken RTL"
 	$(call cursor_fault,buffer_pop,$(POP_FAULT))
 	$(call cursor_fault,buffer_clock,$(BUFFER_FAULT))
+
+# ----------------------------------------------------------------------------
+# Ring reset of the curve FIFO
+# ----------------------------------------------------------------------------
+
+# The curve write unit alone, at 1.06 GHz and 200 MHz, with one of its
+# synchronizers a clk_pix late in each ring reset.
+CURVE_RESET_FILES = tests/curve_reset_tb.sv $(SIM_RTL) $(SIM_CELLS)/*.v
+
+sim_curve_reset: $(SIM_CELLS)/made
+	@echo "== curve FIFO ring reset simulation"
+	@$(call simulate,curve_reset_tb,tests,$(CURVE_RESET_FILES)) \
+	    > $(SIM_DIR)/curve_reset.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/curve_reset.log $$?
 
 # ----------------------------------------------------------------------------
 # Latency in both modes
