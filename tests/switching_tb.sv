@@ -12,6 +12,19 @@ module switching_tb;
   localparam realtime RESET_DELAY    = 0.060;
   localparam int      CYCLE_LIMIT    = 50000;
 
+  // Select changes before a switch has completed, and pixel resets during one
+  localparam realtime SELECT_DELAY   = 0.050;
+  localparam realtime SWITCH_SETTLE  = 40.0;
+  localparam realtime SHORTEST_BACK  = 0.1;
+  localparam realtime LONGEST_BACK   = 6.0;
+  localparam int      HI_REVERSALS   = 40;
+  localparam int      LO_REVERSALS   = 40;
+  localparam realtime SWITCH_RESET   = 0.100;
+  localparam realtime LATEST_RESET   = 4.5;
+  localparam realtime RESET_STEP     = 0.4;
+  localparam realtime RESET_LENGTH   = 10.0;
+  localparam int      BASE_FRAMES    = 13;
+
   // Test raster
   localparam int WIDTH          = 64;
   localparam int LINES          = 6;
@@ -117,6 +130,22 @@ module switching_tb;
         edge_seen = 1'b1;
         last_edge = $realtime;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Enables at the final cell of the mux
+  // ==========================================================================
+  // hi_gate and lo_gate enable clk_hi and clk_vid at u_pix_root, the AND-OR
+  // cell that gives clk_pix. One must be off before the other is on.
+  wire hi_gate = dut.u_clock_mux.hi_gate;
+  wire lo_gate = dut.u_clock_mux.lo_gate;
+  int  both_on = 0;
+
+  always @(hi_gate or lo_gate) begin
+    if (watching && hi_gate === 1'b1 && lo_gate === 1'b1) begin
+      both_on++;
+      fail($sformatf("hi_gate and lo_gate both on at %0.1f ps", $realtime * 1000.0));
     end
   end
 
@@ -236,6 +265,142 @@ module switching_tb;
     join
   endtask
 
+  // The source is judged by the clk_pix period once a switch has settled.
+  task automatic check_source();
+    realtime rise;
+    realtime period;
+    realtime wanted;
+    #(SWITCH_SETTLE);
+    @(posedge clk_pix);
+    rise = $realtime;
+    @(posedge clk_pix);
+    period = $realtime - rise;
+    wanted = clk_sel ? 2.0 * VID_HALF : 2.0 * hi_half;
+    if (period < wanted - 0.001 || period > wanted + 0.001) begin
+      fail($sformatf("clk_pix period of %0.1f ps with clk_sel %b", period * 1000.0, clk_sel));
+    end
+  endtask
+
+  // A checked frame after the reversals or resets
+  int unsigned added_frames = 0;
+
+  task automatic resumed_frame();
+    checked_frame(FRAME_BLANKING);
+    added_frames++;
+  endtask
+
+  // A switch in the blanking, with nothing streaming
+  task automatic quiet_switch(input logic select);
+    $display("[%0t] clk_sel %b -> %b in the blanking", $realtime, clk_sel, select);
+    clk_sel = select;
+    check_source();
+    idle_cycles(8);
+  endtask
+
+  // clk_sel changes a time after a rising edge of one source and changes back
+  // before the switch can have completed.
+  int unsigned reversals = 0;
+
+  task automatic reversal(input bit vid_edge, input realtime offset, input realtime back);
+    logic select;
+    select = !clk_sel;
+    if (vid_edge) begin
+      @(posedge clk_vid);
+    end else begin
+      @(posedge clk_hi);
+    end
+    #(offset);
+    $display("[%0t] clk_sel %b -> %b %0.1f ps after a rising edge of %s, back %0.1f ps later", $realtime,
+             clk_sel, select, offset * 1000.0, vid_edge ? "clk_vid" : "clk_hi", back * 1000.0);
+    clk_sel = select;
+    #(back);
+    clk_sel = !select;
+    reversals++;
+    check_source();
+  endtask
+
+  // Frames stream without a colour check while the select is reversed
+  // count times. The first three reversals are 50 ps after a rising edge of
+  // the selected source and last 2.0, 2.5 and 3.0 ns. The others start at a
+  // random phase of either source and last 100 ps to 6 ns.
+  task automatic reversal_stream(input int count);
+    bit      finished;
+    realtime period;
+    bit      vid_edge;
+    finished = 1'b0;
+    fork
+      begin
+        while (!finished) begin
+          stream_frame(LONG_WIDTH, 2, 0, GAP_RATE, 1'b0, FRAME_BLANKING);
+          added_frames++;
+        end
+      end
+      begin
+        repeat (4) begin
+          @(negedge clk_pix);
+        end
+        for (int index = 0; index < count; index++) begin
+          if (index < 3) begin
+            reversal(clk_sel, SELECT_DELAY, 2.0 + 0.5 * index);
+          end else begin
+            vid_edge = 1'($urandom);
+            period = vid_edge ? 2.0 * VID_HALF : 2.0 * hi_half;
+            reversal(vid_edge, period * $urandom_range(0, 999) / 1000.0,
+                     SHORTEST_BACK + (LONGEST_BACK - SHORTEST_BACK) * $urandom_range(0, 1000) / 1000.0);
+          end
+        end
+        finished = 1'b1;
+      end
+    join
+  endtask
+
+  // clk_sel changes 50 ps after a rising edge of the selected source, and
+  // rst_pix_n falls during the switch, a time after the change or, when that
+  // is below 0, 100 ps after the next rising edge of the old source. It stays
+  // low 10 ns, and clk_sel stays put until the reset-exit copy has completed.
+  int unsigned switch_resets = 0;
+
+  task automatic reset_in_switch(input realtime fall);
+    logic   select;
+    longint asserted;
+    longint released;
+    select = !clk_sel;
+    if (select) begin
+      @(posedge clk_hi);
+    end else begin
+      @(posedge clk_vid);
+    end
+    #(SELECT_DELAY);
+    clk_sel = select;
+    if (fall < 0.0) begin
+      if (select) begin
+        @(posedge clk_hi);
+      end else begin
+        @(posedge clk_vid);
+      end
+      #(SWITCH_RESET);
+    end else begin
+      #(fall);
+    end
+    rst_pix_n = 1'b0;
+    asserted = longint'(pixel_cycle);
+    ignore_from = asserted - LATENCY - 1;
+    ignore_to = asserted + 1000000;
+    quiet_from = asserted + 4;
+    quiet_to = asserted + 1000000;
+    $display("[%0t] clk_sel %b -> %b, rst_pix_n falls %s", $realtime, !select, select,
+             (fall < 0.0) ? "100 ps after the next rising edge of the old source"
+                          : $sformatf("%0.1f ps after the change", fall * 1000.0));
+    #(RESET_LENGTH);
+    rst_pix_n = 1'b1;
+    released = longint'(pixel_cycle);
+    ignore_to = released + 3;
+    quiet_to = released + 3;
+    switch_resets++;
+    ring_poll(ADDRESS_STATUS, 32'h7, 32'h4, 200);
+    check_source();
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -322,6 +487,25 @@ module switching_tb;
     wait_frame_count(count);
     active_bank = 1;
     checked_frame(FRAME_BLANKING);
+
+    // clk_sel reversed before the switch has completed, from hi and from lo,
+    // while frames stream
+    quiet_switch(1'b0);
+    reversal_stream(HI_REVERSALS);
+    resumed_frame();
+    quiet_switch(1'b1);
+    reversal_stream(LO_REVERSALS);
+    resumed_frame();
+
+    // Pixel resets during a switch, from lo to hi and from hi to lo in turn
+    reset_in_switch(-1.0);
+    reset_in_switch(-1.0);
+    for (realtime fall = SWITCH_RESET; fall < LATEST_RESET + 0.001; fall += RESET_STEP) begin
+      reset_in_switch(fall);
+      reset_in_switch(fall);
+    end
+    resumed_frame();
+    resumed_frame();
     idle_cycles(LATENCY + 8);
 
     // Summary
@@ -329,6 +513,8 @@ module switching_tb;
              pixels_checked, colours_checked, sof_latency.size(), LATENCY);
     $display("clk_pix: %0d edges, shortest high %0.1f ps, shortest low %0.1f ps", edges,
              shortest_high * 1000.0, shortest_low * 1000.0);
+    $display("%0d select reversals, %0d pixel resets during a switch, %0d times both sources enabled",
+             reversals, switch_resets, both_on);
     $display("FIGURE switching_cycles %0d", pixel_cycle);
     $display("FIGURE clk_pix_shortest_high_ps %0.1f", shortest_high * 1000.0);
     $display("FIGURE clk_pix_shortest_low_ps %0.1f", shortest_low * 1000.0);
@@ -336,8 +522,9 @@ module switching_tb;
     if (pixel_cycle >= CYCLE_LIMIT) begin
       fail($sformatf("%0d clk_pix cycles, the raster must stay under %0d", pixel_cycle, CYCLE_LIMIT));
     end
-    if (sof_latency.size() != 13) begin
-      fail($sformatf("%0d frames left the east port, expected 13", sof_latency.size()));
+    if (sof_latency.size() != BASE_FRAMES + added_frames) begin
+      fail($sformatf("%0d frames left the east port, expected %0d", sof_latency.size(),
+                     BASE_FRAMES + added_frames));
     end
     finish_test();
   end
