@@ -2,6 +2,7 @@
 # scenario.py  Test case builder and cycle-level stimulus model
 # ============================================================================
 
+import math
 import os
 import random
 
@@ -57,6 +58,12 @@ EXPECT_DEPTH = 1 << 16
 # Cycles from the last beat of a cursor word to the first pixel showing it
 CURSOR_MARGIN = 24
 MIN_VBLANK    = 128
+
+# A frame-start copy completes within COPY_CLOCKS pixel clocks of the moment
+# it may start, and the crossing leaves a ring reset within CROSSING_RING ring
+# clocks of the ring node, a few ring clocks in the interface specification
+COPY_CLOCKS   = 60
+CROSSING_RING = 8
 
 
 class Frame:
@@ -120,6 +127,9 @@ class Scenario:
         self.exact_rewrites = 0
         self.used = set()
         self.expected = []
+        self.ring_period = None
+        self.held_window = None
+        self.held_mark = None
 
     @property
     def epoch(self):
@@ -240,6 +250,40 @@ class Scenario:
         self.ring_side.reset()
         self.frame_count = 0
         self.outstanding = None
+
+    # ------------------------------------------------------------------------
+    # Copies held into the next frame
+    # ------------------------------------------------------------------------
+    # Each runs in the ring program from the ring clock after the frame's
+    # in_eof is driven and returns, in pixel clocks after that in_eof, the
+    # first and last clock in which the held copy may load. The ring period
+    # is given in pixel clocks as the shortest and longest of the runs that
+    # take the case.
+    def late_data_word(self, address, data, gap):
+        # The header is taken before the freeze and the data word follows gap
+        # ring clocks later, so the copy waits for it and takes its value
+        if self.ring_period is None:
+            raise ModelError("a held copy needs the ring period of the case")
+        if address not in LAYOUT:
+            raise ModelError("a held copy needs a settings write, not %#x" % address)
+        self.write(address, data, gap=gap, accepted=True)
+        shortest, longest = self.ring_period
+        return (1 + gap) * shortest, (4 + gap) * longest + COPY_CLOCKS
+
+    def spanning_ring_reset(self, idle, pulse):
+        # The ring reset begins before the frame start and ends in the next
+        # frame, so the copy loads the reset values once the crossing has left
+        # reset. The ring node leaves reset three ring clocks after the pin at
+        # most, and the crossing CROSSING_RING ring clocks after the node.
+        if self.ring_period is None:
+            raise ModelError("a held copy needs the ring period of the case")
+        self.ring_op(RING_IDLE, count=idle)
+        self.ring_op(RING_RESET, count=pulse)
+        self.ring_side.reset()
+        self.frame_count = 0
+        self.outstanding = None
+        shortest, longest = self.ring_period
+        return (idle + pulse + 1) * shortest, (idle + pulse + 4 + CROSSING_RING) * longest + COPY_CLOCKS
 
     def race(self, address, value_a, value_b, final, phase=0, probe=None):
         # Writes of two values alternate across the frame-start freeze; the
@@ -439,7 +483,8 @@ class Scenario:
         return slots, eols, cycle
 
     def frame(self, frame, wait_ring=True, settling=False, reset=None, extra_beats=(),
-              ring_during=None, straddle=None, strict_wait=False, require_refusal=False, hold_reset=False):
+              ring_during=None, straddle=None, strict_wait=False, require_refusal=False, hold_reset=False,
+              held=None):
         settings = self.epoch.settings
         start = len(self.cycles)
         while True:
@@ -467,7 +512,9 @@ class Scenario:
         if hold_reset and (reset is None or self.release_marker is None):
             raise ModelError("a held pixel reset needs a release mark from the ring program")
 
-        # Positions
+        # Positions. Those in the pipeline while a held copy may load take any
+        # colour, because the copy loads every setting in one clock wherever
+        # they are, and those that enter after it are exact.
         self.extend(end)
         number = self.frame_number
         self.frame_number += 1
@@ -477,13 +524,23 @@ class Scenario:
         if self.race_frame:
             mode = MODE_RACE
             self.race_frame = False
+        window = self.held_window
+        self.held_window = None
+        if window is not None:
+            if window[0] < start or window[1] + 2 >= slots[last][0] or reset is not None:
+                raise ModelError("a held copy must load within the active positions of the next frame")
+            for cycle in range(self.held_mark + 1, window[1] + 1):
+                for command in self.commands.get(cycle, []):
+                    if command[0] == PIXEL_WAIT_RING:
+                        raise ModelError("the pixel side may not wait for the ring before a held copy")
         for index, (cycle, x, y) in enumerate(slots):
             p0_valid, p0_data, p1_valid, p1_data = frame.pixels(x, y)
+            held_here = window is not None and window[0] - LATENCY - 2 <= cycle <= window[1] + 2
             self.cycles[cycle].update({
                 "valid": 1, "p0v": p0_valid, "p0": p0_data, "p1v": p1_valid, "p1": p1_data,
                 "sof": int(index == 0), "eol": int(x == frame.width - 1), "eof": int(index == last),
                 "frame": number, "position": index,
-                "mode": MODE_EXACT if settling and index == last else mode})
+                "mode": MODE_ANY if held_here else MODE_EXACT if settling and index == last else mode})
         for cycle in range(start, end):
             self.cycles[cycle]["active"] = 1
         if frame.junk:
@@ -514,6 +571,10 @@ class Scenario:
         if wait_ring:
             self.command(slots[last][0], (PIXEL_WAIT_RING, self.ring_signal(), int(strict_wait)))
         eof_cycle = slots[last][0]
+        if held is not None:
+            if straddle is not None:
+                raise ModelError("a held copy takes no writes across its frame start")
+            return self.hold_copy(frame, eof_cycle, held, number)
         eof_signal = self.pixel_signal(eof_cycle + 1)
         self.extend(eof_cycle + 1 + frame.vblank)
         if straddle is not None:
@@ -531,6 +592,23 @@ class Scenario:
                 self.epoch.variants = (base.with_register(address, value_a),
                                        base.with_register(address, value_b))
                 self.race_frame = True
+        self.poll_frame()
+        return number
+
+    def hold_copy(self, frame, eof_cycle, held, number):
+        # The ring program waits for a mark given as the in_eof position is
+        # driven, after the pixel side's wait for the ring, and holds the copy
+        # off. The copy event stands after the positions that may meet it.
+        if frame.junk:
+            raise ModelError("a held copy needs a plain frame")
+        mark = self.pixel_signal(eof_cycle)
+        self.wait_pixel(mark)
+        earliest, latest = held()
+        self.extend(eof_cycle + 1 + frame.vblank)
+        self.frame_count += 1
+        self.held_mark = eof_cycle
+        self.held_window = (eof_cycle + int(earliest), eof_cycle + int(math.ceil(latest)))
+        self.copy_event(self.held_window[1] + 3)
         self.poll_frame()
         return number
 
