@@ -20,6 +20,11 @@ from scenario import RESET_CLEAR_STATUS, RESET_READ_STATUS, Frame, Scenario
 
 GENERATOR = "model/gen_cases.py"
 
+# Clock periods of the bench's runs, for the cases that depend on their ratio
+RING_NS = 5.0
+HI_NS   = (0.841, 0.943)
+LO_NS   = (1.683,)
+
 # ----------------------------------------------------------------------------
 # Settings helpers
 # ----------------------------------------------------------------------------
@@ -987,6 +992,58 @@ def case_settings_sweep(scenario):
     scenario.end()
 
 
+def case_plane_off(scenario, pixel_ns, routes):
+    # Plane 0 disabled by a copy that loads in the middle of line 1, with
+    # valid plane 0 pixels in every stage, then transparent in every later
+    # frame. One route is a ring reset across a frame start, whose held copy
+    # loads the reset values, and software then writes CTRL with plane 0 off.
+    # The other is a CTRL write with plane 0 off whose data word comes long
+    # after its header, so that the copy waits for it. Lines have no gaps, and
+    # frames are 128 clocks apart.
+    generator = scenario.random
+    scenario.ring_period = (RING_NS / max(pixel_ns), RING_NS / min(pixel_ns))
+    scenario.power_on()
+
+    def pixels(x, y):
+        return (1, plane_word(1023, generator.randint(300, 600), generator.randint(300, 600),
+                              generator.randint(300, 600)),
+                generator.getrandbits(1), plane_word(generator.choice((1023, 700, 300, generator.getrandbits(10))),
+                                                     generator.randint(400, 700), generator.randint(400, 700),
+                                                     generator.randint(400, 700)))
+
+    plane0 = plane_writes(SET_PLANE0, varied_csc(generator, RGB_IDENTITY), varied_gamut(generator),
+                          varied_knees(generator, 200, 2000))
+    plane1 = plane_writes(SET_PLANE1, varied_csc(generator, RGB_IDENTITY), varied_gamut(generator),
+                          varied_knees(generator, 200, 2000))
+    settings = plane0 + plane1 + background(3000, 6000, 9000)
+    shown = ctrl(banks=(1, 1, 1))
+    hidden = ctrl(plane0=False, banks=(1, 1, 1))
+    scenario.write_all(settings)
+    load_set(scenario, SET_PLANE0, transfer_set("srgb"))
+    load_set(scenario, SET_PLANE1, transfer_set("pq"))
+    load_set(scenario, SET_OUTPUT, output_set("srgb"))
+    scenario.write(REG_CTRL, shown)
+    scenario.poll(REG_FIFO_FREE, FIFO_DEPTH, 0xF)
+    scenario.frame(Frame(64, 2, pixels))
+
+    for route, width, hold in routes:
+        # Settings written and plane 0 shown from the next frame start
+        scenario.write_all(settings)
+        scenario.write(REG_CTRL, shown)
+        scenario.frame(Frame(width, 4, pixels))
+        if route == "reset":
+            # rst_ring_n low from before the frame start into line 1 of the
+            # next frame, with the ring idle
+            scenario.frame(Frame(width, 4, pixels), held=lambda: scenario.spanning_ring_reset(1, hold))
+            scenario.write(REG_CTRL, hidden)
+        else:
+            # Header taken before the freeze, data word in the next frame
+            scenario.frame(Frame(width, 4, pixels), held=lambda: scenario.late_data_word(REG_CTRL, hidden, hold))
+        for index in range(4):
+            scenario.frame(Frame(width, 4, pixels))
+    scenario.end()
+
+
 CASES = {
     "stream":         (case_stream,          11, "sustained workload, both planes, cursor and output curve busy"),
     "first_frame":    (case_first_frame,     12, "reset state, disabled-plane load, out_enable"),
@@ -996,6 +1053,12 @@ CASES = {
     "resets":         (case_resets,          16, "each reset alone, one-clock pulses, first-cycle accesses"),
     "write_refused":  (case_write_refused,   17, "revision 2 STATUS write_refused, each cause, clearing, resets, ID"),
     "settings_sweep": (case_settings_sweep,  18, "every setting bit at 0 and at 1 in a compared frame"),
+    "plane_off_reset": (lambda scenario: case_plane_off(scenario, HI_NS, [("reset", 600, 177)]), 19,
+                        "plane 0 disabled by a copy held into line 1 by a ring reset, hi"),
+    "plane_off_late":  (lambda scenario: case_plane_off(scenario, HI_NS, [("late", 300, 95)]), 20,
+                        "plane 0 disabled by a copy held into line 1 by a late data word, hi"),
+    "plane_off_lo":    (lambda scenario: case_plane_off(scenario, LO_NS, [("reset", 600, 322), ("late", 200, 115)]),
+                        21, "plane 0 disabled by copies held into line 1, both routes, lo"),
 }
 
 
