@@ -70,13 +70,13 @@
       "+test=hi_workload +case=stream +figure=hi_mpixels_per_s",
       "+test=lo_throughput +case=stream +clk_sel=1 +figure=lo_mpixels_per_s",
       "+test=first_frame_pq_tone +case=first_frame +second_case=pq_tone +vid_still",
-      "+test=first_frame_lo +case=first_frame +clk_sel=1 +hi_still",
-      "+test=curve_bank +case=curve_bank",
+      "+test=first_frame_lo_plane_off +case=first_frame +second_case=plane_off_lo +clk_sel=1 +hi_still",
+      "+test=curve_bank_plane_off_late +case=curve_bank +second_case=plane_off_late",
       "+test=curve_bank_lo +case=curve_bank +clk_sel=1 +ring_ns=3.7",
       "+test=write_refused_settings_sweep +case=write_refused +second_case=settings_sweep",
       "+test=cursor +case=cursor",
       "+test=cursor_lo +case=cursor +clk_sel=1 +ring_ns=2.2",
-      "+test=resets +case=resets",
+      "+test=resets_plane_off_reset +case=resets +second_case=plane_off_reset",
       "+test=resets_lo +case=resets +clk_sel=1 +ring_ns=3.1",
       "+test=scan_clock +case=curve_bank +scan=1"
     ]

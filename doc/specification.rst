@@ -1606,19 +1606,21 @@ clock and the reason for its ring period.
        run fails with "ring program not at mark 2 in time", and at 4.46 ns it
        passes. This run is the 1.06 GHz run scaled in time and does not test
        the grade's ratio.
-   * - first_frame_lo
-     - first_frame
+   * - first_frame_lo_plane_off
+     - first_frame, then plane_off_lo
      - lo, clk_hi held still
      - 1.683 and 5.0 ns, 2.97
      - as at 1.06 GHz
      - clk_ring's own period. At 2.97 pixel clocks per ring clock the ring
        program gets further in each pixel clock than the marks assume.
-   * - curve_bank
-     - curve_bank
+       plane_off_lo is made for this ratio.
+   * - curve_bank_plane_off_late
+     - curve_bank, then plane_off_late
      - hi
      - 0.943 and 5.0 ns, 5.30
      - 0.841 and 5.0 ns, 5.95
-     - clk_ring's own period, at the grade's own ratio (G4).
+     - clk_ring's own period, at the grade's own ratio (G4). plane_off_late
+       is made for both ratios.
    * - curve_bank_lo
      - curve_bank
      - lo
@@ -1643,12 +1645,13 @@ clock and the reason for its ring period.
      - 1.683 and 2.2 ns, 1.31
      - as at 1.06 GHz
      - None recorded (see below).
-   * - resets
-     - resets
+   * - resets_plane_off_reset
+     - resets, then plane_off_reset
      - hi
      - 0.943 and 5.0 ns, 5.30
      - 0.841 and 5.0 ns, 5.95
-     - clk_ring's own period, at the grade's own ratio (G4).
+     - clk_ring's own period, at the grade's own ratio (G4). plane_off_reset
+       is made for both ratios.
    * - resets_lo
      - resets
      - lo
@@ -1675,13 +1678,29 @@ same at both grades, so the 1.188 GHz configuration keeps these runs as they
 are.
 
 The ratio of the 1.188 GHz grade, 5.95 pixel clocks per ring clock, is
-therefore tested by its hi_workload, curve_bank, write_refused_settings_sweep,
-cursor and resets runs, all at 0.841 ns with clk_ring at 5.0 ns (G4).
+therefore tested by its hi_workload, curve_bank_plane_off_late,
+write_refused_settings_sweep, cursor and resets_plane_off_reset runs, all at
+0.841 ns with clk_ring at 5.0 ns (G4).
 
 Sign-off allows twelve runs of the bench, so the settings_sweep case runs as
 the second case of the write_refused run. It loads every bit of every setting
 at 0 and at 1 in frames that are compared at the east port, which the other
 cases leave incomplete (run 030).
+
+The three plane_off cases run as second cases for the same reason. Each
+disables plane 0 by a frame-start copy that loads in line 1 of a frame whose
+lines have no gaps, so that valid plane 0 pixels fill the plane's stages, and
+then compares every frame after it with plane 0 transparent. The copy is
+held off either by a ring reset from before the frame start into that line
+or by a CTRL write whose data word follows its header by 95 or 115 ring
+clocks. Both times are counted in ring clocks, so the generator takes the
+clocks in which the copy may load from the pixel clocks per ring clock of the
+runs that take the case, and from the bounds of the *OVL interface
+specification*: the ring node leaves reset by the third clk_ring edge after
+the pin rises, the crossing is taken to follow within eight ring clocks, and
+a copy completes within 60 pixel clocks. Outputs of positions in the pipeline
+in those clocks may take any colour, and every position that enters after
+them is exact.
 
 13.3 Results
 ------------
