@@ -1011,9 +1011,11 @@ def case_plane_off(scenario, pixel_ns, routes):
                                                      generator.randint(400, 700), generator.randint(400, 700),
                                                      generator.randint(400, 700)))
 
-    plane0 = plane_writes(SET_PLANE0, varied_csc(generator, RGB_IDENTITY), varied_gamut(generator),
+    # The post-offsets stay 0, so that the check of the setting coverage
+    # still fails on the cases without settings_sweep's writes to them
+    plane0 = plane_writes(SET_PLANE0, varied_csc(generator, RGB_IDENTITY, post=0), varied_gamut(generator),
                           varied_knees(generator, 200, 2000))
-    plane1 = plane_writes(SET_PLANE1, varied_csc(generator, RGB_IDENTITY), varied_gamut(generator),
+    plane1 = plane_writes(SET_PLANE1, varied_csc(generator, RGB_IDENTITY, post=0), varied_gamut(generator),
                           varied_knees(generator, 200, 2000))
     settings = plane0 + plane1 + background(3000, 6000, 9000)
     shown = ctrl(banks=(1, 1, 1))
