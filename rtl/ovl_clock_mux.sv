@@ -35,11 +35,15 @@ module ovl_clock_mux (
   logic hi_enable_capture;
   logic hi_enable_seen_n;
   logic lo_enable_next;
+  logic lo_enable_ahead;
   logic lo_enable_n;
   logic lo_delay_0_n;
   logic lo_delay_1;
   logic lo_delay_2_n;
-  logic lo_reset_held;
+  logic lo_delay_3;
+  logic lo_delay_4_n;
+  logic lo_delay_5;
+  logic lo_reset_held_n;
 
   // Hi side, on clk_hi
   logic grant_next_n;
@@ -49,11 +53,15 @@ module ovl_clock_mux (
   logic lo_enable_capture;
   logic lo_enable_seen_n;
   logic hi_enable_next;
+  logic hi_enable_ahead;
   logic hi_enable_n;
   logic hi_delay_0_n;
   logic hi_delay_1;
   logic hi_delay_2_n;
-  logic hi_reset_held;
+  logic hi_delay_3;
+  logic hi_delay_4_n;
+  logic hi_delay_5;
+  logic hi_reset_held_n;
 
   // Clock root
   logic hi_gate;
@@ -64,7 +72,8 @@ module ovl_clock_mux (
   // Flop clocks and reset terms
   // ==========================================================================
 
-  // Every mux flop takes the falling edge of its own source.
+  // Every mux flop takes the falling edge of its own source, except the
+  // two enable flops ahead of the enables, which take its rising edge.
   INVx2_ASAP7_75t_SL u_hi_invert (
     .A (clk_hi),
     .Y (clk_hi_n)
@@ -88,7 +97,8 @@ module ovl_clock_mux (
   // While rst_pix_n is low, the side that clk_sel names owns the clock. The
   // lo side's select and request are held at once, and the hi side also
   // sees the request when clk_sel names clk_vid, so the other side switches
-  // itself off on its next falling edge. No enable is forced at this point.
+  // itself off within two and a half periods of its clock. No enable is
+  // forced at this point.
   OR2x2_ASAP7_75t_SL u_reset_to_hi (
     .A (rst_pix_n),
     .B (clk_sel),
@@ -101,37 +111,36 @@ module ovl_clock_mux (
     .Y (reset_to_lo_n)
   );
 
-  // The named side's copy of the other enable reads on until two of its own
+  // The named side's copy of the other enable reads on until four of its own
   // falling edges have passed, so that it switches on only from a sample
-  // taken after the reset began.
+  // taken after the other side's last possible switch-on.
   OR3x1_ASAP7_75t_SL u_hi_fresh (
     .A (rst_pix_n),
     .B (clk_sel),
-    .C (hi_delay_1),
+    .C (hi_delay_3),
     .Y (hi_fresh_n)
   );
 
   OR3x1_ASAP7_75t_SL u_lo_fresh (
     .A (rst_pix_n),
     .B (clk_sel_n),
-    .C (lo_delay_1),
+    .C (lo_delay_3),
     .Y (lo_fresh_n)
   );
 
-  // Four falling edges of the named source after the reset began, the other
+  // Seven falling edges of the named source after the reset began, the other
   // side's enable is cleared, and the hi side's grant is set when clk_sel
-  // names clk_vid. A running source has switched its side off one falling
-  // edge after the reset began, so these act only on a side whose clock is
-  // stopped.
-  NAND2x1_ASAP7_75t_SL u_hi_clear (
-    .A (lo_reset_held),
-    .B (clk_sel),
+  // names clk_vid. A running source has switched its side off by then, so
+  // these act only on a side whose clock is stopped.
+  OR2x2_ASAP7_75t_SL u_hi_clear (
+    .A (lo_reset_held_n),
+    .B (clk_sel_n),
     .Y (hi_clear_n)
   );
 
-  NAND2x1_ASAP7_75t_SL u_lo_clear (
-    .A (hi_reset_held),
-    .B (clk_sel_n),
+  OR2x2_ASAP7_75t_SL u_lo_clear (
+    .A (hi_reset_held_n),
+    .B (clk_sel),
     .Y (lo_clear_n)
   );
 
@@ -206,12 +215,22 @@ module ovl_clock_mux (
   );
 
   // Lo enable. It stays on while the lo side owns the clock, and switches on
-  // only with the hi enable seen off.
+  // only with the hi enable seen off. The next value passes a rising-edge
+  // flop first, so that a change made by the pixel reset at any time has a
+  // whole period to settle before it reaches the enable.
   assign lo_enable_next = request & grant_seen & select_lo & (!lo_enable_n | hi_enable_seen_n);
+
+  DFFASRHQNx1_ASAP7_75t_SL u_lo_enable_ahead (
+    .CLK    (clk_vid),
+    .D      (!lo_enable_next),
+    .SETN   (lo_clear_n),
+    .RESETN (1'b1),
+    .QN     (lo_enable_ahead)
+  );
 
   DFFASRHQNx1_ASAP7_75t_SL u_lo_enable (
     .CLK    (clk_vid_n),
-    .D      (lo_enable_next),
+    .D      (lo_enable_ahead),
     .SETN   (1'b1),
     .RESETN (lo_clear_n),
     .QN     (lo_enable_n)
@@ -247,7 +266,31 @@ module ovl_clock_mux (
     .D      (lo_delay_2_n),
     .SETN   (pixel_reset),
     .RESETN (1'b1),
-    .QN     (lo_reset_held)
+    .QN     (lo_delay_3)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_SL u_lo_delay_4 (
+    .CLK    (clk_vid_n),
+    .D      (lo_delay_3),
+    .SETN   (1'b1),
+    .RESETN (pixel_reset),
+    .QN     (lo_delay_4_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_SL u_lo_delay_5 (
+    .CLK    (clk_vid_n),
+    .D      (lo_delay_4_n),
+    .SETN   (pixel_reset),
+    .RESETN (1'b1),
+    .QN     (lo_delay_5)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_SL u_lo_delay_6 (
+    .CLK    (clk_vid_n),
+    .D      (lo_delay_5),
+    .SETN   (1'b1),
+    .RESETN (pixel_reset),
+    .QN     (lo_reset_held_n)
   );
 
   // ==========================================================================
@@ -301,12 +344,22 @@ module ovl_clock_mux (
   );
 
   // Hi enable. It stays on while the hi side owns the clock, and switches on
-  // only with the lo enable seen off.
+  // only with the lo enable seen off. The next value passes a rising-edge
+  // flop first, so that a change made by the pixel reset at any time has a
+  // whole period to settle before it reaches the enable.
   assign hi_enable_next = !grant & !request_seen & (!hi_enable_n | lo_enable_seen_n);
+
+  DFFASRHQNx1_ASAP7_75t_SL u_hi_enable_ahead (
+    .CLK    (clk_hi),
+    .D      (!hi_enable_next),
+    .SETN   (hi_clear_n),
+    .RESETN (1'b1),
+    .QN     (hi_enable_ahead)
+  );
 
   DFFASRHQNx1_ASAP7_75t_SL u_hi_enable (
     .CLK    (clk_hi_n),
-    .D      (hi_enable_next),
+    .D      (hi_enable_ahead),
     .SETN   (1'b1),
     .RESETN (hi_clear_n),
     .QN     (hi_enable_n)
@@ -342,7 +395,31 @@ module ovl_clock_mux (
     .D      (hi_delay_2_n),
     .SETN   (pixel_reset),
     .RESETN (1'b1),
-    .QN     (hi_reset_held)
+    .QN     (hi_delay_3)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_SL u_hi_delay_4 (
+    .CLK    (clk_hi_n),
+    .D      (hi_delay_3),
+    .SETN   (1'b1),
+    .RESETN (pixel_reset),
+    .QN     (hi_delay_4_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_SL u_hi_delay_5 (
+    .CLK    (clk_hi_n),
+    .D      (hi_delay_4_n),
+    .SETN   (pixel_reset),
+    .RESETN (1'b1),
+    .QN     (hi_delay_5)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_SL u_hi_delay_6 (
+    .CLK    (clk_hi_n),
+    .D      (hi_delay_5),
+    .SETN   (1'b1),
+    .RESETN (pixel_reset),
+    .QN     (hi_reset_held_n)
   );
 
   // ==========================================================================
