@@ -36,12 +36,12 @@ LATENCY_LIMIT  = 36
 
 .PHONY: sim_checks sim_rtl sim_switching sim_reset_x sim_gated_reset sim_latency sim_scan_shift sim_always \
         fault_switching fault_gated_reset sim_cursor_copy fault_cursor_copy check-settings fault_settings \
-        sim_curve_reset
+        sim_curve_reset sim_clock_mux
 
 # The RTL runs, and the scan shift on the layout that OUTLINE names
 sim_checks: sim_rtl sim_scan_shift
 
-sim_rtl: sim_switching sim_reset_x sim_gated_reset sim_cursor_copy sim_curve_reset sim_latency
+sim_rtl: sim_switching sim_clock_mux sim_reset_x sim_gated_reset sim_cursor_copy sim_curve_reset sim_latency
 
 # ----------------------------------------------------------------------------
 # Setting bits checked by the cases
@@ -132,6 +132,22 @@ fault_switching: $(SIM_CELLS)/made
 	@echo "== switching simulation against the wrong grade's bound"
 	$(call switching_fault,bound_943_at_841,+period_ns=0.841 +shortest_phase_ps=471.5,phase of 420.5 ps)
 	$(call switching_fault,no_grade,,must both be given)
+
+# ----------------------------------------------------------------------------
+# Glitch-free mux alone
+# ----------------------------------------------------------------------------
+
+# Random select changes, reversals and pixel resets after a change, one run
+# at each grade, each held to half its own hi period
+CLOCK_MUX_FILES = tests/clock_mux_tb.sv $(SIM_RTL_DIR)/ovl_clock_mux.sv $(SIM_CELLS)/*.v
+
+sim_clock_mux: $(SIM_CELLS)/made
+	@echo "== clock mux under random select and resets at 1.06 GHz"
+	@$(call simulate,clock_mux_tb,tests,$(CLOCK_MUX_FILES),$(SWITCHING_943)) \
+	    > $(SIM_DIR)/clock_mux_943.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/clock_mux_943.log $$?
+	@echo "== clock mux under random select and resets at 1.188 GHz"
+	@$(call simulate,clock_mux_tb,tests,$(CLOCK_MUX_FILES),$(SWITCHING_841)) \
+	    > $(SIM_DIR)/clock_mux_841.log 2>&1; sh tests/verdict.sh $(SIM_DIR)/clock_mux_841.log $$?
 
 # ----------------------------------------------------------------------------
 # Four-state reset
