@@ -30,16 +30,20 @@ set non_scan_flops         {u_clock_mux.u_select_capture
                             u_clock_mux.u_grant_synced
                             u_clock_mux.u_hi_enable_capture
                             u_clock_mux.u_hi_enable_synced
+                            u_clock_mux.u_lo_enable_ahead
                             u_clock_mux.u_lo_enable u_clock_mux.u_lo_delay_0
                             u_clock_mux.u_lo_delay_1 u_clock_mux.u_lo_delay_2
-                            u_clock_mux.u_lo_delay_3 u_clock_mux.u_grant
-                            u_clock_mux.u_request_capture
+                            u_clock_mux.u_lo_delay_3 u_clock_mux.u_lo_delay_4
+                            u_clock_mux.u_lo_delay_5 u_clock_mux.u_lo_delay_6
+                            u_clock_mux.u_grant u_clock_mux.u_request_capture
                             u_clock_mux.u_request_synced
                             u_clock_mux.u_lo_enable_capture
                             u_clock_mux.u_lo_enable_synced
+                            u_clock_mux.u_hi_enable_ahead
                             u_clock_mux.u_hi_enable u_clock_mux.u_hi_delay_0
                             u_clock_mux.u_hi_delay_1 u_clock_mux.u_hi_delay_2
-                            u_clock_mux.u_hi_delay_3}
+                            u_clock_mux.u_hi_delay_3 u_clock_mux.u_hi_delay_4
+                            u_clock_mux.u_hi_delay_5 u_clock_mux.u_hi_delay_6}
 set top_signal_layer       7
 set spare_spacing_window   0.20
 set spare_point_distance   5.0

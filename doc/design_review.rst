@@ -40,6 +40,13 @@ the base's spacing, the cursor buffer's place and the pin nets leaving it,
 the IR drop scaled from the base, the clock distances, CI's time with two
 more early runs and the power goals showed no fault. Its faults are D1 to
 D4.
+F1 to F4 were found afterwards in the RTL of release 3.0, each with a
+failing input at the ports or at the unit, and the clock mux that mends F2
+and F3 was reviewed in the same way from the requirements and the changed
+plan. Single switches with either outcome of a synchronizer's first flop,
+random select changes and resets in a model of the plan, power-up with every
+mux flop random and either clock stopped, and the latency showed no fault.
+Its faults are M1 to M9.
 
 A fault is serious when a reachable case breaks a requirement, loses data or
 stops the block. It is minor when it gives a wrong result in a corner case or
@@ -125,8 +132,9 @@ The faults, their fixes and their coverage are listed below.
      - At power-up the lo enable flop comes up 1 while clk_vid is stopped, so
        the hi side never enables and no reset recovers clk_pix.
      - serious
-     - The mux flops are cleared asynchronously by the raw pixel reset (only
-       the deselected side, see S2), and a switch needs both clocks running.
+     - Seven falling edges of the named source after the pixel reset began,
+       the other side's enable is cleared, which acts only on a side whose
+       clock is stopped (F3), and a switch needs both clocks running.
      - run: four-state simulation that starts in hi with clk_vid stopped and
        sees clk_pix toggle and the reset release
    * - R8
@@ -249,8 +257,9 @@ The faults, their fixes and their coverage are listed below.
        falls while clk_hi is high clears the hi enable at once and cuts a
        clk_pix pulse short for every flop and SRAM.
      - serious
-     - Only the deselected side is cleared, so the selected side runs through
-       the reset, and clk_sel must not change while rst_pix_n is low.
+     - The reset never clears a running enable (F3), so the selected side
+       runs through the reset, and clk_sel must not change while rst_pix_n
+       is low.
      - run: HI-LO-HI switching simulation, with pixel resets 60 ps after a
        rising edge in HI and in LO, the pulse-width check on every clk_pix
        phase and queued curve words checked afterwards
@@ -589,3 +598,122 @@ The faults, their fixes and their coverage are listed below.
        37,234.40 um2, inside the window of 37,234 to 37,235 um2 of the
        locked limits.
      - run: die area goal of both compact sign-offs
+   * - F1
+     - A copy that clears a plane enable in mid-line stops the plane's gated
+       clock with valid positions inside, and the blender reads the held
+       stage 18 valid, so a plane disabled by a late copy or by the copy
+       after a ring reset stays opaque with its last pixel.
+     - serious
+     - Every output that ungated logic reads from a gated unit is ANDed with
+       the unit's active enable, the plane valid at the blender and the curve
+       SRAM read enable among them, and a copy that finds a unit disabled
+       clears its valid bits.
+     - bench: plane_off_reset, plane_off_late and plane_off_lo
+   * - F2
+     - The two mux sides decided from independent samples of clk_sel, each
+       testing only the other side's enable flop. A select change reversed
+       2.0 ns later turned both enables on, with clk_pix phases down to
+       34 ps at the ports.
+     - serious
+     - A four-phase request and grant handshake in which only the lo side
+       reads clk_sel and every step waits until the other side's last step
+       has been seen (section 4.3 of the specification).
+     - run: switching simulation with reversals (``make sim_switching``);
+       run: the mux alone under random select changes (``make
+       sim_clock_mux``)
+   * - F3
+     - The pixel reset cleared the side that clk_sel deselects, so a reset
+       during a switch cleared the enable of the side that still drove
+       clk_pix in the middle of a high phase, giving high phases of 58 to
+       100 ps.
+     - serious
+     - The reset never clears a running enable. It holds the handshake
+       towards the named side, and clears the other enable only after seven
+       edges of the named source, when a running source has switched itself
+       off.
+     - run: switching simulation with resets during switches; run: the mux
+       alone with resets after select changes
+   * - F4
+     - The curve FIFO's ring half cleared its write pointer in the ring clock
+       in which it raised the link reset. The two reach clk_pix through
+       separate synchronizers, so the pixel half could see the pointer jump
+       from 6 to 0 while out of reset and write a stale entry into a curve
+       SRAM.
+     - serious
+     - The ring half clears its write pointer only after the pixel half has
+       acknowledged its link reset, and releases it two ring clocks later,
+       after the cleared pointer has crossed. A ring reset changes the
+       ring-side copies two ring clocks after it drops the copy's
+       acknowledge, so a copy that it cuts short loads whole values or none.
+     - run: curve FIFO ring reset simulation with either synchronizer a
+       clock late (``make sim_curve_reset``)
+   * - M1
+     - The reset holds the handshake flops at once, so it can change an
+       enable's next value at any time. An enable flop that samples that
+       change at its falling edge has only the low phase to settle.
+     - serious
+     - Each enable takes its next value from a flop on the rising edge of its
+       source, so such a change has a whole period to settle.
+     - run: the mux alone with resets 0.1 to 5 ns after select changes
+   * - M2
+     - A reset of one clk_pix period that falls and rises inside the pause of
+       a switch meets no clk_pix edge, so the pixel domain is never reset.
+     - serious
+     - A pixel reset that can fall within 20 ns of a change of clk_sel must
+       last at least 20 ns, a rule of section 4.3 of the specification.
+     - run: switching simulation, 10 ns resets during switches with the
+       reset-exit copy seen
+   * - M3
+     - The plan gave a switch 8 to 15 ns, but a change undone before its
+       switch has ended hands the clock over and back, and the last switch
+       can end about 20 ns after the last change.
+     - minor
+     - The switch time is given from the last change, at most 20 ns.
+     - run: the mux alone, longest time from the last change to the new
+       source, 19.2 ns at 1.06 GHz
+   * - M4
+     - The integration notes quoted the longest low phase of the earlier
+       mux, 2.6 ns, which this handshake cannot give.
+     - minor
+     - The figures are those of the switching simulation of this RTL.
+     - run: switching simulation
+   * - M5
+     - Half the 1.06 GHz period is 471.7 ps, not 471.5 ps.
+     - minor
+     - None. The specification's hi period at the 1.06 GHz grade is
+       0.943 ns, which gives 471.5 ps, and the phase bound follows it.
+     - run: switching simulation at 0.943 ns
+   * - M6
+     - The plan did not say when a side owns the clock, so an enable built
+       on clk_sel, the grant and the stale copy of the other enable could
+       switch on beside the other.
+     - minor
+     - Section 4.3 defines ownership by the request, the grant and their
+       copies, and says that the copy of the other enable only guards the
+       reset and power-up.
+     - run: the mux alone
+   * - M7
+     - The plan did not say how long the named side's copy of the other
+       enable reads on, and held for the whole reset it would keep clk_pix
+       stopped.
+     - minor
+     - It reads on for the first four falling edges of the named source
+       after the reset began.
+     - run: switching simulation, resets during switches
+   * - M8
+     - clk_sel is set up during the power-up reset, so the rule that it
+       holds still while rst_pix_n is low cannot be kept from the first
+       clock.
+     - minor
+     - The power-up reset is counted from when clk_sel is stable and the
+       named source runs.
+     - run: four-state reset simulation with either clock held
+       (``make sim_reset_x``)
+   * - M9
+     - The plan did not say whether the mux flops are scanned, nor what a
+       tester's clocks do to them.
+     - minor
+     - The mux flops are on no chain, scan_mode forces both enables off
+       after their flops, and the block is reset after scan.
+     - run: floorplan check of the non-scan flops; run: scan shift
+       simulation

@@ -464,19 +464,29 @@ shift  any       1           1         clk_scan, on the ring tree as well
 
 clk_sel may change at any time during operation, also before a switch has
 ended. It is synchronized inside the glitch-free mux, so the chip needs no
-synchronizer of its own. The chip must keep the three rules of the *OVL block
+synchronizer of its own. The chip must keep the four rules of the *OVL block
 specification*, section 4.3: both clocks run during a switch, clk_sel holds
-still while rst_pix_n is low, and rst_pix_n stays low after power-up for at
-least 12 periods of the source that clk_sel names.
+still while rst_pix_n is low, a pixel reset near a change of clk_sel lasts at
+least 20 ns, and rst_pix_n stays low after power-up for at least 16 periods
+of the source that clk_sel names.
 
-A switch ends with the first rising edge of the new source on clk_pix, 8 to
-15 ns after clk_sel changes, as the four-phase handshake of that section
-passes the clock. clk_pix has no edge in between and no phase shorter than
-half the hi period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at
-1.188 GHz. The switching simulation (``make sim_switching``) runs on the RTL
-once at each grade. Its shortest high and low phases of clk_pix were 471.5 ps at
-1.06 GHz and 420.5 ps at 1.188 GHz, and its longest low phase was
-2,622.5 ps at 1.06 GHz and 3,548.5 ps at 1.188 GHz. The pipeline keeps its state and its latency of 32 clocks across a
+A switch ends with the first rising edge of the new source on clk_pix, at
+most 20 ns after the last change of clk_sel, as the four-phase handshake of
+that section passes the clock. clk_pix has no edge in between and no phase
+shorter than half the hi period of the grade, 471.5 ps at 1.06 GHz and
+420.5 ps at 1.188 GHz. The switching simulation (``make sim_switching``) and
+the simulation of the mux alone (``make sim_clock_mux``) run on the RTL once
+at each grade. Their figures are given in the next table.
+
+=========================================== ============ ============
+Figure                                      1.06 GHz     1.188 GHz
+=========================================== ============ ============
+shortest clk_pix phase, both simulations    471.5 ps     420.5 ps
+longest clk_pix low phase, switching        11,436.5 ps  11,613.5 ps
+last clk_sel change to new source, mux      19,157.5 ps  17,633.0 ps
+=========================================== ============ ============
+
+The pipeline keeps its state and its latency of 32 clocks across a
 switch. The output is exact from the next frame start, as
 section 9 of the *OVL interface specification* gives.
 
@@ -611,8 +621,7 @@ loading and section 11 for writes that meet a copy or a reset.
 7 Scan
 ======
 
-Every functional flop is a scan flop, except the four falling-edge flops of
-the clock mux. The write_refused bit of revision 2 is an ordinary flop of the
+Every functional flop is a scan flop, except the 30 flops of the clock mux. The write_refused bit of revision 2 is an ordinary flop of the
 ring domain and is stitched like the others. The 98 spare flops, two in each
 cluster, are in no chain, and their inputs are tied low. There are 16
 chains, each on one clock tree, listed below from the chain order of the

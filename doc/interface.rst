@@ -522,11 +522,11 @@ specification*.
 and is synchronized inside the clock mux, and it may change again before a
 switch has ended. When it changes, the old source is switched off on one of
 its falling edges, and the new source is switched on on one of its own, so
-that its first rising edge reaches clk_pix 8 to 15 ns after the change. clk_pix
-has no edge in between, and none of its phases is shorter than half the hi
-period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. Both
-clocks must be running during a switch, and ``clk_sel`` must not change while
-``rst_pix_n`` is low (*OVL block specification*, section 4.3).
+that its first rising edge reaches clk_pix at most 20 ns after the last
+change. clk_pix has no edge in between, and none of its phases is shorter than
+half the hi period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at
+1.188 GHz. The chip keeps the rules of section 4.3 of the *OVL block
+specification* for clk_sel and ``rst_pix_n``.
 
 The streams are timed to clk_pix and pause with it. The pipeline keeps its
 state across a switch and the latency stays L clocks. The output is specified
@@ -542,8 +542,8 @@ The pixel domain takes the reset at the third clk_pix edge after ``rst_pix_n``
 falls, and takes its first position and cursor beat at the third edge after
 ``rst_pix_n`` rises, each give or take one clock for the synchronizer. The east
 outputs are 0 from the first of these edges. ``rst_pix_n`` must be low for at
-least one clk_pix period, and after power-up as long as section 4.3 of the
-*OVL block specification* gives. clk_pix keeps running throughout, apart from
+least one clk_pix period, and longer near a change of clk_sel and after
+power-up, as section 4.3 of the *OVL block specification* gives. clk_pix keeps running throughout, apart from
 the pause of a switch that was under way when the reset began.
 
 While the pixel domain is in reset, the west stream and the cursor port are

@@ -349,11 +349,11 @@ path on the routed layout at SS and FF.
 -------------------------
 
 clk_pix is selected from clk_hi and clk_vid by a glitch-free mux in
-``ovl_clock_mux``. Each side has its own falling-edge flops, clocked by its
-own source, and an enable flop that gates that source at the final cell. Only
-the lo side reads clk_sel, through a two-flop synchronizer. The two sides pass
-the clock by a four-phase handshake, each step taken through two flops of the
-other side:
+``ovl_clock_mux``. Each side has its own flops, clocked by its own source, and
+an enable flop that gates that source at the final cell. Only the lo side
+reads clk_sel, through a two-flop synchronizer. The two sides pass the clock
+by a four-phase handshake, each step taken through two flops of the other
+side:
 
 1. When clk_sel names clk_vid, the lo side raises its request.
 2. The hi side sees the request, switches its enable off and, one falling edge
@@ -363,48 +363,64 @@ other side:
    drops the request. The hi side sees that, withdraws the grant and switches
    its enable on.
 
-Each step waits until the other side's last step has been seen. The lo side
-holds a request until it has seen the grant, even if clk_sel has changed
-back, and raises a new request only after it has seen the grant withdrawn. At
-most one side therefore owns the clock at any time, however often clk_sel
-changes. An enable switches on only while its side owns the clock and its
-copy of the other enable reads off, and it changes only on its own falling
-edge. One side is therefore switched off before the other is switched on, and
-clk_pix stays low in between. No high or low phase of clk_pix is shorter than
-the shorter half period of the two sources, which is half the hi period of
-the grade: 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. A switch ends with
-the first rising edge of the new source on clk_pix, 8 to 15 ns after clk_sel
-changes. The switching simulation runs once at each grade, with clk_hi at
-that grade's period, and is held to that grade's bound.
+The lo side owns the clock while its request is high and it sees the grant,
+and the hi side owns it while its grant is low and it sees no request. Each
+step waits until the other side's last step has been seen. The lo side holds
+a request until it has seen the grant, even if clk_sel has changed back, and
+raises a new request only after it has seen the grant withdrawn. At most one
+side therefore owns the clock at any time, however often clk_sel changes, and
+a change undone before its switch has ended can hand the clock over and back.
+An enable stays on while its side owns the clock, and switches on only while
+its side owns the clock and its two-flop copy of the other enable reads off.
+That copy guards the pixel reset and power-up, and in normal operation the
+handshake alone keeps the two enables apart. Each enable changes only on a
+falling edge of its source, and takes its next value from a flop on the
+rising edge half a period before, so that a change of that value made by the
+pixel reset at any time has a whole period to settle. One side is therefore
+switched off before the other is switched on, and clk_pix stays low in
+between. No high or low phase of clk_pix is shorter than the shorter half
+period of the two sources, which is half the hi period of the grade: 471.5 ps
+at 1.06 GHz and 420.5 ps at 1.188 GHz. The switching simulation runs once at
+each grade, with clk_hi at that grade's period, and is held to that grade's
+bound.
 
-Both enables are ANDed with ``~scan_mode`` on the enable path. The final cell
+Both enables are ANDed with ``~scan_mode`` after their flops. The final cell
 is an AND-OR of three terms, ``clk_hi & hi_gate | clk_vid & lo_gate | clk_scan
 & scan_mode``, instantiated by name. It is the only cell between the mux
 enables and the tree, and clk_pix is created on its output pin. A second named
 AND-OR cell gives the ring root, ``clk_ring & ~scan_mode | clk_scan &
-scan_mode``.
+scan_mode``. The 30 mux flops are on no scan chain (section 7).
 
 The raw ``rst_pix_n`` never clears a running enable, so a reset never cuts a
 clk_pix pulse short (S2). While it is low, it holds the lo side's select
 synchronizer and request at the values that they take when the side that
 clk_sel names drives clk_pix, and when that side is lo, also the hi side's
-copy of the request. The other side sees that it no longer owns the clock
-and switches itself off on its next falling edge. The named side's copy of the
-other enable reads on until two of its own falling edges have passed, so that
-it switches on only from a sample taken after the reset began. Each side has a
-four-flop reset delay, cleared while ``rst_pix_n`` is high. Four falling edges
-of the named source after the reset began, the other side's enable is cleared,
-and when the named side is lo, the grant is set. A running source has switched
-its side off long before, so this acts only on a side whose clock is stopped,
-and a stopped deselected clock cannot hold its enable high and block the
-selected one (R7). The selected side runs through the reset, so the
-synchronous resets see clock edges. Three rules follow:
+copy of the request. The other side no longer owns the clock and switches its
+enable off within two and a half periods of its clock. For its first four
+falling edges after ``rst_pix_n`` falls, the named side's copy of the other
+enable reads on, so that it switches on only from samples taken after the
+other side's last possible switch-on. Each side has a seven-flop reset delay
+that is cleared while ``rst_pix_n`` is high and counts its falling edges while
+it is low. Seven falling edges of the named source after the reset began, the
+other side's enable is cleared, and when the named side is lo, the grant is
+set. A running source has switched its side off 0.84 ns or more before that,
+so this acts only on a side whose clock is stopped, and a stopped deselected
+clock cannot hold its enable high and block the selected one (R7). The
+selected side runs through the reset, so the synchronous resets see clock
+edges. clk_pix pauses only for a switch that was under way when the reset
+began. The chip must keep four rules:
 
 - clk_sel must not change while ``rst_pix_n`` is low.
-- A switch between the sources needs both clocks running until it has ended.
-- After power-up, ``rst_pix_n`` must stay low for at least 12 periods of the
-  source that clk_sel names. The mux needs up to eight of its falling edges
-  when the other clock is stopped, and the pixel domain three clk_pix edges.
+- Both clocks must run from a change of clk_sel until the switch has ended,
+  which takes at most 20 ns after the last change.
+- A pixel reset that can fall within 20 ns of a change of clk_sel must last
+  at least 20 ns, because clk_pix pauses during a switch and the pixel domain
+  takes a reset only on clk_pix edges.
+- After power-up, ``rst_pix_n`` must stay low for at least 16 periods of the
+  source that clk_sel names, counted from when clk_sel is stable and that
+  source runs. From an unknown state the mux needs up to eleven of its
+  falling edges when the other clock is stopped, and the pixel domain three
+  clk_pix edges.
 
 4.4 Clock gates
 ---------------
@@ -756,10 +772,12 @@ two flops of the other side (section 4.3).
 7 Scan
 ======
 
-Every flop is a scan flop, except the four falling-edge flops of the clock mux.
-These are clock control and are listed as non-scan with that reason. They are
-clocked by clk_hi and clk_vid, not by clk_scan, and in shift mode their enables
-are forced off, so their state has no effect on the shift clock.
+Every flop is a scan flop, except the 30 flops of the clock mux. These are
+clock control and are listed as non-scan with that reason. They are clocked by
+clk_hi and clk_vid, not by clk_scan, and in shift mode their enables are forced
+off after the enable flops, so their state has no effect on the shift clock.
+They keep running their handshake while the tester drives clk_hi and clk_vid,
+and the block is reset after scan as after power-up.
 
 The scan flops are swapped in after the floorplan by the project's own script, and the chains
 are stitched by location after the first global placement. After the clock tree

@@ -40,8 +40,8 @@ reason   = "outside pin, taken only by the lo side's two-flop select synchronize
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_clock_mux.u_request", "u_clock_mux.u_grant", "u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
-gated_by = ["clk_sel", "u_clock_mux.u_hi_delay_1", "u_clock_mux.u_lo_delay_1"]
-reason   = "the four-phase request and grant and each side's enable, each taken by two falling-edge flops of the other side. While rst_pix_n is low, clk_sel holds the hi side's copy of the request, and the named side's copy of the other enable reads on until two of its own edges have passed"
+gated_by = ["clk_sel", "u_clock_mux.u_hi_delay_3", "u_clock_mux.u_lo_delay_3"]
+reason   = "the four-phase request and grant and each side's enable, each taken by two falling-edge flops of the other side. While rst_pix_n is low, clk_sel holds the hi side's copy of the request, and the named side's copy of the other enable reads on until four of its own falling edges have passed"
 
 [[crossing]]
 scheme = "other"
@@ -51,21 +51,21 @@ reason = "while rst_pix_n is low, clk_sel, which must not change then, holds the
 
 [[crossing]]
 scheme = "other"
-from   = ["u_clock_mux.u_hi_delay_3", "u_clock_mux.u_lo_delay_3"]
-to     = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_grant", "u_clock_mux.u_lo_enable"]
-reason = "four falling edges of the named source after rst_pix_n fell, the other side's enable is cleared and, towards clk_vid, the grant is set. A running source switched its side off one falling edge after the reset began, so this acts only on a side whose clock is stopped"
+from   = ["u_clock_mux.u_hi_delay_6", "u_clock_mux.u_lo_delay_6"]
+to     = ["u_clock_mux.u_hi_enable_ahead", "u_clock_mux.u_hi_enable", "u_clock_mux.u_grant", "u_clock_mux.u_lo_enable_ahead", "u_clock_mux.u_lo_enable"]
+reason = "seven falling edges of the named source after rst_pix_n fell, the other side's enable is cleared and, towards clk_vid, the grant is set. A running source has switched its side off by then, so this acts only on a side whose clock is stopped"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
 to     = ["u_clock_mux.u_pix_root"]
-reason = "each enable gates its own source clock at the mux's final cell, changes on that clock's falling edge and switches on only with the other enable seen off by its synchronizer. The reset delay's clear acts only on an enable whose clock is stopped"
+reason = "each enable gates its own source clock at the mux's final cell, changes on that clock's falling edge from a value taken half a period earlier on its rising edge, and switches on only with the other enable seen off by its synchronizer. The reset delay's clear acts only on an enable whose clock is stopped"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_pix_n"]
-to     = ["u_clock_mux.u_hi_delay_0", "u_clock_mux.u_hi_delay_1", "u_clock_mux.u_hi_delay_2", "u_clock_mux.u_hi_delay_3", "u_clock_mux.u_lo_delay_0", "u_clock_mux.u_lo_delay_1", "u_clock_mux.u_lo_delay_2", "u_clock_mux.u_lo_delay_3"]
-reason = "each side's reset delay is cleared while rst_pix_n is high and counts four of its falling edges after the pin falls"
+to     = ["u_clock_mux.u_hi_delay_*", "u_clock_mux.u_lo_delay_*"]
+reason = "each side's reset delay is cleared while rst_pix_n is high and counts seven of its falling edges after the pin falls"
 
 # Resets
 [[crossing]]
