@@ -60,10 +60,10 @@ set_design_rules -same_polarity
 
 # Logic is optimised across the module borders as in the flat run, and only
 # then are the cells grouped into the modules, so the cells are those of the
-# flat run. The clock mux, the clock gates and the synchronizers fall below 100
+# flat run. The clock mux, the clock gates and the synchronizers fall below 400
 # gates and stay flat, because the constraints and set_dont_touch below name
 # their cells by the flat names.
-set_keep_hierarchy -all -across -min_size 100
+set_keep_hierarchy -all -across -min_size 400
 
 # ----------------------------------------------------------------------------
 # Design and constraints
