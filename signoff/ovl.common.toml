@@ -38,6 +38,12 @@ gated_by = ["clk_sel"]
 reason   = "outside pin, taken only by the lo side's two-flop select synchronizer, which the pin also holds at its own value while rst_pix_n is low"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
+to     = ["u_clock_mux.u_pix_root"]
+reason = "each enable gates its own source clock at the mux's final cell, changes on that clock's falling edge from a value taken half a period earlier on its rising edge, and switches on only with the other enable seen off by its synchronizer. The reset delay's clear acts only on an enable whose clock is stopped"
+
+[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_clock_mux.u_request", "u_clock_mux.u_grant", "u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
 gated_by = ["clk_sel", "u_clock_mux.u_hi_delay_3", "u_clock_mux.u_lo_delay_3"]
@@ -47,19 +53,13 @@ reason   = "the four-phase request and grant and each side's enable, each taken 
 scheme = "other"
 from   = ["clk_sel", "rst_pix_n"]
 to     = ["u_clock_mux.u_select_capture", "u_clock_mux.u_select_synced", "u_clock_mux.u_request", "u_clock_mux.u_request_capture", "u_clock_mux.u_request_synced", "u_clock_mux.u_hi_enable_capture", "u_clock_mux.u_hi_enable_synced", "u_clock_mux.u_lo_enable_capture", "u_clock_mux.u_lo_enable_synced"]
-reason = "while rst_pix_n is low, clk_sel, which must not change then, holds the select and request flops at the values that they take once the named side drives clk_pix, so the other side switches itself off on its next falling edge. No enable is held by this"
+reason = "while rst_pix_n is low, clk_sel, which must not change then, holds the select and request flops at the values that they take once the named side drives clk_pix, so the other side switches its enable off within two and a half periods of its clock. No enable is held by this"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_clock_mux.u_hi_delay_6", "u_clock_mux.u_lo_delay_6"]
 to     = ["u_clock_mux.u_hi_enable_ahead", "u_clock_mux.u_hi_enable", "u_clock_mux.u_grant", "u_clock_mux.u_lo_enable_ahead", "u_clock_mux.u_lo_enable"]
 reason = "seven falling edges of the named source after rst_pix_n fell, the other side's enable is cleared and, towards clk_vid, the grant is set. A running source has switched its side off by then, so this acts only on a side whose clock is stopped"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_clock_mux.u_hi_enable", "u_clock_mux.u_lo_enable"]
-to     = ["u_clock_mux.u_pix_root"]
-reason = "each enable gates its own source clock at the mux's final cell, changes on that clock's falling edge from a value taken half a period earlier on its rising edge, and switches on only with the other enable seen off by its synchronizer. The reset delay's clear acts only on an enable whose clock is stopped"
 
 [[crossing]]
 scheme = "reset"
