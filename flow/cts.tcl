@@ -73,6 +73,12 @@ foreach {net_name buffer_name} {clk_hi clkbuf_source_hi clk_vid clkbuf_source_vi
 set_dont_touch [insert_buffer -buffer_cell $clock_select_cell -net clk_sel \
     -buffer_name buf_select -net_name clk_sel_buffered]
 
+# rst_pix_n reaches the mux's named cells directly, and the placement's slew
+# repair can leave one of them on the port's net beside its buffer, so the
+# pin gets a buffer of its own here as well.
+set_dont_touch [insert_buffer -buffer_cell $clock_select_cell -net rst_pix_n \
+    -buffer_name buf_pixel_reset -net_name rst_pix_n_buffered]
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins back on the tree
 # ----------------------------------------------------------------------------
