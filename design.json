@@ -74,7 +74,7 @@
       "+test=curve_bank_plane_off_late +case=curve_bank +second_case=plane_off_late",
       "+test=curve_bank_lo +case=curve_bank +clk_sel=1 +ring_ns=3.7",
       "+test=write_refused_settings_sweep +case=write_refused +second_case=settings_sweep",
-      "+test=cursor +case=cursor",
+      "+test=cursor_ring_reset_values +case=cursor +second_case=ring_reset_values",
       "+test=cursor_lo +case=cursor +clk_sel=1 +ring_ns=2.2",
       "+test=resets_plane_off_reset +case=resets +second_case=plane_off_reset",
       "+test=resets_lo +case=resets +clk_sel=1 +ring_ns=3.1",

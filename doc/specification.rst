@@ -1693,8 +1693,8 @@ clock and the reason for its ring period.
      - 0.943 and 5.0 ns, 5.30
      - 0.841 and 5.0 ns, 5.95
      - clk_ring's own period, at the grade's own ratio (G4).
-   * - cursor
-     - cursor
+   * - cursor_ring_reset_values
+     - cursor, then ring_reset_values
      - hi
      - 0.943 and 5.0 ns, 5.30
      - 0.841 and 5.0 ns, 5.95
@@ -1739,13 +1739,25 @@ are.
 
 The ratio of the 1.188 GHz grade, 5.95 pixel clocks per ring clock, is
 therefore tested by its hi_workload, curve_bank_plane_off_late,
-write_refused_settings_sweep, cursor and resets_plane_off_reset runs, all at
+write_refused_settings_sweep, cursor_ring_reset_values and
+resets_plane_off_reset runs, all at
 0.841 ns with clk_ring at 5.0 ns (G4).
 
 Sign-off allows twelve runs of the bench, so the settings_sweep case runs as
 the second case of the write_refused run. It loads every bit of every setting
 at 0 and at 1 in frames that are compared at the east port, which the other
 cases leave incomplete (run 030).
+
+The ring_reset_values case runs as the second case of the cursor run. It
+writes every setting away from its reset value and loads two curve sets,
+resets the ring, reads every setting and curve address back at its reset
+value, and writes CTRL alone, so that the next frame is drawn with every
+other setting at its reset value. The frame after it also has the knee
+positions and gains written with the slopes left at 0. The generator checks,
+for each setting but CTRL, that keeping its value from before the reset
+until its next write would change a compared output, and it stops
+otherwise; CTRL is written again before the next copy, and the read-back
+holds it to its reset value.
 
 The three plane_off cases run as second cases for the same reason. Each
 disables plane 0 by a frame-start copy that loads in line 1 of a frame whose

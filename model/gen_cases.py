@@ -1046,6 +1046,91 @@ def case_plane_off(scenario, pixel_ns, routes):
     scenario.end()
 
 
+def case_ring_reset_values(scenario):
+    # A ring reset after every setting has been written away from its reset
+    # value. The ring-side copies then read back their reset values, and the
+    # frame after the next copy shows the reset values with only CTRL
+    # written. The frame after it also has the knee positions and gains
+    # written, so that each knee's segment shows its slope at the reset value.
+    generator = scenario.random
+    width, lines = 96, 4
+    scenario.power_on()
+    scenario.set_cursor_image(random_cursor(generator))
+
+    def pixels(x, y):
+        return (int(generator.random() < 0.9),
+                plane_word(generator.choice((1023, 1023, 0, generator.getrandbits(10))),
+                           *[generator.getrandbits(10) for channel in range(3)]),
+                int(generator.random() < 0.9),
+                plane_word(generator.choice((1023, 0, generator.getrandbits(10), generator.getrandbits(10))),
+                           *[generator.getrandbits(10) for channel in range(3)]))
+
+    def away(value, reset, draw):
+        while value == reset:
+            value = draw()
+        return value
+
+    # Settings before the reset, none at its reset value. The post-offsets
+    # stay between 1 and 15, so that the check of the setting coverage still
+    # fails on the cases without settings_sweep's writes to them.
+    def plane_before(plane):
+        coef, pre, post = varied_csc(generator, RGB_IDENTITY)
+        coef = [[away(coef[i][j], 0x1000 if i == j else 0, lambda: generator.randint(-0x180, 0x180))
+                 for j in range(3)] for i in range(3)]
+        pre = [away(value, 0, lambda: generator.randint(-12, 12)) for value in pre]
+        post = [generator.randint(1, 15) for row in range(3)]
+        gamut = varied_gamut(generator)
+        gamut = [[away(gamut[i][j], 0x4000 if i == j else 0, lambda: generator.randint(-0x1400, 0x1400))
+                  for j in range(3)] for i in range(3)]
+        knees = [(position, away(gain, 0x1000, lambda: generator.randint(0x0A00, 0x1C00)),
+                  away(slope, 0, lambda: generator.randint(1, 0x100)))
+                 for position, gain, slope in varied_knees(generator, 2000, 60000)]
+        return plane_writes(plane, (coef, pre, post), gamut, knees)
+
+    before = (plane_before(SET_PLANE0) + plane_before(SET_PLANE1) + background(5000, 9000, 13000)
+              + cursor_position(width - 40, 1))
+
+    # Curves of the settings before the reset in bank 1, and of the reset
+    # values in bank 0. Linear transfer curves and the PQ output curve carry
+    # the whole 16-bit range, so that every knee segment is reached.
+    load_set(scenario, SET_PLANE0, transfer_set("pq"))
+    load_set(scenario, SET_PLANE1, transfer_set("hlg"))
+    load_set(scenario, SET_OUTPUT, output_set("srgb"))
+    scenario.write_all(before)
+    scenario.write(REG_CTRL, ctrl(cursor=True, order=1, banks=(1, 1, 1)))
+    scenario.frame(Frame(width, lines, pixels))
+    linear = [curves.transfer_words(curves.transfer_table("linear"))] * 3
+    load_set(scenario, SET_PLANE0, linear)
+    load_set(scenario, SET_PLANE1, linear)
+    load_set(scenario, SET_OUTPUT, output_set("pq"))
+    scenario.frame(Frame(width, lines, pixels))
+
+    # Ring reset, every setting and curve address read back, CTRL written
+    def ring_pulse():
+        scenario.ring_reset(2, REG_BG_RG, 0x1234)
+        for address in sorted(LAYOUT) + list(REG_CURVE_ADDR):
+            scenario.read(address, unmapped_zero=address >= 0x100 and (address & 0xFF) >= 0x30)
+        scenario.write(REG_CTRL, ctrl(cursor=True))
+
+    scenario.frame(Frame(width, lines, pixels), ring_during=ring_pulse)
+
+    # Knee positions and gains alone, the slopes left at 0
+    after = []
+    for plane in (SET_PLANE0, SET_PLANE1):
+        knees = knee_table([(position, gain, 0) for position, gain, slope in varied_knees(generator, 1000, 60000)])
+        after += [(knee_addr(plane, index), (gain << 16) | position) for index, (position, gain, slope)
+                  in enumerate(knees)]
+    scenario.write_all(after)
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.frame(Frame(width, lines, pixels))
+    scenario.end()
+
+
+def mapped_settings():
+    # Settings of the block as built, with KNEES at 8
+    return [address for address in sorted(LAYOUT) if address < 0x100 or (address & 0xFF) < 0x20 + 2 * 8]
+
+
 CASES = {
     "stream":         (case_stream,          11, "sustained workload, both planes, cursor and output curve busy"),
     "first_frame":    (case_first_frame,     12, "reset state, disabled-plane load, out_enable"),
@@ -1061,6 +1146,7 @@ CASES = {
                         "plane 0 disabled by a copy held into line 1 by a late data word, hi"),
     "plane_off_lo":    (lambda scenario: case_plane_off(scenario, LO_NS, [("reset", 600, 322), ("late", 200, 115)]),
                         21, "plane 0 disabled by copies held into line 1, both routes, lo"),
+    "ring_reset_values": (case_ring_reset_values, 22, "reset values of every setting after a ring reset"),
 }
 
 
@@ -1074,6 +1160,24 @@ def build(name, keep=None):
     return scenario
 
 
+def check_reset_escapes(scenario):
+    # Each setting but CTRL, kept through the ring reset, must change a
+    # compared output. CTRL is written again before the next copy and is
+    # held to its reset value by the read-back alone. The check takes the
+    # build with every curve word loaded, whose outputs the written case
+    # shares, so that a kept setting may read any word.
+    addresses = [address for address in mapped_settings() if address != REG_CTRL]
+    escapes = scenario.reset_escapes(addresses, knees=8)
+    if escapes:
+        raise SystemExit("%s: settings kept through the ring reset change no compared output: %s"
+                         % (scenario.name, " ".join("%#05x" % address for address in escapes)))
+    return "%-14s %d settings each change compared outputs when kept through the ring reset" % (
+        scenario.name, len(addresses))
+
+
+RESET_CHECKED = ("ring_reset_values",)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
@@ -1085,6 +1189,8 @@ def main():
     for name in arguments.cases:
         first = build(name)
         final = build(name, keep=first.used)
+        if name in RESET_CHECKED:
+            print(check_reset_escapes(first))
         final.write_files(os.path.join(arguments.out, name), GENERATOR, CASES[name][2])
         writes = sum(1 for op in final.ring if op[0] == 1)
         print("%-14s %6d pixel cycles %5d ring writes %5d outputs" % (

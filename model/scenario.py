@@ -130,6 +130,7 @@ class Scenario:
         self.ring_period = None
         self.held_window = None
         self.held_mark = None
+        self.history = []
 
     @property
     def epoch(self):
@@ -156,6 +157,8 @@ class Scenario:
                      flags=gap | (0x80 if accepted else 0))
         if not accepted and self.ring_side.refusable(address):
             self.ring_side.maybe_refused()
+        if address in LAYOUT:
+            self.history.append(("write", len(self.epochs), address))
         pushed = self.ring_side.write(address, data)
         if watched:
             self.ring_side.write(REG_STATUS, STATUS_WRITE_REFUSED)
@@ -247,6 +250,7 @@ class Scenario:
         # The cut write meets the reset, so its value must not matter
         self.poll(REG_FIFO_FREE, FIFO_DEPTH, 0xF)
         self.ring_op(RING_RESET, cut_address, cut_data, count=pulse, flags=1 | (first << 1))
+        self.history.append(("reset", len(self.epochs), dict(self.ring_side.registers)))
         self.ring_side.reset()
         self.frame_count = 0
         self.outstanding = None
@@ -279,6 +283,7 @@ class Scenario:
             raise ModelError("a held copy needs the ring period of the case")
         self.ring_op(RING_IDLE, count=idle)
         self.ring_op(RING_RESET, count=pulse)
+        self.history.append(("reset", len(self.epochs), dict(self.ring_side.registers)))
         self.ring_side.reset()
         self.frame_count = 0
         self.outstanding = None
@@ -678,7 +683,8 @@ class Scenario:
         outputs = []
         read_word = None
         for settings in settings_list:
-            value, read_word = pixel_output(settings, memory, cursor, position, plane_valid, plane_data)
+            value, read_word = pixel_output(settings, memory, cursor, position, plane_valid, plane_data,
+                                            self.knees[0])
             outputs.append(value)
             for knees in self.knees[1:]:
                 if pixel_output(settings, memory, cursor, position, plane_valid, plane_data, knees)[0] != value:
@@ -800,6 +806,62 @@ class Scenario:
                                          % (slot, begin, finish, low, high))
         self.used = memory.used
         self.expected = expected
+
+    # ------------------------------------------------------------------------
+    # Settings that miss a ring reset
+    # ------------------------------------------------------------------------
+    def stale_epochs(self, epochs, address):
+        # The epochs with one register at its value from before a ring reset,
+        # from the first copy after the reset to the copy that takes the next
+        # write to it
+        spans = []
+        start = None
+        value = None
+        for kind, epoch, item in self.history:
+            if kind == "reset" and start is None:
+                start = epoch
+                value = item[address]
+            elif kind == "write" and item == address and start is not None:
+                spans.append((start, epoch, value))
+                start = None
+        if start is not None:
+            spans.append((start, len(epochs), value))
+        patched = []
+        for index, epoch in enumerate(epochs):
+            copy = Epoch(epoch.settings)
+            copy.variants = epoch.variants
+            copy.words = epoch.words
+            copy.straddle_sets = epoch.straddle_sets
+            for first, last, kept in spans:
+                if first <= index < last:
+                    copy.settings = epoch.settings.with_register(address, kept)
+                    if epoch.variants:
+                        copy.variants = tuple(variant.with_register(address, kept) for variant in epoch.variants)
+            patched.append(copy)
+        return patched
+
+    def reset_escapes(self, addresses, knees):
+        # Registers that can keep their value through every ring reset of the
+        # case, until software writes them again, without changing a compared
+        # output. The stimulus stays that of the case, and the outputs are
+        # those of the block built with the given knee count, whose knees
+        # above it are unmapped.
+        epochs = self.epochs
+        counts = self.knees
+        reference = self.expected
+        escapes = []
+        try:
+            self.knees = [knees]
+            for address in addresses:
+                self.epochs = self.stale_epochs(epochs, address)
+                self.render()
+                if self.expected == reference:
+                    escapes.append(address)
+        finally:
+            self.epochs = epochs
+            self.knees = counts
+            self.render()
+        return escapes
 
     # ------------------------------------------------------------------------
     # Files
