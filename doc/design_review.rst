@@ -668,7 +668,8 @@ The faults, their fixes and their coverage are listed below.
        switch has ended hands the clock over and back, and the last switch
        can end about 20 ns after the last change.
      - minor
-     - The switch time is given from the last change, at most 20 ns.
+     - The switch time is given from the last change, with the bound of
+       section 9 of the interface specification.
      - run: the mux alone, longest time from the last change to the new
        source, 19.2 ns at 1.06 GHz
    * - M4

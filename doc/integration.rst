@@ -470,21 +470,21 @@ still while rst_pix_n is low, a pixel reset near a change of clk_sel lasts at
 least 20 ns, and rst_pix_n stays low after power-up for at least 16 periods
 of the source that clk_sel names.
 
-A switch ends with the first rising edge of the new source on clk_pix, at
-most 20 ns after the last change of clk_sel, as the four-phase handshake of
-that section passes the clock. clk_pix has no edge in between and no phase
-shorter than half the hi period of the grade, 471.5 ps at 1.06 GHz and
-420.5 ps at 1.188 GHz. The switching simulation (``make sim_switching``) and
+A switch ends with the first rising edge of the new source on clk_pix,
+within the bound that section 9 of the *OVL interface specification* gives,
+as the four-phase handshake of the block specification passes the clock.
+clk_pix has no edge in between and no phase shorter than half the hi period
+of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. The switching simulation (``make sim_switching``) and
 the simulation of the mux alone (``make sim_clock_mux``) run on the RTL once
 at each grade. Their figures are given in the next table.
 
-=========================================== ============ ============
-Figure                                      1.06 GHz     1.188 GHz
-=========================================== ============ ============
-shortest clk_pix phase, both simulations    471.5 ps     420.5 ps
-longest clk_pix low phase, switching        11,436.5 ps  11,613.5 ps
-last clk_sel change to new source, mux      19,157.5 ps  17,633.0 ps
-=========================================== ============ ============
+================================================================ ============ ============
+Figure                                                           1.06 GHz     1.188 GHz
+================================================================ ============ ============
+shortest clk_pix phase, both simulations                         471.5 ps     420.5 ps
+longest clk_pix low phase, switching                             11,436.5 ps  11,613.5 ps
+last clk_sel change to new source, mux, no pixel reset in switch 19,157.5 ps  17,633.0 ps
+================================================================ ============ ============
 
 The pipeline keeps its state and its latency of 32 clocks across a
 switch. The output is exact from the next frame start, as

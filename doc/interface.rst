@@ -523,7 +523,9 @@ and is synchronized inside the clock mux, and it may change again before a
 switch has ended. When it changes, the old source is switched off on one of
 its falling edges, and the new source is switched on on one of its own, so
 that its first rising edge reaches clk_pix at most 20 ns after the last
-change. clk_pix has no edge in between, and none of its phases is shorter than
+change, or, if ``rst_pix_n`` falls during the switch, at most seven and a half
+periods of the new source after it falls, whichever is later. clk_pix has no
+edge in between, and none of its phases is shorter than
 half the hi period of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at
 1.188 GHz. The chip keeps the rules of section 4.3 of the *OVL block
 specification* for clk_sel and ``rst_pix_n``.

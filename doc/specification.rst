@@ -399,8 +399,14 @@ copy of the request. The other side no longer owns the clock and switches its
 enable off within two and a half periods of its clock. For its first four
 falling edges after ``rst_pix_n`` falls, the named side's copy of the other
 enable reads on, so that it switches on only from samples taken after the
-other side's last possible switch-on. Each side has a seven-flop reset delay
-that is cleared while ``rst_pix_n`` is high and counts its falling edges while
+other side's last possible switch-on. The named side's synchronizer then
+samples the other enable, off by then, at the fifth and sixth falling edges
+after the fall, the enable's rising-edge flop takes the result, and the enable
+switches on at the seventh falling edge. The first rising edge of the new
+source reaches clk_pix half a period later, at most seven and a half of its
+periods after the fall, which is the bound for a switch met by a pixel reset
+that section 9 of the *OVL interface specification* gives. Each side has a
+seven-flop reset delay that is cleared while ``rst_pix_n`` is high and counts its falling edges while
 it is low. Seven falling edges of the named source after the reset began, the
 other side's enable is cleared, and when the named side is lo, the grant is
 set. A running source has switched its side off 0.84 ns or more before that,
@@ -412,7 +418,7 @@ began. The chip must keep four rules:
 
 - clk_sel must not change while ``rst_pix_n`` is low.
 - Both clocks must run from a change of clk_sel until the switch has ended,
-  which takes at most 20 ns after the last change.
+  at the bound that section 9 of the *OVL interface specification* gives.
 - A pixel reset that can fall within 20 ns of a change of clk_sel must last
   at least 20 ns, because clk_pix pauses during a switch and the pixel domain
   takes a reset only on clk_pix edges.
