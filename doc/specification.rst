@@ -1783,39 +1783,42 @@ them is exact.
 13.3 Results
 ------------
 
-The two whole sign-off runs of the release 2.0 layout are summarized in the
-next table. The throughput and latency are the bench's figures, which do not
-depend on the layout. Setup and hold are sign-off's worst slacks over every
-path group of the mode, at the corner named. The table of release 1.2's
-sign-off (run 021) gave the slack of the clk_pix group alone in lo, so its
-figure there is not comparable with these.
+The release run of release 3.1 (run 040) signed off both layouts under the
+four configurations, and its results are summarized in the next table. The
+throughput and latency are the bench's figures, which do not depend on the
+layout. Setup and hold are sign-off's worst slacks over every path group of
+the mode, at the corner named. Setup in lo depends on the grade, because
+the mux's clk_hi side is timed in every mode.
 
-===========================  ========================  ========================
-Figure                       1.06 GHz grade            1.188 GHz grade
-===========================  ========================  ========================
-whole sign-off run           run 028                   run 028
-result                       SIGNOFF PASS, 28 checks   SIGNOFF PASS, 28 checks
-throughput in hi             1,060.4 Mpixel/s          1,189.1 Mpixel/s
-latency in hi and in lo      32 and 32 clocks          32 and 32 clocks
-setup at SS in hi            +121.0 ps                 +19.0 ps
-setup at SS in lo            +578.3 ps                 +578.3 ps
-hold, worst mode and corner  +6.4 ps, FF, every mode   +6.4 ps, FF, every mode
-logic power                  27.42 mW                  30.67 mW
-total power                  60.35 mW                  67.81 mW
-static IR drop, worst rail   0.99%, 6.9 mV, VSS        1.11%, 7.8 mV, VSS
-timing exceptions            19                        19
-===========================  ========================  ========================
+===========================  ==============  ==============  ==============  ================
+Figure                       ovl             ovl_1188        ovl_compact     ovl_compact_1188
+===========================  ==============  ==============  ==============  ================
+layout                       base            base            compact         compact
+grade                        1.06 GHz        1.188 GHz       1.06 GHz        1.188 GHz
+result                       SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+checks passed                29              29              29              29
+throughput in hi, Mpixel/s   1,060.4         1,189.1         1,060.4         1,189.1
+latency, hi and lo, clocks   32 and 32       32 and 32       32 and 32       32 and 32
+setup at SS in hi            +122.1 ps       +20.1 ps        +121.3 ps       +19.3 ps
+setup at SS in lo            +232.9 ps       +181.9 ps       +229.5 ps       +178.5 ps
+hold, FF, every mode         +2.0 ps         +2.0 ps         +2.0 ps         +2.0 ps
+logic power                  27.48 mW        30.74 mW        27.34 mW        30.57 mW
+total power                  60.41 mW        67.87 mW        60.26 mW        67.70 mW
+static IR drop, VDD          0.80%, 5.6 mV   0.90%, 6.3 mV   0.83%, 5.8 mV   0.93%, 6.5 mV
+timing exceptions            19              19              19              19
+===========================  ==============  ==============  ==============  ================
 
-Release 1.2 had 19 timing exceptions (run 021). Release 2.0 adds no
-multicycle path (G3).
+Release 3.1 adds no timing exception and no multicycle path (G3).
 
-The project's own checks on the same layout passed. The clock check met
-every target in hi and lo at SS, TT and FF (section 11.2), and the power in
-lo and with no pixels was measured at both grades (*OVL integration notes*,
-section 4.4). The floorplan, cell, capture, view and equivalence checks and
-the scan shift simulation passed on the run 028 layout. The switching,
-four-state reset, gated reset, cursor copy and latency simulations, which
-run on the RTL, passed as well.
+The project's own checks on both layouts passed in the same run. The clock
+check met every target in hi and lo at SS, TT and FF (section 11.2), with a
+clk_pix skew at SS of 34.7 ps in the base and 41.3 ps in the compact layout,
+and the power in lo, with no pixels and in scan shift was measured at both
+grades (*OVL integration notes*, section 4.4). The floorplan, cell, capture,
+view and equivalence checks and the scan shift simulation passed on both
+layouts. The switching, clock mux, four-state reset, gated reset, cursor
+copy, curve FIFO reset and latency simulations, which run on the RTL,
+passed as well.
 
 14 Compact outline
 ==================
