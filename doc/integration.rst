@@ -10,89 +10,109 @@ OVL integration notes
 ========
 
 The block ``ovl`` is the overlay blender with hardware cursor of one display
-pipe, hardened as one flat ASAP7 partition of 337.5 x 135.0 um. The chip
-places it twice, once for each pipe, and both instances are the same layout.
-The function, pipeline and clocking are given in the *OVL block
+pipe, hardened as one flat ASAP7 partition in two layouts, the base layout
+of 337.5 x 135.0 um and the compact layout of 305.1 x 122.04 um. A chip
+places the block twice, once for each pipe, and both instances are the same
+layout. The function, pipeline and clocking are given in the *OVL block
 specification*, and every port, register and software rule in the *OVL
 interface specification*. These notes give what the chip needs to place,
 supply, clock, reset, test and time the block.
 
-The chip receives the layout of release 2.1, revision 2 of the block, which
-reads ID 0x4F564C02 and has STATUS bit 3 (write_refused). One layout serves
-both speed grades of the *OVL block specification*, section 13: the 1.06 GHz
-grade, with clk_hi at 0.943 ns, and the 1.188 GHz grade, with clk_hi at
-0.841 ns. The layout is closed at 0.841 ns and signed off at each grade under
-that grade's limits. The grades share the GDS, the abstract, the netlist and
-the parasitics, and each grade has its own timing views and constraints
-(section 2). A chip that takes release 2.1 and runs mode hi at 1.06 GHz
-takes the views of the 1.06 GHz grade, and a chip that runs it at 1.188 GHz
-those of the 1.188 GHz grade. The grade is not visible at the ring.
+The chip receives the layouts of release 3.1, revision 2 of the block, which
+reads ID 0x4F564C02, has STATUS bit 3 (write_refused) and a latency of 32
+clocks. Each layout serves both speed grades of the *OVL block
+specification*, section 13: the 1.06 GHz grade, with clk_hi at 0.943 ns, and
+the 1.188 GHz grade, with clk_hi at 0.841 ns. Each layout is closed at
+0.841 ns and signed off at each grade under that grade's limits. The grades
+share the GDS, the abstract, the netlist and the parasitics, and each grade
+has its own timing views and constraints (section 2). A chip that runs mode
+hi at 1.06 GHz takes the views of the 1.06 GHz grade, and a chip that runs it
+at 1.188 GHz those of the 1.188 GHz grade. The grade is not visible at the
+ring.
 
-Release 2.1 has the function, latency, outline, pins and sign-off
-configurations of release 2.0. Each channel of the tone map has its own copy
-of the gain register, the placement repairs the paths that miss by more than
-4% of the period, and the flow's hold repairs pad only the endpoints that
-miss, two of them on the routed layout's extraction (*OVL block
-specification*, sections 11.1 and 11.4). The cells therefore differ from
-those of release 2.0, so the layout has new base layers and a chip that takes
-it takes every mask. The commit that builds release 2.1 is named by the
-record of its release run.
+Release 3.1 has the function, register map, latency, outlines, pins and
+sign-off configurations of release 3.0. Its RTL mends three faults that the
+RTL of every earlier release holds:
 
-Release 2.0 stays the hand-off of the first 1.188 GHz tape-out, at commit
-34b0cb7, and release 1.2 that of the 1.06 GHz chip, at commit 11f4574. Each
-is built, with its views and its integration notes, from its commit. The
-layout of release 1.2 is its base with ECO 1 in the metal and via layers (M1
-to M7 and V1 to V6 changed). Release 2.0 was a new tape-out with new base
-layers. All three releases are revision 2 and read the same ID.
+- A plane that a copy disables in mid-line stays visible with its last
+  pixel.
+- The clock mux gives clk_pix phases far below half the hi period when
+  clk_sel is reversed before a switch has ended, or when rst_pix_n falls
+  during a switch.
+- A ring reset can write a stale word of the curve FIFO into a curve SRAM.
 
-Release 3.0 adds a compact layout of the netlist of release 2.1, 305.1 x
-122.04 um, for a cost-down chip that places two blocks. It has the function,
-ports, clocks, modes and register map of the layout described in sections
-2 to 8, but its own outline, pins, supply straps, clock figures and views.
-Section 9 gives it and every difference from the base layout.
+Both layouts were synthesized and laid out again from the mended RTL, so
+their cells differ from those of every earlier release, and a chip that
+takes either layout takes every mask. Release 3.1 is built from commit
+e3216ec. Every chip that takes the full outline takes its base layout, and
+the cost-down chip, which places two blocks, takes its compact layout.
 
-The figures below come from release 2.1. Run 033 of ``runs/runs.csv`` holds
-the two whole sign-off runs of the layout, under the limits of the 1.06 GHz
-and of the 1.188 GHz grade, and the project's own checks on the same layout
-are cited as the run 033 layout. The two runs ended with the following
-lines::
+The 1.06 GHz chip keeps release 1.2, at commit 11f4574, whose layout is its
+base with ECO 1 in the metal and via layers (M1 to M7 and V1 to V6 changed).
+The first 1.188 GHz tape-out keeps release 2.0, at commit 34b0cb7. Each is
+built, with its views and its integration notes, from its commit, and both
+read the same ID as release 3.1. Their clock mux, plane units and curve
+write unit are those of release 3.0, so both hold the three faults above as
+known faults. The tests that show the faults were run on the RTL of release
+3.0 only.
 
-    SIGNOFF PASS ovl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS ovl_1188: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The compact layout has the function, ports, clocks, modes and register map
+of the base layout described in sections 2 to 8, but its own outline, pins,
+supply straps, clock figures and views. Section 9 gives it and every
+difference from the base layout.
 
-Setup at SS in mode hi kept +119.5 ps at 1.06 GHz and +17.5 ps at 1.188 GHz,
-and the worst hold slack was +1.9 ps, at FF in every mode, at both grades
-(run 033). That hold slack is counted after the 8 ps of hold uncertainty of
-the constraints, which is its only margin. The goals checks of the two runs
+The figures below come from run 040 of ``runs/runs.csv``, which made
+release 3.1 with ``make signoff RELEASE=1`` on a clean checkout of commit
+e3216ec. It built both layouts from the synthesis on, signed each off under
+the limits of both grades and the release bars, and ran the project's own
+checks on both. Its final DEFs equal those of run 039, and the record
+check of each sign-off passed against the figures that run 039 recorded. The
+four sign-off runs ended with the following lines::
+
+    SIGNOFF PASS ovl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ovl_1188: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ovl_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ovl_compact_1188: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS in mode hi kept +122.1 ps at 1.06 GHz and +20.1 ps at 1.188 GHz
+on the base layout, and +121.3 and +19.3 ps on the compact layout. The worst
+hold slack was +2.0 ps, at FF in every mode, on both layouts at both grades
+(run 040). That hold slack is counted after the 8 ps of hold uncertainty of
+the constraints, which is its only margin. The goals checks of the four runs
 measured the power given below, against the two power goals of each grade in
 the *OVL block specification*, section 10.
 
-========= ==================== =============== ============== ===============
-Grade     Logic power          Goal            Total power    Goal
-========= ==================== =============== ============== ===============
-1.06 GHz  27.46 mW             at most 28.0 mW 60.38 mW       at most 62.0 mW
-1.188 GHz 30.72 mW             at most 31.4 mW 67.84 mW       at most 69.5 mW
-========= ==================== =============== ============== ===============
+======= ========= =========== =============== =========== ===============
+Layout  Grade     Logic power Goal            Total power Goal
+======= ========= =========== =============== =========== ===============
+base    1.06 GHz  27.48 mW    at most 28.0 mW 60.41 mW    at most 62.0 mW
+base    1.188 GHz 30.74 mW    at most 31.4 mW 67.87 mW    at most 69.5 mW
+compact 1.06 GHz  27.34 mW    at most 28.0 mW 60.26 mW    at most 62.0 mW
+compact 1.188 GHz 30.57 mW    at most 31.4 mW 67.70 mW    at most 69.5 mW
+======= ========= =========== =============== =========== ===============
 
-Every check of the project passed on the run 033 layout:
+Every check of the project passed on both layouts in run 040:
 
 - the clock check in modes hi and lo at SS, TT and FF (section 5.3)
 - scan capture timing at SS and FF
-- cell count, SLVT share, spare cells, floorplan and scan chains
-- the 18 timing views, nine for each grade
-- power in mode lo and with no pixels at both grades (section 4.4), and in
-  scan shift (section 4.5)
+- cell count and SLVT share at every stage, spare cells, floorplan and scan
+  chains
+- the 18 timing views, nine for each grade, and the abstract
+- power in modes hi and lo and with no pixels at both grades (section 4.4),
+  and in scan shift (section 4.5)
 - the scan shift simulation, with the layout's own chain table
 - equivalence with the RTL of the placed netlist and of the netlist after the
   clock tree
 
-The project's own equivalence proof was not run on the routed netlist.
-Sign-off's equivalence check proved the routed netlist equal to the
-synthesized one, with scan_en and scan_mode at 0, in both runs.
+The project's own equivalence proof was not run on the routed netlists.
+Sign-off's equivalence check proved each routed netlist equal to the
+synthesized one, with scan_en and scan_mode at 0, in all four runs.
 
-The switching simulation at both grades and the four-state reset, gated
-reset, cursor copy and latency simulations run on the RTL of revision 2
-alone, and they passed.
+The switching simulation and the simulation of the clock mux under random
+selects and resets, each at both grades, and the four-state reset, gated
+reset, cursor copy, curve FIFO ring reset and latency simulations run on the
+RTL alone. They passed in run 040, as did the check that every setting bit
+is exercised at both values.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates and
 are marked so.
@@ -104,8 +124,8 @@ The views are built by ``make views`` from the routed database and land in
 ``build/flow/ovl/views/``. The layout and its parasitics are the same at both
 grades. The timing views and constraints are written once for each grade and
 are named by its hi period in ps, 943 or 841. The views are listed in the
-next table. The views of the run 033 layout were built and passed
-``make check-views`` in all three modes and corners at both grades.
+next table. The views of both layouts were built and passed
+``make check-views`` in all three modes and corners at both grades (run 040).
 
 =========== =================================== ============================================
 View        File                                Content
@@ -197,13 +217,12 @@ and strap directions against the chip's.
 
 Every signal pin stands exactly where release 1.0 placed it. The flow takes
 the pins from a table written from release 1.0's routed DEF, and the 302
-signal pins and both supply pins of the routed layout of run 018 agree with
-those of release 1.0 in layer, shape and position. Releases 1.2, 2.0 and
-2.1 take their pins from the same table, and sign-off's frozen check of run
-021 found the pins of the release 1.2 ECO layout equal to those of its base.
-A chip route made to the pins of release 1.0 therefore serves releases 1.2,
-2.0 and 2.1 unchanged. Each pin is a
-shape at the block edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7,
+signal pins of the base layout of run 040 agree with that table in layer,
+shape and position. Releases 1.2 and 2.0 take their pins from the same
+table, and sign-off's frozen check of run 021 found the pins of the release
+1.2 ECO layout equal to those of its base. A chip route made to the pins of
+release 1.0 therefore serves releases 1.2, 2.0 and 3.1 unchanged. Each pin is
+a shape at the block edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7,
 on a routing track of its layer. The pins are placed by edge as follows.
 
 ====== ====== ================ ==============================================================
@@ -294,15 +313,15 @@ its west edge and 3.3 um inside its east edge.
 The static IR drop limit is 3% of the supply on each rail, 21 mV, and it is
 divided between the block and the chip's grid, because their drops add.
 Sign-off measured the block's own drop at each grade with every M9 strap fed
-at its pins. The figures are given in the next table, as drop and share of
-0.70 V.
+at its pins (run 040). The figures are given in the next table, as drop and
+share of 0.70 V.
 
 ================================= ================= =================
 Item                              1.06 GHz grade    1.188 GHz grade
 ================================= ================= =================
 limit on each rail                21.0 mV, 3.00%    21.0 mV, 3.00%
-block grid, worst rail            6.7 mV, 0.96%     7.6 mV, 1.08%
-left to the chip's grid and bumps 14.3 mV, 2.04%    13.4 mV, 1.92%
+block grid, worst rail            5.6 mV, 0.80%     6.3 mV, 0.90%
+left to the chip's grid and bumps 15.4 mV, 2.20%    14.7 mV, 2.10%
 ================================= ================= =================
 
 Each grade's figure takes the macro powers of its own limits over its own
@@ -319,16 +338,11 @@ cursor buffer, 64x256    its Liberty power and 0.87 mW its Liberty power and 0.9
 ======================== ============================= =============================
 
 The chip's grid must leave the block the share of the grade that the chip
-runs. The worst point of the block's grid lies on VSS at both grades, at the
-first clock buffer behind the plane 1 clock gate, in the SRAM row between
-``u_p1_eotf_g`` and ``u_p1_eotf_b`` near its top edge, below the clock root
-(x = 162.7 um, y = 84.8 um), at 7.6 mV at the 1.188 GHz grade and 6.7 mV at
-the 1.06 GHz grade (run 033). In release 2.0 it lay on VSS at a clock leaf
-buffer in the logic between ``u_oetf_g`` and ``u_oetf_b`` in the SRAM row
-(x = 270.4 um, y = 38.9 um), at 7.8 and 6.9 mV (run 028). In release 1.2 it
-lay on VSS at a clock buffer at the top edge of the SRAM row below the clock
-root (x = 163.1 um, y = 77.8 um), at 8.7 mV (run 021). These macro powers are
-estimates (section 2).
+runs. The worst point of the block's grid lies on VDD at both grades, at a
+clock buffer of the ``u_oetf_r`` SRAM at the head of the pin channel between
+``u_oetf_r`` and ``u_oetf_g`` (x = 224.9 um, y = 86.1 um), at 6.3 mV at the
+1.188 GHz grade and 5.6 mV at the 1.06 GHz grade. VSS drops 6.1 and 5.5 mV at
+the same buffer (run 040). These macro powers are estimates (section 2).
 
 4.4 Power by mode
 -----------------
@@ -338,26 +352,27 @@ of the testbench's sustained workload, frames two and three with the
 frame-start copy between them. Each grade runs the workload at its own hi
 period with clk_ring at 5.0 ns, so the window is 16,030 to 19,010 ns at
 1.06 GHz and 16,014 to 18,672 ns at 1.188 GHz. The project's own measurement
-(``make power-lo``, ``make power-idle``) simulates the routed netlist at each
-grade over the same two frames in lo, found by their frame markers, and with
-no pixels (planes, cursor and output disabled, every input still, clocks
-running), and reports power at TT with the routed parasitics. Its hi figure
-for release 1.0 lay 0.7% above sign-off's (run 014). The figures are listed
-below, with the macro settings of each grade's limits included in the
-totals.
+(``make power-hi``, ``make power-lo``, ``make power-idle``) simulates the
+routed netlist at each grade over the same two frames in hi and in lo, found
+by their frame markers, and with no pixels (planes, cursor and output
+disabled, every input still, clocks running), and reports power at TT with
+the routed parasitics. Its own hi
+figures, 60.72 mW at 1.06 GHz and 68.22 mW at 1.188 GHz, lie 0.5% above
+sign-off's. The figures are listed below, with the macro settings of each
+grade's limits included in the totals.
 
 ================== ========= ========= ========= =================================
 Item               Grade     Total     Logic     Source
 ================== ========= ========= ========= =================================
-mode hi, streaming 1.06 GHz  60.38 mW  27.46 mW  sign-off, run 033
-mode hi, streaming 1.188 GHz 67.84 mW  30.72 mW  sign-off, run 033
-mode lo, streaming 1.06 GHz  37.19 mW  15.81 mW  ``make power-lo``, run 033 layout
-mode lo, streaming 1.188 GHz 38.22 mW  15.82 mW  ``make power-lo``, run 033 layout
-mode hi, no pixels 1.06 GHz  35.97 mW  3.64 mW   ``make power-idle``, run 033 layout
-mode hi, no pixels 1.188 GHz 40.51 mW  4.04 mW   ``make power-idle``, run 033 layout
-mode lo, no pixels 1.06 GHz  23.23 mW  2.19 mW   ``make power-idle``, run 033 layout
-mode lo, no pixels 1.188 GHz 24.26 mW  2.19 mW   ``make power-idle``, run 033 layout
-scan shift         both      10.23 mW  6.22 mW   ``make power-shift``, run 033 layout
+mode hi, streaming 1.06 GHz  60.41 mW  27.48 mW  sign-off, run 040
+mode hi, streaming 1.188 GHz 67.87 mW  30.74 mW  sign-off, run 040
+mode lo, streaming 1.06 GHz  37.26 mW  15.87 mW  ``make power-lo``, run 040
+mode lo, streaming 1.188 GHz 38.28 mW  15.88 mW  ``make power-lo``, run 040
+mode hi, no pixels 1.06 GHz  35.97 mW  3.64 mW   ``make power-idle``, run 040
+mode hi, no pixels 1.188 GHz 40.50 mW  4.04 mW   ``make power-idle``, run 040
+mode lo, no pixels 1.06 GHz  23.27 mW  2.22 mW   ``make power-idle``, run 040
+mode lo, no pixels 1.188 GHz 24.30 mW  2.23 mW   ``make power-idle``, run 040
+scan shift         both      10.40 mW  6.40 mW   ``make power-shift``, run 040
 ================== ========= ========= ========= =================================
 
 clk_vid runs at 1.683 ns at both grades, so the lo figures of the two grades
@@ -371,35 +386,29 @@ power alone, because the settings serve the IR analysis at the pixel rate
 Logic is the total less the ten SRAMs with their settings. The nine curve
 SRAMs are clocked at every edge and draw about 27 mW from their Liberty views
 at 1.06 GHz and about 30 mW at 1,189 MHz even with no pixels, which is most
-of the idle power. In release 1.2 the SRAMs accounted for 32.9 mW in hi
-streaming, 27.6 mW from their Liberty views and 5.4 mW added by the limits,
-and leakage was 1.4 mW, 1.3 mW of it in the SRAMs (run 021). In release 2.1
-the SRAMs account for 32.9 mW at 1.06 GHz and 37.1 mW at 1.188 GHz with their
-settings, and leakage is 1.4 mW at both grades (run 033), as in release 2.0.
-Release 1.0's 48.3 mW was the average over the whole workload run, most of
-which waits for ring writes with no pixels in the pipeline. Over the
-streaming window release 1.0 drew 67.5 mW. Every figure through the SRAMs is
-an estimate (section 2).
+of the idle power. In hi streaming the SRAMs account for 32.9 mW at 1.06 GHz
+and 37.1 mW at 1.188 GHz with their settings, 27.6 and 30.8 mW of it from
+their Liberty views. Leakage is 1.4 mW at both grades, 1.3 mW of it in the
+SRAMs (run 040). Every figure through the SRAMs is an estimate (section 2).
 
 4.5 Scan shift power
 --------------------
 
-For the chip's test power budget the block draws 10.23 mW at TT while its
+For the chip's test power budget the block draws 10.40 mW at TT while its
 chains shift at 100 MHz, the clk_scan of the *OVL block specification*,
 section 4.1. That is the figure of one instance, and the chip places two. It
-was measured on the layout of release 2.1 by ``make power-shift`` (run 033
-layout), and is split in the next table. The same target measured 10.32 mW
-on the layout of release 2.0 (run 031).
+was measured on the base layout by ``make power-shift`` (run 040), and is
+split in the next table.
 
 =============================== ======== =========================================
 Part                            Power    Content
 =============================== ======== =========================================
-flops                           2.58 mW  10,804 chain flops, 98 spare flops and
-                                         the four flops of the clock mux
-combinational cells and buffers 2.67 mW  logic, hold, repair and port buffers
-clock tree and clock gates      0.96 mW  901 tree and mux cells, 98 gates
+flops                           2.61 mW  10,808 chain flops, 98 spare flops and
+                                         the 30 flops of the clock mux
+combinational cells and buffers 2.74 mW  logic, hold, repair and port buffers
+clock tree and clock gates      1.05 mW  825 tree and mux cells, 98 gates
 SRAMs, Liberty                  4.01 mW  ten macros, 1.29 mW of it leakage
-total                           10.23 mW 1.40 mW of it leakage
+total                           10.40 mW 1.41 mW of it leakage
 =============================== ======== =========================================
 
 The routed netlist was simulated in shift, with scan_mode and scan_en at 1,
@@ -407,18 +416,17 @@ both resets released and the chain order of the layout. Each chain takes a
 random bit at every clock. The chains are first filled with 690 random bits,
 the length of the longest chain, and the power is the average over the next
 690 clocks (6,900 ns), so every chain flop shifts random data throughout and
-toggles in half the clocks (50.15% in the dump). The west, cursor and ring
+toggles in half the clocks (50.16% in the dump). The west, cursor and ring
 inputs take random values with every bit, and the SRAMs hold random words.
-clk_hi, clk_vid and clk_ring run at 0.841, 1.683 and 5.0 ns, which adds
-0.01 mW or less at the clock mux. Power is reported from the TT Liberty views
-(0.70 V, 25 C) with the routed parasitics and the shift constraints. On the
-release 2.0 layout a second seed gave 10.29 mW against 10.32 mW (run 031).
-No second seed was run on the release 2.1 layout.
+clk_hi, clk_vid and clk_ring run at 0.841, 1.683 and 5.0 ns, and the clock
+mux draws 0.05 mW of the total. Power is reported from the TT Liberty views
+(0.70 V, 25 C) with the routed parasitics and the shift constraints. The
+simulation was run with one seed only on this layout.
 
 Every clock gate passes its clock while scan_en is 1, so every register and
 all ten SRAMs are clocked at the shift clock. At a shift clock other than
-100 MHz the dynamic part of 8.83 mW scales with the frequency, and the
-leakage of 1.40 mW does not.
+100 MHz the dynamic part of 8.99 mW scales with the frequency, and the
+leakage of 1.41 mW does not.
 
 The figure leaves out the capture clocks and the clocks that change between
 shift and capture, the power of any single clock, glitch power, since the
@@ -474,9 +482,10 @@ A switch ends with the first rising edge of the new source on clk_pix,
 within the bound that section 9 of the *OVL interface specification* gives,
 as the four-phase handshake of the block specification passes the clock.
 clk_pix has no edge in between and no phase shorter than half the hi period
-of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz. The switching simulation (``make sim_switching``) and
-the simulation of the mux alone (``make sim_clock_mux``) run on the RTL once
-at each grade. Their figures are given in the next table.
+of the grade, 471.5 ps at 1.06 GHz and 420.5 ps at 1.188 GHz.
+The switching simulation (``make sim_switching``) and the simulation of the
+mux alone (``make sim_clock_mux``) run on the RTL once at each grade. Their
+figures in the release run (run 040) are given in the next table.
 
 ================================================================ ============ ============
 Figure                                                           1.06 GHz     1.188 GHz
@@ -500,30 +509,31 @@ mean arrival is that at the port registers, against which the port budgets
 are timed. The gated sinks are those behind the nine clk_pix gates. The
 first five rows come from the project's clock check in mode hi. The check
 measured mode lo at every corner as well, with the same skews and with
-arrivals from clk_vid 0.9 to 1.2 ps below those from clk_hi. The mean
+arrivals from clk_vid 1.5 to 2.4 ps below those from clk_hi. The mean
 arrivals come from sign-off's clock check.
 
 ==================================== ======== ======== ======== =================================
 Figure                               SS       TT       FF       Source
 ==================================== ======== ======== ======== =================================
-clk_hi to clk_pix root (mux output)  51.2 ps  39.1 ps  32.6 ps  check-clocks, hi, run 033 layout
-clk_hi to any clk_pix sink, longest  268.1 ps 206.5 ps 174.2 ps check-clocks, hi, run 033 layout
-clk_pix skew over every sink         72.0 ps  57.1 ps  50.6 ps  check-clocks, hi, run 033 layout
-clk_pix skew over the gated sinks    72.0 ps  57.1 ps  50.6 ps  check-clocks, hi, run 033 layout
-clk_pix skew over the ungated sinks  65.8 ps  44.6 ps  38.2 ps  check-clocks, hi, run 033 layout
-clk_hi to the port registers, mean   240.9 ps 185.0 ps 155.3 ps sign-off, run 033
-clk_vid to the port registers, mean  239.8 ps 184.1 ps 154.4 ps sign-off, run 033
-clk_ring to its port registers, mean 264.7 ps 204.6 ps 172.9 ps sign-off, run 033
-clk_scan to the port registers, mean 242.2 ps 186.2 ps 156.3 ps sign-off, run 033
+clk_hi to clk_pix root (mux output)  68.9 ps  51.6 ps  42.2 ps  check-clocks, hi, run 040
+clk_hi to any clk_pix sink, longest  250.3 ps 185.7 ps 155.3 ps check-clocks, hi, run 040
+clk_pix skew over every sink         34.7 ps  24.5 ps  23.7 ps  check-clocks, hi, run 040
+clk_pix skew over the gated sinks    32.3 ps  22.6 ps  21.6 ps  check-clocks, hi, run 040
+clk_pix skew over the ungated sinks  29.3 ps  24.2 ps  21.2 ps  check-clocks, hi, run 040
+clk_hi to the port registers, mean   224.2 ps 171.9 ps 144.0 ps sign-off, run 040
+clk_vid to the port registers, mean  221.4 ps 169.7 ps 142.2 ps sign-off, run 040
+clk_ring to its port registers, mean 256.6 ps 197.9 ps 166.8 ps sign-off, run 040
+clk_scan to the port registers, mean 226.6 ps 173.6 ps 145.3 ps sign-off, run 040
 ==================================== ======== ======== ======== =================================
 
-The earliest clk_pix sink at every corner is the clock pin of the cursor
-buffer, at 196.1 ps at SS. The latest at every corner is an active copy
-register of ``u_settings``, at 268.1 ps at SS. Sign-off's own skew figure
-for the same layout is 43.2 ps, and it puts the clk_pix port registers
-within 19.8 ps of their mean at every corner. The project's check, which
-counts the SRAM clock pins among the sinks, measured its own 186 port
-registers within 14.4 ps of their mean of 252.6 ps at SS in hi.
+The earliest clk_pix sink at every corner is a plane data register of
+``u_timing``, at 215.6 ps at SS. The latest is an active copy register of
+``u_settings`` at SS and TT, at 250.3 ps at SS, and a cursor pipeline
+register at FF. Sign-off's own skew figure for the same layout is 57.2 ps,
+and it puts the clk_pix port registers within 14.1 ps of their mean at every
+corner. The project's check, which counts the SRAM clock pins among the
+sinks, measured its own 186 port registers within 12.3 ps of their mean of
+225.5 ps at SS in hi.
 
 clk_ring arrives later than clk_pix on purpose, because its tree is delayed
 at its root for scan capture (*OVL block specification*, section 4.5). The
@@ -621,17 +631,17 @@ loading and section 11 for writes that meet a copy or a reset.
 7 Scan
 ======
 
-Every functional flop is a scan flop, except the 30 flops of the clock mux. The write_refused bit of revision 2 is an ordinary flop of the
-ring domain and is stitched like the others. The 98 spare flops, two in each
-cluster, are in no chain, and their inputs are tied low. There are 16
-chains, each on one clock tree, listed below from the chain order of the
-routed layout of run 033.
+Every functional flop is a scan flop, except the 30 flops of the clock mux.
+The write_refused bit of revision 2 is an ordinary flop of the ring domain
+and is stitched like the others. The 98 spare flops, two in each cluster, are
+in no chain, and their inputs are tied low. There are 16 chains, each on one
+clock tree, listed below from the chain order of the base layout of run 040.
 
 ======== ======== ===================== ================= ======================
 Chains   Tree     Flops a chain         scan_in, scan_out Port timing
 ======== ======== ===================== ================= ======================
 0 to 11  clk_pix  686 to 690            bits 0 to 11      against the pixel tree
-12 to 15 clk_ring 636 to 637            bits 12 to 15     against the ring tree
+12 to 15 clk_ring 637 to 638            bits 12 to 15     against the ring tree
 ======== ======== ===================== ================= ======================
 
 In shift mode (scan_mode and scan_en at 1) clk_scan drives both trees through
@@ -645,15 +655,15 @@ of the clk_scan period.
 The chain order is written by the flow to ``build/flow/ovl/scan_chains.tsv``.
 The chains are stitched by location, so the order belongs to the layout, and
 the pattern generator must take the table of the layout that it tests. The
-chains of release 1.2, whose ECO layout had its spare flop in chain 13, and
-those of release 2.0 are not those of release 2.1. The table has one row per
-flop: chain, clock, position from scan_in, instance and whether the flop
-holds its bit inverted. ASAP7's SDFHx1 has only an inverted output, so a
-chain may invert between scan_in and scan_out, and the pattern generator must
-take the polarity of each position from that file. The scan shift simulation
+chains of releases 1.2 and 2.0 are not those of release 3.1, and the compact
+layout has its own (section 9.5). The table has one row per flop: chain,
+clock, position from scan_in, instance and whether the flop holds its bit
+inverted. ASAP7's SDFHx1 has only an inverted output, so a chain may invert
+between scan_in and scan_out, and the pattern generator must take the
+polarity of each position from that file. The scan shift simulation
 (``make sim_scan_shift``) shifts a pattern through every chain of the routed
-netlist in that order, and it passed on the run 033 layout, with 10,804 flops
-in 16 chains. The power in shift is given in section 4.5.
+netlist in that order, and it passed on both layouts of run 040, with 10,808
+flops in 16 chains. The power in shift is given in section 4.5.
 
 Capture, with scan_mode at 1 and scan_en at 0, is not one of the three modes
 that sign-off times. Its constraints are ``constraints/ovl_capture.sdc``. The
@@ -665,7 +675,9 @@ the pixel side are paths of one clock. The ring tree is delayed at its root
 to lag the pixel tree for them (*OVL block specification*, section 4.5). In
 capture every clock gate follows its enable, so the pattern generator must
 model the gates (listed in the *OVL block specification*, section 4.6) to
-know which registers capture.
+know which registers capture. On the base layout of run 040 the worst capture
+hold slack was +11.5 ps at SS and +4.1 ps at FF, and the worst capture setup
+slack was +161.0 ps at SS.
 
 8 Port budgets and the ring
 ===========================
@@ -698,7 +710,7 @@ east output valid after the clk_pix edge, at most 518.6 ps       462.5 ps
 A west input, for example, must arrive at the pin no later than 377.2 ps
 after the clk_pix edge at the port registers in mode hi at 1.06 GHz, and no
 later than 336.4 ps at 1.188 GHz. Seen from the clk_hi pin, that edge comes
-later by the mean arrival of the port registers, 240.9 ps at SS
+later by the mean arrival of the port registers, 224.2 ps at SS
 (section 5.3). An east output is valid at the pin at most 518.6 ps after the
 clk_pix edge at the port registers at 1.06 GHz and 462.5 ps at 1.188 GHz,
 which leaves the output formatter 424.4 or 378.5 ps before its own capture
@@ -726,13 +738,14 @@ section 4, and the register map in section 5.
 9.1 Outline and placement
 -------------------------
 
-The compact block is the layout of release 3.0 for a chip that asks for the
-smallest outline in which the block closes. It takes the synthesized
-netlist of release 2.1 unchanged, so its function, ports, port budgets,
-clocks, modes, resets, scan structure and register map are those of
-sections 5 to 8, and it reads the same ID, 0x4F564C02. Its floorplan is given in the
-*OVL block specification*, section 14. The module keeps the name ``ovl``, so
-a chip takes the views of one outline and never mixes them.
+The compact block is the layout of release 3.1 for a chip that asks for the
+smallest outline in which the block closes. It is laid out from the
+synthesized netlist of the base layout unchanged, so its function, ports,
+port budgets, clocks, modes, resets, scan structure and register map are
+those of sections 5 to 8, and it reads the same ID, 0x4F564C02. Its
+floorplan is given in the *OVL block specification*, section 14. The module
+keeps the name ``ovl``, so a chip takes the views of one outline and never
+mixes them.
 
 The block is a rectangle of 305.1 x 122.04 um (37,234.4 um2), long side west
 to east, 81.7% of the base's area. It is placed in orientation R0 only. The
@@ -799,23 +812,24 @@ serves the base block serves the compact block at the same x origin.
 The static IR drop limit is 3% of the supply on each rail, 21 mV, shared
 between the block and the chip's grid as section 4.3 gives, with the same
 macro powers at each grade. The block's own drop, fed at its M9 pins, was
-measured by the two whole sign-offs of the compact layout (run 037) and is
+measured by the two whole sign-offs of the compact layout (run 040) and is
 given in the next table as drop and share of 0.70 V.
 
 ================================= ================= =================
 Item                              1.06 GHz grade    1.188 GHz grade
 ================================= ================= =================
 limit on each rail                21.0 mV, 3.00%    21.0 mV, 3.00%
-block grid, VDD                   6.11 mV, 0.87%    6.85 mV, 0.98%
-block grid, VSS                   5.34 mV, 0.76%    5.99 mV, 0.86%
-left to the chip's grid and bumps 14.89 mV, 2.13%   14.15 mV, 2.02%
+block grid, VDD                   4.42 mV, 0.63%    4.96 mV, 0.71%
+block grid, VSS                   5.81 mV, 0.83%    6.51 mV, 0.93%
+left to the chip's grid and bumps 15.19 mV, 2.17%   14.49 mV, 2.07%
 ================================= ================= =================
 
-The worst point on VDD is a leaf clock buffer at the foot of the pin channel
-between ``u_p1_eotf_g`` and ``u_p1_eotf_b``, at (147.5, 5.7) um, and on VSS
-a clock buffer at (59.0, 48.1) um in the gap west of ``u_p0_eotf_b``. The
-base block's own drop is 1.08% at the 1.188 GHz grade, so the compact block
-leaves the chip slightly more.
+The worst point on VSS is a clock tree buffer at the head of the pin channel
+between ``u_p1_eotf_g`` and ``u_p1_eotf_b``, at (147.5, 88.0) um, and on VDD
+a leaf clock buffer at the north edge of the logic band above
+``u_p0_eotf_g``, at (37.6, 119.1) um. The base block's own drop is 0.80% at
+the 1.06 GHz grade and 0.90% at the 1.188 GHz grade, so the compact block
+leaves the chip slightly less.
 
 9.5 Views
 ---------
@@ -831,7 +845,8 @@ the scan chain order is ``build/flow/ovl_compact/scan_chains.tsv``. The
 chains are stitched by location, so the pattern generator must take the
 compact block's own table. The block's insertion delays and the arrival of
 the clocks at its port registers belong to its own tree and are carried by
-its own timing views, not by the figures of section 5.3.
+its own timing views, not by the figures of section 5.3. Its own figures
+are given in section 9.6.
 
 The compact layout is signed off by two configurations, ``ovl_compact`` with
 clk_hi at 0.943 ns and ``ovl_compact_1188`` at 0.841 ns, whose limits equal
@@ -841,12 +856,12 @@ goal, 37,234 to 37,235 um2.
 9.6 Differences from the base
 -----------------------------
 
-The compact block differs from the base block in the items below. Everything
-else is the same: the RTL, the synthesized netlist and its function, the
-ports and their budgets, the constraints of every mode, the 16 scan chains,
-the 98 clock gates, the macro orientations, the 12 um pin channels, the
-layers, widths, pitches and offsets of the power grid, and the IR drop limit
-with its macro powers.
+The compact block differs from the base block in the items below, taken from
+the layouts of run 040. Everything else is the same: the RTL, the synthesized
+netlist and its function, the ports and their budgets, the constraints of
+every mode, the number of scan chains, the 98 clock gates, the macro
+orientations, the 12 um pin channels, the layers, widths, pitches and
+offsets of the power grid, and the IR drop limit with its macro powers.
 
 =============================== ===================================== =====================================
 Item                            Base                                  Compact
@@ -870,14 +885,57 @@ M9 supply straps                42, 21 of each net,                   38, 19 of 
                                 y = 2.15 to 132.85 um                 y = 119.89 um, VSS to 120.36 um
 M8 straps                       8 of each net                         7 of VDD, 8 of VSS
 tap and end cap cells           1,071 and 6,072                       723 and 5,976
-spare clusters                  49, 1,029 cells, 98 spare flops       38, 798 cells, 76 spare flops
+spare clusters                  49, 1,029 cells, 98 spare flops       41, 861 cells, 82 spare flops
+flops a chain, 0 to 11          686 to 690                            686 to 689
+flops a chain, 12 to 15         637 to 638                            636 to 638
 sign-off configurations         ``ovl``, ``ovl_1188``                 ``ovl_compact``, ``ovl_compact_1188``
 die area goal                   45,562 to 45,563 um2                  37,234 to 37,235 um2
 views and routed database       ``build/flow/ovl/``                   ``build/flow/ovl_compact/``
 =============================== ===================================== =====================================
 
-The spare clusters of the compact block stand in its logic band, over its
-ring node and east of the ninth curve SRAM. Its gaps between SRAM units are
-too narrow to hold one, so a metal-only change in the SRAM row west of
-``u_oetf_b`` has no spare cell near it (*OVL block specification*, section
-14.6).
+The clock figures of the compact block were measured as in section 5.3 and
+are given in the next table. The check measured mode lo at every corner as
+well, with the same skews and with arrivals from clk_vid 0.2 to 0.3 ps below
+those from clk_hi.
+
+==================================== ======== ======== ======== =================================
+Figure                               SS       TT       FF       Source
+==================================== ======== ======== ======== =================================
+clk_hi to clk_pix root (mux output)  68.5 ps  51.2 ps  41.7 ps  check-clocks, hi, run 040
+clk_hi to any clk_pix sink, longest  258.2 ps 195.4 ps 162.0 ps check-clocks, hi, run 040
+clk_pix skew over every sink         41.3 ps  31.0 ps  26.1 ps  check-clocks, hi, run 040
+clk_pix skew over the gated sinks    37.8 ps  29.9 ps  25.8 ps  check-clocks, hi, run 040
+clk_pix skew over the ungated sinks  41.3 ps  29.5 ps  23.6 ps  check-clocks, hi, run 040
+clk_hi to the port registers, mean   230.9 ps 177.0 ps 148.3 ps sign-off, run 040
+clk_vid to the port registers, mean  230.4 ps 176.5 ps 147.9 ps sign-off, run 040
+clk_ring to its port registers, mean 268.4 ps 208.2 ps 176.7 ps sign-off, run 040
+clk_scan to the port registers, mean 234.6 ps 180.3 ps 151.5 ps sign-off, run 040
+==================================== ======== ======== ======== =================================
+
+Sign-off's own skew figure for the compact block is 60.5 ps, and it puts the
+clk_pix port registers within 19.2 ps of their mean at every corner. The
+project's check measured its own 186 port registers within 20.8 ps of their
+mean of 246.3 ps at SS in hi.
+
+The power of the compact block in mode hi is given in section 1. In the
+other modes it was measured as in section 4.4 and is given in the next table,
+with the macro settings of each grade's limits included in the totals.
+
+================== ========= ========= ========= =================================
+Item               Grade     Total     Logic     Source
+================== ========= ========= ========= =================================
+mode lo, streaming 1.06 GHz  37.16 mW  15.78 mW  ``make power-lo``, run 040
+mode lo, streaming 1.188 GHz 38.18 mW  15.79 mW  ``make power-lo``, run 040
+mode hi, no pixels 1.06 GHz  35.88 mW  3.55 mW   ``make power-idle``, run 040
+mode hi, no pixels 1.188 GHz 40.40 mW  3.94 mW   ``make power-idle``, run 040
+mode lo, no pixels 1.06 GHz  23.21 mW  2.17 mW   ``make power-idle``, run 040
+mode lo, no pixels 1.188 GHz 24.24 mW  2.17 mW   ``make power-idle``, run 040
+scan shift         both      10.20 mW  6.20 mW   ``make power-shift``, run 040
+================== ========= ========= ========= =================================
+
+The compact block holds 41 spare clusters: 12 in the four gaps between
+back-to-back SRAMs, three east of the ninth curve SRAM, three below the
+cursor buffer, seven along the logic band and 16 at half pitch over the ring
+node. Every point of its standard-cell area outside the pin channels lies
+within 20.4 um of a cluster, against 20.8 um in the base (run 040). The grid
+is given in the *OVL block specification*, section 14.6.

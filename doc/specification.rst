@@ -1804,7 +1804,7 @@ setup at SS in lo            +232.9 ps       +181.9 ps       +229.5 ps       +17
 hold, FF, every mode         +2.0 ps         +2.0 ps         +2.0 ps         +2.0 ps
 logic power                  27.48 mW        30.74 mW        27.34 mW        30.57 mW
 total power                  60.41 mW        67.87 mW        60.26 mW        67.70 mW
-static IR drop, VDD          0.80%, 5.6 mV   0.90%, 6.3 mV   0.83%, 5.8 mV   0.93%, 6.5 mV
+static IR drop, worst rail   0.80%, VDD      0.90%, VDD      0.83%, VSS      0.93%, VSS
 timing exceptions            19              19              19              19
 ===========================  ==============  ==============  ==============  ================
 
@@ -2031,12 +2031,12 @@ columns of 25.07 um, and the tiles over the ring node are cut into four.
 A gap of 14.28 um between back-to-back macro edges leaves a strip of
 4.28 um outside the halos and the 3 um clearance, about 15% of a tile, and
 the base's rule gives a tile a cluster only with at least 20% of it free.
-The gaps hold logic, so the compact layout takes a share of 10%. It holds 38
-clusters with 798 cells, against 49 with 1,029 cells in the base (run 033
-layout): 12 in the four gaps, clusters east of the ninth curve SRAM below
-the cursor buffer and along the band, and 12 at half pitch over the ring
-node. Every point of the standard-cell area outside the pin channels lies
-within 20.5 um of a cluster (20.8 um in the base). At the base's share no
+The gaps hold logic, so the compact layout takes a share of 10%. It holds 41
+clusters with 861 cells, against 49 with 1,029 cells in the base (run 040):
+12 in the four gaps, three east of the ninth curve SRAM, three below the
+cursor buffer, seven along the band and 16 at half pitch over the ring node.
+Every point of the standard-cell area outside the pin channels lies within
+20.4 um of a cluster (20.8 um in the base). At the base's share no
 cluster stood in a gap, and the farthest point lay 103 um from a cluster
 (run 035).
 
@@ -2077,5 +2077,5 @@ router's overflow and congestion map, and the timing on the global routes),
 before any later stage runs. Where it does not close, the placement density
 and the floorplan change first (the channels' blockage, the gap widths, the
 pin spread and the cursor buffer's place), never the outline, the RTL or
-the function. The RTL of release 2.1 is locked for release 3.0, and an RTL
-change would be a new release of both outlines, each signed off again.
+the function. The RTL is locked for each release, and an RTL change is a
+new release of both outlines, each signed off again.

@@ -79,7 +79,7 @@ own power hi, 943 / 841, total / logic     55.35 / 27.78, 61.83 / 31.08  55.19 /
 own power lo / idle hi / idle lo, 943      31.89 / 30.60 / 17.90         31.79 / 30.51 / 17.84
 own power idle hi / idle lo, 841           34.11 / 17.91                 34.01 / 17.85
 own power in scan shift, 100 MHz           10.40                         10.20
-IR drop, worst rail, 943 / 841 ps          0.80% / 0.90%, VDD            0.83% / 0.93%, VDD
+IR drop, worst rail, 943 / 841 ps          0.80% / 0.90%, VDD            0.83% / 0.93%, VSS
 placed cells (own check)                   62,007                        59,924
 cell area, spares included, um2            9,928.0                       9,718.3
 placed cells over area for placement       9,516 of 23,271 um2, 40.9%    9,459 of 15,139 um2, 62.5%
@@ -93,9 +93,9 @@ latency, hi and lo                         32 clocks                     32 cloc
 
 Slacks, skews and delays are in ps. Setup in lo and shift now depends on
 the grade, because the mux's clk_hi side is timed in every mode. The worst
-IR drop of both grades lies on VDD, at the SRAM clock buffer of
-``u_oetf_r`` in the base and at a clock buffer of the tree's second level
-at (147.5, 88.0) um in the compact layout. The hold buffers by endpoint class
+IR drop of both grades lies on VDD at the SRAM clock buffer of ``u_oetf_r``
+in the base, and on VSS at a clock buffer of the tree's second level at
+(147.5, 88.0) um in the compact layout. The hold buffers by endpoint class
 (``make hold-breakdown``) are given below.
 
 ==========================  =======  =======
@@ -140,5 +140,9 @@ The broken-input targets are not part of ``make signoff`` and were not run
 on these layouts: ``make fault_floorplan``, ``make fault_spares``, ``make
 fault_gated_reset``, ``make fault_cursor_copy``, ``make power-fault`` and
 ``make fault_settings``. The cause of the hold buffers on SRAM write data was
-not traced beyond the clock arrivals above. The project's own equivalence proof of the routed netlist
+not traced beyond the clock arrivals above. The floorplan check's chain
+lengths (637 to 689 flops, 5.7% from the mean) are those of the placed
+stitch; the chains of the hand-off table, restitched after the clock tree,
+hold 686 to 690 flops on clk_pix and 636 to 638 on clk_ring over both
+layouts, within 6% of the mean, and no check holds their balance. The project's own equivalence proof of the routed netlist
 was not run; sign-off's equivalence checks passed.
