@@ -835,12 +835,13 @@ Each macro has one port. The wrapper drives ``ce_in`` with the OR of read and
 write enables and takes the write address during a write. Its writer raises a
 write only in a cycle without a read. A curve SRAM is read in every cycle in
 which a valid pixel is at its read stage. The nine curve SRAMs share one write
-data register. Its long fan-out along the macro row and the early SRAM clocks
-(section 11.2) meet the macros' hold at ``wd_in``, so the write data needs no
-hold buffer at the register. The register is clocked through its own gate
-(section 4.6). None of the 1,152 ``wd_in`` pins of the curve SRAMs has a hold
-buffer on its path from the register (run 018 layout), against 29 in release
-1.0.
+data register, which is clocked through its own gate (section 4.6). Its
+long fan-out along the macro row and the early SRAM clocks of the clock tree
+plan (section 11.2) are meant to meet the macros' hold at ``wd_in`` without
+hold buffers. On the layouts of release 3.1 the inputs of the curve SRAMs
+take 540 hold buffers in the base and 218 in the compact layout, write data
+and address together, and those of the cursor buffer 1,204 and 505
+(run 040, section 11.4).
 
 The cursor buffer is read at the first covered position of a line and whenever
 a new group of eight texels begins. A completed write word waits in a
@@ -1191,19 +1192,6 @@ hold buffers (run 017). Every SRAM is thus clocked one or two tree levels
 ahead of the registers around it. This adds to hold at its inputs, where the
 macro asks for 50 ps at every corner, and to setup after its reads.
 
-On the routed layout of run 018 the earliest clk_pix sink is an SRAM clock
-pin at every corner. At SS it is the cursor buffer's, at 187.6 ps from clk_hi,
-52.2 ps before the port registers' mean arrival of 239.8 ps. At FF it is that
-of ``u_p1_eotf_g``, at 118.9 ps, 39.0 ps before their mean of 157.9 ps. The
-arrival of each SRAM against the registers around it was not measured again
-after release 1.0, in which it lay 12 to 49 ps before their mean arrival at
-SS, and between 1 ps after and 32 ps before it at FF (run 008).
-
-On the base of release 1.2 (run 020) the earliest sink at SS is
-``u_p1_eotf_g``'s clock pin, at 198.6 ps, and the cursor buffer's clock
-arrives later than in release 1.1, which brings the skew at SS from 77.3 to
-48.1 ps. Its inputs took 826 hold buffers, against 560.
-
 The layout of run 026 missed the skew target at SS. The project's clock
 check in hi at SS measured a clk_pix skew of 84.2 ps over every sink, against
 the limit of 80 ps, and its earliest sink was the clock pin of
@@ -1222,31 +1210,35 @@ it takes from the hold margin at those inputs. Most of the cost falls on the
 write data, whose hold buffers rose from 655 to 878 when the bound was
 introduced (run 027, section 11.4).
 
-The project's clock check measured the run 028 layout in both modes at every
-corner, and every figure met its target. The figures of mode hi are given in
-the next table. Mode lo has the same skews and port register offsets, and its
-insertion delays and mean arrivals, taken from clk_vid, lie 0.9 to 1.3 ps
-below those of hi.
+The project's clock check measured both layouts of release 3.1 in both
+modes at every corner (run 040), and every figure met its target. The
+figures of the base layout in mode hi are given in the next table. Mode lo
+has the same skews and port register offsets, and its insertion delays and
+mean arrivals, taken from clk_vid, lie slightly below those of hi. The
+compact layout's figures are given in the *OVL integration notes*, section
+9.6.
 
 ===============================================  ========  ========  ========
-Figure, mode hi                                  SS        TT        FF
+Figure, mode hi, base layout                     SS        TT        FF
 ===============================================  ========  ========  ========
-clk_pix skew over every sink, 8,205 sinks        62.9 ps   45.6 ps   38.4 ps
-clk_pix skew over the 6,680 gated sinks          62.6 ps   45.6 ps   38.4 ps
-clk_pix skew over the 1,525 ungated sinks        60.4 ps   42.5 ps   36.0 ps
-insertion delay, clk_hi to the latest sink       261.6 ps  197.5 ps  164.5 ps
-clk_hi to the clock root                         47.2 ps   36.1 ps   30.2 ps
-mean arrival at the 186 port registers           244.0 ps  185.5 ps  154.2 ps
-largest port register offset from that mean      15.1 ps   11.1 ps   8.9 ps
+clk_pix skew over every sink, 8,269 sinks        34.7 ps   24.5 ps   23.7 ps
+clk_pix skew over the 6,744 gated sinks          32.3 ps   22.6 ps   21.6 ps
+clk_pix skew over the 1,525 ungated sinks        29.3 ps   24.2 ps   21.2 ps
+insertion delay, clk_hi to the latest sink       250.3 ps  185.7 ps  155.3 ps
+clk_hi to the clock root                         68.9 ps   51.6 ps   42.2 ps
+mean arrival at the 186 port registers           225.5 ps  171.1 ps  141.5 ps
+largest port register offset from that mean      12.3 ps   9.9 ps    9.9 ps
 ===============================================  ========  ========  ========
 
-The earliest sink is the clock pin of ``u_p0_eotf_g`` at SS, at 198.7 ps, and
-that of the cursor buffer at TT and FF. Sign-off's clock check passed at both
-grades. Its own skew figure is 48.5 ps, and it puts the clk_pix port
-registers within 13.1 ps of their mean arrival in hi and lo at every corner.
-Sign-off's clock latency is 269.7 ps, the mean arrival of clk_ring at its
-port registers at SS (run 028). No clock arrival depends on the period of
-clk_hi, so these figures hold at both grades.
+The earliest sink at every corner is a plane data register of ``u_timing``,
+at 215.6 ps at SS, so on this layout no SRAM clock pin arrives ahead of
+every register as the plan above intends. In the compact layout the earliest
+sink at SS is the clock pin of ``u_p1_eotf_r``, at 216.9 ps. The write data of the SRAMs
+took 1,461 hold buffers in the base and 502 in the compact layout (run 040).
+Sign-off's clock check passed under all four configurations. Its own skew
+figure is 57.2 ps in the base and 60.5 ps in the compact layout. No clock
+arrival depends on the period of clk_hi, so these figures hold at both
+grades.
 
 The skew target counts the SRAM clock pins among the sinks. The port
 registers are the west input and east output registers, the farthest apart of
@@ -1319,24 +1311,25 @@ from ``make hold-breakdown``. Release 1.0 had 1,454 hold buffers, which were
 not traced by class. In run 017 the cursor buffer's gate was fed from the
 tree's third level (section 11.2). Runs 018 and 020 are the layouts of
 release 1.1 and of the base of release 1.2, run 028 is the layout of
-release 2.0 and run 033 that of release 2.1. Run 024 is the design of release 2.0 with the SRAM clock pins'
+release 2.0, run 033 that of release 2.1 and run 040 the base layout of
+release 3.1. Run 024 is the design of release 2.0 with the SRAM clock pins'
 own hold margin, run 025 the same without it (the layout that run 026 signed
 off), and run 027 the layout with the bound on the SRAM clock lead of section
 11.2. The layouts of runs 024, 025 and 027 keep the flow's hold margin
 described below.
 
-====================  =======  =======  =======  =======  =======  =======  =======  =======  ===========
-Class                 Run 033  Run 028  Run 027  Run 025  Run 024  Run 020  Run 018  Run 017  Release 1.0
-====================  =======  =======  =======  =======  =======  =======  =======  =======  ===========
-SRAM write data       0        597      878      655      896      823      545      1,052
-SRAM address          88       84       117      69       84       299      116      127
-SRAM enables          0        7        6        2        4        5        2        4
-Scan stitch (SI)      137      605      670      674      682      582      601      658
-Behind input ports    537      587      674      664      670      803      656      857
-Output ports          0        0        0        0        0        3        0        0
-Register to register  35       204      406      353      373      355      371      330
-All hold buffers      797      2,084    2,751    2,417    2,709    2,870    2,291    3,028    1,454
-====================  =======  =======  =======  =======  =======  =======  =======  =======  ===========
+====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  ===========
+Class                 Run 040  Run 033  Run 028  Run 027  Run 025  Run 024  Run 020  Run 018  Run 017  Release 1.0
+====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  ===========
+SRAM write data       1,461    0        597      878      655      896      823      545      1,052
+SRAM address          277      88       84       117      69       84       299      116      127
+SRAM enables          8        0        7        6        2        4        5        2        4
+Scan stitch (SI)      148      137      605      670      674      682      582      601      658
+Behind input ports    539      537      587      674      664      670      803      656      857
+Output ports          0        0        0        0        0        0        3        0        0
+Register to register  54       35       204      406      353      373      355      371      330
+All hold buffers      2,487    797      2,084    2,751    2,417    2,709    2,870    2,291    3,028    1,454
+====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  ===========
 
 Up to release 1.2 the flow's hold repair gave the SRAM clock pins a hold
 margin of their own, 5 ps of hold uncertainty beyond the 8 ps of every other
@@ -1404,6 +1397,14 @@ for the repair margin alone, with no mode or corner below zero before the
 repair. The base of release 1.2 has 826 there (run 020), the layouts of runs
 025 and 027 have 559 and 651, the release 2.0 layout has 453 (run 028
 layout) and the release 2.1 layout none (run 033 layout).
+
+The layouts of release 3.1 take 2,487 hold buffers in the base and 1,396 in
+the compact layout, 1,204 and 505 of them at the inputs of the cursor buffer
+(run 040). Their trees bring no SRAM clock pin ahead of every register
+(section 11.2), so the write data of the cursor buffer, whose gate delays its
+clock, needs hold buffers again, as in run 017. The tree hold repair placed
+1,381 of the base's 1,461 write data buffers. The cause in the tree was not
+traced further, and the flow is unchanged in release 3.1.
 
 .. include:: cells_by_unit.rst
 

@@ -119,7 +119,9 @@ the base), ahead of every register. In these layouts the earliest sink is a
 register in the base (215.6 ps) and an SRAM clock pin in the compact layout
 (``u_p1_eotf_r.u_macro/clk`` at 216.9 ps), within the smaller skew. The SRAM
 clock pins therefore lead the registers far less than in release 3.0, which
-is the likely cause of the write data buffers. The tree stage's hold
+is the likely cause of the write data buffers. Of the SRAM input buffers,
+1,204 (base) and 505 (compact) stand at the inputs of the cursor buffer,
+whose own gate delays its clock. The tree stage's hold
 repair placed 1,381 of the base's 1,461 write data buffers.
 Timing, power and every check still meet their limits. The hold buffers
 draw 0.33 mW (base) and 0.27 mW (compact) of the own power in hi at
