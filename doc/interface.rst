@@ -358,11 +358,12 @@ comes in between. A copy that loads outside the blanking changes every setting
 in one clock, and the colour of the positions then in the pipeline is not
 specified.
 
-A copy also runs once as a pixel reset ends, and it increments FRAME_COUNT
-like the others. Until it has completed, ``out_rgb`` is 0 and STATUS bit 2 is
-0. After it, ``out_rgb`` stays 0 while the active out_enable is 0. Because
-out_enable resets to 0, the output is dark after power-up until software has
-written the curves and set out_enable (S3).
+One copy, the reset-exit copy, completes as a pixel reset ends, and it
+increments FRAME_COUNT like the others. Section 11 gives which copy that is
+when the reset begins during a copy. Until it has completed, ``out_rgb`` is 0
+and STATUS bit 2 is 0. After it, ``out_rgb`` stays 0 while the active
+out_enable is 0. Because out_enable resets to 0, the output is dark after
+power-up until software has written the curves and set out_enable (S3).
 
 7 Curves
 ========
@@ -662,10 +663,13 @@ resource is given below. Where the order is free, the table says so.
        copy after the crossing has left reset loads the ring-side copies as
        usual.
    * - A pixel reset begins during a copy.
-     - The ring side stays frozen until the pixel reset has ended and the copy
-       has completed, so settings writes are refused for that time. The
-       interrupted copy completes after the reset, and another copy follows
-       it, so FRAME_COUNT advances by two.
+     - If the pixel domain takes the reset before the copy has loaded the
+       active copies, the copy completes after the reset as the reset-exit
+       copy, and no other copy follows. The ring side stays frozen until then,
+       so settings writes are refused for that time, and FRAME_COUNT advances
+       by one. Otherwise the copy completes and ends the freeze, during the
+       reset if ``rst_pix_n`` is still low, and the reset-exit copy follows
+       after the reset, so FRAME_COUNT advances by two.
    * - A pixel reset comes while curve words wait in the FIFO.
      - The words are kept and are written after the reset-exit copy, into the
        banks hidden by the selects that it loads. If software wrote a bank

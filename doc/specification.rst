@@ -710,11 +710,11 @@ frame-start handshake                paused                           cleared in
 
 A pixel reset alone keeps the acknowledged curve words in the FIFO (R5). While
 the pixel domain is in reset the ring node refuses curve writes. As the pixel
-reset ends, one copy runs before any queued curve word is drained, so the
-drains go to the banks hidden by the bank selects that the copy loads. A bank
-change written after the queued words and before the reset is therefore
-applied before they drain, as section 11 of the interface specification
-describes. The output stays 0 until that copy has completed.
+reset ends, the reset-exit copy (section 6.1) loads before any queued curve
+word is drained, so the drains go to the banks hidden by the bank selects that
+the copy loads. A bank change written after the queued words and before the
+reset is therefore applied before they drain, as section 11 of the interface
+specification describes. The output stays 0 until that copy has completed.
 
 A ring reset alone returns the ring-side copies to their reset values, and
 these become active at the next frame-start copy, which switches the output
@@ -748,9 +748,15 @@ The ring-side copies do not change while they are sampled, so the copy is a
 qualified crossing. The pixel side loads only while it sees the acknowledge. A
 ring reset drops the acknowledge at once and changes the ring-side copies two
 ring clocks later, after the acknowledge has crossed, so a copy that the reset
-cuts short loads the old values whole or not at all. The handshake takes under 60 clocks in hi. The copy that
-runs as a pixel reset ends skips step 3, and the queued words are drained
-after it.
+cuts short loads the old values whole or not at all. The handshake takes under
+60 clocks in hi.
+
+The pixel side keeps one flag for an owed copy, which a frame start and a
+pixel reset set and a load clears. A pixel reset holds the handshake at the
+step it has reached. The reset-exit copy, the one that completes as the pixel
+reset ends, loads without step 3 or the rest of it, and the queued words are
+drained after it. Section 11 of the interface specification gives which copy
+that is when a pixel reset begins during a copy.
 
 6.2 Curve FIFO
 --------------
