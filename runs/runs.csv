@@ -41,3 +41,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 038,signoff,17.5,0.0,1.9,0,0,24134,60659,"release 3.0: make signoff RELEASE=1 on a clean checkout of 5138b0c (67 min), ovl, ovl_1188, ovl_compact and ovl_compact_1188 all SIGNOFF PASS under the release bars with record, base DEF equal to run 033, compact DEF equal to run 037, peaks 17.2/17.5/16.4/16.8 GB, every own check of both layouts passed; CI from a fresh clone passed in 9 min 19 s"
 039,signoff,19.3,0.0,2.0,0,0,not read,not read,"release 3.1 candidate (mends of release 3.0's RTL): plane valid masked and cleared when disabled, clock mux v2.2 (30 flops), curve FIFO pointer cleared only under the link reset, ring-side copies reset two ring clocks late; both layouts rebuilt; four whole sign-offs with --record all SIGNOFF PASS: setup +122.1/+20.1 ps base, +121.3/+19.3 ps compact, hold +2.0/+2.0 ps; 60.41/27.48 and 67.87/30.74 mW base, 60.26/27.34 and 67.70/30.57 mW compact; survivors 96 and 102 (102 killed by case ring_reset_values after this run)"
 040,signoff,19.3,0.0,2.0,0,0,24124,62007,"release 3.1: make signoff RELEASE=1 on a clean checkout of e3216ec (71 min), ovl, ovl_1188, ovl_compact and ovl_compact_1188 all SIGNOFF PASS under the release bars with record against run 039, DEFs equal to run 039's; every own check of both layouts passed: own skew at SS 34.7 ps base and 41.3 ps compact, hold buffers 2,487 and 1,396 (1,461 and 502 on SRAM write data), SLVT 5.5% and 5.6%, scan shift 10.40 and 10.20 mW; survivor 96 alone; peaks 17.1/21.6/17.2/17.4 GB; CI from a fresh clone passed in 9 min 29 s; area is sign-off's cell area plus the macros and cells the own placed count, both of the base"
+041,signoff,19.3,0.0,2.0,0,0,24124,62007,"release 3.2 (documents only against 3.1: interface 6 and 11, block specification 5.3 and 6.1): make signoff RELEASE=1 on a clean checkout of 473a2d4 (68 min), ovl, ovl_1188, ovl_compact and ovl_compact_1188 all SIGNOFF PASS under the release bars with record, DEFs equal to runs 039 and 040, sign-off figures and every own check result line equal to run 040's; survivor 96 alone; peaks 17.3/17.9/19.1/16.3 GB; area is sign-off's cell area plus the macros and cells the own placed count, both of the base"
