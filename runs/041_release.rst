@@ -54,6 +54,14 @@ configurations (ovl_1188 21.6 GB in run 040, 17.9 GB here; ovl_compact
 run's, and every pair still leaves the 6 GB margin with run 040's larger
 figures.
 
+The integration run, ``.ci/run`` from a fresh clone of commit 4368f9f (the
+README of release 3.2 on top of its record) with an empty HOME and
+``CI_CORES=6``, ended with 15 steps passed, none failed or skipped, in
+8 minutes 44 seconds (``runs/excerpts/041_ci.txt``). A first attempt, started
+with the whole environment cleared, failed at synthesis, because the kit's
+path (FLOW_HOME) was then unset; the passing run keeps the machine's
+environment and empties HOME alone.
+
 3 Not checked
 =============
 
